@@ -12,10 +12,58 @@ two engines, one per projector output.
 The block is one flat level, ``wbe``, in IHP SG13G2. The core clock runs at
 125 MHz. The sizing parameter ``TAPS_PER_CYCLE`` is 8.
 
-.. note::
+Sections marked *contract* are fixed decisions that the RTL, the reference
+model and the testbench follow. What is seen at the ports and registers is
+given in full in *Sabine-WBE interface*, and what the chip team needs in
+*Sabine-WBE integration notes*.
 
-   This file is being completed. The sections marked *contract* are fixed:
-   the RTL, the reference model and the testbench are written against them.
+Operation
+---------
+
+We describe one frame in normal operation first. Software writes the frame
+size, the grid and face base addresses, the face size, the colour matrices and
+the curves, then sets ``CTRL.enable`` and ``VID_CTRL.on``. The pixel side
+starts its timing at the vertical front porch and sends a frame token at once,
+and after that one at the start of every vertical blanking period. The core
+starts a frame at each token.
+
+A frame is made in bands of 16 lines, one grid cell high, so a band needs
+exactly two grid rows. The grid fetch keeps the node memory one row ahead.
+While band ``b`` is made from rows ``b`` and ``b + 1``, row ``b + 2`` is read
+into the third row slot, and three rows of 65 nodes take 195 of the memory's
+256 words.
+
+Pixels enter the front end in raster order, one every second cycle. For each
+pixel the front end interpolates the four nodes of its cell, selects the face,
+projects the direction and forms the footprint with its tiles, edge remapping
+and corner taps. The tag probe looks up the footprint's tiles, puts the
+footprint into the footprint queue and issues a fill at once for every tile
+that is missing. The issue stage takes the head of the queue when all its
+tiles are present and the FIFO has credit for it, and reads the banks twice.
+From there the pixel passes tap alignment, the filter, blend, the matrix and
+the curves without a stall and is written into the FIFO 16 cycles after its
+first bank read.
+
+The pixel side reads one word for each active pixel and sends it out with HS,
+VS and DE. During an active line the display takes words faster than the
+engine makes them (65 against 62.5 million a second), so the FIFO drains a
+little over each line and refills in blanking. The margins are derived under
+Throughput budgets.
+
+The special cases depart from this flow as follows:
+
+- A miss only delays issue. The footprint waits in the queue while its fill
+  runs, and the front end is held only when the footprint queue or the miss
+  queue is full, or when all ways of a needed set are pinned.
+- A footprint across a face edge or corner takes its taps from extension
+  tiles, which are filled rotated into the face's coordinates, so it costs the
+  same two bank reads as any other.
+- When the FIFO is empty at an active pixel, the pixel side sends black, flags
+  the underflow and waits for the start of the next frame.
+- A frame token that arrives before the frame is finished abandons it, and the
+  new frame starts at once.
+- Each reset clears its own domain, and the other domains recover as
+  described under Resets.
 
 Pixel arithmetic (contract)
 ---------------------------
@@ -301,25 +349,25 @@ return 0).
 Core domain
 ~~~~~~~~~~~
 
-=============  ===============  ====  =========  =========================================
-address        name             type  reset      fields
-=============  ===============  ====  =========  =========================================
-0x0000         CTRL             RW    0          [0] enable
-0x0004         STATUS           RO    0          [0] busy, [8] axi_error (write 1 to clear)
-0x0008         IRQ_ENABLE       RW    0          [8] axi_error
+=============  ===============  ====  ===========  =========================================
+address        name             type  reset        fields
+=============  ===============  ====  ===========  =========================================
+0x0000         CTRL             RW    0            [0] enable
+0x0004         STATUS           RO    0            [0] busy, [8] axi_error (write 1 to clear)
+0x0008         IRQ_ENABLE       RW    0            [8] axi_error
 0x000C         FRAME_SIZE       RW    0x0300_0400  [10:0] width W, [25:16] height H (multiples of 16)
-0x0010         GRID_BASE        RW    0          [31:10] base, [9:0] read as 0
-0x0014         FACE_SIZE        RW    9          [3:0] n, faces are 2^n texels (3 to 9)
-0x0020-0x0034  FACE_BASE0-5     RW    0          [31:8] base, [7:0] read as 0
-0x0040         BAND_CYCLES      RO    0          cycles of the last completed band
-0x0044         BAND_CYCLES_MAX  RO    0          worst band since enable; any write clears
-0x0048         FILL_COUNT       RO    0          tile fills since enable; any write clears
-0x004C         FRAME_COUNT      RO    0          frames started since enable
-0x0400-0x07FC  COLOR            RW    see text   zone z = PADDR[9:6], entry k = PADDR[5:2]
-0x1000-0x17FC  CURVE_R          RW    none       entry PADDR[10:2], bits [15:0]
-0x1800-0x1FFC  CURVE_G          RW    none       as above
-0x2000-0x27FC  CURVE_B          RW    none       as above
-=============  ===============  ====  =========  =========================================
+0x0010         GRID_BASE        RW    0            [31:10] base, [9:0] read as 0
+0x0014         FACE_SIZE        RW    9            [3:0] n, faces are 2^n texels (3 to 9)
+0x0020-0x0034  FACE_BASE0-5     RW    0            [31:8] base, [7:0] read as 0
+0x0040         BAND_CYCLES      RO    0            cycles of the last completed band
+0x0044         BAND_CYCLES_MAX  RO    0            worst band since enable; any write clears
+0x0048         FILL_COUNT       RO    0            tile fills since enable; any write clears
+0x004C         FRAME_COUNT      RO    0            frames started since enable
+0x0400-0x07FC  COLOR            RW    see text     zone z = PADDR[9:6], entry k = PADDR[5:2]
+0x1000-0x17FC  CURVE_R          RW    none         entry PADDR[10:2], bits [15:0]
+0x1800-0x1FFC  CURVE_G          RW    none         as above
+0x2000-0x27FC  CURVE_B          RW    none         as above
+=============  ===============  ====  ===========  =========================================
 
 COLOR entry ``k`` of zone ``z``: ``k = 3 i + j`` (0 to 8) is ``M[z][i][j]``,
 ``k = 9 + i`` is ``OFF[z][i]``, bits [11:0] signed; ``k`` 12 to 15 is unmapped.
@@ -544,3 +592,503 @@ expect.hex     30-bit ``vid_rgb`` of the first L lines of each checked frame,
 
 The memory model moves to the next pattern when the last active pixel of a
 frame has left ``vid_rgb``, before the next frame token.
+
+Clocks, modes and clock gating
+------------------------------
+
+The block has three functional clocks, asynchronous to one another, and a scan
+clock. Setup uncertainty is 3% of each period and hold uncertainty 50 ps.
+
+==========  =========  =========  ===============================  ================================
+clock       frequency  period     source                           drives
+==========  =========  =========  ===============================  ================================
+clk_core    125 MHz    8.000 ns   chip PLL, shared with the        engine, core registers, tags,
+                                  frame-buffer controller          AXI manager, FIFO write side
+clk_pix     65.0 MHz   15.384 ns  display timing generator         video timing, pixel registers,
+                                                                   FIFO read side
+PCLK        50 MHz     20.000 ns  APB                              APB bridge and ``irq``
+scan_clk    25 MHz     40.000 ns  tester                           every flop, in shift mode
+==========  =========  =========  ===============================  ================================
+
+There are two modes, and ``test_mode`` is held by case analysis in each.
+
+=====  =========  =======  ==================================================
+mode   test_mode  scan_en  clocks
+=====  =========  =======  ==================================================
+func   0          0        three asynchronous domains, no related pairs
+shift  1          1        a ``wbe_clock_mux`` at each domain's root selects
+                           ``scan_clk``, so every flop shifts on it
+=====  =========  =======  ==================================================
+
+In shift mode the reset synchronizers are bypassed and hold every reset
+inactive. Capture, with ``test_mode`` high and ``scan_en`` low, also clocks
+every flop from ``scan_clk``, but it is not a timed mode.
+
+Crossings
+~~~~~~~~~
+
+Every signal that crosses between domains is of one of four kinds:
+
+- APB requests and their responses, as four-phase handshakes. The address,
+  data, direction and response are held while the request or acknowledge is
+  up, and are qualified by it.
+- Status levels and the frame token (a toggle), into two-flop synchronizers.
+- The FIFO pointers, in Gray code, into two-flop synchronizers.
+- The reset copies described under Resets.
+
+Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
+the faster of its two periods, with the hold check removed by
+``set_false_path -hold``. No clock group and no full false path is used. A
+two-flop synchronizer therefore shows a change of its input at most
+``d + 3 T`` later, where ``d`` is that bound and ``T`` the receiving period.
+The first flop captures within one period, a metastable capture can cost one
+more, and the second flop adds the third.
+
+Clock gating
+~~~~~~~~~~~~
+
+Gates are ``wbe_clock_gate`` cells around the kit's ``sg13g2_slgcp_1``, with
+the test enable on ``scan_en`` so that every gated flop shifts. We gate three
+groups:
+
+- the core's register banks (colour matrices and configuration) by their
+  write strobes,
+- the engine's pipeline while nothing is in flight,
+- the video timing, the output path and the FIFO read port while the display
+  is off.
+
+The pixel registers, the handshake receivers, the synchronizers and the FIFO
+read pointer run on the free clk_pix. A write can then turn the display on,
+and a core reset is seen while the display is off.
+
+Resets
+------
+
+The three resets are active low, asserted asynchronously and released through
+a two-flop reset synchronizer of their own clock, two to three edges after the
+input rises. Each clears its own domain alone.
+
+============  ==========================================  ==========================================
+reset         clears                                      the other domains
+============  ==========================================  ==========================================
+core_rst_n    engine, core registers, tags and valid      The pixel side empties the FIFO read side,
+              bits, AXI manager, and the interconnect     sends black with the timing kept and enters
+              port (ARESETn), because AXI allows no       resynchronisation. APB accesses to core
+              reset of one side alone                     registers end with ``PSLVERR``.
+pix_rst_n     video timing and pixel registers, with      The core abandons the frame, flushes its
+              DE, HS and VS low and RGB 0                 pipeline and FIFO write pointer, and waits
+                                                          for the next frame token. APB accesses to
+                                                          pixel registers end with ``PSLVERR``.
+PRESETn       APB bridge, with ``PREADY``, ``PSLVERR``    A request that the core or pixel side has
+              and ``irq`` low                             already taken completes there without a
+                                                          response.
+============  ==========================================  ==========================================
+
+No reset clears a memory. The curves keep their contents through every reset,
+while the texel banks and the node memory are refilled before use because the
+valid bits and the grid fetch start afresh.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+- During ``core_rst_n``, ``m_axi_arvalid`` and ``m_axi_rready`` are low.
+- An APB access to a domain that is in reset, as the bridge sees it through
+  that domain's reset copy, ends with ``PSLVERR`` and has no effect. While
+  the bridge's own reset synchronizer still holds it after ``PRESETn``,
+  ``PREADY`` stays low and an access that starts then waits.
+- During ``pix_rst_n`` the video outputs are inactive, and while the pixel
+  side sees a core reset it takes no word from the FIFO and sends black.
+- While the core sees a pixel reset it writes no word into the FIFO.
+
+Handshakes across a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the request and acknowledge flops of a handshake are reset. The held
+address, data, direction and response have no reset and change only when a
+new request is loaded. A request that a first synchronizer stage caught just
+before a reset is therefore carried out with its true contents and never with
+cleared ones.
+
+Each side learns that the other is in reset from a copy of the other's reset,
+which asserts at once and releases through a synchronizer of its own clock. It
+never infers a reset from a missing acknowledge. ``core_rst_n`` is copied into
+the pixel and APB domains, and ``pix_rst_n`` into the core and APB domains.
+The core and pixel sides need no copy of ``PRESETn``, because they complete a
+request that they have taken whatever the bridge does.
+
+Three rules keep any request from being seen twice or out of nothing:
+
+- The bridge lowers its request toward a domain while that domain's copy is
+  asserted, and raises a new request only when its synchronised view of the
+  acknowledge is low.
+- The core ignores the frame token while its copy of ``pix_rst_n`` is
+  asserted and after its own reset, and takes the token's level at release
+  as its reference. No token is seen out of a reset.
+- A core-domain access raises its acknowledge within four core cycles of its
+  request leaving the synchronizer (curve accesses are the longest), and a
+  pixel-domain access within two pixel cycles.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset must last until every domain that sees it has done what it does in
+response, and until every handshake that it interrupts is back at idle.
+Logic that acts on an asserted copy does so by the second edge of its clock,
+because the copy asserts asynchronously and the first edge can be lost to
+metastability. We write ``Tc`` = 8 ns, ``Tp`` = 15.384 ns and ``Ta`` = 20 ns
+for the periods. The crossing bound is 8 ns on crossings with the core and
+15.384 ns between APB and the pixel side.
+
+- ``core_rst_n``. The pixel side empties its read side and enters
+  resynchronisation by its second edge, 2 Tp = 30.8 ns. The bridge's
+  request toward the core must be low at the core's synchronizer before that
+  leaves reset. The bridge may clear it at once from its copy or at its
+  second edge, so we allow 2 Ta + 8 = 48 ns. The core's own logic clears at
+  once. The bound is 48 ns.
+- ``pix_rst_n``. The core flushes by its second edge, 2 Tc = 16 ns. Its
+  synchronizers for the read pointer and the token must show the reset values
+  before release, 8 + 3 Tc = 32 ns. The bridge's request to the pixel side
+  falls as above, 2 Ta + 15.4 = 55.4 ns. The bound is 55.4 ns.
+- ``PRESETn``. Take a request whose first stage caught it just as the reset
+  asserted. On the core side the falling request reaches the first stage
+  within 8 ns, the last capture passes the second stage one period later, the
+  access takes up to four periods, the acknowledge falls one period after it
+  rises, and the fall reaches the bridge's synchronizer within 8 ns, which
+  gives 8 + 6 Tc + 8 = 64 ns. On the pixel side, with a two-cycle access and
+  the request's fall seen no later than the acknowledge rises, the sum is
+  15.4 + 4 Tp + 15.4 = 92.3 ns. The bound is 92.3 ns.
+
+Each minimum is the bound rounded up to whole periods of PCLK, the slowest
+clock that each reset must clear. A reset generator that counts in another
+clock holds the reset for at least the cycles given for that clock.
+
+============  =======  =======  ============  ===========  ========
+reset         bound    minimum  clk_core      clk_pix      PCLK
+============  =======  =======  ============  ===========  ========
+core_rst_n    48 ns    60 ns    8 cycles      4 cycles     3 cycles
+pix_rst_n     55.4 ns  60 ns    8 cycles      4 cycles     3 cycles
+PRESETn       92.3 ns  100 ns   13 cycles     7 cycles     5 cycles
+============  =======  =======  ============  ===========  ========
+
+The resets may be asserted together and released in any order, each held for
+at least its own minimum. The lengths assume that all three functional clocks
+run. A domain whose clock is stopped acts when its clock starts, so a reset
+given then must be held until that clock has run for the cycles in the table.
+
+Size
+----
+
+``TAPS_PER_CYCLE`` sets the taps that the filter takes in a cycle, so a pixel
+takes ``16 / TAPS_PER_CYCLE`` cycles. A band of 16,384 pixels within 37,000
+cycles, with no miss at all, needs 16 x 16,384 / 37,000 = 7.09 taps a cycle.
+The display's band period of 41,354 cycles needs 6.34. Of the accepted range
+of 4 to 8, only 8 meets both:
+
+==============  ============  ============  ==========================
+TAPS_PER_CYCLE  cycles/pixel  band cycles   result
+==============  ============  ============  ==========================
+8               2             32,768        meets band and display
+7               2.29          37,449        misses the band limit
+6               2.67          43,691        misses both
+4               4             65,536        misses both, and a line
+                                            takes 4,096 cycles against
+                                            the line period of 2,585
+==============  ============  ============  ==========================
+
+The design is built and signed off at 8, and its size is never recovered by a
+lower count, which would also add cycles to the filter stages of the latency
+chain.
+
+We plan about 100,000 placed cells. The flop count follows from the units:
+
+==============================  =======
+group                           flops
+==============================  =======
+colour matrices (16 zones)      2,300
+tags and valid bits             900
+datapath                        6,000
+address path                    2,000
+fill gather buffer              512
+rest                            800
+total                           12,500
+==============================  =======
+
+Every IHP flop has a reset pin, and a scan flop is 63.5 to 69 um2, so flops
+alone take about 0.8 mm2. With about 10 um2 for each logic cell we expect
+about 1.9 mm2 of cells after the clock tree and repairs. The 16 chains of at
+most 1,400 flops allow 22,400 scan flops, so the planned 12,500 give about 780
+a chain.
+
+**Open:** the first synthesis replaces the planned cell count, the flop count
+and the cell area above, and the outline is then fixed from the measured area
+(see Floorplan).
+
+Throughput budgets
+------------------
+
+Band
+~~~~
+
+At two cycles a pixel a band of 16 x 1,024 pixels takes 32,768 cycles on hits,
+which leaves 4,232 of the 37,000 for lost cycles. A cycle is lost when the
+issue stage waits for a fill, when a fill write takes the banks at a footprint
+boundary, or when ``hold`` stops the front end long enough to empty the queue.
+A tile fill is 32 beats of 64 bits and costs 8 bank cycles, so if fill writes
+were the only loss a band could take 4,232 / 8 = 529 fills.
+
+The band figure counts core cycles from a band's first issued pixel to its
+last FIFO write, less the cycles in which only FIFO credit held the issue
+stage. The core keeps it in ``BAND_CYCLES`` and ``BAND_CYCLES_MAX``, and the
+workload run prints it as ``FIGURE band_cycles``. A band without a lost cycle
+gives 32,782, because its last pixel issues 2 x 16,383 cycles after the first
+and reaches the FIFO 16 cycles later. The figure must stay at or below 37,000.
+
+Display
+~~~~~~~
+
+The display needs a band every 16 x 1,344 pixel clocks, which is 41,354 core
+cycles, and a line every 2,585. The engine's 2,048 cycles a line leave 537 a
+line of slack against the display, more than the 265 a line that the band
+limit allows, so on average the band limit binds.
+
+Within a line it does not. The display drains 1,024 words in 1,969 core
+cycles, while an all-hit engine makes 984.6 in that time. The FIFO is
+therefore full only after blanking, and it loses 39.4 words over each active
+line even without a miss. Each lost cycle costs half a word, so the 512 words
+cover at most (512 - 39.4) x 2 = 945 lost cycles in one active period.
+
+Per line
+~~~~~~~~
+
+We set the budget at 472 lost cycles in any one line period (active and
+blanking), half of the FIFO's cover. Because 472 is below the 537 cycles of
+slack a line, the FIFO is full again at the start of the next active line.
+The level then never falls below 512 - 39.4 - 472 / 2 = 236.6 words, so the
+bench requires ``FIFO_LOW_WATER`` of at least 236 after the workload run,
+together with no underflow.
+
+The worst line is one whose footprints first reach a new tile row. At the
+edge of the envelope it meets up to 30 new tiles, one every 72 issue cycles
+along the line. A fill is written ``L + 40`` cycles after its miss, where
+``L`` is the memory's latency from the AR handshake to the first beat, 32
+beats follow and the write takes 8 bank cycles. The probe runs ahead of issue
+by the footprint queue, ``2 Q`` cycles for a queue of ``Q`` footprints, so
+each new tile costs ``L + 40 - 2 Q`` cycles when that is positive. Thirty of
+them fit in 472 cycles only if ``2 Q >= L + 25``, and the footprint queue is
+sized by that rule for the latency that the integration notes state. The four
+fills that may be outstanding are enough, since a fill takes far less than
+4 x 72 cycles.
+
+Texel-density envelope
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 64-line cache holds a line's working set, its tiles over two tile rows,
+as long as the line and its footprint span at most 30 tile columns. At 4.5
+output pixels per texel along the line, 1,024 pixels cover 227.6 texels, and
+the footprint adds 3 more. A span of 231 texels at the worst alignment touches
+30 tile columns, which makes 60 tiles over two rows and leaves 4 lines for the
+next row's fills. The GF(16) set index puts at most two tiles of one tile row
+into a set (30 consecutive columns repeat each low nibble at most twice), so
+the 60 tiles fit the four ways of every set.
+
+The budgets above hold inside this envelope:
+
+- at least 4.5 output pixels per texel along every line,
+- within any tile column, a line's footprints span at most 9 texel rows (the
+  line drifts by at most 5 texel rows across 8 texel columns), so that they
+  touch at most two tile rows.
+
+Outside the envelope the display underflows. It shows black, flags the
+underflow and resynchronises at the next frame, and the underflow run shows
+this. The workload run sits at the edge of the envelope, at the worst phase of
+tile-row straddling, with one band along a rotated face edge, and reports its
+fills.
+
+**Open:** the workload's warp and its fill count per band come from the
+model's analysis, which also confirms the set spread and the two reads per
+footprint over the whole edge table.
+
+============================  ============  =============
+figure                        budget        workload run
+============================  ============  =============
+band cycles, worst band       37,000        **open**
+fills per band, worst band    529           **open**
+lost cycles, worst line       472           **open**
+FIFO low-water mark (words)   at least 236  **open**
+underflows                    0             **open**
+============================  ============  =============
+
+Latency budget
+--------------
+
+From a footprint's first bank address to its FIFO write the chain is 16
+cycles, against a limit of 18 that line-start prefetch during horizontal
+blanking relies on. The table in Tile cache, Latency gives what is valid in
+each cycle. Edge by edge:
+
+=====================================  ======  ==========================================
+edge                                   cycles  reason
+=====================================  ======  ==========================================
+first bank address to its data         2       The address is registered at the pins in
+                                               cycle n, the 6.4 ns read access fills
+                                               n + 1, and DOUT is registered at the pins.
+second read                            1       The second read follows in n + 1, so its
+                                               data is one cycle behind.
+tap alignment                          1       Eight banks to 16 taps, with the corner
+                                               mean.
+horizontal filter                      2       Eight taps a cycle, two rows a cycle.
+vertical filter                        2       Products, then sum and clamp.
+blend                                  1
+colour matrix                          2       Products, then sum, offset and clamp. The
+                                               curve index is formed in the same stage.
+curves                                 4       Two reads of one single-port macro at
+                                               n + 12 and n + 13, data registered at
+                                               n + 14 and n + 15, interpolation in n + 15.
+FIFO write                             1       The word is at the FIFO pins in n + 16.
+total                                  16
+=====================================  ======  ==========================================
+
+The worst footprint also takes 16 cycles. Extension tiles are filled rotated
+into the requesting face's coordinates and tagged as that face's, so every
+footprint, at edges and corners too, takes two bank reads. Fill writes take
+the banks only between footprints, and ``m_axi_rready`` falls while a full
+gather buffer waits, so no write lands between the two reads of a footprint.
+The issue stage waits for all tiles and for FIFO credit, so nothing after the
+bank address stalls. The two spare cycles stay unspent. An assertion in the
+RTL checks that every pixel reaches the FIFO 16 cycles after its first bank
+read.
+
+Floorplan
+---------
+
+The core is sized at 62% utilization, counting cells and macros, with a 1.6:1
+aspect ratio. The macros take 1.018 mm2:
+
+==================  =====  ==================  ========  ===========
+macro               count  size (um)           each      total mm2
+==================  =====  ==================  ========  ===========
+512x32 (banks)      8      416.64 x 191.34     0.080     0.638
+256x64 (grid)       1      784.48 x 118.78     0.093     0.093
+512x16 (curves)     3      236.80 x 191.34     0.045     0.136
+2P 512x32 (FIFO)    1      685.49 x 219.77     0.151     0.151
+==================  =====  ==================  ========  ===========
+
+With 1.9 mm2 of cells the core is (1.9 + 1.018) / 0.62 = 4.7 mm2, which at
+1.6:1 is about 2,740 x 1,710 um and leaves room for the die margin within the
+7 mm2 outline.
+
+**Open:** the outline is fixed from the measured cell area at RTL freeze, and
+the core and die sizes here are replaced then.
+
+::
+
+    north: m_axi_*, clk_core, core_rst_n
+   +---------------------------------------------------------------+
+   |  AXI, grid fetch, seq, interp, proj,          [ grid mem R0 ] |
+   |  footprint, tags and probe                                    |
+   |  [bank0 R0][bank1 R0][bank2 R0][bank3 R0]     bicubic         |
+   |  ====== spine: bank address, DOUT registers,  blend, colour   |
+   |  ====== alignment, fill write data                            |
+   |  [bank4 MX][bank5 MX][bank6 MX][bank7 MX]     [curve0-2 MX]   |  east:
+   |  APB bridge, registers                        curve interp    |  vid_*, clk_pix,
+   |                                               [ out FIFO MX ] |  pix_rst_n
+   +---------------------------------------------------------------+
+    west: P*, irq, scan_*, test_mode, scan_clk
+
+- The eight banks form a 2x4 array west of centre, with their pin edges
+  facing a central spine that holds the bank address registers, the DOUT
+  registers and tap alignment. The array is 4 x 416.64 um of macros, three
+  40 um channels and two 20 um outer halos, about 1,830 um wide. The filter starts
+  at the spine's east end.
+- The east column, 2,740 - 1,830 = 910 um wide, holds the grid memory at the
+  north next to the AXI pins and the interpolation, the three curves side by
+  side (3 x 236.8 + 2 x 40 = 790 um) and the FIFO at the south next to the
+  video pins, with the colour path between them.
+- Macros keep a 40 um halo on their pin edges, where the routing to their
+  Metal2 pins needs room, and at least 20 um elsewhere. They are only flipped (R0, MX, MY, R180), since rotated Metal2 pins
+  would face across their routing direction.
+- Pins are on three edges, 113 on the north, 35 on the east and 123 on the
+  west, and none on the south. The north edge then has a pin every 24 um and the
+  west every 14 um.
+- Signals use Metal1 to Metal5. The grid has Metal1 rails, Metal5 horizontal
+  straps over the macros to take their Metal4 supply pins, and TopMetal1
+  vertical straps as the block's supply pins. TopMetal2 belongs to the chip.
+  Static IR drop is judged with feed points where our TopMetal1 straps cross
+  the chip's TopMetal2 straps, at the pitch that the integration notes state.
+
+Clock trees
+-----------
+
+Insertion delay at the slow corner is at most 3.0 ns on clk_core and 2.7 ns on
+clk_pix and PCLK, to match the neighbours' trees, and skew is at most 0.6 ns
+over every sink of a domain, macro clock pins included. The kit's fanout limit
+of 8 holds on clocks. clk_core has about 12,000 sinks, and 8^4 = 4,096 <
+12,000 <= 8^5, so it needs five buffer levels, six with the gates and the
+mux. At about 0.35 ns a level that is about 2.2 ns. Its root is at the middle
+of the north edge. clk_pix and PCLK have a few hundred sinks each, three
+levels, with roots on the east and west edges.
+
+Hold buffers may take 2% of the cell area, about 38,000 um2 of the expected
+1.9 mm2, in both modes at all three corners. The main need is about 570 SRAM
+inputs, whose 0.85 ns address hold at the slow corner faces a 0.35 ns
+clock-to-output. One delay cell each would be about 9,200 um2. SRAM clock
+pins are therefore planned 0.2 to 0.4 ns ahead of their domain's mean
+register arrival, inside the 0.6 ns skew window. That cuts the hold need and
+adds the same margin to the DOUT paths. The video outputs, with 0.3 ns hold,
+may need one delay cell each.
+
+Shift paths are stitched by location inside each leaf cluster, and where a
+chain changes domain it passes a lockup latch. A shift path between the core
+tree of up to 3.0 ns and the shorter pixel and APB trees then has half a
+40 ns period of margin.
+
+**Open:** the measured insertion, skew and hold-buffer area by mode and corner
+come from the first routed run.
+
+Verification
+------------
+
+The specification and a bit-exact Python model come before the RTL. The
+model's generator writes each test case into ``tests/cases/`` and is kept with
+them. The self-checking testbench, written from this specification, has twelve
+runs under 40 s together:
+
+=============  ==================================================================
+run            what it covers
+=============  ==================================================================
+workload       at least two bands at standard 1024x768 timing, at the edge of the
+               envelope and the worst straddling phase, one band along a rotated
+               face edge, successive frames with new texels, band figure,
+               fills, low-water mark and no underflow
+edges          face edges and corners with one, two and four taps beyond a
+               corner, at s = -0.25, 0.75, 510.75 and 511.75 on each axis at all
+               24 face corners, and along an X face's top edge
+cache          eviction, pinning, all ways of a set pinned, a full gather buffer
+               during hits, a diagonal line of tiles, and small faces that stay
+               resident while the picture changes
+axi            ARREADY and RVALID back-pressure, error responses on tile and grid
+               beats, in-order return, and no burst across 4 KB
+apb            every register, reset values, ``PSLVERR`` cases, write-1-to-clear
+               and clearing writes
+reset_core     ``core_rst_n`` alone in mid-traffic and in each cycle of a
+               transfer, and an access in the first cycle after it
+reset_pix      ``pix_rst_n`` likewise
+reset_apb      ``PRESETn`` in each phase of a handshake, in each core and pixel
+               cycle between request and capture, checking register contents
+reset_all      all resets together at their minimum lengths from a random start
+               state
+display        display on and off, a display-on write while off, a core reset
+               while off and then on
+underflow      outside the envelope, underflow flag, black, resynchronisation at
+               the next frame
+color          curves and zones, matrix writes while running
+=============  ==================================================================
+
+The reset runs apply every reset at its minimum length from a random start
+state, and the bench's AXI model checks every burst of every run against the
+4 KB rule. Beside the
+sign-off command we keep our own scripts for a scan shift through every chain,
+a short four-state simulation in which no control output is unknown after
+reset, insertion delay, skew, hold-buffer area by mode and corner, and the
+floorplan rules (utilization, keep-outs, pin sides, macro orientation, chains
+and routing layers). The model's analysis enumerates reads per footprint over
+the edge table and the set spread of the workload's tiles.

@@ -1,0 +1,199 @@
+Sabine-WBE design review
+========================
+
+The plan was reviewed before design work began. Concrete cases were worked
+through it step by step (area and pins against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's own
+hazards) and its budgets were recomputed. Each finding below is a case that
+broke the plan as first written, with the fix that the plan and the
+specification now carry. No requirement was eased. Findings R1 to R11 come
+from the first round on the plan, and D1 to D5 from a second round on the
+revised cache, fills and grid layout.
+
+Severity is high where the case breaks the function, a limit or sign-off, and
+medium where it breaks a budget or an estimate that later work would have
+found. Runs named in the last column are runs of the testbench described in
+*Sabine-WBE specification*, Verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At 4 output pixels per texel a line and its footprint span 259
+       texels, 33 or 34 tile columns over two tile rows, up to 68 tiles for
+       64 lines. With the set taken from the tile column alone, columns
+       c, c+16 and c+32 share a set and LRU misses on all six every line
+       (96 to 192 fills a band). A line along the face's y axis, or a
+       rotated neighbour's edge column, falls into one or two sets.
+     - high
+     - The set index mixes tile row and column (now the GF(16) index of
+       D3). The specification states the texel-density envelope, at most
+       30 tile columns and at least 4.5 output pixels per texel along a
+       line. Denser warps are outside the display rate and are shown by
+       underflow handling, not by a throughput figure.
+     - workload (envelope edge, worst straddling phase, fills), cache
+       (line along y), underflow
+   * - R2
+     - On +X at (300.2, 0.9), next to +Y across a rotated edge, tap row -1
+       maps to one column of +Y and needs bank 3 three times with a plain
+       bank mapping. The footprint takes four cycles, and a single extra
+       read loses a tap. A band along a rotated edge can exceed the
+       display's 41,354 cycles.
+     - high
+     - Skewed bank mapping ``((x + 2 y[1]) mod 4) + 4 y[0]``, so that 4x2
+       and 2x4 blocks never conflict. With extension tiles filled rotated
+       (D1) every footprint now takes two reads.
+     - model/analysis.py (reads per footprint over the edge table), edges
+       (along an X face's top edge), workload (rotated-edge band)
+   * - R3
+     - At (511.7, 511.7) taps 512 and 513 lie beyond both edges on both
+       axes. Four taps are missing and (513, 513) has no neighbour inside a
+       face, so the mean of its three neighbours is undefined and does not
+       fit one stage.
+     - high
+     - Every tap beyond both edges takes one value, the mean of the three
+       texels that meet at the corner, one from each face. In the one-tap
+       case these are its three neighbours.
+     - edges (s = -0.25, 0.75, 510.75 and 511.75 on each axis at all 24
+       face corners)
+   * - R4
+     - All eight single-port banks are read in every hit cycle, and a beat
+       wrote only two banks, so a fill cost 32 issue cycles. The issue rule
+       had no write slot and the band budget no fill cost, and a warm band
+       reached about 38,300 cycles.
+     - medium
+     - Eight beats are gathered into two eight-bank writes, 8 bank cycles a
+       tile. Writes take idle or held cycles, with priority at a footprint
+       boundary when the buffer is full. The band budget counts 8 cycles a
+       fill.
+     - workload (fill count, band figure), cache (full gather buffer
+       during hits)
+   * - R5
+     - Two curve reads need four cycles from the curve address, not three.
+       The chain was then 18 cycles, and a rotated-edge footprint with two
+       extra reads reached 20 from its first bank address.
+     - medium
+     - The plain footprint is planned at 16, with the curve index formed in
+       the matrix's last stage. The specification derives the chain edge by
+       edge, and after D1 and D4 every footprint takes 16.
+     - latency assertion in the RTL, exercised by workload and edges
+   * - R6
+     - The bridge raises its request with address and data, and the core's
+       first synchronizer stage takes it. ``PRESETn`` then clears request,
+       address and data together, the second stage still passes the
+       request, and the core writes 0 to register 0, a request out of
+       nothing.
+     - high
+     - Only request and acknowledge flops are reset. The held address,
+       data, direction and response have no reset and change only on a new
+       request. Each side learns of the other's reset from a copy that
+       asserts at once, never from a missing acknowledge.
+     - reset_apb (``PRESETn`` in each core and pixel cycle between request
+       and capture, checking register contents), reset_core, reset_pix
+   * - R7
+     - With the whole pixel side gated while the display is off, a write of
+       ``VID_CTRL.on`` gets no acknowledge and APB hangs. A core reset while
+       the display is off is never seen, so the read pointer stays at 300
+       against a write pointer of 0 and the FIFO appears to hold 724 words.
+     - high
+     - Only the video timing, the output path and the FIFO read port are
+       gated. The pixel registers, handshake receivers, synchronizers and
+       read pointer run on the free ``clk_pix``.
+     - display (display-on write while off, core reset while off and then
+       on)
+   * - R8
+     - The first sketch put banks 4 to 7 and the three curves in one row,
+       2,657 um with 20 um halos in a 2,560 um core, and 20 um pin-edge
+       halos leave too little routing room between stacked SRAMs.
+     - high
+     - 40 um halos on pin edges and 40 um channels. The bank array is about
+       1,830 um wide, and the grid memory, curves and FIFO stack in an east
+       column of about 910 um.
+     - floorplan check (keep-outs, orientation, pin sides), first global
+       route
+   * - R9
+     - A scan flop with reset is 63.5 to 69 um2, so 12,000 flops alone take
+       0.8 mm2. At about 10 um2 a logic cell the cells come to about
+       1.9 mm2, and the planned 4.1 mm2 core would run at 71%, not 62%.
+     - medium
+     - Cell area estimate 1.9 mm2, core about 4.7 mm2 (2,740 x 1,710 um),
+       hold-buffer budget about 38,000 um2, all replaced by the first
+       synthesis.
+     - first synthesis run record, floorplan check (utilization)
+   * - R10
+     - During an active line the display drains 39 words more than an
+       all-hit engine makes, so the FIFO is full only after blanking and
+       covers at most 945 lost cycles in one active period. A line that
+       first reaches a new tile row lost about 1,470 cycles and underflowed
+       while the band figure still passed.
+     - medium
+     - A per-line budget of 472 lost cycles, half the FIFO's cover, and a
+       FIFO low-water register that the bench bounds at 236 words or more.
+     - workload (low-water mark, no underflow)
+   * - R11
+     - ``TAPS_PER_CYCLE`` = 4 gives 4 cycles a pixel, 65,536 cycles a band
+       and 4,096 a line against 2,585. It fails the band limit and the
+       display, and adds cycles to the latency chain.
+     - medium
+     - 8 is the only compliant value, and size is never recovered by the
+       tap count.
+     - the specification's Size section, workload (band figure)
+   * - D1
+     - Footprints at rotated face edges needed three or four reads while
+       neighbour tiles were stored in their own orientation. With 4.5 lines
+       of a band in the edge zone and three extra cycles for each of their
+       1,024 pixels, a band along such an edge lost 13,824 cycles and
+       missed the 37,000-cycle limit.
+     - high
+     - Extension tiles are filled rotated into the requesting face's
+       coordinates and tagged as that face's, so every footprint takes two
+       reads. A fill still costs 8 bank cycles.
+     - model/analysis.py (two reads for every footprint over the edge
+       table), edges, workload (rotated-edge band)
+   * - D2
+     - The tile cache was never invalidated. With 64x64 faces and a 40 x 30
+       degree view all tiles stay resident, and a new picture never shows.
+     - high
+     - At each frame start the outstanding fills finish and every valid bit
+       is cleared before the first probe. *Sabine-WBE interface*, Frames and
+       configuration, says when texels and face bases may change.
+     - cache (small faces resident while the picture changes), workload
+       (successive frames with new texels)
+   * - D3
+     - The XOR set index put a diagonal line's tiles (k, k) into one set,
+       which cost 4,736 fill cycles a band against the 4,232 available.
+     - medium
+     - Set index ``ex XOR alpha(ey)``, with alpha the multiplication by x in
+       GF(16), so lines along either axis and along the diagonal spread
+       over all 16 sets.
+     - model/analysis.py (set spread), cache (diagonal line)
+   * - D4
+     - A fill write between the two reads of one footprint could stretch
+       the chain to 20 cycles, past the 18-cycle limit.
+     - medium
+     - Fill writes take the banks only between footprints, and
+       ``m_axi_rready`` falls while a full gather buffer waits.
+     - latency assertion in the RTL, cache (full gather buffer during
+       hits), axi
+   * - D5
+     - With packed grid rows a burst could cross a 4 KB boundary, row 7
+       lying at bytes 3,640 to 4,159.
+     - high
+     - Rows are 1,024 bytes apart from a 1 KB aligned base, so a 520-byte
+       row never crosses.
+     - axi, and the bench's AXI model checks every burst of every run
+
+The first round also recomputed these figures and found them consistent with
+the plan, the macro areas (1.018 mm2), the SRAM read access (6.45, 5.22, 6.31
+and 6.62 ns at the slow corner) and address hold (0.85 ns slow, 0.34 ns fast),
+about 567 SRAM inputs, the band arithmetic (32,768 and 41,354 cycles), the
+grid memory's use (195 of 256 words), a bank read slack of about +0.6 ns at the
+slow corner before any clock advance, one delay cell per SRAM input (about
+9,200 um2), the stall's fan-out within about 3 ns, an insertion delay of about
+2.2 ns, the pins per edge, the 16 chains, and the static IR drop.
