@@ -1,0 +1,244 @@
+// Separable bicubic filter of a 4x4 texel footprint.
+`default_nettype none
+
+module wbe_bicubic #(
+  parameter int TAPS_PER_CYCLE = 8
+) (
+  input  wire         clk,
+  input  wire         rst_n,
+
+  // phases at n+2
+  input  wire         ph_valid,
+  input  wire [5:0]   ph_x,
+  input  wire [5:0]   ph_y,
+
+  // taps at n+4
+  input  wire         tp_valid,
+  input  wire [479:0] tp_taps,
+  input  wire [11:0]  tp_weight,
+  input  wire [3:0]   tp_zone,
+  input  wire         tp_sof,
+  input  wire         tp_sol,
+  input  wire         tp_eob,
+
+  // filtered pixel at n+8
+  output logic        cubic_valid,
+  output logic [29:0] cubic_rgb,
+  output logic [11:0] cubic_weight,
+  output logic [3:0]  cubic_zone,
+  output logic        cubic_sof,
+  output logic        cubic_sol,
+  output logic        cubic_eob
+);
+
+  // Eight taps a cycle is the only rate that meets the band budget, so any
+  // other value stops elaboration at this module, which does not exist.
+  if (TAPS_PER_CYCLE != 8) begin : g_unsupported
+    wbe_bicubic_supports_only_taps_per_cycle_8 u_unsupported ();
+  end
+
+  localparam int PAIR_BITS = 30 * TAPS_PER_CYCLE;
+  localparam int ROW_BITS  = 120;   // four texels
+
+  typedef struct packed {
+    logic [11:0] weight;
+    logic [3:0]  zone;
+    logic        sof;
+    logic        sol;
+    logic        eob;
+  } pixel_tag_t;
+
+  // Footprints arrive at least two cycles apart, so every register below
+  // that is loaded once a pixel holds its value for two cycles.
+  logic [4:3] phase_valid;          // phase pipeline, by cycle
+  logic [8:5] valid;                // tap pipeline, by cycle
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_valid <= '0;
+      valid       <= '0;
+    end else begin
+      phase_valid <= {phase_valid[3], ph_valid};
+      valid       <= {valid[7:5], tp_valid};
+    end
+  end
+
+  // PHASE DELAY
+  // The phases wait one cycle, because the filter takes its first operands
+  // at n+5, a cycle after the taps arrive.
+  logic [5:0] phase [2];            // x, y
+
+  always_ff @(posedge clk) begin
+    if (ph_valid) begin
+      phase[0] <= ph_x;
+      phase[1] <= ph_y;
+    end
+  end
+
+  // PHASE POWERS
+  logic [5:0]  linear [2];
+  logic [11:0] square [2];
+  logic [17:0] cube   [2];
+
+  always_ff @(posedge clk) begin
+    if (phase_valid[3]) begin
+      for (int axis = 0; axis < 2; axis++) begin
+        linear[axis] <= phase[axis];
+        square[axis] <= phase[axis] * phase[axis];
+        cube[axis]   <= phase[axis] * phase[axis] * phase[axis];
+      end
+    end
+  end
+
+  // CATMULL-ROM WEIGHTS
+  // The outer weights lie in [-76, 0] and the inner ones in [0, 1024] for
+  // every phase, which the narrow multipliers below rely on.
+  logic signed [21:0] raw0    [2];  // W0, W2 and W3 with the rounding term
+  logic signed [21:0] raw2    [2];
+  logic signed [21:0] raw3    [2];
+  logic signed [7:0]  next_w0 [2];
+  logic        [10:0] next_w2 [2];
+  logic signed [7:0]  next_w3 [2];
+
+  always_comb begin
+    for (int axis = 0; axis < 2; axis++) begin
+      raw0[axis]    = (22'(square[axis]) << 7) - 22'(cube[axis]) - (22'(linear[axis]) << 12) + 22'd256;
+      raw2[axis]    = (22'(square[axis]) << 8) + (22'(linear[axis]) << 12) - 22'(cube[axis]) * 22'd3 + 22'd256;
+      raw3[axis]    = 22'(cube[axis]) - (22'(square[axis]) << 6) + 22'd256;
+      next_w0[axis] = 8'(raw0[axis] >>> 9);
+      next_w2[axis] = 11'(raw2[axis] >>> 9);
+      next_w3[axis] = 8'(raw3[axis] >>> 9);
+    end
+  end
+
+  logic signed [7:0]  w0 [2];
+  logic        [10:0] w1 [2];
+  logic        [10:0] w2 [2];
+  logic signed [7:0]  w3 [2];
+
+  always_ff @(posedge clk) begin
+    if (phase_valid[4]) begin
+      for (int axis = 0; axis < 2; axis++) begin
+        w0[axis] <= next_w0[axis];
+        w1[axis] <= 11'd1024 - 11'(next_w0[axis]) - next_w2[axis] - 11'(next_w3[axis]);
+        w2[axis] <= next_w2[axis];
+        w3[axis] <= next_w3[axis];
+      end
+    end
+  end
+
+  // ROW PAIRS
+  // Rows 0 and 1 are filtered at n+5, rows 3 and 2 at n+6. Taking both from
+  // a local register keeps the long tap bus out of the multiplier cycle.
+  // Row 3 goes in the first slot so that each vertical multiplier keeps to
+  // one weight range.
+  logic [PAIR_BITS-1:0] far_rows;
+  logic [PAIR_BITS-1:0] row_pair;
+  pixel_tag_t           tag_early;
+  pixel_tag_t           tag_late;
+
+  always_ff @(posedge clk) begin
+    if (tp_valid) begin
+      far_rows  <= tp_taps[2 * PAIR_BITS - 1:PAIR_BITS];
+      row_pair  <= tp_taps[PAIR_BITS - 1:0];
+      tag_early <= '{weight: tp_weight, zone: tp_zone, sof: tp_sof, sol: tp_sol, eob: tp_eob};
+    end else if (valid[5]) begin
+      row_pair <= {far_rows[ROW_BITS - 1:0], far_rows[PAIR_BITS - 1:ROW_BITS]};
+    end
+
+    if (valid[6]) begin
+      tag_late <= tag_early;
+    end
+  end
+
+  // HORIZONTAL FILTER
+  function automatic logic signed [14:0] filter_row(
+    input logic [ROW_BITS-1:0] row,
+    input int                  channel,
+    input logic signed [7:0]   weight0,
+    input logic        [10:0]  weight1,
+    input logic        [10:0]  weight2,
+    input logic signed [7:0]   weight3
+  );
+    logic signed [21:0] total;
+    total = $signed({1'b0, row[10 * channel +: 10]}) * weight0
+          + $signed({1'b0, row[30 + 10 * channel +: 10]}) * $signed({1'b0, weight1})
+          + $signed({1'b0, row[60 + 10 * channel +: 10]}) * $signed({1'b0, weight2})
+          + $signed({1'b0, row[90 + 10 * channel +: 10]}) * weight3
+          + 22'sd64;
+    return 15'(total >>> 7);
+  endfunction
+
+  logic signed [14:0] row_sum [2][3];  // slot, channel
+
+  always_ff @(posedge clk) begin
+    if (valid[5] || valid[6]) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int channel = 0; channel < 3; channel++) begin
+          row_sum[slot][channel] <= filter_row(row_pair[ROW_BITS * slot +: ROW_BITS], channel, w0[0], w1[0], w2[0], w3[0]);
+        end
+      end
+    end
+  end
+
+  // VERTICAL WEIGHTS
+  // Slot 0 meets rows 0 and 3 (outer weights), slot 1 rows 1 and 2.
+  logic signed [7:0]  outer_weight;
+  logic        [10:0] inner_weight;
+
+  always_ff @(posedge clk) begin
+    if (valid[5]) begin
+      outer_weight <= w0[1];
+      inner_weight <= w1[1];
+    end else if (valid[6]) begin
+      outer_weight <= w3[1];
+      inner_weight <= w2[1];
+    end
+  end
+
+  // VERTICAL FILTER
+  // The first pair's sum carries the rounding constant into the second.
+  logic signed [24:0] partial      [3];
+  logic signed [24:0] column_total [3];
+  logic signed [11:0] scaled       [3];
+  logic        [9:0]  clamped      [3];
+
+  always_comb begin
+    for (int channel = 0; channel < 3; channel++) begin
+      column_total[channel] = row_sum[0][channel] * outer_weight
+                            + row_sum[1][channel] * $signed({1'b0, inner_weight})
+                            + (valid[7] ? partial[channel] : 25'sd4096);
+      scaled[channel] = 12'(column_total[channel] >>> 13);
+      if (scaled[channel] < 0) begin
+        clamped[channel] = 10'd0;
+      end else if (scaled[channel] > 12'sd1023) begin
+        clamped[channel] = 10'd1023;
+      end else begin
+        clamped[channel] = 10'(scaled[channel]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid[6]) begin
+      partial <= column_total;
+    end
+
+    if (valid[7]) begin
+      for (int channel = 0; channel < 3; channel++) begin
+        cubic_rgb[10 * channel +: 10] <= clamped[channel];
+      end
+    end
+  end
+
+  // OUTPUT
+  assign cubic_valid  = valid[8];
+  assign cubic_weight = tag_late.weight;
+  assign cubic_zone   = tag_late.zone;
+  assign cubic_sof    = tag_late.sof;
+  assign cubic_sol    = tag_late.sol;
+  assign cubic_eob    = tag_late.eob;
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,54 @@
+// Edge blend: each channel scaled by the pixel's blend weight.
+`default_nettype none
+
+module wbe_blend (
+  input  wire         clk,
+  input  wire         rst_n,
+
+  // filtered pixel at n+8
+  input  wire         cubic_valid,
+  input  wire [29:0]  cubic_rgb,
+  input  wire [11:0]  cubic_weight,
+  input  wire         cubic_sof,
+  input  wire         cubic_sol,
+  input  wire         cubic_eob,
+
+  // blended pixel at n+9
+  output logic        blend_valid,
+  output logic [29:0] blend_rgb,
+  output logic        blend_sof,
+  output logic        blend_sol,
+  output logic        blend_eob
+);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blend_valid <= 1'b0;
+    end else begin
+      blend_valid <= cubic_valid;
+    end
+  end
+
+  // SCALE AND ROUND
+  logic [21:0] scaled [3];
+
+  always_comb begin
+    for (int channel = 0; channel < 3; channel++) begin
+      scaled[channel] = 22'(cubic_rgb[10 * channel +: 10]) * 22'(cubic_weight) + 22'd2048;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cubic_valid) begin
+      for (int channel = 0; channel < 3; channel++) begin
+        blend_rgb[10 * channel +: 10] <= scaled[channel][21:12];
+      end
+      blend_sof <= cubic_sof;
+      blend_sol <= cubic_sol;
+      blend_eob <= cubic_eob;
+    end
+  end
+
+endmodule
+
+`default_nettype wire
