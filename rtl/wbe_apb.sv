@@ -1,0 +1,175 @@
+// APB3 subordinate that forwards accesses into the core and pixel domains.
+`default_nettype none
+
+module wbe_apb (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         core_up,         // core reset copy, low while seen
+  input  wire         pix_up,          // pixel reset copy, low while seen
+
+  // APB
+  input  wire         psel,
+  input  wire         penable,
+  input  wire         pwrite,
+  input  wire  [15:0] paddr,
+  input  wire  [31:0] pwdata,
+  output logic [31:0] prdata,
+  output logic        pready,
+  output logic        pslverr,
+
+  // Held request, shared by both domains
+  output logic [14:2] req_addr,
+  output logic        req_write,
+  output logic [31:0] req_wdata,
+
+  // Core handshake
+  output logic        core_req,
+  input  wire         core_ack,
+  input  wire  [31:0] core_rdata,
+  input  wire         core_error,
+
+  // Pixel handshake
+  output logic        pix_req,
+  input  wire         pix_ack,
+  input  wire  [31:0] pix_rdata,
+  input  wire         pix_error,
+
+  // Interrupts
+  input  wire         core_irq,
+  input  wire         pix_irq,
+  output wire         irq
+);
+
+  localparam logic [1:0] IDLE  = 2'd0;
+  localparam logic [1:0] START = 2'd1;
+  localparam logic [1:0] WAIT  = 2'd2;
+
+  // SYNCHRONIZERS
+
+  // Request and acknowledge flops clear at once with the far side's reset
+  wire core_link_rst_n = rst_n & core_up;
+  wire pix_link_rst_n  = rst_n & pix_up;
+
+  logic core_ack_seen;
+  logic pix_ack_seen;
+  logic core_ready;
+  logic pix_ready;
+  logic core_irq_seen;
+  logic pix_irq_seen;
+
+  wbe_sync u_core_ack_sync (
+    .clk   (clk),
+    .rst_n (core_link_rst_n),
+    .d     (core_ack),
+    .q     (core_ack_seen)
+  );
+
+  wbe_sync u_pix_ack_sync (
+    .clk   (clk),
+    .rst_n (pix_link_rst_n),
+    .d     (pix_ack),
+    .q     (pix_ack_seen)
+  );
+
+  // Reset copies assert asynchronously, so the state machine reads them synchronized
+  wbe_sync #(.WIDTH(2)) u_ready_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({core_up, pix_up}),
+    .q     ({core_ready, pix_ready})
+  );
+
+  wbe_sync #(.WIDTH(2)) u_irq_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({core_irq, pix_irq}),
+    .q     ({core_irq_seen, pix_irq_seen})
+  );
+
+  assign irq = core_irq_seen | pix_irq_seen;
+
+  // TRANSFER
+
+  logic [1:0] state;
+  logic       target_pix;
+
+  // An access phase that finds the state machine idle is a transfer whose
+  // setup phase fell in the reset synchronizer's delay, and starts one too
+  wire        request       = psel & !(penable & pready);
+  wire        request_ready = paddr[15] ? pix_ready : core_ready;
+  wire        request_fault = (paddr[1:0] != 2'b00) | !request_ready;
+  wire        target_ready  = target_pix ? pix_ready : core_ready;
+  wire        ack_seen      = target_pix ? pix_ack_seen : core_ack_seen;
+  wire [31:0] rdata         = target_pix ? pix_rdata : core_rdata;
+  wire        error         = target_pix ? pix_error : core_error;
+
+  // Held request has no reset and loads only with a new transfer
+  always_ff @(posedge clk) begin
+    if (state == IDLE && request && !request_fault) begin
+      req_addr   <= paddr[14:2];
+      req_write  <= pwrite;
+      req_wdata  <= pwdata;
+      target_pix <= paddr[15];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state   <= IDLE;
+      pready  <= 1'b0;
+      pslverr <= 1'b0;
+      prdata  <= '0;
+    end else begin
+      pready  <= 1'b0;
+      pslverr <= 1'b0;
+      prdata  <= '0;
+      case (state)
+        IDLE: begin
+          if (request && request_fault) begin
+            pready  <= 1'b1;
+            pslverr <= 1'b1;
+          end else if (request) begin
+            state <= START;
+          end
+        end
+        default: begin
+          if (!target_ready) begin
+            pready  <= 1'b1;
+            pslverr <= 1'b1;
+            state   <= IDLE;
+          end else if (state == START && !ack_seen) begin
+            state <= WAIT;
+          end else if (state == WAIT && ack_seen) begin
+            pready  <= 1'b1;
+            pslverr <= error;
+            prdata  <= (req_write | error) ? '0 : rdata;
+            state   <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Request levels
+  wire raise = (state == START) & target_ready & !ack_seen;
+  wire drop  = (state == WAIT) & (ack_seen | !target_ready);
+
+  always_ff @(posedge clk or negedge core_link_rst_n) begin
+    if (!core_link_rst_n) begin
+      core_req <= 1'b0;
+    end else if (!target_pix) begin
+      core_req <= raise | (core_req & !drop);
+    end
+  end
+
+  always_ff @(posedge clk or negedge pix_link_rst_n) begin
+    if (!pix_link_rst_n) begin
+      pix_req <= 1'b0;
+    end else if (target_pix) begin
+      pix_req <= raise | (pix_req & !drop);
+    end
+  end
+
+endmodule
+
+`default_nettype wire
