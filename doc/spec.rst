@@ -265,11 +265,21 @@ Mapping
 
 - 64 lines in 16 sets of 4 ways; a line is one tile; tags ``{face, ex, ey}``
   and valid bits in flip-flops.
-- Set index: ``set = ex[3:0] ^ alpha(ey[3:0])`` with
-  ``alpha(y) = {y[2:0], 1'b0} ^ {2'b00, y[3], y[3]}`` (multiplication by
-  ``x`` in GF(16) with ``x^4 + x + 1``). Lines along either axis and along the
-  diagonal then spread over all 16 sets. Coordinates are taken in two's
-  complement.
+- Set index: ``set = ex[3:0] ^ (M ey[3:0])`` over GF(2), where ``ey``
+  bits 0 to 3 contribute the columns 4, 12, 2 and 7::
+
+      set[0] = ex[0] ^ ey[3]
+      set[1] = ex[1] ^ ey[2] ^ ey[3]
+      set[2] = ex[2] ^ ey[0] ^ ey[1] ^ ey[3]
+      set[3] = ex[3] ^ ey[1]
+
+  Coordinates are taken in two's complement. ``M`` and ``M + I`` are
+  invertible, so 16 consecutive tiles along either axis or along a diagonal
+  fall in 16 different sets, and the matrix was chosen by enumerating all
+  20,160 invertible candidates against lines of every slope (``model/analysis.py``):
+  it keeps the fullest set at 7 ways for any line of 64 tiles, against 12 for
+  the GF(16) product first planned, which put every tile ``(2k, k)`` in one
+  set.
 - Bank of extended texel ``(x, y)``: ``((x + 2 y[1]) mod 4) + 4 y[0]``. Word:
   ``{line[5:0], y[2:1], x[2]}``. A 4x2 block of taps then falls in eight
   different banks.
@@ -1092,3 +1102,44 @@ reset, insertion delay, skew, hold-buffer area by mode and corner, and the
 floorplan rules (utilization, keep-outs, pin sides, macro orientation, chains
 and routing layers). The model's analysis enumerates reads per footprint over
 the edge table and the set spread of the workload's tiles.
+
+Edge table
+----------
+
+The table below is derived by the reference model from the fold in
+*Face edges* and checked for face sizes 8, 16, 64 and 512. An extended
+texel ``(x, y)`` beyond one side of a face is the neighbour texel
+``(x', y')``. The sides are left (``x < 0``), right (``x >= N``), top
+(``y < 0``) and bottom (``y >= N``). Every extended tile of a side maps onto
+one aligned 8x8 tile of the neighbour, whose texels are placed by the fill
+order code ``{swap, flip_x, flip_y}`` of *Extended tiles*. The codes that
+occur are 000, 011, 101 and 110.
+
+====  ======  =========  ========================  =======
+face  side    neighbour  neighbour texel (x', y')  code
+====  ======  =========  ========================  =======
++X    left    +Z         ``(N+x, y)``              ``000``
++X    right   -Z         ``(x-N, y)``              ``000``
++X    top     +Y         ``(N+y, N-x-1)``          ``110``
++X    bottom  -Y         ``(2N-y-1, x)``           ``101``
+-X    left    -Z         ``(N+x, y)``              ``000``
+-X    right   +Z         ``(x-N, y)``              ``000``
+-X    top     +Y         ``(-y-1, x)``             ``101``
+-X    bottom  -Y         ``(y-N, N-x-1)``          ``110``
++Y    left    -X         ``(y, -x-1)``             ``110``
++Y    right   +X         ``(N-y-1, x-N)``          ``101``
++Y    top     -Z         ``(N-x-1, -y-1)``         ``011``
++Y    bottom  +Z         ``(x, y-N)``              ``000``
+-Y    left    -X         ``(N-y-1, N+x)``          ``101``
+-Y    right   +X         ``(y, 2N-x-1)``           ``110``
+-Y    top     +Z         ``(x, N+y)``              ``000``
+-Y    bottom  -Z         ``(N-x-1, 2N-y-1)``       ``011``
++Z    left    -X         ``(N+x, y)``              ``000``
++Z    right   +X         ``(x-N, y)``              ``000``
++Z    top     +Y         ``(x, N+y)``              ``000``
++Z    bottom  -Y         ``(x, y-N)``              ``000``
+-Z    left    +X         ``(N+x, y)``              ``000``
+-Z    right   -X         ``(x-N, y)``              ``000``
+-Z    top     +Y         ``(N-x-1, -y-1)``         ``011``
+-Z    bottom  -Y         ``(N-x-1, 2N-y-1)``       ``011``
+====  ======  =========  ========================  =======
