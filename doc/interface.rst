@@ -234,7 +234,8 @@ The read side takes one word for each active pixel. It checks that a word has
 the first active pixel of each line. It enters resynchronisation when the FIFO
 is empty at an active pixel, when a word's ``sof`` or ``sol`` does not match
 the position, when the display is turned on, and when it sees a core reset.
-Each entry sets ``VID_STATUS.underflow``, and further empty pixels within
+An empty FIFO or a mismatched word sets ``VID_STATUS.underflow``; turning
+the display on and a core reset do not. Further empty pixels within
 resynchronisation do not set it again. In resynchronisation the outputs keep
 their timing with ``vid_rgb`` at 0, and the read side discards words, also in
 blanking, until a word with ``sof``. It keeps that word for the first active

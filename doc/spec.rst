@@ -459,8 +459,8 @@ Frames and the display (contract)
 - The read side of the FIFO takes one word per active pixel. When the FIFO is
   empty at an active pixel, or a word's ``sol``/``sof`` does not match the
   position, the display outputs black, sets ``VID_STATUS.underflow``, and
-  enters resynchronisation. So does a display turned on, and a core reset seen
-  by the pixel side. In resynchronisation the read side outputs black and
+  enters resynchronisation. A display turned on, and a core reset seen by the
+  pixel side, enter resynchronisation too, without setting the flag. In resynchronisation the read side outputs black and
   discards words, also in blanking, until a word with ``sof``, which it keeps
   for the first active pixel of the next frame.
 

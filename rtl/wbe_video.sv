@@ -131,7 +131,6 @@ module wbe_video (
   wire expected    = head_valid & (head_sol == first_pixel) & (head_sof == (first_pixel & first_line));
 
   logic resync;
-  logic restart;                        // a core reset awaits its underflow flag
 
   wire show    = active & (resync ? (frame_first & head_valid & head_sof) : expected);
   wire miss    = active & !resync & !expected;
@@ -145,10 +144,8 @@ module wbe_video (
 
   always_ff @(posedge video_clk or negedge video_rst_n) begin
     if (!video_rst_n) begin
-      resync  <= 1'b1;
-      restart <= 1'b1;
+      resync <= 1'b1;
     end else begin
-      restart <= 1'b0;
       if (start | miss) begin
         resync <= 1'b1;
       end else if (show) begin
@@ -173,7 +170,7 @@ module wbe_video (
       vid_vs      <= live & (v_phase == SYNC);
       vid_de      <= active;
       frame_token <= start | (live & blank_start);
-      underflow   <= start | (live & restart) | miss;
+      underflow   <= miss;
     end
   end
 
