@@ -70,6 +70,24 @@ module wbe_regs (
   wire accept = req_seen & !ack & !curve_wait;
   wire store  = accept & req_write;
 
+  // DRAIN WINDOW
+
+  // Pixels inside the front end are not in engine_busy, so busy is kept for
+  // 40 cycles after it falls: longer than the front end's 27 stages, which
+  // only hold while the cache is busy anyway.
+  logic [5:0] drain_count;
+  wire        busy = engine_busy | (drain_count != '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_count <= '0;
+    end else if (engine_busy) begin
+      drain_count <= 6'd40;
+    end else if (drain_count != '0) begin
+      drain_count <= drain_count - 6'd1;
+    end
+  end
+
   // DECODE
 
   wire       low_page   = req_addr[14:7] == '0;
@@ -77,7 +95,7 @@ module wbe_regs (
   wire       color_page = req_addr[14:10] == 5'b00001;
   wire       color_ok   = color_page & (req_addr[5:4] != 2'b11);
   wire       curve_page = (req_addr[14:11] == 4'd2) | (req_addr[14:11] == 4'd3) | (req_addr[14:11] == 4'd4);
-  wire       curve_ok   = curve_page & !cfg_enable & !engine_busy;
+  wire       curve_ok   = curve_page & !cfg_enable & !busy;
 
   wire select_ctrl       = low_page & (word == 5'd0);
   wire select_status     = low_page & (word == 5'd1);
@@ -294,7 +312,7 @@ module wbe_regs (
     end else begin
       case (word)
         5'd0:    read_value[0]     = cfg_enable;
-        5'd1:    read_value        = {23'd0, axi_error_flag, 7'd0, engine_busy};
+        5'd1:    read_value        = {23'd0, axi_error_flag, 7'd0, busy};
         5'd2:    read_value[8]     = irq_enable;
         5'd3:    read_value        = {6'd0, cfg_frame_h, 5'd0, cfg_frame_w};
         5'd4:    read_value[31:10] = cfg_grid_base;
