@@ -1,4 +1,4 @@
-// AXI4 read manager for grid rows and texel tile fills, one ID, in order.
+// AXI4 read manager for grid rows and tile fills, with one ID and in order.
 `default_nettype none
 
 module wbe_axi_rd (

@@ -1,4 +1,4 @@
-// Texel tap alignment: two bank reads into 16 taps in footprint order, with the cube corner value.
+// Aligns the two bank reads of a footprint into 16 taps and adds the cube corner value.
 `default_nettype none
 
 module wbe_tap_align (

@@ -1,4 +1,4 @@
-// Texel tile cache: tag probe, footprint and fill queues, and the schedule of the eight banks.
+// Texel tile cache with its footprint queue, fill gather and bank schedule.
 `default_nettype none
 
 module wbe_tex_cache (
@@ -77,7 +77,7 @@ module wbe_tex_cache (
     output logic         engine_busy
 );
 
-    localparam int QUEUE_DEPTH = 16;
+    localparam int QUEUE_DEPTH = 32;       // covers a read latency of 39 cycles
     localparam int MISS_DEPTH  = 8;
 
     typedef struct packed {
@@ -97,9 +97,14 @@ module wbe_tex_cache (
         logic [3:0]  corner_b;
     } pixel_t;
 
-    // set index, ex xor (ey times x in GF(16) modulo x^4 + x + 1)
+    // set index, ex xor (M ey) over GF(2)
     function automatic logic [3:0] set_index(input logic [3:0] tile_x, input logic [3:0] tile_y);
-        return tile_x ^ {tile_y[2:0], 1'b0} ^ {2'b00, tile_y[3], tile_y[3]};
+        logic [3:0] mixed;
+        mixed[0] = tile_y[3];
+        mixed[1] = tile_y[2] ^ tile_y[3];
+        mixed[2] = tile_y[0] ^ tile_y[1] ^ tile_y[3];
+        mixed[3] = tile_y[1];
+        return tile_x ^ mixed;
     endfunction
 
     // recency bit of a way pair, set while the lower way is the older
@@ -249,13 +254,13 @@ module wbe_tex_cache (
     logic [63:0]       line_valid;
     logic [63:0]       line_present;
     logic [63:0][12:0] line_tag;
-    logic [63:0][4:0]  line_pins;
+    logic [63:0][5:0]  line_pins;
     logic [63:0]       line_pinned;
     logic [15:0][5:0]  set_order;
 
     always_comb
         for (int line = 0; line < 64; line++)
-            line_pinned[line] = line_pins[line] != 5'd0;
+            line_pinned[line] = line_pins[line] != 6'd0;
 
     // TAG LOOKUP
     // The four tiles of a footprint always fall into four different sets.
@@ -313,6 +318,8 @@ module wbe_tex_cache (
     // COMMIT
     logic [4:0]      queue_write;
     logic [4:0]      queue_read;
+    logic            write_lap;
+    logic            read_lap;
     logic            queue_empty;
     logic            queue_full;
     logic [3:0]      miss_write;
@@ -323,8 +330,8 @@ module wbe_tex_cache (
     logic [3:0][5:0] tile_line;
     logic            tiles_ready;
 
-    assign queue_empty = queue_write == queue_read;
-    assign queue_full  = queue_write == (queue_read ^ 5'h10);
+    assign queue_empty = queue_write == queue_read && write_lap == read_lap;
+    assign queue_full  = queue_write == queue_read && write_lap != read_lap;
     assign miss_count  = miss_write - miss_head;
     assign miss_room   = miss_count <= 4'(MISS_DEPTH - 4);
 
@@ -341,7 +348,7 @@ module wbe_tex_cache (
                          && (!probe_pixel.sof || queue_empty);
 
     // ISSUE HEAD
-    logic [3:0]      head;
+    logic [4:0]      head;
     logic [3:0]      head_need;
     logic [3:0][5:0] head_line;
     pixel_t          head_pixel;
@@ -358,7 +365,7 @@ module wbe_tex_cache (
     logic [3:0][5:0] queue_line  [QUEUE_DEPTH];
     logic [3:0]      queue_need  [QUEUE_DEPTH];
 
-    assign head       = queue_read[3:0];
+    assign head       = queue_read;
     assign head_need  = queue_need[head];
     assign head_line  = queue_line[head];
     assign head_pixel = queue_pixel[head];
@@ -401,7 +408,7 @@ module wbe_tex_cache (
                 line_valid[line]   <= (line_valid[line] && !(commit && probe_pixel.sof)) || line_alloc[line];
                 line_present[line] <= (line_present[line] && !line_alloc[line])
                                       || (fill_complete && fill_line == 6'(line));
-                line_pins[line]    <= line_pins[line] + {4'd0, line_pin_add[line]} - {4'd0, line_pin_drop[line]};
+                line_pins[line]    <= line_pins[line] + {5'd0, line_pin_add[line]} - {5'd0, line_pin_drop[line]};
             end
         end
     end
@@ -428,19 +435,25 @@ module wbe_tex_cache (
         if (!rst_n) begin
             queue_write <= '0;
             queue_read  <= '0;
+            write_lap   <= 1'b0;
+            read_lap    <= 1'b0;
         end else begin
-            if (commit)
-                queue_write <= queue_write + 5'd1;
-            if (issue_first)
-                queue_read <= queue_read + 5'd1;
+            if (commit) begin
+                queue_write <= (queue_write == 5'(QUEUE_DEPTH - 1)) ? 5'd0 : queue_write + 5'd1;
+                write_lap   <= write_lap ^ (queue_write == 5'(QUEUE_DEPTH - 1));
+            end
+            if (issue_first) begin
+                queue_read <= (queue_read == 5'(QUEUE_DEPTH - 1)) ? 5'd0 : queue_read + 5'd1;
+                read_lap   <= read_lap ^ (queue_read == 5'(QUEUE_DEPTH - 1));
+            end
         end
     end
 
     always_ff @(posedge clk) begin
         if (commit) begin
-            queue_pixel[queue_write[3:0]] <= probe_pixel;
-            queue_line[queue_write[3:0]]  <= tile_line;
-            queue_need[queue_write[3:0]]  <= probe_need;
+            queue_pixel[queue_write] <= probe_pixel;
+            queue_line[queue_write]  <= tile_line;
+            queue_need[queue_write]  <= probe_need;
         end
     end
 
