@@ -314,6 +314,22 @@ signal ``hold`` stops every upstream stage in the same cycle. It is computed
 from registered state alone: footprint queue nearly full, miss queue full, or
 all ways of a needed set pinned.
 
+The footprint queue holds 32 footprints and the miss queue 8 tiles. A
+footprint with a miss is queued only while the miss queue has four entries
+free. ``hold`` is a flip-flop: a footprint accepted in one cycle is probed in
+the next, which also decides ``hold`` for the cycle after, and since
+footprints come at most every second cycle one probe register is enough.
+While ``hold`` is high the front end keeps three things running, because
+freezing them would lose data already on its way: the frame-token flag, and
+the interpolator's read tracker and the registers that catch node-memory data.
+
+The queue lets the probe run 64 cycles ahead of the banks. A line that enters
+a new tile row misses on each of up to 30 tiles and loses about
+``L + 44 - 2Q`` cycles on each, with ``Q = 32`` and ``L`` the read latency
+from the address handshake to the first beat. The per-line budget therefore
+holds for a read latency of up to 39 core cycles (312 ns), which the
+integration notes ask of the memory system.
+
 Latency
 ~~~~~~~
 
@@ -328,10 +344,10 @@ n+1    second bank read (rows y0+2, y0+3) at the bank pins
 n+2    first read data in the wrappers' output registers
 n+3    second read data in the output registers
 n+4    16 aligned taps with the corner value (``tp_*``)
-n+5    horizontal filter, rows 0 and 1 (8 taps a cycle)
-n+6    horizontal filter, rows 2 and 3
-n+7    vertical filter, products
-n+8    vertical filter, sum and clamp
+n+5    taps in the filter's local registers; weights
+n+6    horizontal filter, rows 0 and 1 (8 taps a cycle)
+n+7    horizontal filter, rows 2 and 3; vertical rows 0 and 1 summed
+n+8    vertical rows 2 and 3 added, shifted and clamped
 n+9    blend
 n+10   colour matrix, products
 n+11   colour matrix, sum, offset and clamp; curve index
@@ -344,8 +360,10 @@ n+16   FIFO word at the FIFO memory pins (``px_valid``)
 
 Each row names what registers hold during that cycle. The logic between two
 rows is one cycle of combinational work.
-The limit is 18 cycles. Rows 0-1 and 2-3 of the horizontal filter may instead
-be done in one cycle each as the data arrives; the total stays 16.
+The limit is 18 cycles. The taps get a cycle of their own into the filter,
+because the row select and a multiply did not fit one 8 ns stage at the slow
+corner (5.75 ns of logic); the vertical products overlap the second
+horizontal pair to win the cycle back.
 
 Register map (contract)
 -----------------------
