@@ -71,13 +71,22 @@ module wbe_apb (
     .q     (pix_ack_seen)
   );
 
-  // Reset copies assert asynchronously, so the state machine reads them synchronized
+  // Reset copies assert asynchronously, so the state machine reads them
+  // synchronized. The synchronizer carries "in reset" so that it clears to
+  // ready with PRESETn: an access right after PRESETn must not be refused,
+  // and the request flops already clear with the far side's reset copy.
+  logic core_down_seen;
+  logic pix_down_seen;
+
   wbe_sync #(.WIDTH(2)) u_ready_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({core_up, pix_up}),
-    .q     ({core_ready, pix_ready})
+    .d     ({!core_up, !pix_up}),
+    .q     ({core_down_seen, pix_down_seen})
   );
+
+  assign core_ready = !core_down_seen;
+  assign pix_ready  = !pix_down_seen;
 
   wbe_sync #(.WIDTH(2)) u_irq_sync (
     .clk   (clk),
