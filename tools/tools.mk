@@ -1,0 +1,26 @@
+# TOOLS
+SYNTH = gatesyn
+PNR = laypnr
+SIM = poppy
+EQUIV = eqcheck
+OPENROAD = openroad
+
+export TOOL_THREADS ?= 8
+
+# STAGE COMMANDS
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+PNR_RUN = $(PNR) -no_splash -exit -threads $(TOOL_THREADS)
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -no_init -exit
+
+# Hooks are sourced by the stages where a step needs a command of the router's own
+export FLOW_HOOKS = tools/hooks
+
+SYNTH_TOOL_FILES = tools/synth.tcl tools/tools.mk
+PNR_TOOL_FILES = tools/tools.mk $(wildcard tools/hooks/*.tcl)
+
+tool-versions:
+	@$(SYNTH) --version
+	@$(PNR) --version
+	@$(SIM) --version
+	@$(EQUIV) --version
+	@$(OPENROAD) -version
