@@ -1,0 +1,95 @@
+# KIT
+# The technology and cell views are the kit flow platform's, which sign-off reads. The memories' views are the
+# PDK's own, whose Liberty states the output load limit that the platform's copy of the 256x64 view lacks.
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+                RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+export TECH_LEF = $(PLATFORM)/lef/sg13g2_tech.lef
+export CELL_LEF = $(PLATFORM)/lef/sg13g2_stdcell.lef
+export MACRO_LEFS = $(foreach macro,$(MACROS),$(SRAM)/lef/$(macro).lef)
+
+# The cells' library comes first, because its units are the session's
+export SLOW_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+export TYP_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
+export FAST_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                   $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
+
+# Layer resistance and capacitance of the kit's own flow set-up
+export RC_SETUP = $(PLATFORM)/setRC.tcl
+
+# DESIGN
+export DESIGN = wbe
+export RTL_FILES = $(sort $(wildcard rtl/*.sv))
+export FUNC_SDC = constraints/func.sdc
+
+# SYNTHESIS
+# Scan twins come from the swap after the floorplan, clock gates only from the RTL
+export SYNTH_DONT_USE = sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* \
+                        sg13g2_dlygate* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp
+
+# FLOORPLAN
+export CORE_UTILIZATION = 62
+export CORE_ASPECT = 1.6
+# Die edge to core, for the pins
+export CORE_MARGIN = 15.12
+export DIE_AREA_MAX = 7000000
+export SITE = CoreSite
+export ROW_HEIGHT = 3.78
+export SITE_WIDTH = 0.48
+export SCAN_TWINS = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
+                    sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+
+# MACROS
+export MACRO_HALO_PINS = 40
+export MACRO_HALO = 20
+export MACRO_CHANNEL = 40
+export MACRO_ORIENTATIONS = R0 MX MY R180
+# Rows between the bank rows' halos for the output registers, tap alignment and bank addresses. With 140 um
+# the alignment spilled over the banks and clk_core missed by 1.9 ns at placement.
+export SPINE_ROOM = 300
+# Rows between the FIFO's halo and the curves' for the FIFO write and video logic
+export COLUMN_GAP = 120
+
+# PINS
+export PINS_NORTH = clk_core core_rst_n m_axi_*
+export PINS_EAST = clk_pix pix_rst_n vid_*
+export PINS_WEST = PCLK PRESETn P* irq scan_clk scan_en scan_in* scan_out* test_mode
+export PIN_LAYER_NORTH = Metal2
+export PIN_LAYER_SIDE = Metal3
+
+# POWER GRID
+export RAIL_WIDTH = 0.44
+export STRAP_LAYER = TopMetal1
+export STRAP_WIDTH = 2.2
+export STRAP_PITCH = 50.4
+export STRAP_OFFSET = 12.6
+export MACRO_STRAP_LAYER = Metal5
+export MACRO_STRAP_WIDTH = 1.8
+export MACRO_STRAP_PITCH = 12.6
+
+# PLACEMENT
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PLACE_DENSITY = 0.66
+# Delay cells are kept for hold repair behind the clock tree
+export PNR_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dlygate* \
+                      sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
+# Room for the clock tree and hold buffers after placement
+export PLACED_UTILIZATION_MAX = 72
+
+# SCAN
+export SCAN_CHAINS = 16
+export SCAN_CHAIN_MAX = 1400
+export SCAN_LOCKUP = sg13g2_dllrq_1
+export SCAN_TIE_HIGH = sg13g2_tiehi L_HI
+# First stages of the data and reset synchronizers, where no chain may end
+export SYNC_FIRST_STAGE = *.meta*
+
+# REPORTS
+export STALL_NET = u_tex_cache.hold

@@ -1,0 +1,3 @@
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty $lib
+}
