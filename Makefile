@@ -55,3 +55,8 @@ picture: place
 check-floorplan: place
 	python3 flow/check_floorplan.py --config flow/config.mk --def $(BUILD)/place/$(DESIGN).def \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	python3 scripts/ci.py

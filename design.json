@@ -30,23 +30,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.0, "target_ns": 8.0},
-    {"port": "clk_pix", "period_ns": 15.384, "target_ns": 15.384},
-    {"port": "PCLK", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "clk_pix",
+      "period_ns": 15.384,
+      "target_ns": 15.384
+    },
+    {
+      "port": "PCLK",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "pix_rst_n", "active": "low", "sync": false},
-    {"port": "PRESETn", "active": "low", "sync": false}
+    {
+      "port": "pix_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "PRESETn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "wbe_tb",
-    "files": [],
+    "files": [
+      "tb/wbe_tb_pkg.sv",
+      "tb/wbe_tb_apb_requester.sv",
+      "tb/wbe_tb_axi_memory.sv",
+      "tb/wbe_tb_video_checker.sv",
+      "tb/wbe_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=edges",
+      "+test=cache",
+      "+test=axi",
+      "+test=apb",
+      "+test=reset_core",
+      "+test=reset_pix",
+      "+test=reset_apb",
+      "+test=reset_all",
+      "+test=display",
+      "+test=underflow",
+      "+test=color"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/wbe_model.py",
@@ -57,7 +106,18 @@
     "RM_IHPSG13_2P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_band_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_band_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+"""Continuous-integration steps: each is a command that must exit 0."""
+import subprocess
+import sys
+import time
+
+CONFIG = "signoff/wbe.toml"
+
+STEPS = [
+    ("lock, design and bench",
+     ["signoff", "run", CONFIG, "--only", "lock,design,bench,mutants",
+      "--out", "build/signoff/ci_function"]),
+    ("flow through placement", ["make", "place"]),
+    ("floorplan and scan targets", ["make", "check-floorplan"]),
+    ("early sign-off on the placed layout",
+     ["signoff", "run", CONFIG, "--early", "build/place/wbe.def",
+      "--out", "build/signoff/ci_early"]),
+]
+
+
+def main():
+    passed = 0
+    failed = []
+    for name, command in STEPS:
+        print(f"=== {name}: {' '.join(command)}", flush=True)
+        start = time.time()
+        result = subprocess.run(command)
+        minutes = (time.time() - start) / 60
+        verdict = "passed" if result.returncode == 0 else f"failed (exit {result.returncode})"
+        print(f"=== {name}: {verdict} in {minutes:.1f} min", flush=True)
+        if result.returncode == 0:
+            passed += 1
+        else:
+            failed.append(name)
+    for name in failed:
+        print(f"FAILED: {name}")
+    print(f"{passed} passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
