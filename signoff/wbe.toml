@@ -40,3 +40,42 @@ name = ["core_rst_n", "pix_rst_n", "PRESETn", "m_axi_*", "vid_*", "PSEL", "PENAB
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_out_fifo.write_gray", "u_out_fifo.read_gray"]
+reason = "FIFO pointers in Gray code, one bit changes per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.core_req", "u_apb.pix_req", "u_regs.ack", "u_pix_regs.ack"]
+reason = "four-phase request and acknowledge of the APB handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.irq", "u_pix_regs.irq", "u_pix_regs.token_toggle"]
+reason = "registered interrupt levels and the frame token toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_write"]
+reason = "request held from before req rises until ack is seen; taken only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rsp_rdata", "u_regs.rsp_error", "u_pix_regs.rsp_rdata", "u_pix_regs.rsp_error"]
+reason = "response held from before ack rises until the next request; taken only once the synchronized ack is seen"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "pix_rst_n", "PRESETn"]
+reason = "asynchronous assertion, release through each domain's own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "pix_rst_n", "PRESETn"]
+reason = "test_mode bypasses the reset synchronizers in shift, where the tester holds every reset inactive"
