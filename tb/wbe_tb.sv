@@ -1,0 +1,1348 @@
+`timescale 1ns/1ps
+
+module wbe_tb;
+
+  import wbe_tb_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [15:0] CTRL = 16'h0000;
+  localparam logic [15:0] STATUS = 16'h0004;
+  localparam logic [15:0] IRQ_ENABLE = 16'h0008;
+  localparam logic [15:0] FRAME_SIZE = 16'h000C;
+  localparam logic [15:0] GRID_BASE = 16'h0010;
+  localparam logic [15:0] FACE_SIZE = 16'h0014;
+  localparam logic [15:0] FACE_BASE0 = 16'h0020;
+  localparam logic [15:0] BAND_CYCLES = 16'h0040;
+  localparam logic [15:0] BAND_CYCLES_MAX = 16'h0044;
+  localparam logic [15:0] FILL_COUNT = 16'h0048;
+  localparam logic [15:0] FRAME_COUNT = 16'h004C;
+  localparam logic [15:0] COLOR = 16'h0400;
+  localparam logic [15:0] CURVE_R = 16'h1000;
+  localparam logic [15:0] VID_CTRL = 16'h8000;
+  localparam logic [15:0] VID_STATUS = 16'h8004;
+  localparam logic [15:0] VID_IRQ_ENABLE = 16'h8008;
+  localparam logic [15:0] FIFO_LOW_WATER = 16'h800C;
+  localparam logic [15:0] H_TIMING1 = 16'h8010;
+  localparam logic [15:0] H_TIMING2 = 16'h8014;
+  localparam logic [15:0] V_TIMING1 = 16'h8018;
+  localparam logic [15:0] V_TIMING2 = 16'h801C;
+
+  localparam logic [31:0] BUSY = 32'h0000_0001;
+  localparam logic [31:0] AXI_ERROR = 32'h0000_0100;
+  localparam logic [31:0] FRAME_SIZE_RESET = 32'h0300_0400;
+  localparam logic [31:0] H_TIMING1_RESET = 32'h0018_0400;
+  localparam logic [31:0] H_TIMING2_RESET = 32'h00A0_0088;
+  localparam logic [31:0] V_TIMING1_RESET = 32'h0003_0300;
+  localparam logic [31:0] V_TIMING2_RESET = 32'h001D_0006;
+  localparam logic [31:0] TIMING_MASK = 32'h07FF_07FF;
+
+  localparam int REG_WORDS = 4096;
+  localparam int READY_CYCLES = 21;   // setup phase and 20 cycles to PREADY
+
+  // CLOCKS AND RESETS
+  real core_period = 8.0;
+  localparam real PIX_PERIOD = 15.384;
+  localparam real APB_PERIOD = 20.0;
+  localparam real SCAN_PERIOD = 40.0;
+
+  // shortest reset pulses
+  localparam real CORE_RESET_NS = 60.0;
+  localparam real PIX_RESET_NS = 60.0;
+  localparam real APB_RESET_NS = 100.0;
+
+  logic clk_core = 1'b0;
+  logic clk_pix = 1'b0;
+  logic PCLK = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic pix_rst_n = 1'b1;
+  logic PRESETn = 1'b1;
+
+  // shift mode is simulated elsewhere
+  logic scan_clk = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #1.7;
+    forever #(PIX_PERIOD / 2.0) clk_pix = ~clk_pix;
+  end
+
+  initial begin
+    #3.1;
+    forever #(APB_PERIOD / 2.0) PCLK = ~PCLK;
+  end
+
+  // scan_clk runs, but test_mode stays low in every run
+  initial begin
+    #5.3;
+    forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+  end
+
+  // DESIGN
+  logic        m_axi_arvalid;
+  logic        m_axi_arready;
+  logic [31:0] m_axi_araddr;
+  logic [7:0]  m_axi_arlen;
+  logic        m_axi_rvalid;
+  logic        m_axi_rready;
+  logic [63:0] m_axi_rdata;
+  logic [1:0]  m_axi_rresp;
+  logic        m_axi_rlast;
+  logic [29:0] vid_rgb;
+  logic        vid_hs;
+  logic        vid_vs;
+  logic        vid_de;
+  logic        PSEL;
+  logic        PENABLE;
+  logic        PWRITE;
+  logic [15:0] PADDR;
+  logic [31:0] PWDATA;
+  logic [31:0] PRDATA;
+  logic        PREADY;
+  logic        PSLVERR;
+  logic        irq;
+  int          pattern;
+
+  wbe dut (
+    .clk_core      (clk_core),
+    .core_rst_n    (core_rst_n),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .clk_pix       (clk_pix),
+    .pix_rst_n     (pix_rst_n),
+    .vid_rgb       (vid_rgb),
+    .vid_hs        (vid_hs),
+    .vid_vs        (vid_vs),
+    .vid_de        (vid_de),
+    .PCLK          (PCLK),
+    .PRESETn       (PRESETn),
+    .PSEL          (PSEL),
+    .PENABLE       (PENABLE),
+    .PWRITE        (PWRITE),
+    .PADDR         (PADDR),
+    .PWDATA        (PWDATA),
+    .PRDATA        (PRDATA),
+    .PREADY        (PREADY),
+    .PSLVERR       (PSLVERR),
+    .irq           (irq),
+    .scan_clk      (scan_clk),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // BENCH MODULES
+  wbe_tb_apb_requester u_apb (
+    .PCLK    (PCLK),
+    .PRESETn (PRESETn),
+    .PSEL    (PSEL),
+    .PENABLE (PENABLE),
+    .PWRITE  (PWRITE),
+    .PADDR   (PADDR),
+    .PWDATA  (PWDATA),
+    .PRDATA  (PRDATA),
+    .PREADY  (PREADY),
+    .PSLVERR (PSLVERR)
+  );
+
+  wbe_tb_axi_memory u_memory (
+    .clk     (clk_core),
+    .rst_n   (core_rst_n),
+    .pattern (pattern),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast)
+  );
+
+  wbe_tb_video_checker u_checker (
+    .clk     (clk_pix),
+    .rst_n   (pix_rst_n),
+    .de      (vid_de),
+    .hs      (vid_hs),
+    .vs      (vid_vs),
+    .rgb     (vid_rgb),
+    .pattern (pattern)
+  );
+
+  // FAILURES AND WATCHDOG
+  string test = "";
+  int errors = 0;
+  bit finished = 1'b0;
+  real watchdog_ns = 0.0;
+  int error_limit = 25;
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL %0.1f ns %s: %s", $realtime, test, message);
+    errors++;
+  endfunction
+
+  function automatic int failures();
+    return errors + u_apb.errors + u_memory.errors + u_checker.errors;
+  endfunction
+
+  function automatic string pick(input bit condition, input string chosen, input string other);
+    return condition ? chosen : other;
+  endfunction
+
+  task automatic finish_run();
+    if (!finished) begin
+      finished = 1'b1;
+      u_checker.report_frame();
+      if (failures() == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d failures in %s", failures(), test);
+      $finish;
+    end
+    wait (1'b0);
+  endtask
+
+  initial begin
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
+    fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+  always @(posedge PCLK)
+    if (!finished && failures() > error_limit) begin
+      fail("too many failures, run stopped");
+      finish_run();
+    end
+
+  // APB outputs during PRESETn
+  bit bridge_live = 1'b0;
+  always @(posedge PCLK)
+    if (bridge_live && !PRESETn && {PREADY, PSLVERR, irq} !== 3'b000)
+      fail($sformatf("PREADY %b PSLVERR %b irq %b during PRESETn", PREADY, PSLVERR, irq));
+
+  // APB ACCESS
+  task automatic note_write(input logic [15:0] address, input logic [31:0] data);
+    case (address)
+      H_TIMING1: begin
+        u_checker.h_active = int'(data[10:0]);
+        u_checker.h_front = int'(data[26:16]);
+      end
+      H_TIMING2: begin
+        u_checker.h_sync = int'(data[10:0]);
+        u_checker.h_back = int'(data[26:16]);
+      end
+      V_TIMING1: begin
+        u_checker.v_active = int'(data[10:0]);
+        u_checker.v_front = int'(data[26:16]);
+      end
+      V_TIMING2: begin
+        u_checker.v_sync = int'(data[10:0]);
+        u_checker.v_back = int'(data[26:16]);
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic pixel_defaults();
+    note_write(H_TIMING1, H_TIMING1_RESET);
+    note_write(H_TIMING2, H_TIMING2_RESET);
+    note_write(V_TIMING1, V_TIMING1_RESET);
+    note_write(V_TIMING2, V_TIMING2_RESET);
+  endtask
+
+  task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                        output logic [31:0] read_data, output bit error);
+    bit aborted;
+    u_apb.access(write, address, data, read_data, error, aborted);
+    if (aborted) begin
+      fail($sformatf("access to %h did not complete", address));
+      error = 1'b1;
+    end else if (u_apb.last_cycles > READY_CYCLES) begin
+      fail($sformatf("access to %h took %0d PCLK cycles", address, u_apb.last_cycles));
+    end
+    if (write && !error)
+      note_write(address, data);
+  endtask
+
+  task automatic write_reg(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    access(1'b1, address, data, unused, error);
+    if (error)
+      fail($sformatf("write of %h to %h ended with PSLVERR", data, address));
+  endtask
+
+  task automatic read_reg(input logic [15:0] address, output logic [31:0] data);
+    bit error;
+    access(1'b0, address, '0, data, error);
+    if (error)
+      fail($sformatf("read of %h ended with PSLVERR", address));
+  endtask
+
+  task automatic check_reg(input logic [15:0] address, input logic [31:0] expected,
+                           input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    read_reg(address, data);
+    if (((data ^ expected) & mask) != '0)
+      fail($sformatf("%s: %h reads %h, expected %h under mask %h", what, address, data, expected, mask));
+  endtask
+
+  task automatic expect_refused(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                input string what);
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    u_apb.access(write, address, data, read_data, error, aborted);
+    if (aborted)
+      fail($sformatf("%s: access to %h did not complete", what, address));
+    else if (u_apb.last_cycles > READY_CYCLES)
+      fail($sformatf("%s: access to %h took %0d PCLK cycles", what, address, u_apb.last_cycles));
+    else if (!error)
+      fail($sformatf("%s: access to %h not refused with PSLVERR", what, address));
+    else if (!write && read_data != '0)
+      fail($sformatf("%s: refused read of %h returned %h", what, address, read_data));
+  endtask
+
+  task automatic wait_irq(input logic level, input string what);
+    int cycles;
+    cycles = 0;
+    while (irq !== level && cycles < 40) begin
+      @(posedge PCLK);
+      cycles++;
+    end
+    if (irq !== level)
+      fail($sformatf("%s: irq is %b, expected %b", what, irq, level));
+  endtask
+
+  // CASES
+  logic [31:0] params [16];
+  logic [47:0] regs [REG_WORDS];
+  string case_name = "";
+  int width = 0;
+  int height = 0;
+  int lines = 0;
+  int frames = 0;
+
+  task automatic require_file(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot read %s", path));
+      finish_run();
+    end
+    $fclose(handle);
+  endtask
+
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    require_file({folder, "params.hex"});
+    require_file({folder, "regs.hex"});
+    require_file({folder, "grid.hex"});
+    require_file({folder, "expect.hex"});
+
+    for (int i = 0; i < 16; i++)
+      params[i] = '0;
+    for (int i = 0; i < REG_WORDS; i++)
+      regs[i] = '0;
+    $readmemh({folder, "params.hex"}, params);
+    $readmemh({folder, "regs.hex"}, regs);
+    u_memory.load(folder, params);
+    u_checker.load(folder, params);
+
+    case_name = name;
+    width = int'(params[0]);
+    height = int'(params[1]);
+    lines = int'(params[2]);
+    frames = int'(params[12]);
+    u_checker.idle_mode = IGNORE;
+    $display("case %s: %0dx%0d, %0d lines of %0d frames checked, faces of %0d texels, pattern %0d",
+             name, width, height, lines, frames, 1 << params[3], params[11]);
+  endtask
+
+  // Timing for a case that brings none. Short blanking keeps small frames
+  // quick, and the back porch and vertical blanking leave room for misses.
+  task automatic program_timing();
+    int back;
+    int total;
+    int blank_lines;
+    if (width == 1024 && height == 768) begin
+      write_reg(H_TIMING1, H_TIMING1_RESET);
+      write_reg(H_TIMING2, H_TIMING2_RESET);
+      write_reg(V_TIMING1, V_TIMING1_RESET);
+      write_reg(V_TIMING2, V_TIMING2_RESET);
+    end else begin
+      back = width + 32;
+      total = width + 8 + 8 + back;
+      blank_lines = (2600 + total - 1) / total;
+      if (blank_lines < 6)
+        blank_lines = 6;
+      write_reg(H_TIMING1, {5'd0, 11'd8, 5'd0, 11'(width)});
+      write_reg(H_TIMING2, {5'd0, 11'(back), 5'd0, 11'd8});
+      write_reg(V_TIMING1, {5'd0, 11'd1, 5'd0, 11'(height)});
+      write_reg(V_TIMING2, {5'd0, 11'(blank_lines - 3), 5'd0, 11'd2});
+    end
+  endtask
+
+  // The pixel registers are left alone while the display runs
+  task automatic configure(input bit pixel_side = 1'b1);
+    int count;
+    if (pixel_side)
+      program_timing();
+    count = 0;
+    while (regs[count] !== 48'hFFFF_FFFF_FFFF) begin
+      if (count == REG_WORDS - 1 || $isunknown(regs[count])) begin
+        fail($sformatf("regs.hex of %s has no end word", case_name));
+        break;
+      end
+      if (pixel_side || !regs[count][47])
+        write_reg(regs[count][47:32], regs[count][31:0]);
+      count++;
+    end
+  endtask
+
+  // last value that the case writes to a curve entry
+  function automatic logic [31:0] regs_curve(input int channel, input int entry);
+    logic [31:0] value;
+    value = 'x;
+    for (int i = 0; i < REG_WORDS && regs[i] !== 48'hFFFF_FFFF_FFFF; i++)
+      if (regs[i][47:32] == curve_address(channel, entry))
+        value = regs[i][31:0];
+    return value;
+  endfunction
+
+  // ENGINE AND DISPLAY
+  function automatic real frame_ns();
+    return real'(u_checker.h_total()) * real'(u_checker.v_total()) * PIX_PERIOD;
+  endfunction
+
+  task automatic enable_engine();
+    u_memory.tile_requests = 0;
+    u_memory.tile_fills = 0;
+    write_reg(CTRL, 32'h1);
+  endtask
+
+  task automatic display_on();
+    u_checker.display_on = 1'b1;
+    write_reg(VID_CTRL, 32'h1);
+    u_checker.start_timing();
+  endtask
+
+  task automatic display_off();
+    u_checker.stop_timing();
+    u_checker.disarm();
+    write_reg(VID_CTRL, 32'h0);
+    repeat (4) @(posedge clk_pix);
+    u_checker.display_on = 1'b0;
+  endtask
+
+  task automatic wait_idle(input real timeout_ns);
+    logic [31:0] status;
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    read_reg(STATUS, status);
+    while (status[0] && $realtime < deadline) begin
+      #500;
+      read_reg(STATUS, status);
+    end
+    if (status[0])
+      fail($sformatf("engine still busy after %0.0f ns", timeout_ns));
+  endtask
+
+  task automatic stop_engine();
+    write_reg(CTRL, 32'h0);
+    wait_idle(3.0 * frame_ns());
+    display_off();
+  endtask
+
+  task automatic wait_checked_count(input int target, input real timeout_ns);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    while (u_checker.checked < target && $realtime < deadline)
+      @(posedge clk_pix);
+    if (u_checker.checked < target)
+      fail($sformatf("%0d of %0d armed frames checked after %0.0f ns",
+                     u_checker.checked, target, timeout_ns));
+  endtask
+
+  task automatic wait_checked(input real timeout_ns);
+    wait_checked_count(u_checker.armed, timeout_ns);
+  endtask
+
+  task automatic wait_frame_start();
+    int starts;
+    real deadline;
+    starts = u_checker.frame_starts;
+    deadline = $realtime + 2.0 * frame_ns();
+    while (u_checker.frame_starts == starts && $realtime < deadline)
+      @(posedge clk_pix);
+    if (u_checker.frame_starts == starts)
+      fail("no VS from the display");
+  endtask
+
+  task automatic wait_frame_end();
+    int ends;
+    real deadline;
+    ends = u_checker.frame_ends;
+    deadline = $realtime + 2.0 * frame_ns();
+    while (u_checker.frame_ends == ends && $realtime < deadline)
+      @(posedge clk_pix);
+    if (u_checker.frame_ends == ends)
+      fail("no frame end from the display");
+  endtask
+
+  task automatic wait_mid_frame();
+    real deadline;
+    deadline = $realtime + 2.0 * frame_ns();
+    while (!(u_checker.in_frame && u_checker.line >= 1 && u_checker.line < height - 1) && $realtime < deadline)
+      @(posedge clk_pix);
+    if (!u_checker.in_frame)
+      fail("display not in a frame");
+  endtask
+
+  // Mid-frame with a tile or grid burst outstanding. If the case has no miss
+  // in its active lines, any burst of the frame in progress will do.
+  task automatic wait_mid_traffic();
+    real deadline;
+    deadline = $realtime + 2.0 * frame_ns();
+    while (!(u_checker.in_frame && u_checker.line >= 1 && u_checker.line < height - 1 &&
+             u_memory.outstanding() > 0) && $realtime < deadline)
+      @(posedge clk_core);
+    if (u_memory.outstanding() > 0)
+      return;
+    $display("%s: no burst outstanding in the active lines, waiting for the next frame's fills", test);
+    deadline = $realtime + 2.0 * frame_ns();
+    while (u_memory.outstanding() == 0 && $realtime < deadline)
+      @(posedge clk_core);
+    if (u_memory.outstanding() == 0)
+      fail("no burst outstanding in two frames");
+  endtask
+
+  task automatic run_case(input string name, input int count);
+    load_case(name);
+    configure();
+    enable_engine();
+    u_checker.arm_now(count, EXACT, count > frames);
+    display_on();
+    wait_checked(real'(count + 2) * frame_ns());
+  endtask
+
+  // The resets fall after time 0, so that every simulator sees the edge
+  task automatic power_on();
+    core_rst_n = 1'b1;
+    pix_rst_n = 1'b1;
+    PRESETn = 1'b1;
+    #0.5;
+    core_rst_n = 1'b0;
+    pix_rst_n = 1'b0;
+    PRESETn = 1'b0;
+    #199.5;
+    core_rst_n = 1'b1;
+    #13;
+    pix_rst_n = 1'b1;
+    #7;
+    PRESETn = 1'b1;
+    u_memory.live = 1'b1;
+    u_checker.live = 1'b1;
+    bridge_live = 1'b1;
+    repeat (8) @(posedge PCLK);
+  endtask
+
+  // WORKLOAD
+  task automatic run_workload();
+    logic [31:0] band_max;
+    logic [31:0] band_last;
+    logic [31:0] band_worst;
+    logic [31:0] fills;
+    logic [31:0] low_water;
+    logic [31:0] frame_count;
+    logic [31:0] video_status;
+    int fills_before;
+    int requests_after;
+    int fills_inside;
+    int floor;
+    int band_floor;
+    real window_start;
+    real window_end;
+
+    watchdog_ns = 3.0e6;
+    power_on();
+    load_case("workload");
+    if (width != 1024 || height != 768 || lines < 32)
+      fail($sformatf("workload case is %0dx%0d with %0d lines checked, two bands of 1024x768 expected",
+                     width, height, lines));
+    configure();
+    enable_engine();
+    u_checker.arm_now(1, EXACT, 1'b0);
+    display_on();
+
+    // clear what turning the display on flagged, before the first active line
+    wait_frame_start();
+    write_reg(VID_STATUS, 32'h1);
+    write_reg(FIFO_LOW_WATER, 32'h0);
+    check_reg(VID_STATUS, 32'h0, 32'h1, "underflow before the first active line");
+    wait_checked(2.0 * frame_ns());
+
+    // fills seen on AXI against FILL_COUNT
+    fills_before = u_memory.tile_fills;
+    read_reg(FILL_COUNT, fills);
+    requests_after = u_memory.tile_requests;
+    $display("workload: FILL_COUNT %0d, tile bursts %0d requested and %0d completed",
+             fills, requests_after, fills_before);
+    if (int'(fills) < fills_before - 1 || int'(fills) > requests_after)
+      fail($sformatf("FILL_COUNT %0d outside the bursts seen on AXI (%0d to %0d)",
+                     fills, fills_before - 1, requests_after));
+
+    // A band issues from before its first pixel is shown until after the
+    // pixel one FIFO and pipeline depth before its last is shown. Fills
+    // requested and returned inside that window were written inside it, and
+    // each costs 8 bank cycles that no figure leaves out.
+    band_floor = 0;
+    for (int band = 0; band < 2; band++) begin
+      window_start = u_checker.line_started[16 * band];
+      window_end = u_checker.line_started[16 * band + 15] + real'(width - 530) * PIX_PERIOD - 100.0;
+      fills_inside = u_memory.fills_within(window_start, window_end);
+      floor = 2 * (16 * width - 1) + 16 + 8 * fills_inside;
+      $display("workload: band %0d has %0d fills inside its issue window, so at least %0d cycles",
+               band, fills_inside, floor);
+      if (floor > band_floor)
+        band_floor = floor;
+    end
+
+    read_reg(BAND_CYCLES_MAX, band_max);
+    read_reg(BAND_CYCLES, band_last);
+    $display("workload: BAND_CYCLES_MAX %0d, BAND_CYCLES %0d", band_max, band_last);
+    band_worst = band_max;
+    if (band_max < 32'(band_floor))
+      fail($sformatf("worst band %0d cycles, below the %0d that the bench counts", band_max, band_floor));
+    if (band_max > 37000)
+      fail($sformatf("worst band %0d cycles, over 37000", band_max));
+    if (band_last > band_max || band_last == 0)
+      fail($sformatf("last band %0d cycles against a worst of %0d", band_last, band_max));
+
+    // clearing writes
+    write_reg(FILL_COUNT, 32'h0);
+    read_reg(FILL_COUNT, fills);
+    if (fills > 4)
+      fail($sformatf("FILL_COUNT %0d just after a clearing write", fills));
+    write_reg(BAND_CYCLES_MAX, 32'h0);
+    read_reg(BAND_CYCLES_MAX, band_max);
+    read_reg(BAND_CYCLES, band_last);
+    if (band_max != 0 && band_max != band_last)
+      fail($sformatf("BAND_CYCLES_MAX %0d after a clearing write, last band %0d", band_max, band_last));
+
+    read_reg(FRAME_COUNT, frame_count);
+    if (frame_count != 1)
+      fail($sformatf("FRAME_COUNT %0d after the first frame's two bands", frame_count));
+
+    read_reg(FIFO_LOW_WATER, low_water);
+    read_reg(VID_STATUS, video_status);
+    $display("workload: FIFO_LOW_WATER %0d, VID_STATUS %h", low_water, video_status);
+    if (low_water < 236 || low_water > 512)
+      fail($sformatf("FIFO_LOW_WATER %0d outside 236 to 512", low_water));
+    if (video_status[0])
+      fail("underflow during the workload");
+
+    $display("FIGURE band_cycles %0d", band_worst);
+  endtask
+
+  // EDGES, COLOR AND CACHE
+  task automatic run_edges();
+    watchdog_ns = 6.0e6;
+    power_on();
+    run_case("edges", 1);
+  endtask
+
+  // The matrices are written again with their own values while the frame
+  // is made, which must leave every pixel exact.
+  task automatic run_color();
+    int count;
+    watchdog_ns = 6.0e6;
+    power_on();
+    load_case("color");
+    configure();
+    enable_engine();
+    u_checker.arm_now(1, EXACT, 1'b0);
+    display_on();
+    wait_frame_start();
+    wait_mid_frame();
+    count = 0;
+    for (int i = 0; i < REG_WORDS && regs[i] !== 48'hFFFF_FFFF_FFFF; i++)
+      if (regs[i][47:32] >= COLOR && regs[i][47:32] < CURVE_R) begin
+        write_reg(regs[i][47:32], regs[i][31:0]);
+        count++;
+      end
+    $display("color: %0d matrix entries written while running", count);
+    wait_checked(3.0 * frame_ns());
+  endtask
+
+  task automatic run_cache();
+    watchdog_ns = 12.0e6;
+    power_on();
+    load_case("smallface");
+    run_case("smallface", frames);
+    stop_engine();
+    run_case("diagonal", 1);
+    stop_engine();
+    run_case("evict", 1);
+  endtask
+
+  // AXI
+  task automatic run_axi();
+    watchdog_ns = 8.0e6;
+    power_on();
+    u_memory.latency_spread = 15;
+    u_memory.ar_stall = 3;
+    u_memory.r_gap = 2;
+    load_case("small");
+    configure();
+    write_reg(IRQ_ENABLE, AXI_ERROR);
+    enable_engine();
+    u_checker.arm_now(1, EXACT, 1'b0);
+    display_on();
+    wait_checked(3.0 * frame_ns());
+    check_reg(STATUS, 32'h0, AXI_ERROR, "no AXI error yet");
+    wait_irq(1'b0, "no AXI error yet");
+
+    // one frame with error responses, then an exact frame
+    wait_frame_end();
+    u_memory.inject = 1'b1;
+    u_checker.arm_at_frame_end(1, EXACT, 1'b0);
+    wait_frame_end();
+    u_memory.inject = 1'b0;
+    while (u_memory.faulty_pending > 0)
+      @(posedge clk_core);
+    $display("axi: %0d tile bursts with error beats", u_memory.faulty_bursts);
+    if (u_memory.faulty_bursts == 0)
+      fail("no tile burst in the error frame");
+    check_reg(STATUS, AXI_ERROR, AXI_ERROR, "error responses given");
+    wait_irq(1'b1, "AXI error enabled");
+    write_reg(STATUS, 32'h0);
+    check_reg(STATUS, AXI_ERROR, AXI_ERROR, "written 0");
+    write_reg(STATUS, AXI_ERROR);
+    check_reg(STATUS, 32'h0, AXI_ERROR, "written 1 to clear");
+    wait_irq(1'b0, "AXI error cleared");
+    wait_checked(3.0 * frame_ns());
+    check_reg(STATUS, 32'h0, AXI_ERROR, "frame after the errors");
+  endtask
+
+  // APB
+  task automatic check_read_write(input logic [15:0] address, input logic [31:0] writable,
+                                  input logic [31:0] first, input logic [31:0] second, input string name);
+    write_reg(address, first);
+    check_reg(address, first & writable, 32'hFFFF_FFFF, name);
+    write_reg(address, second);
+    check_reg(address, second & writable, 32'hFFFF_FFFF, name);
+  endtask
+
+  task automatic check_read_only(input logic [15:0] address, input logic [31:0] value, input string name);
+    write_reg(address, 32'hFFFF_FFFF);
+    check_reg(address, value, 32'hFFFF_FFFF, name);
+  endtask
+
+  function automatic logic [15:0] color_address(input int zone, input int entry);
+    return COLOR + 16'(64 * zone + 4 * entry);
+  endfunction
+
+  function automatic logic [15:0] curve_address(input int channel, input int entry);
+    return CURVE_R + 16'(16'h0800 * channel + 4 * entry);
+  endfunction
+
+  function automatic logic [11:0] color_identity(input int entry);
+    return (entry == 0 || entry == 4 || entry == 8) ? 12'd1024 : 12'd0;
+  endfunction
+
+  task automatic run_apb();
+    logic [15:0] unmapped [17];
+    logic [15:0] misaligned [6];
+    real deadline;
+
+    watchdog_ns = 8.0e6;
+    power_on();
+
+    // reset values
+    check_reg(CTRL, 32'h0, '1, "CTRL reset");
+    check_reg(STATUS, 32'h0, '1, "STATUS reset");
+    check_reg(IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE reset");
+    check_reg(FRAME_SIZE, FRAME_SIZE_RESET, '1, "FRAME_SIZE reset");
+    check_reg(GRID_BASE, 32'h0, '1, "GRID_BASE reset");
+    check_reg(FACE_SIZE, 32'h9, '1, "FACE_SIZE reset");
+    for (int face = 0; face < 6; face++)
+      check_reg(FACE_BASE0 + 16'(4 * face), 32'h0, '1, "FACE_BASE reset");
+    check_reg(BAND_CYCLES, 32'h0, '1, "BAND_CYCLES reset");
+    check_reg(BAND_CYCLES_MAX, 32'h0, '1, "BAND_CYCLES_MAX reset");
+    check_reg(FILL_COUNT, 32'h0, '1, "FILL_COUNT reset");
+    check_reg(FRAME_COUNT, 32'h0, '1, "FRAME_COUNT reset");
+    for (int zone = 0; zone < 16; zone++)
+      for (int entry = 0; entry < 12; entry++)
+        check_reg(color_address(zone, entry), {20'd0, color_identity(entry)}, '1, "COLOR reset");
+    check_reg(VID_CTRL, 32'h0, '1, "VID_CTRL reset");
+    check_reg(VID_STATUS, 32'h0, '1, "VID_STATUS reset");
+    check_reg(VID_IRQ_ENABLE, 32'h0, '1, "VID_IRQ_ENABLE reset");
+    check_reg(FIFO_LOW_WATER, 32'd512, '1, "FIFO_LOW_WATER reset");
+    check_reg(H_TIMING1, H_TIMING1_RESET, '1, "H_TIMING1 reset");
+    check_reg(H_TIMING2, H_TIMING2_RESET, '1, "H_TIMING2 reset");
+    check_reg(V_TIMING1, V_TIMING1_RESET, '1, "V_TIMING1 reset");
+    check_reg(V_TIMING2, V_TIMING2_RESET, '1, "V_TIMING2 reset");
+    wait_irq(1'b0, "after reset");
+
+    // read and write
+    check_read_write(CTRL, 32'h1, 32'hFFFF_FFFF, 32'h0, "CTRL");
+    check_read_write(IRQ_ENABLE, AXI_ERROR, 32'hFFFF_FFFF, 32'h5555_5455, "IRQ_ENABLE");
+    check_read_write(FRAME_SIZE, 32'h03FF_07FF, 32'hFFF0_F400, 32'h0150_02A0, "FRAME_SIZE");
+    check_read_write(GRID_BASE, 32'hFFFF_FC00, 32'hFFFF_FFFF, 32'h1234_57FF, "GRID_BASE");
+    check_read_write(FACE_SIZE, 32'hF, 32'hFFFF_FFF3, 32'h9, "FACE_SIZE");
+    for (int face = 0; face < 6; face++)
+      check_read_write(FACE_BASE0 + 16'(4 * face), 32'hFFFF_FF00, 32'hFFFF_FFFF,
+                       32'h1000_0000 * (face + 1) + 32'h00AB_CDEF, "FACE_BASE");
+    check_read_only(STATUS, 32'h0, "STATUS");
+    check_read_only(BAND_CYCLES, 32'h0, "BAND_CYCLES");
+    check_read_only(BAND_CYCLES_MAX, 32'h0, "BAND_CYCLES_MAX");
+    check_read_only(FILL_COUNT, 32'h0, "FILL_COUNT");
+    check_read_only(FRAME_COUNT, 32'h0, "FRAME_COUNT");
+    check_read_write(VID_IRQ_ENABLE, 32'h1, 32'hFFFF_FFFF, 32'hFFFF_FFFE, "VID_IRQ_ENABLE");
+    check_read_write(H_TIMING1, TIMING_MASK, 32'hFFFF_FFFF, 32'h0555_0AAA, "H_TIMING1");
+    check_read_write(H_TIMING2, TIMING_MASK, 32'hFFFF_FFFF, 32'h0AAA_0555, "H_TIMING2");
+    check_read_write(V_TIMING1, TIMING_MASK, 32'hFFFF_FFFF, 32'h0123_0456, "V_TIMING1");
+    check_read_write(V_TIMING2, TIMING_MASK, 32'hFFFF_FFFF, 32'h0654_0321, "V_TIMING2");
+    write_reg(H_TIMING1, H_TIMING1_RESET);
+    write_reg(H_TIMING2, H_TIMING2_RESET);
+    write_reg(V_TIMING1, V_TIMING1_RESET);
+    write_reg(V_TIMING2, V_TIMING2_RESET);
+    check_read_only(FIFO_LOW_WATER, 32'd512, "FIFO_LOW_WATER");
+    check_read_only(VID_STATUS, 32'h0, "VID_STATUS");
+    u_checker.display_on = 1'b1;
+    check_read_write(VID_CTRL, 32'h1, 32'hFFFF_FFFF, 32'hFFFF_FFFE, "VID_CTRL");
+    repeat (4) @(posedge clk_pix);
+    u_checker.display_on = 1'b0;
+
+    // colour matrices, entries 12 to 15 unmapped
+    for (int zone = 0; zone < 16; zone++)
+      for (int entry = 0; entry < 12; entry++)
+        write_reg(color_address(zone, entry), 32'hFFFF_F000 | 32'(((zone * 12 + entry) * 317 + 2049) & 4095));
+    for (int zone = 0; zone < 16; zone++)
+      for (int entry = 0; entry < 12; entry++)
+        check_reg(color_address(zone, entry), 32'(((zone * 12 + entry) * 317 + 2049) & 4095), '1, "COLOR");
+    for (int zone = 0; zone < 16; zone += 15)
+      for (int entry = 12; entry < 16; entry++) begin
+        expect_refused(1'b1, color_address(zone, entry), 32'h123, "COLOR entry beyond 11");
+        expect_refused(1'b0, color_address(zone, entry), 32'h0, "COLOR entry beyond 11");
+      end
+    for (int zone = 0; zone < 16; zone++)
+      for (int entry = 0; entry < 12; entry++)
+        write_reg(color_address(zone, entry), {20'd0, color_identity(entry)});
+
+    // curves while stopped
+    for (int channel = 0; channel < 3; channel++)
+      for (int entry = 0; entry < 512; entry++)
+        write_reg(curve_address(channel, entry), 32'hABCD_0000 | 32'((channel * 7919 + entry * 131 + 4660) & 65535));
+    for (int channel = 0; channel < 3; channel++)
+      for (int entry = 0; entry < 512; entry++)
+        check_reg(curve_address(channel, entry), 32'((channel * 7919 + entry * 131 + 4660) & 65535),
+                  '1, "curve read-back");
+
+    // unmapped and misaligned
+    unmapped = '{16'h0018, 16'h001C, 16'h0038, 16'h003C, 16'h0050, 16'h0100, 16'h03FC, 16'h0800,
+                 16'h0FFC, 16'h2800, 16'h4000, 16'h7FFC, 16'h8020, 16'h8100, 16'h9000, 16'hC000,
+                 16'hFFFC};
+    misaligned = '{16'h0011, 16'h0002, 16'h0403, 16'h1001, 16'h8001, 16'h8012};
+    write_reg(GRID_BASE, 32'h0ABC_0C00);
+    foreach (unmapped[i]) begin
+      expect_refused(1'b1, unmapped[i], 32'hFFFF_FFFF, "unmapped address");
+      expect_refused(1'b0, unmapped[i], 32'h0, "unmapped address");
+    end
+    foreach (misaligned[i]) begin
+      expect_refused(1'b1, misaligned[i], 32'hFFFF_FFFF, "misaligned address");
+      expect_refused(1'b0, misaligned[i], 32'h0, "misaligned address");
+    end
+    check_reg(GRID_BASE, 32'h0ABC_0C00, '1, "after refused writes");
+    check_reg(CTRL, 32'h0, '1, "after refused writes");
+    check_reg(color_address(0, 0), 32'd1024, 32'hFFF, "after refused writes");
+    check_reg(curve_address(0, 0), 32'h1234, 32'hFFFF, "after refused writes");
+    check_reg(VID_CTRL, 32'h0, '1, "after refused writes");
+    check_reg(H_TIMING1, H_TIMING1_RESET, '1, "after refused writes");
+
+    // curves while enabled
+    write_reg(CTRL, 32'h1);
+    expect_refused(1'b1, curve_address(1, 5), 32'hBEEF, "curve write while enabled");
+    expect_refused(1'b0, curve_address(1, 5), 32'h0, "curve read while enabled");
+    write_reg(CTRL, 32'h0);
+    check_reg(curve_address(1, 5), 32'((7919 + 5 * 131 + 4660) & 65535), 32'hFFFF,
+              "curve after a refused write");
+
+    // a frame of small shows the configuration in use
+    load_case("small");
+    configure();
+    write_reg(VID_IRQ_ENABLE, 32'h1);
+    enable_engine();
+    u_checker.arm_now(1, EXACT, 1'b0);
+    display_on();
+    wait_checked(3.0 * frame_ns());
+
+    // curves while a fill is held on AXI after the engine is stopped
+    wait_frame_start();
+    deadline = $realtime + 2.0 * frame_ns();
+    while (u_memory.tiles_outstanding == 0 && $realtime < deadline)
+      @(posedge clk_core);
+    if (u_memory.tiles_outstanding == 0)
+      fail("no tile fill outstanding in two frames");
+    u_memory.hold_data = 1'b1;
+    write_reg(CTRL, 32'h0);
+    check_reg(STATUS, BUSY, BUSY, "fill outstanding after disable");
+    expect_refused(1'b1, curve_address(2, 7), 32'h0F0F, "curve write while busy");
+    expect_refused(1'b0, curve_address(2, 7), 32'h0, "curve read while busy");
+    check_reg(STATUS, BUSY, BUSY, "fill still outstanding");
+    u_memory.hold_data = 1'b0;
+    wait_idle(20000.0);
+    check_reg(curve_address(2, 7), regs_curve(2, 7), '1, "curve after a refused write");
+
+    // underflow after a shown frame, once the engine stops
+    write_reg(CTRL, 32'h1);
+    wait_frame_end();
+    wait_frame_start();
+    wait_mid_frame();
+    write_reg(VID_STATUS, 32'h1);
+    write_reg(CTRL, 32'h0);
+    wait_frame_end();
+    wait_frame_end();
+    check_reg(VID_STATUS, 32'h1, 32'h1, "FIFO empty in a frame");
+    wait_irq(1'b1, "underflow enabled");
+    display_off();
+    write_reg(VID_IRQ_ENABLE, 32'h0);
+    wait_irq(1'b0, "underflow not enabled");
+    write_reg(VID_IRQ_ENABLE, 32'h1);
+    wait_irq(1'b1, "underflow enabled again");
+    write_reg(VID_STATUS, 32'h0);
+    check_reg(VID_STATUS, 32'h1, 32'h1, "written 0");
+    write_reg(VID_STATUS, 32'h1);
+    check_reg(VID_STATUS, 32'h0, 32'h1, "written 1 to clear");
+    wait_irq(1'b0, "underflow cleared");
+  endtask
+
+  // RESETS
+  task automatic release_and_write(input logic [15:0] address, input logic [31:0] value,
+                                   input logic [31:0] reset_value, input string what);
+    logic [31:0] unused;
+    bit error;
+    access(1'b1, address, value, unused, error);
+    $display("%s: write in the first cycle after the reset %s", test, pick(error, "refused", "accepted"));
+    repeat (4) @(posedge PCLK);
+    check_reg(address, error ? reset_value : value, '1, what);
+  endtask
+
+  task automatic check_core_reset_values();
+    check_reg(CTRL, 32'h0, '1, "CTRL after core reset");
+    check_reg(STATUS, 32'h0, '1, "STATUS after core reset");
+    check_reg(IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE after core reset");
+    check_reg(FRAME_SIZE, FRAME_SIZE_RESET, '1, "FRAME_SIZE after core reset");
+    check_reg(FACE_SIZE, 32'h9, '1, "FACE_SIZE after core reset");
+    check_reg(FACE_BASE0, 32'h0, '1, "FACE_BASE0 after core reset");
+    check_reg(FILL_COUNT, 32'h0, '1, "FILL_COUNT after core reset");
+    check_reg(FRAME_COUNT, 32'h0, '1, "FRAME_COUNT after core reset");
+    check_reg(BAND_CYCLES_MAX, 32'h0, '1, "BAND_CYCLES_MAX after core reset");
+    check_reg(color_address(0, 0), 32'd1024, 32'hFFF, "COLOR after core reset");
+  endtask
+
+  task automatic check_pixel_reset_values();
+    check_reg(VID_CTRL, 32'h0, '1, "VID_CTRL after pixel reset");
+    check_reg(VID_STATUS, 32'h0, '1, "VID_STATUS after pixel reset");
+    check_reg(VID_IRQ_ENABLE, 32'h0, '1, "VID_IRQ_ENABLE after pixel reset");
+    check_reg(FIFO_LOW_WATER, 32'd512, '1, "FIFO_LOW_WATER after pixel reset");
+    check_reg(H_TIMING2, H_TIMING2_RESET, '1, "H_TIMING2 after pixel reset");
+    check_reg(V_TIMING1, V_TIMING1_RESET, '1, "V_TIMING1 after pixel reset");
+    check_reg(V_TIMING2, V_TIMING2_RESET, '1, "V_TIMING2 after pixel reset");
+  endtask
+
+  task automatic run_reset_core();
+    real asserted_at;
+    logic [31:0] timing;
+    watchdog_ns = 8.0e6;
+    power_on();
+    load_case("small");
+    configure();
+    enable_engine();
+    u_checker.arm_now(1, EXACT, 1'b0);
+    display_on();
+    wait_checked(3.0 * frame_ns());
+    read_reg(H_TIMING1, timing);
+
+    wait_mid_traffic();
+    $display("reset_core: core reset on line %0d with %0d bursts outstanding",
+             u_checker.line, u_memory.outstanding());
+    #1;
+    core_rst_n = 1'b0;
+    asserted_at = $realtime;
+    u_checker.expect_black(16);
+
+    repeat (3) @(posedge PCLK);
+    expect_refused(1'b1, CTRL, 32'h1, "core register write in core reset");
+    expect_refused(1'b0, STATUS, 32'h0, "core register read in core reset");
+    expect_refused(1'b0, color_address(0, 0), 32'h0, "colour read in core reset");
+    check_reg(VID_CTRL, 32'h1, '1, "pixel register in core reset");
+    if ($realtime < asserted_at + CORE_RESET_NS)
+      #(asserted_at + CORE_RESET_NS - $realtime);
+    #3.3;
+    core_rst_n = 1'b1;
+    release_and_write(GRID_BASE, params[10], 32'h0, "GRID_BASE written in the first cycle");
+
+    check_core_reset_values();
+    check_reg(VID_CTRL, 32'h1, '1, "VID_CTRL after core reset");
+    check_reg(H_TIMING1, timing, '1, "H_TIMING1 after core reset");
+
+    configure(1'b0);
+    enable_engine();
+    u_checker.arm_at_frame_end(1, EXACT, 1'b0);
+    wait_checked(4.0 * frame_ns());
+  endtask
+
+  task automatic run_reset_pix();
+    real asserted_at;
+    logic [31:0] timing;
+    watchdog_ns = 8.0e6;
+    power_on();
+    load_case("small");
+    configure();
+    enable_engine();
+    u_checker.arm_now(1, EXACT, 1'b0);
+    display_on();
+    wait_checked(3.0 * frame_ns());
+    read_reg(H_TIMING1, timing);
+
+    wait_mid_traffic();
+    $display("reset_pix: pixel reset on line %0d with %0d bursts outstanding",
+             u_checker.line, u_memory.outstanding());
+    @(posedge clk_pix);
+    #2.1;
+    u_checker.disarm();
+    u_checker.stop_timing();
+    pix_rst_n = 1'b0;
+    asserted_at = $realtime;
+    pixel_defaults();
+
+    repeat (3) @(posedge PCLK);
+    expect_refused(1'b0, VID_CTRL, 32'h0, "pixel register read in pixel reset");
+    expect_refused(1'b1, VID_IRQ_ENABLE, 32'h1, "pixel register write in pixel reset");
+    check_reg(CTRL, 32'h1, '1, "core register in pixel reset");
+    if ($realtime < asserted_at + PIX_RESET_NS)
+      #(asserted_at + PIX_RESET_NS - $realtime);
+    #1.3;
+    pix_rst_n = 1'b1;
+    release_and_write(H_TIMING1, timing, H_TIMING1_RESET, "H_TIMING1 written in the first cycle");
+
+    check_pixel_reset_values();
+    check_reg(CTRL, 32'h1, '1, "CTRL after pixel reset");
+    wait_idle(20000.0);
+
+    // the core waits for the next token
+    program_timing();
+    u_checker.arm_now(1, EXACT, 1'b0);
+    display_on();
+    wait_checked(3.0 * frame_ns());
+  endtask
+
+  // Registers watched for writes out of nothing, with their values
+  logic [15:0] core_watch [9] = '{CTRL, IRQ_ENABLE, FRAME_SIZE, FACE_SIZE, FACE_BASE0, FACE_BASE0 + 16'h4,
+                                   FACE_BASE0 + 16'h8, FACE_BASE0 + 16'hC, FACE_BASE0 + 16'h10};
+  logic [31:0] core_set [9] = '{32'h1, AXI_ERROR, 32'h0100_0200, 32'h6, 32'h1055_5500, 32'h2055_5500,
+                                 32'h3055_5500, 32'h4055_5500, 32'h5055_5500};
+  logic [31:0] core_reset [9] = '{32'h0, 32'h0, FRAME_SIZE_RESET, 32'h9, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+  logic [15:0] pixel_watch [5] = '{VID_CTRL, VID_IRQ_ENABLE, H_TIMING2, V_TIMING1, V_TIMING2};
+  logic [31:0] pixel_set [5] = '{32'h1, 32'h1, 32'h0011_0022, 32'h0033_0044, 32'h0055_0066};
+  logic [31:0] pixel_reset [5] = '{32'h0, 32'h0, H_TIMING2_RESET, V_TIMING1_RESET, V_TIMING2_RESET};
+
+  task automatic set_watched(input bit pixel_side);
+    if (pixel_side)
+      foreach (pixel_watch[i])
+        write_reg(pixel_watch[i], pixel_set[i]);
+    else
+      foreach (core_watch[i])
+        write_reg(core_watch[i], core_set[i]);
+  endtask
+
+  task automatic check_watched(input bit pixel_side, input bit was_reset, input string what);
+    if (pixel_side)
+      foreach (pixel_watch[i])
+        check_reg(pixel_watch[i], was_reset ? pixel_reset[i] : pixel_set[i], '1, what);
+    else
+      foreach (core_watch[i])
+        check_reg(core_watch[i], was_reset ? core_reset[i] : core_set[i], '1, what);
+  endtask
+
+  typedef enum int {APB_RESET, DOMAIN_RESET} interrupt_e;
+
+  // One access to GRID_BASE or H_TIMING1, with PRESETn or the target
+  // domain's reset asserted `delay` ns after it starts.
+  task automatic interrupted_access(input interrupt_e which, input bit pixel_side, input bit write,
+                                    input real delay, input int serial);
+    logic [15:0] target;
+    logic [31:0] mask;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] reset_value;
+    logic [31:0] response;
+    logic [31:0] value;
+    logic [15:0] probe;
+    logic [31:0] probe_expected;
+    logic [31:0] probe_data;
+    bit error;
+    bit aborted;
+    bit probe_error;
+    string what;
+
+    target = pixel_side ? H_TIMING1 : GRID_BASE;
+    mask = pixel_side ? TIMING_MASK : 32'hFFFF_FC00;
+    reset_value = pixel_side ? H_TIMING1_RESET : 32'h0;
+    old_value = (32'h0102_0304 * (serial + 1)) & mask;
+    new_value = ~old_value & mask;
+    what = $sformatf("%s during a %s of %s, %0.0f ns in",
+                     pick(which == APB_RESET, "PRESETn", pick(pixel_side, "pix_rst_n", "core_rst_n")),
+                     pick(write, "write", "read"), pick(pixel_side, "H_TIMING1", "GRID_BASE"), delay);
+    if (which == APB_RESET) begin
+      probe = pixel_side ? V_TIMING1 : FACE_BASE0 + 16'hC;
+      probe_expected = pixel_side ? 32'h0033_0044 : 32'h4055_5500;
+    end else begin
+      probe = pixel_side ? H_TIMING2 : FRAME_SIZE;
+      probe_expected = pixel_side ? H_TIMING2_RESET : FRAME_SIZE_RESET;
+    end
+
+    write_reg(target, old_value);
+    @(posedge PCLK);
+    #1;
+    fork
+      u_apb.access(write, target, new_value, response, error, aborted);
+      begin
+        #(delay);
+        if (which == APB_RESET)
+          PRESETn = 1'b0;
+        else if (pixel_side)
+          pix_rst_n = 1'b0;
+        else
+          core_rst_n = 1'b0;
+        #(which == APB_RESET ? APB_RESET_NS : pixel_side ? PIX_RESET_NS : CORE_RESET_NS);
+        PRESETn = 1'b1;
+        pix_rst_n = 1'b1;
+        core_rst_n = 1'b1;
+
+        // access in the first cycle after the reset, unless the bus is still busy
+        if (!u_apb.active) begin
+          u_apb.access(1'b0, probe, '0, probe_data, probe_error, aborted);
+          if (which == APB_RESET && probe_error)
+            fail($sformatf("%s: first read after it refused", what));
+          else if (probe_error ? probe_data != '0 : probe_data != probe_expected)
+            fail($sformatf("%s: first read after it gave %h%s, expected %h", what, probe_data,
+                           pick(probe_error, " with PSLVERR", ""), probe_expected));
+        end
+      end
+    join
+    repeat (4) @(posedge PCLK);
+
+    if (which == DOMAIN_RESET && !error && !write && response != old_value)
+      fail($sformatf("%s: read returned %h, expected %h", what, response, old_value));
+
+    read_reg(target, value);
+    if (which == APB_RESET) begin
+      if (value != old_value && !(write && value == new_value))
+        fail($sformatf("%s: target holds %h, old %h, new %h", what, value, old_value, new_value));
+      check_watched(pixel_side, 1'b0, what);
+    end else begin
+      if (value != reset_value)
+        fail($sformatf("%s: target holds %h after its domain's reset, expected %h", what, value, reset_value));
+      if (pixel_side)
+        pixel_defaults();
+      check_watched(pixel_side, 1'b1, what);
+      set_watched(pixel_side);
+    end
+    check_watched(!pixel_side, 1'b0, what);
+  endtask
+
+  task automatic run_reset_apb();
+    int lengths [2][2];
+    int serial;
+    logic [31:0] unused;
+    // CTRL and VID_CTRL are set among the watched registers, so frames start
+    // with the watched values as configuration. The memory stays silent.
+    watchdog_ns = 4.0e6;
+    power_on();
+    u_memory.live = 1'b0;
+    u_checker.display_on = 1'b1;
+    set_watched(1'b0);
+    set_watched(1'b1);
+
+    // undisturbed transfer lengths, setup included
+    for (int side = 0; side < 2; side++) begin
+      write_reg(side == 1 ? H_TIMING1 : GRID_BASE, 32'h0);
+      lengths[side][0] = u_apb.last_cycles;
+      read_reg(side == 1 ? H_TIMING1 : GRID_BASE, unused);
+      lengths[side][1] = u_apb.last_cycles;
+      $display("reset_apb: %s write %0d and read %0d PCLK cycles", pick(side == 1, "pixel", "core"),
+               lengths[side][0], lengths[side][1]);
+    end
+
+    // every half core cycle from the setup phase to a cycle past the response
+    serial = 0;
+    for (int which = 0; which < 2; which++)
+      for (int side = 0; side < 2; side++)
+        for (int direction = 0; direction < 2; direction++)
+          for (real delay = 0.5; delay < APB_PERIOD * (lengths[side][direction] + 1); delay += 4.0) begin
+            interrupted_access(interrupt_e'(which), side == 1, direction == 0, delay, serial);
+            serial++;
+          end
+    $display("reset_apb: %0d interrupted transfers", serial);
+  endtask
+
+  task automatic run_reset_all();
+    logic [31:0] data;
+    bit error;
+    watchdog_ns = 6.0e6;
+
+    // random start: the resets meet whatever the design holds, and outputs
+    // are judged from the second edge of each clock in reset
+    core_rst_n = 1'b1;
+    pix_rst_n = 1'b1;
+    PRESETn = 1'b1;
+    #0.5;
+    core_rst_n = 1'b0;
+    pix_rst_n = 1'b0;
+    PRESETn = 1'b0;
+    fork
+      begin
+        repeat (2) @(posedge clk_core);
+        u_memory.live = 1'b1;
+      end
+      begin
+        repeat (2) @(posedge clk_pix);
+        u_checker.live = 1'b1;
+      end
+      begin
+        repeat (2) @(posedge PCLK);
+        bridge_live = 1'b1;
+      end
+      begin
+        #(CORE_RESET_NS);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(PIX_RESET_NS);
+        pix_rst_n = 1'b1;
+      end
+      begin
+        #(APB_RESET_NS);
+        PRESETn = 1'b1;
+      end
+    join
+    access(1'b0, CTRL, '0, data, error);
+    if (data != '0)
+      fail($sformatf("CTRL reads %h in the first cycle after the resets", data));
+    repeat (4) @(posedge PCLK);
+
+    check_core_reset_values();
+    check_pixel_reset_values();
+    run_case("small", 1);
+  endtask
+
+  // DISPLAY
+  task automatic run_display();
+    watchdog_ns = 8.0e6;
+    power_on();
+    run_case("small", 1);
+
+    // off in mid-frame and on again
+    wait_frame_start();
+    wait_mid_frame();
+    display_off();
+    check_reg(VID_CTRL, 32'h0, '1, "display off");
+    #(0.3 * frame_ns());
+    u_checker.arm_now(1, EXACT, 1'b0);
+    display_on();
+    wait_checked(3.0 * frame_ns());
+
+    // Core reset while the display is off, with the next frame's first words
+    // in the FIFO. A read side that missed the reset would find that stale sof.
+    wait_frame_end();
+    repeat (2 * u_checker.h_total()) @(posedge clk_pix);
+    display_off();
+    #1000;
+    core_rst_n = 1'b0;
+    #(CORE_RESET_NS);
+    core_rst_n = 1'b1;
+    #1000;
+    configure();
+    enable_engine();
+    u_checker.arm_now(2, EXACT, frames < 2);
+    display_on();
+    wait_checked(4.0 * frame_ns());
+  endtask
+
+  // UNDERFLOW
+  task automatic run_underflow();
+    logic [31:0] status;
+    watchdog_ns = 12.0e6;
+    power_on();
+    load_case("underflow");
+    configure();
+    write_reg(VID_IRQ_ENABLE, 32'h1);
+    enable_engine();
+    u_checker.arm_now(2, PREFIX, 1'b1);
+    display_on();
+    wait_frame_start();
+    write_reg(VID_STATUS, 32'h1);
+
+    wait_checked_count(u_checker.checked + 1, 3.0 * frame_ns());
+    read_reg(VID_STATUS, status);
+    if (!status[0])
+      fail("no underflow flagged outside the envelope");
+    wait_irq(1'b1, "underflow enabled");
+    wait_checked(3.0 * frame_ns());
+    $display("underflow: %0d of 2 frames went black", u_checker.drops);
+
+    stop_engine();
+    write_reg(VID_STATUS, 32'h1);
+    check_reg(VID_STATUS, 32'h0, 32'h1, "written 1 to clear");
+    wait_irq(1'b0, "underflow cleared");
+
+    run_case("small", 1);
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    void'($value$plusargs("error_limit=%d", error_limit));
+    $display("%s: clk_core %0.3f ns, clk_pix %0.3f ns, PCLK %0.3f ns, scan_clk %0.3f ns in function mode",
+             test, core_period, PIX_PERIOD, APB_PERIOD, SCAN_PERIOD);
+    case (test)
+      "workload": run_workload();
+      "edges": run_edges();
+      "cache": run_cache();
+      "axi": run_axi();
+      "apb": run_apb();
+      "reset_core": run_reset_core();
+      "reset_pix": run_reset_pix();
+      "reset_apb": run_reset_apb();
+      "reset_all": run_reset_all();
+      "display": run_display();
+      "underflow": run_underflow();
+      "color": run_color();
+      default: fail("unknown test");
+    endcase
+    finish_run();
+  end
+
+endmodule
