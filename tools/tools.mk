@@ -12,11 +12,16 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR_RUN = $(PNR) -no_splash -exit -threads $(TOOL_THREADS)
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -no_init -exit
 
+# Hold repair names its cells hold<N>
+export HOLD_NAME_PATTERN = hold*
+
 # Hooks are sourced by the stages where a step needs a command of the router's own
 export FLOW_HOOKS = tools/hooks
 
 SYNTH_TOOL_FILES = tools/synth.tcl tools/tools.mk
-PNR_TOOL_FILES = tools/tools.mk $(wildcard tools/hooks/*.tcl)
+PNR_TOOL_FILES = tools/tools.mk
+# A stage's hooks are named after it
+hooks = $(wildcard $(FLOW_HOOKS)/$(1)*.tcl)
 
 tool-versions:
 	@$(SYNTH) --version
