@@ -6,7 +6,7 @@ include flow/config.mk
 export BUILD ?= build
 STAMP = python3 flow/stamp.py
 
-.PHONY: synth floorplan place picture check-floorplan tool-versions
+.PHONY: synth floorplan place cts route eco final views reports ci-check picture check-floorplan tool-versions
 
 # SYNTHESIS
 synth:
@@ -26,7 +26,7 @@ FLOORPLAN_ENV = DESIGN SLOW_LIBS TECH_LEF CELL_LEF MACRO_LEFS SITE SITE_WIDTH RO
 
 floorplan: synth
 	$(STAMP) $(BUILD)/floorplan/stamp --log $(BUILD)/floorplan/floorplan.log \
-	  --inputs $(BUILD)/synth/$(DESIGN).v $(FLOORPLAN_FILES) $(PNR_TOOL_FILES) \
+	  --inputs $(BUILD)/synth/$(DESIGN).v $(FLOORPLAN_FILES) $(PNR_TOOL_FILES) $(call hooks,floorplan) \
 	  --env $(FLOORPLAN_ENV) \
 	  --outputs $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/floorplan/$(DESIGN).def \
 	  -- $(PNR_RUN) flow/floorplan.tcl
@@ -39,10 +39,83 @@ PLACE_ENV = DESIGN SLOW_LIBS RC_SETUP MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_
 
 place: floorplan
 	$(STAMP) $(BUILD)/place/stamp --log $(BUILD)/place/place.log \
-	  --inputs $(BUILD)/floorplan/$(DESIGN).odb $(PLACE_FILES) $(PNR_TOOL_FILES) \
+	  --inputs $(BUILD)/floorplan/$(DESIGN).odb $(PLACE_FILES) $(PNR_TOOL_FILES) $(call hooks,place) \
 	  --env $(PLACE_ENV) \
 	  --outputs $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/$(DESIGN).def $(BUILD)/place/$(DESIGN).v \
 	  -- $(PNR_RUN) flow/place.tcl
+
+# CLOCK TREES, MEMORY CLOCKS, SETUP AND HOLD REPAIR
+SCENE_FILES = flow/scenes.tcl flow/scene_report.tcl constraints/func.sdc constraints/shift.sdc
+CTS_FILES = flow/cts.tcl flow/memory_clocks.tcl flow/hold_cells.tcl flow/port_buffers.tcl flow/hooks.tcl $(SCENE_FILES)
+CTS_ENV = DESIGN SLOW_LIBS TYP_LIBS FAST_LIBS RC_SETUP MODES CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PNR_DONT_USE \
+          CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_MAX_SLEW \
+          MEMORY_CLOCK_ADVANCE SETUP_MARGIN HOLD_MARGIN HOLD_CELLS HOLD_NAME_PATTERN CLOCK_PORTS PORT_BUFFER ANTENNA_CELL
+
+cts: place
+	$(STAMP) $(BUILD)/cts/stamp --log $(BUILD)/cts/cts.log \
+	  --inputs $(BUILD)/place/$(DESIGN).odb $(CTS_FILES) $(PNR_TOOL_FILES) $(call hooks,cts) \
+	  --env $(CTS_ENV) \
+	  --outputs $(BUILD)/cts/$(DESIGN).odb $(BUILD)/cts/$(DESIGN).def $(BUILD)/cts/$(DESIGN).v \
+	  $(BUILD)/cts/hold_cells.txt \
+	  -- $(PNR_RUN) flow/cts.tcl
+
+# GLOBAL ROUTE, REPAIR, ANTENNAS, FILL, DETAILED ROUTE AND EXTRACTION
+ROUTE_FILES = flow/route.tcl flow/hold_cells.tcl flow/port_buffers.tcl flow/hooks.tcl flow/connectivity_report.tcl $(SCENE_FILES)
+ROUTE_ENV = DESIGN SLOW_LIBS TYP_LIBS FAST_LIBS RC_SETUP EXTRACTION_RULES MODES CORNERS MIN_ROUTING_LAYER \
+            MAX_ROUTING_LAYER PNR_DONT_USE HOLD_CELLS SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENTS ANTENNA_CELL \
+            ANTENNA_MARGIN FILL_CELLS HOLD_NAME_PATTERN CLOCK_PORTS PORT_BUFFER
+
+route: cts
+	$(STAMP) $(BUILD)/route/stamp --log $(BUILD)/route/route.log \
+	  --inputs $(BUILD)/cts/$(DESIGN).odb $(BUILD)/cts/hold_cells.txt $(ROUTE_FILES) $(PNR_TOOL_FILES) \
+	  $(call hooks,route) \
+	  --env $(ROUTE_ENV) \
+	  --outputs $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/$(DESIGN).def $(BUILD)/route/$(DESIGN).v \
+	  $(BUILD)/route/$(DESIGN).spef $(BUILD)/route/hold_cells.txt \
+	  -- $(PNR_RUN) flow/route.tcl
+
+# ECO ON THE ROUTED LAYOUT
+ECO_FILES = flow/eco.tcl flow/hold_cells.tcl flow/port_buffers.tcl flow/hooks.tcl flow/connectivity_report.tcl $(SCENE_FILES)
+
+eco: route
+	$(STAMP) $(BUILD)/eco/stamp --log $(BUILD)/eco/eco.log \
+	  --inputs $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/$(DESIGN).spef $(BUILD)/route/hold_cells.txt \
+	  $(BUILD)/route/drc.rpt $(ECO_FILES) $(PNR_TOOL_FILES) $(call hooks,route) \
+	  --env $(ROUTE_ENV) \
+	  --outputs $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).def $(BUILD)/eco/$(DESIGN).v \
+	  $(BUILD)/eco/$(DESIGN).spef $(BUILD)/eco/hold_cells.txt $(BUILD)/eco/drc.rpt \
+	  -- $(PNR_RUN) flow/eco.tcl
+
+# GDS AND PICTURE
+# The GDS is merged from the last DEF and the kit's cell and memory layouts
+export LAYOUT_STAGE = eco
+CELL_GDS = $(PLATFORM)/gds/sg13g2_stdcell.gds
+MACRO_GDS = $(foreach macro,$(MACROS),$(SRAM)/gds/$(macro).gds)
+LAYER_MAP = $(PLATFORM)/sg13g2.map
+
+final: eco
+	$(STAMP) $(BUILD)/final/stamp --log $(BUILD)/final/final.log \
+	  --inputs $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).def flow/gds_merge.py flow/picture.tcl \
+	  --env DESIGN LAYOUT_STAGE TECH_LEF CELL_LEF MACRO_LEFS \
+	  --outputs $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).png \
+	  -- "python3 flow/gds_merge.py --def $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEF) \
+	  $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) --map $(LAYER_MAP) --top $(DESIGN) --out $(BUILD)/final/$(DESIGN).gds \
+	  && PICTURE_STAGE=$(LAYOUT_STAGE) PICTURE_OUT=$(BUILD)/final/$(DESIGN).png $(PICTURE_RUN) flow/picture.tcl"
+
+# HAND-OFF VIEWS
+VIEW_FILES = flow/views.tcl flow/timing_model.tcl flow/scenes.tcl constraints/func.sdc constraints/shift.sdc
+VIEW_RUNS = VIEW_SOURCE=$(LAYOUT_STAGE) $(PNR_RUN) flow/views.tcl \
+	  $(foreach corner,$(CORNERS),&& VIEW_SOURCE=$(LAYOUT_STAGE) VIEW_CORNER=$(corner) $(PNR_RUN) flow/timing_model.tcl)
+
+views: eco
+	$(STAMP) $(BUILD)/views/stamp --log $(BUILD)/views/views.log \
+	  --inputs $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).odb $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).spef $(VIEW_FILES) \
+	  $(PNR_TOOL_FILES) \
+	  --env DESIGN LAYOUT_STAGE SLOW_LIBS TYP_LIBS FAST_LIBS MODES CORNERS FILL_CELLS \
+	  --outputs $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN).v \
+	  $(foreach mode,$(MODES),$(BUILD)/views/$(DESIGN)_$(mode).sdc) \
+	  $(foreach corner,$(CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib $(BUILD)/views/$(DESIGN)_$(corner).spef) \
+	  -- "$(VIEW_RUNS)"
 
 # PICTURE AND CHECKS
 picture: place
@@ -52,6 +125,24 @@ picture: place
 	  --outputs $(BUILD)/picture/$(DESIGN)_placed.png \
 	  -- $(PICTURE_RUN) flow/picture.tcl
 
+# Clock trees, hold buffers and utilization of the last layout, against the specification's limits. Every report
+# is written before the target fails.
+reports: eco
+	status=0; \
+	$(PNR_RUN) flow/clock_report.tcl || status=1; \
+	$(PNR_RUN) flow/hold_report.tcl || status=1; \
+	python3 flow/utilization.py --def $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).def --lef $(CELL_LEF) $(MACRO_LEFS) \
+	  --fill $(FILL_CELLS) --max $(PLACED_UTILIZATION_MAX) --out $(BUILD)/reports/utilization.txt || status=1; \
+	exit $$status
+
+# Router violations, slack that signoff/pending does not list, unconstrained endpoints, constraints that match
+# nothing, illegal macros, unconnected supplies and unrouted nets
+ci-check: eco
+	python3 flow/ci_check.py --design $(DESIGN) --stage $(BUILD)/$(LAYOUT_STAGE) \
+	  --logs $(BUILD)/place/place.log $(BUILD)/cts/cts.log $(BUILD)/route/route.log $(BUILD)/eco/eco.log \
+	  --drc $(BUILD)/$(LAYOUT_STAGE)/drc.rpt --lef $(CELL_LEF) $(MACRO_LEFS) --orientations $(MACRO_ORIENTATIONS) \
+	  --modes $(MODES) --messages tools/messages.txt --pending signoff/pending
+
 check-floorplan: place
 	python3 flow/check_floorplan.py --config flow/config.mk --def $(BUILD)/place/$(DESIGN).def \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -60,3 +151,33 @@ check-floorplan: place
 .PHONY: ci
 ci:
 	python3 scripts/ci.py
+
+# NETLIST CHECKS
+# Each check takes NETLIST, by default the last netlist that the flow has written
+NETLIST ?= $(lastword $(wildcard $(foreach stage,place cts route final,$(BUILD)/$(stage)/$(DESIGN).v)))
+SCAN_CHAIN_LIST ?= $(firstword $(wildcard $(dir $(NETLIST))scan_chains.tsv) $(BUILD)/place/scan_chains.tsv)
+NETVER = $(BUILD)/netver
+
+include tools/sim.mk tools/eqcheck.mk
+
+.PHONY: scan-sim xcheck netlist-checks
+
+scan-sim:
+	@test -f "$(NETLIST)" || { echo "scan-sim: no netlist '$(NETLIST)'"; exit 1; }
+	mkdir -p $(NETVER)/scan
+	python3 tests/netlist/chain_lengths.py $(SCAN_CHAIN_LIST) --count $(SCAN_CHAINS) --out $(NETVER)/scan/lengths.hex
+	$(SCAN_SIM_RUN) $(NETLIST) tests/netlist/scan_shift_tb.sv +lengths=$(NETVER)/scan/lengths.hex \
+	  > $(NETVER)/scan/scan_sim.log 2>&1; status=$$?; \
+	  grep -E '^chain |passed, .* failed$$' $(NETVER)/scan/scan_sim.log; \
+	  test $$status -eq 0 && grep -q '^$(SCAN_CHAINS) passed, 0 failed$$' $(NETVER)/scan/scan_sim.log \
+	  || { tail -n 20 $(NETVER)/scan/scan_sim.log; echo "scan-sim: FAIL on $(NETLIST)"; exit 1; }
+
+xcheck:
+	@test -f "$(NETLIST)" || { echo "xcheck: no netlist '$(NETLIST)'"; exit 1; }
+	mkdir -p $(NETVER)/xcheck
+	$(XCHECK_RUN) $(NETLIST) tests/netlist/reset_xcheck_tb.sv > $(NETVER)/xcheck/xcheck.log 2>&1; status=$$?; \
+	  grep -E 'samples' $(NETVER)/xcheck/xcheck.log; \
+	  test $$status -eq 0 && grep -q '^no unknown control output' $(NETVER)/xcheck/xcheck.log \
+	  || { tail -n 30 $(NETVER)/xcheck/xcheck.log; echo "xcheck: FAIL on $(NETLIST)"; exit 1; }
+
+netlist-checks: scan-sim xcheck eqcheck

@@ -61,7 +61,9 @@ set_false_path -hold -from [get_ports PRESETn]
 
 # SCAN PORTS
 # In this mode the scan ports carry no data: scan_in only reaches the first flop's scan input, which scan_en = 0
-# shuts, and scan_out follows the last flop of its chain, so both get the shift budget as a bound
+# shuts, and scan_out follows the last flop of its chain, so both get the shift budget as a bound. The input delay
+# only makes scan_in a startpoint, so that the first flop of each chain is timed whatever its domain.
+set_input_delay 0.000 -clock clk_core [get_ports {scan_in[*]}]
 set_max_delay 16.000 -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 set_max_delay 16.000 -to [get_ports {scan_out[*]}]

@@ -91,5 +91,43 @@ export SCAN_TIE_HIGH = sg13g2_tiehi L_HI
 # First stages of the data and reset synchronizers, where no chain may end
 export SYNC_FIRST_STAGE = *.meta*
 
+# MODES AND CORNERS
+export MODES = func shift
+export CORNERS = slow typ fast
+
+# CLOCK TREES
+export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUFFER = sg13g2_buf_16
+# The kit's fanout limit of 8 holds on clock nets
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_MAX_SKEW = 0.25
+export CTS_MAX_SLEW = 0.2
+# Memory clock pins arrive this far ahead of their domain's mean register arrival
+export MEMORY_CLOCK_ADVANCE = 0.3
+
+# PORTS
+export CLOCK_PORTS = clk_core clk_pix PCLK scan_clk
+export PORT_BUFFER = sg13g2_buf_2
+
+# REPAIR AFTER THE TREE
+export SETUP_MARGIN = 0.05
+export HOLD_MARGIN = 0.05
+export HOLD_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+
+# ROUTING
+export EXTRACTION_RULES = $(PLATFORM)/IHP_rcx_patterns.rules
+# Share of each layer's tracks that global routing keeps back for pin access and detailed routing. With 0.5 on
+# Metal2 the tag logic north of the banks overflowed by 381 tracks.
+export ROUTING_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 10
+# No decap cells, which break the kit's Metal1 spacing rule
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
 # REPORTS
 export STALL_NET = u_tex_cache.hold
+# Limits of the specification that the sign-off command does not measure
+export CLOCK_INSERTION_MAX = clk_core 3.0 clk_pix 2.7 PCLK 2.7
+export CLOCK_SKEW_MAX = 0.6
+export HOLD_BUFFER_SHARE_MAX = 2

@@ -55,17 +55,22 @@ foreach memory [$block getInsts] {
   foreach entry [lsort -integer -index 0 $registers] {
     lassign $entry pin_x register
     set width [[$register getMaster] getWidth]
-    set origin [[$row getBBox] xMin]
-    set x [expr {max($next, $pin_x - $width / 2)}]
-    set x [expr {$origin + (($x - $origin + $site_width - 1) / $site_width) * $site_width}]
-    while {$x + $width > $right} {
+    # Each register stands under its pin, or as near to it as the row allows, else on the next row
+    while 1 {
+      set origin [[$row getBBox] xMin]
+      set x [expr {max($next, $pin_x - $width / 2)}]
+      set x [expr {$origin + (($x - $origin + $site_width - 1) / $site_width) * $site_width}]
+      if {$x + $width > $right} {
+        set x [expr {$origin + (($right - $width - $origin) / $site_width) * $site_width}]
+      }
+      if {$x >= $next} {
+        break
+      }
       incr slot
       if {$slot >= [llength $slots]} {
         error "memory registers: no room beside [$memory getName]"
       }
       lassign [lindex $slots $slot] distance row next right
-      set origin [[$row getBBox] xMin]
-      set x [expr {$origin + (($next - $origin + $site_width - 1) / $site_width) * $site_width}]
     }
     $register setOrient [$row getOrient]
     $register setLocation $x [[$row getBBox] yMin]

@@ -1,0 +1,79 @@
+set design $::env(DESIGN)
+set build $::env(BUILD)/eco
+file mkdir $build
+
+# DESIGN
+set ::clock_tree_built 1
+read_db $::env(BUILD)/route/$design.odb
+source flow/scenes.tcl
+source flow/hooks.tcl
+source flow/hold_cells.tcl
+source $::env(RC_SETUP)
+set_extraction_rules_file $::env(EXTRACTION_RULES)
+set_dont_use $::env(PNR_DONT_USE)
+unset_dont_use $::env(HOLD_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+read_spef $::env(BUILD)/route/$design.spef
+
+# VIOLATIONS
+set violations 0
+foreach side {max min} {
+  set violations [expr {$violations + [llength [find_timing_paths -path_delay $side -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0.0]]}]
+}
+foreach check {-max_slew -max_capacitance -max_fanout} {
+  report_check_types -violators $check > $build/limits.rpt
+  set handle [open $build/limits.rpt]
+  set text [read $handle]
+  close $handle
+  incr violations [regexp -all -line {\(VIOLATED\)} $text]
+}
+puts "eco: $violations violations on the routed layout"
+
+# REPAIR
+# A clean layout passes unchanged. Otherwise the fill makes way, the cells are repaired on the extracted wires,
+# and only the nets that changed are routed again.
+set before [instance_names]
+if {$violations} {
+  remove_fillers
+  global_route -start_incremental
+  set repaired [instance_names]
+  repair_design
+  repair_timing -setup -setup_margin 0
+  set before [instance_names]
+  repair_timing -hold -hold_margin 0
+  source flow/port_buffers.tcl
+  detailed_placement
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  set route_args [list -output_drc $build/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+  run_hook route_detail
+  detailed_route {*}$route_args
+  run_hook route_finish
+} else {
+  file copy -force $::env(BUILD)/route/drc.rpt $build/drc.rpt
+}
+if {$violations} {
+  write_hold_cells $before $::env(BUILD)/route/hold_cells.txt $build/hold_cells.txt $repaired
+} else {
+  write_hold_cells $before $::env(BUILD)/route/hold_cells.txt $build/hold_cells.txt
+}
+check_antennas -report_file $build/antenna.rpt
+
+# SAVE
+write_db $build/$design.odb
+write_def $build/$design.def
+write_verilog $build/$design.v
+
+# EXTRACTION AND TIMING
+if {$violations} {
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+  write_spef $build/$design.spef
+  read_spef $build/$design.spef
+} else {
+  file copy -force $::env(BUILD)/route/$design.spef $build/$design.spef
+}
+source flow/scene_report.tcl
+source flow/connectivity_report.tcl

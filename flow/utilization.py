@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+
+import defread
+from lefinfo import read_macros
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
+    parser.add_argument("--fill", nargs="*", default=[], help="fill cells, left out of the cell area")
+    parser.add_argument("--max", type=float, required=True, help="highest utilization in percent")
+    parser.add_argument("--out", required=True)
+    options = parser.parse_args()
+
+    cells = read_macros(options.lef)
+    units, die, rows = defread.header(options.def_file)
+    components = defread.components(options.def_file)
+    if die is None or not rows or not components:
+        sys.exit(f"utilization: {options.def_file} has no die, rows or components")
+    unknown = sorted({part["master"] for part in components.values()} - set(cells))
+    if unknown:
+        sys.exit(f"utilization: no LEF for {' '.join(unknown[:5])}")
+
+    # CORE
+    # The rows were cut around the memories, so the core is the box around all of them
+    heights = {}
+    boxes = []
+    for site, x, y, orient, count, _, step in rows:
+        boxes.append((x / units, y / units, (x + count * step) / units))
+        heights[y] = True
+    row_height = min(b - a for a, b in zip(sorted(heights), sorted(heights)[1:])) / units
+    core = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[1] for box in boxes) + row_height)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    die_area = (die[2] - die[0]) * (die[3] - die[1]) / units / units
+
+    # AREAS
+    areas = {"cells": 0.0, "fill": 0.0, "macros": 0.0}
+    counts = {"cells": 0, "fill": 0, "macros": 0}
+    unplaced = 0
+    for part in components.values():
+        master = cells[part["master"]]
+        kind = "macros" if master["class"] == "BLOCK" else "fill" if part["master"] in options.fill else "cells"
+        areas[kind] += master["size"][0] * master["size"][1]
+        counts[kind] += 1
+        if part["status"] not in ("PLACED", "FIXED"):
+            unplaced += 1
+    utilization = 100.0 * (areas["cells"] + areas["macros"]) / core_area
+
+    lines = [
+        f"{'item':<22} {'value':>14}",
+        f"{'core (um)':<22} {core[2] - core[0]:>7.1f} x {core[3] - core[1]:.1f}",
+        f"{'core area (mm2)':<22} {core_area / 1e6:>14.3f}",
+        f"{'die area (mm2)':<22} {die_area / 1e6:>14.3f}",
+        f"{'standard cells':<22} {counts['cells']:>14,}",
+        f"{'cell area (mm2)':<22} {areas['cells'] / 1e6:>14.3f}",
+        f"{'macro area (mm2)':<22} {areas['macros'] / 1e6:>14.3f}",
+        f"{'fill cells':<22} {counts['fill']:>14,}",
+        f"{'unplaced instances':<22} {unplaced:>14,}",
+        f"{'utilization (%)':<22} {utilization:>14.1f}",
+        f"{'limit (%)':<22} {options.max:>14.1f}",
+    ]
+    passed = utilization <= options.max and unplaced == 0
+    lines.append(f"{'result':<22} {'pass' if passed else 'FAIL':>14}")
+    os.makedirs(os.path.dirname(options.out) or ".", exist_ok=True)
+    with open(options.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
