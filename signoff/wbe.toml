@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/synth/wbe.v"
-def = "build/route/wbe.def"
+def = "build/eco/wbe.def"
 gds = "build/final/wbe.gds"
 
 [[mode]]
