@@ -32,8 +32,8 @@ found. Runs named in the last column are runs of the testbench described in
        (96 to 192 fills a band). A line along the face's y axis, or a
        rotated neighbour's edge column, falls into one or two sets.
      - high
-     - The set index mixes tile row and column (now the GF(16) index of
-       D3). The specification states the texel-density envelope, at most
+     - The set index mixes tile row and column (now the enumerated index
+       of D3). The specification states the texel-density envelope, at most
        30 tile columns and at least 4.5 output pixels per texel along a
        line. Denser warps are outside the display rate and are shown by
        underflow handling, not by a throughput figure.
@@ -169,10 +169,17 @@ found. Runs named in the last column are runs of the testbench described in
      - The XOR set index put a diagonal line's tiles (k, k) into one set,
        which cost 4,736 fill cycles a band against the 4,232 available.
      - medium
-     - Set index ``ex XOR alpha(ey)``, with alpha the multiplication by x in
-       GF(16), so lines along either axis and along the diagonal spread
-       over all 16 sets.
-     - model/analysis.py (set spread), cache (diagonal line)
+     - The GF(16) product first chosen still put every tile (2k, k) in one
+       set (up to 12 ways on a line of 64 tiles). The set index is now
+       ``ex[3:0] XOR M ey[3:0]`` with the matrix of columns 4, 12, 2 and 7,
+       chosen by enumerating all 20,160 invertible candidates against lines
+       of every slope; the fullest set on any line of 64 tiles is 7 ways.
+       Open: a diagonal line at 4.5 output pixels per texel touches 64
+       tiles, the whole cache, and no index keeps it within the band
+       budget. The envelope is therefore stated per slope: 4.5 output
+       pixels per texel along the face axes, 5.5 at any slope.
+     - model/analysis.py (set spread and band cycles per slope), cache
+       (diagonal line, one band)
    * - D4
      - A fill write between the two reads of one footprint could stretch
        the chain to 20 cycles, past the 18-cycle limit.

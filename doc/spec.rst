@@ -891,8 +891,16 @@ We set the budget at 472 lost cycles in any one line period (active and
 blanking), half of the FIFO's cover. Because 472 is below the 537 cycles of
 slack a line, the FIFO is full again at the start of the next active line.
 The level then never falls below 512 - 39.4 - 472 / 2 = 236.6 words, so the
-bench requires ``FIFO_LOW_WATER`` of at least 236 after the workload run,
-together with no underflow.
+bench requires ``FIFO_LOW_WATER`` of at least 236 over the workload's lines
+after the first of the frame, together with no underflow in the whole frame.
+
+The first line of a frame is outside this budget. The cache starts empty, so
+that line fetches its whole working set (60 tiles, 1,920 beats of the bus)
+while the display drains the FIFO that vertical blanking filled. For that
+line the bench requires only that the FIFO does not underflow; it clears
+``FIFO_LOW_WATER`` when the line has been shown and bounds the rest. The
+model's timing estimate puts the frame's lowest level, in that first line, at
+203 words for a read latency of 24 cycles.
 
 The worst line is one whose footprints first reach a new tile row. At the
 edge of the envelope it meets up to 30 new tiles, one every 72 issue cycles
@@ -914,13 +922,19 @@ as long as the line and its footprint span at most 30 tile columns. At 4.5
 output pixels per texel along the line, 1,024 pixels cover 227.6 texels, and
 the footprint adds 3 more. A span of 231 texels at the worst alignment touches
 30 tile columns, which makes 60 tiles over two rows and leaves 4 lines for the
-next row's fills. The GF(16) set index puts at most two tiles of one tile row
-into a set (30 consecutive columns repeat each low nibble at most twice), so
-the 60 tiles fit the four ways of every set.
+next row's fills. Those 60 tiles fit only if no set is asked for more than
+four of them. The set index of Tile cache, Mapping gives at most four on lines
+along either face axis at 4.5 output pixels per texel. On lines at other
+slopes the same density touches more tiles (64 on the diagonal, the whole
+cache) and some sets are asked for up to seven, so the envelope is stated per
+slope. The model's enumeration (``model/analysis.py``, nine slopes at two
+phases each) found both budgets met at 4.5 output pixels per texel along the
+face axes and at 5.5 at every slope.
 
 The budgets above hold inside this envelope:
 
-- at least 4.5 output pixels per texel along every line,
+- at least 4.5 output pixels per texel along a line that follows a face axis,
+  and at least 5.5 along a line at any other slope,
 - within any tile column, a line's footprints span at most 9 texel rows (the
   line drifts by at most 5 texel rows across 8 texel columns), so that they
   touch at most two tile rows.
@@ -963,8 +977,12 @@ second read                            1       The second read follows in n + 1,
                                                data is one cycle behind.
 tap alignment                          1       Eight banks to 16 taps, with the corner
                                                mean.
+filter input                           1       Taps into the filter's own registers,
+                                               weights ready.
 horizontal filter                      2       Eight taps a cycle, two rows a cycle.
-vertical filter                        2       Products, then sum and clamp.
+                                               Vertical rows 0 and 1 sum in the
+                                               second cycle.
+vertical filter                        1       Rows 2 and 3 added, shift and clamp.
 blend                                  1
 colour matrix                          2       Products, then sum, offset and clamp. The
                                                curve index is formed in the same stage.
