@@ -572,6 +572,7 @@ module wbe_tb;
     logic [31:0] band_worst;
     logic [31:0] fills;
     logic [31:0] low_water;
+    logic [31:0] first_low_water;
     logic [31:0] frame_count;
     logic [31:0] video_status;
     int fills_before;
@@ -598,6 +599,14 @@ module wbe_tb;
     write_reg(VID_STATUS, 32'h1);
     write_reg(FIFO_LOW_WATER, 32'h0);
     check_reg(VID_STATUS, 32'h0, 32'h1, "underflow before the first active line");
+
+    // The frame's first line fills an empty cache, so the per-line budget
+    // starts after it; that line is held to no underflow alone.
+    while (u_checker.line < 1)
+      @(posedge clk_pix);
+    read_reg(FIFO_LOW_WATER, first_low_water);
+    write_reg(FIFO_LOW_WATER, 32'h0);
+    $display("workload: FIFO_LOW_WATER %0d over the first line", first_low_water);
     wait_checked(2.0 * frame_ns());
 
     // fills seen on AXI against FILL_COUNT
@@ -654,9 +663,9 @@ module wbe_tb;
 
     read_reg(FIFO_LOW_WATER, low_water);
     read_reg(VID_STATUS, video_status);
-    $display("workload: FIFO_LOW_WATER %0d, VID_STATUS %h", low_water, video_status);
+    $display("workload: FIFO_LOW_WATER %0d after the first line, VID_STATUS %h", low_water, video_status);
     if (low_water < 236 || low_water > 512)
-      fail($sformatf("FIFO_LOW_WATER %0d outside 236 to 512", low_water));
+      fail($sformatf("FIFO_LOW_WATER %0d after the first line, outside 236 to 512", low_water));
     if (video_status[0])
       fail("underflow during the workload");
 
