@@ -49,5 +49,56 @@ standard-cell area without macros.
      - n/a
      - 106,511 synthesized
      - 1.568 synthesized, 1.692 with scan
+   * - r04 clock tree trials
+     - before 0a32c71
+     - cts
+     - +0.45
+     - 0
+     - -0.51 (before hold repair)
+     - not run
+     - n/a
+     - not kept
+     - not kept
+   * - r05 global route, Metal2 0.5, Metal3 0.4
+     - before 0a32c71
+     - global route
+     - -0.865
+     - -2.35
+     - +0.001 slow, -0.010 fast
+     - 381 edges
+     - n/a
+     - not kept
+     - not kept
+   * - r06 first detailed route
+     - before 0a32c71
+     - eco
+     - +0.531
+     - 0
+     - +0.046 (fast)
+     - 29 edges, free tracks
+     - 0
+     - not kept
+     - 1.90
+   * - r07 memory output registers beside their pins
+     - before 0a32c71
+     - eco
+     - +0.653
+     - 0
+     - +0.044 (fast)
+     - 1 edge
+     - 0
+     - not kept
+     - 1.90
+   * - r09 port buffers kept after repair
+     - 0a32c71
+     - eco, GDS, views
+     - +0.555
+     - 0
+     - +0.043 (fast)
+     - 24 edges, free tracks
+     - 0
+     - not kept
+     - 1.899
 
-Records: ``r01_first_synthesis.rst``, ``r02_r03_placement.rst``.
+Records: ``r01_first_synthesis.rst``, ``r02_r03_placement.rst``,
+``r04_r09_clock_tree_and_route.rst``.
