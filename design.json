@@ -91,11 +91,12 @@
       "+test=reset_core",
       "+test=reset_pix",
       "+test=reset_apb",
-      "+test=reset_all",
+      "+test=reset_all +verilator+rand+reset+2",
       "+test=display",
       "+test=underflow",
       "+test=color"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/wbe_model.py",

@@ -7,14 +7,16 @@ import time
 CONFIG = "signoff/wbe.toml"
 
 STEPS = [
-    ("lock, design and bench",
+    ("lock, design, bench and mutants",
      ["signoff", "run", CONFIG, "--only", "lock,design,bench,mutants",
       "--out", "build/signoff/ci_function"]),
-    ("flow through placement", ["make", "place"]),
+    ("flow through detailed routing and the layout check", ["make", "ci-check"]),
     ("floorplan and scan targets", ["make", "check-floorplan"]),
     ("early sign-off on the placed layout",
      ["signoff", "run", CONFIG, "--early", "build/place/wbe.def",
       "--out", "build/signoff/ci_early"]),
+    ("equivalence of the routed netlist with the RTL",
+     ["make", "eqcheck", "NETLIST=build/eco/wbe.v"]),
 ]
 
 
