@@ -70,41 +70,41 @@ module wbe_grid_interp (
   endfunction
 
   // STAGES
-  logic       stage_valid [1:LAST];
-  logic [3:0] stage_fx    [1:LAST];
-  logic [3:0] stage_flags [1:LAST];     // {sof, sol, sob, eob}
-  logic [5:0] stage_cx    [1:3];
-  logic [3:0] stage_fy    [1:3];
-  logic [1:0] stage_slot  [1:3];
+  logic       stage_valid [0:LAST-1];
+  logic [3:0] stage_fx    [0:LAST-1];
+  logic [3:0] stage_flags [0:LAST-1];     // {sof, sol, sob, eob}
+  logic [5:0] stage_cx    [0:2];
+  logic [3:0] stage_fy    [0:2];
+  logic [1:0] stage_slot  [0:2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 1; k <= LAST; k++) begin
-        stage_valid[k] <= 1'b0;
+        stage_valid[k-1] <= 1'b0;
       end
     end else if (!hold) begin
-      stage_valid[1] <= sq_valid;
+      stage_valid[0] <= sq_valid;
       for (int k = 2; k <= LAST; k++) begin
-        stage_valid[k] <= stage_valid[k-1];
+        stage_valid[k-1] <= stage_valid[k-2];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!hold) begin
-      stage_fx[1]    <= sq_fx;
-      stage_flags[1] <= {sq_sof, sq_sol, sq_sob, sq_eob};
-      stage_cx[1]    <= sq_cx;
-      stage_fy[1]    <= sq_fy;
-      stage_slot[1]  <= sq_slot;
+      stage_fx[0]    <= sq_fx;
+      stage_flags[0] <= {sq_sof, sq_sol, sq_sob, sq_eob};
+      stage_cx[0]    <= sq_cx;
+      stage_fy[0]    <= sq_fy;
+      stage_slot[0]  <= sq_slot;
       for (int k = 2; k <= LAST; k++) begin
-        stage_fx[k]    <= stage_fx[k-1];
-        stage_flags[k] <= stage_flags[k-1];
+        stage_fx[k-1]    <= stage_fx[k-2];
+        stage_flags[k-1] <= stage_flags[k-2];
       end
       for (int k = 2; k <= 3; k++) begin
-        stage_cx[k]   <= stage_cx[k-1];
-        stage_fy[k]   <= stage_fy[k-1];
-        stage_slot[k] <= stage_slot[k-1];
+        stage_cx[k-1]   <= stage_cx[k-2];
+        stage_fy[k-1]   <= stage_fy[k-2];
+        stage_slot[k-1] <= stage_slot[k-2];
       end
     end
   end
@@ -119,9 +119,9 @@ module wbe_grid_interp (
   logic read_left_bottom;
 
   assign read_right_top    = sq_valid && (sq_fx == 4'd0);
-  assign read_right_bottom = stage_valid[1] && (stage_fx[1] == 4'd0);
-  assign read_left_top     = stage_valid[2] && stage_flags[2][2];
-  assign read_left_bottom  = stage_valid[3] && stage_flags[3][2];
+  assign read_right_bottom = stage_valid[0] && (stage_fx[0] == 4'd0);
+  assign read_left_top     = stage_valid[1] && stage_flags[1][2];
+  assign read_left_bottom  = stage_valid[2] && stage_flags[2][2];
 
   logic       read_any;
   logic [1:0] read_slot;
@@ -136,19 +136,19 @@ module wbe_grid_interp (
     read_kind   = 2'b00;
     read_fy     = sq_fy;
     if (read_right_bottom) begin
-      read_slot   = lower_slot(stage_slot[1]);
-      read_column = {1'b0, stage_cx[1]} + 7'd1;
+      read_slot   = lower_slot(stage_slot[0]);
+      read_column = {1'b0, stage_cx[0]} + 7'd1;
       read_kind   = 2'b01;
-      read_fy     = stage_fy[1];
+      read_fy     = stage_fy[0];
     end else if (read_left_top) begin
-      read_slot   = stage_slot[2];
-      read_column = {1'b0, stage_cx[2]};
+      read_slot   = stage_slot[1];
+      read_column = {1'b0, stage_cx[1]};
       read_kind   = 2'b10;
     end else if (read_left_bottom) begin
-      read_slot   = lower_slot(stage_slot[3]);
-      read_column = {1'b0, stage_cx[3]};
+      read_slot   = lower_slot(stage_slot[2]);
+      read_column = {1'b0, stage_cx[2]};
       read_kind   = 2'b11;
-      read_fy     = stage_fy[3];
+      read_fy     = stage_fy[2];
     end else if (!read_right_top) begin
       read_any    = 1'b0;
     end
@@ -162,29 +162,29 @@ module wbe_grid_interp (
   // READ RETURN
   // Read data arrives three cycles after the request whether or not hold
   // is high, so this tracker and the landing registers never freeze.
-  logic       track_valid [1:3];
-  logic [1:0] track_kind  [1:3];
-  logic [3:0] track_fy    [1:3];
+  logic       track_valid [0:2];
+  logic [1:0] track_kind  [0:2];
+  logic [3:0] track_fy    [0:2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 1; k <= 3; k++) begin
-        track_valid[k] <= 1'b0;
+        track_valid[k-1] <= 1'b0;
       end
     end else begin
-      track_valid[1] <= node_rd_req;
+      track_valid[0] <= node_rd_req;
       for (int k = 2; k <= 3; k++) begin
-        track_valid[k] <= track_valid[k-1];
+        track_valid[k-1] <= track_valid[k-2];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    track_kind[1] <= read_kind;
-    track_fy[1]   <= read_fy;
+    track_kind[0] <= read_kind;
+    track_fy[0]   <= read_fy;
     for (int k = 2; k <= 3; k++) begin
-      track_kind[k] <= track_kind[k-1];
-      track_fy[k]   <= track_fy[k-1];
+      track_kind[k-1] <= track_kind[k-2];
+      track_fy[k-1]   <= track_fy[k-2];
     end
   end
 
@@ -193,16 +193,16 @@ module wbe_grid_interp (
   logic [COLUMN_BITS-1:0] right_landed;
   logic [COLUMN_BITS-1:0] landed_column;
 
-  assign landed_column = mix_rows(top_node, node_rdata, track_fy[3]);
+  assign landed_column = mix_rows(top_node, node_rdata, track_fy[2]);
 
   always_ff @(posedge clk) begin
-    if (track_valid[3] && !track_kind[3][0]) begin
+    if (track_valid[2] && !track_kind[2][0]) begin
       top_node <= node_rdata;
     end
-    if (track_valid[3] && track_kind[3] == 2'b01) begin
+    if (track_valid[2] && track_kind[2] == 2'b01) begin
       right_landed <= landed_column;
     end
-    if (track_valid[3] && track_kind[3] == 2'b11) begin
+    if (track_valid[2] && track_kind[2] == 2'b11) begin
       left_landed <= landed_column;
     end
   end
@@ -215,8 +215,8 @@ module wbe_grid_interp (
   logic [COLUMN_BITS-1:0] left_now;
   logic [COLUMN_BITS-1:0] right_now;
 
-  assign first_of_line = stage_flags[LAST][2];
-  assign first_of_cell = (stage_fx[LAST] == 4'd0);
+  assign first_of_line = stage_flags[LAST-1][2];
+  assign first_of_cell = (stage_fx[LAST-1] == 4'd0);
 
   always_comb begin
     left_now  = left_column;
@@ -231,7 +231,7 @@ module wbe_grid_interp (
   end
 
   always_ff @(posedge clk) begin
-    if (!hold && stage_valid[LAST]) begin
+    if (!hold && stage_valid[LAST-1]) begin
       left_column  <= left_now;
       right_column <= right_now;
     end
@@ -242,7 +242,7 @@ module wbe_grid_interp (
   logic [11:0] weight;
 
   // Rounded (left (16 - fx) + right fx + 128) / 256
-  assign fx     = stage_fx[LAST];
+  assign fx     = stage_fx[LAST-1];
   assign weight = 12'(({left_now[75:60], 4'd0}
                      + (20'(right_now[75:60]) - 20'(left_now[75:60])) * 20'(fx)
                      + 20'd128) >> 8);
@@ -259,7 +259,7 @@ module wbe_grid_interp (
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else if (!hold) begin
-      out_valid <= stage_valid[LAST];
+      out_valid <= stage_valid[LAST-1];
     end
   end
 
@@ -270,7 +270,7 @@ module wbe_grid_interp (
       out_dz     <= mix_column(left_now[59:40], right_now[59:40], fx);
       out_weight <= weight;
       out_zone   <= fx[3] ? right_now[79:76] : left_now[79:76];
-      out_flags  <= stage_flags[LAST];
+      out_flags  <= stage_flags[LAST-1];
     end
   end
 
