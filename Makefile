@@ -19,7 +19,7 @@ synth:
 # FLOORPLAN, PINS, SCAN SWAP AND POWER GRID
 FLOORPLAN_FILES = flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl flow/pdn.tcl \
                   flow/macro_place.py flow/pin_place.py
-FLOORPLAN_ENV = DESIGN SLOW_LIBS TECH_LEF CELL_LEF MACRO_LEFS SITE SITE_WIDTH ROW_HEIGHT CORE_UTILIZATION CORE_ASPECT CORE_MARGIN DIE_AREA_MAX \
+FLOORPLAN_ENV = DESIGN SLOW_LIBS TECH_LEF CELL_LEF MACRO_LEFS SITE SITE_WIDTH ROW_HEIGHT CORE_UTILIZATION LAYOUT_GROWTH CORE_ASPECT CORE_MARGIN DIE_AREA_MAX \
                 SCAN_TWINS MACRO_HALO_PINS MACRO_HALO MACRO_CHANNEL PINS_NORTH PINS_EAST PINS_WEST \
                 PIN_LAYER_NORTH PIN_LAYER_SIDE RAIL_WIDTH STRAP_LAYER STRAP_WIDTH STRAP_PITCH \
                 STRAP_OFFSET MACRO_STRAP_LAYER MACRO_STRAP_WIDTH MACRO_STRAP_PITCH SPINE_ROOM COLUMN_GAP
@@ -154,7 +154,7 @@ ci:
 
 # NETLIST CHECKS
 # Each check takes NETLIST, by default the last netlist that the flow has written
-NETLIST ?= $(lastword $(wildcard $(foreach stage,place cts route final,$(BUILD)/$(stage)/$(DESIGN).v)))
+NETLIST ?= $(lastword $(wildcard $(foreach stage,place cts route eco,$(BUILD)/$(stage)/$(DESIGN).v)))
 SCAN_CHAIN_LIST ?= $(firstword $(wildcard $(dir $(NETLIST))scan_chains.tsv) $(BUILD)/place/scan_chains.tsv)
 NETVER = $(BUILD)/netver
 
@@ -180,4 +180,21 @@ xcheck:
 	  test $$status -eq 0 && grep -q '^no unknown control output' $(NETVER)/xcheck/xcheck.log \
 	  || { tail -n 30 $(NETVER)/xcheck/xcheck.log; echo "xcheck: FAIL on $(NETLIST)"; exit 1; }
 
-netlist-checks: scan-sim xcheck eqcheck
+netlist-checks: scan-sim xcheck equivalence
+
+# SIGN-OFF
+# The sign-off command on the final layout, then the project's own scripts on
+# the same build: clock trees, hold buffers and utilization, scan shift,
+# unknown control outputs after reset, and equivalence with the RTL.
+SIGNOFF_OUT ?= $(BUILD)/signoff/wbe
+FINAL_NETLIST = $(BUILD)/eco/$(DESIGN).v
+
+.PHONY: signoff
+signoff: final views reports
+	status=0; \
+	signoff run signoff/wbe.toml -j $(TOOL_THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) reports || status=1; \
+	$(MAKE) scan-sim NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) xcheck NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) eqcheck NETLIST=$(FINAL_NETLIST) || status=1; \
+	exit $$status

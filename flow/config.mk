@@ -36,6 +36,9 @@ export SYNTH_DONT_USE = sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold 
 # FLOORPLAN
 export CORE_UTILIZATION = 62
 export CORE_ASPECT = 1.6
+# Cell area that the tree, repair, hold cells and port buffers add by the routed
+# layout, in percent of the scan netlist's (r09: 1.692 to 1.899 mm2)
+export LAYOUT_GROWTH = 12
 # Die edge to core, for the pins
 export CORE_MARGIN = 15.12
 export DIE_AREA_MAX = 7000000

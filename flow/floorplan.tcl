@@ -54,7 +54,10 @@ foreach inst [$block getInsts] {
     set scan_area [expr {$scan_area + double($growth) * [$master getHeight] / $unit / $unit}]
   }
 }
-set core_area [expr {($cell_area + $scan_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
+# The tree, timing repair, hold cells and port buffers add LAYOUT_GROWTH percent
+# of cell area by the routed layout, and utilization is judged there
+set final_area [expr {($cell_area + $scan_area) * (1.0 + $::env(LAYOUT_GROWTH) / 100.0)}]
+set core_area [expr {($final_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
 set core_width [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
 
 set macro_list $build/macros.txt
@@ -80,10 +83,10 @@ set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-set utilization [expr {100.0 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]
+set utilization [expr {100.0 * ($final_area + $macro_area) / ($core_width * $core_height)}]
 
 puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, macros %.0f um2" $cell_area $scan_area $macro_area]
-puts [format "floorplan: core %.2f x %.2f um (%.3f mm2), die %.2f x %.2f um (%.3f mm2), utilization %.1f%%" \
+puts [format "floorplan: core %.2f x %.2f um (%.3f mm2), die %.2f x %.2f um (%.3f mm2), expected routed utilization %.1f%%" \
   $core_width $core_height [expr {$core_width * $core_height / 1e6}] $die_width $die_height \
   [expr {$die_width * $die_height / 1e6}] $utilization]
 if {$die_width * $die_height > $::env(DIE_AREA_MAX)} {
