@@ -2,6 +2,11 @@ include = "signoff/wbe.limits.toml"
 design = "design.json"
 patience = 3
 
+# The kit's extra DRC rules run on one core for over 45 minutes at this size;
+# a release of over 10,000 cells leaves them out too, and each run says so.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/synth/wbe.v"
 def = "build/eco/wbe.def"

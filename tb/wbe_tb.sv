@@ -702,12 +702,30 @@ module wbe_tb;
     wait_checked(3.0 * frame_ns());
   endtask
 
+  // Every tile that smallface uses stays resident, so each of its frames
+  // fills exactly its 12 tiles once, whatever held the front end.
+  localparam int SMALLFACE_TILES = 12;
+
+  task automatic check_resident_fills(input int tiles);
+    if (u_memory.fills_by_frame.size() == 0)
+      fail($sformatf("no complete frame of %s seen on AXI", case_name));
+    foreach (u_memory.fills_by_frame[i]) begin
+      $display("%s: frame %0d filled %0d tiles, %0d of them again", case_name, i + 1,
+               u_memory.fills_by_frame[i], u_memory.refills_by_frame[i]);
+      if (u_memory.fills_by_frame[i] != tiles || u_memory.refills_by_frame[i] != 0)
+        fail($sformatf("frame %0d of %s filled %0d tiles with %0d again, %0d resident tiles expected",
+                       i + 1, case_name, u_memory.fills_by_frame[i], u_memory.refills_by_frame[i], tiles));
+    end
+  endtask
+
   task automatic run_cache();
     watchdog_ns = 12.0e6;
     power_on();
+    u_memory.check_resident = 1'b1;
     load_case("smallface");
     run_case("smallface", frames);
     stop_engine();
+    check_resident_fills(SMALLFACE_TILES);
     run_case("diagonal", 1);
     stop_engine();
     run_case("evict", 1);

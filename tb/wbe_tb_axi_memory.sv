@@ -57,6 +57,18 @@ module wbe_tb_axi_memory (
   int faulty_bursts = 0;
   int faulty_pending = 0;
 
+  // Tile bursts of each engine frame, which starts with its grid row 0
+  bit check_resident = 1'b0;          // refills of a one-face frame judged
+  bit frame_open = 1'b0;
+  int frame_tiles [longint];          // tile address to the number of its last fill
+  int frame_fills = 0;
+  int frame_refills = 0;
+  int frame_face = -1;                // face of every fill so far, -2 once they differ
+  int set_fills [16];
+  int set_evicted [16];               // number of the last fill that found its set full
+  int fills_by_frame [$];
+  int refills_by_frame [$];
+
   burst_t bursts [$];
   real fill_requested [$];            // AR and last beat of each tile fill, ns
   real fill_returned [$];
@@ -94,7 +106,66 @@ module wbe_tb_axi_memory (
     for (int face = 0; face < 6; face++)
       face_base[face] = longint'(params[4 + face]);
     grid_base = longint'(params[10]);
+    frame_open = 1'b0;
+    new_frame();
+    fills_by_frame.delete();
+    refills_by_frame.delete();
   endtask
+
+  function automatic void new_frame();
+    frame_fills = 0;
+    frame_refills = 0;
+    frame_face = -1;
+    frame_tiles.delete();
+    for (int set = 0; set < 16; set++) begin
+      set_fills[set] = 0;
+      set_evicted[set] = 0;
+    end
+  endfunction
+
+  // cache set of a tile inside its face
+  function automatic int set_index(input int tile_x, input int tile_y);
+    logic [3:0] x;
+    logic [3:0] y;
+    logic [3:0] set;
+    x = 4'(tile_x);
+    y = 4'(tile_y);
+    set[0] = x[0] ^ y[3];
+    set[1] = x[1] ^ y[2] ^ y[3];
+    set[2] = x[2] ^ y[0] ^ y[1] ^ y[3];
+    set[3] = x[3] ^ y[1];
+    return int'(set);
+  endfunction
+
+  // Lines are invalid from a frame start on and fill invalid ways first, so
+  // a tile leaves the cache only to a fill that finds its set full. Extension
+  // tiles come from other faces and fall into other sets, so the rule is
+  // applied while every fill of the frame is from one face.
+  function automatic void note_fill(input longint address, input int face);
+    int tiles;
+    int tile;
+    int set;
+    int evicted_before;
+    tiles = (1 << face_size) / 8;
+    tile = int'((address - face_base[face]) / 256);
+    set = set_index(tile % tiles, tile / tiles);
+    frame_fills++;
+    if (frame_face == -1)
+      frame_face = face;
+    else if (frame_face != face)
+      frame_face = -2;
+    evicted_before = set_evicted[set];
+    set_fills[set]++;
+    if (set_fills[set] > 4)
+      set_evicted[set] = frame_fills;
+    if (frame_tiles.exists(address)) begin
+      frame_refills++;
+      if (check_resident && frame_face >= 0 && evicted_before <= frame_tiles[address])
+        fail($sformatf("tile at %h filled again in set %0d with no fill since that found the set full",
+                       address, set));
+    end
+    frame_tiles[address] = frame_fills;
+  endfunction
 
   function automatic int outstanding();
     return bursts.size();
@@ -179,6 +250,7 @@ module wbe_tb_axi_memory (
         fail($sformatf("tile burst at %h with ARLEN %0d", address, length));
       burst.tile = 1'b1;
       tile_requests++;
+      note_fill(burst.address, face_at(burst.address));
       tiles_outstanding++;
       if (tiles_outstanding > 4)
         fail($sformatf("%0d tile fills outstanding", tiles_outstanding));
@@ -194,6 +266,14 @@ module wbe_tb_axi_memory (
       if (int'(length) != width / 16)
         fail($sformatf("grid burst at %h with ARLEN %0d for %0d nodes", address, length, width / 16 + 1));
       grid_requests++;
+      if (offset == 0) begin
+        if (frame_open) begin
+          fills_by_frame.push_back(frame_fills);
+          refills_by_frame.push_back(frame_refills);
+        end
+        frame_open = 1'b1;
+        new_frame();
+      end
       rows_outstanding++;
       if (rows_outstanding > 3)
         fail($sformatf("%0d grid rows outstanding", rows_outstanding));
