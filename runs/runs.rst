@@ -99,6 +99,16 @@ standard-cell area without macros.
      - 0
      - not kept
      - 1.899
+   * - r10 core sized for the routed cell area
+     - c61cb1e
+     - eco, GDS, views
+     - +0.279
+     - 0
+     - +0.050 (fast)
+     - 812 edges over the adjusted capacity, free tracks
+     - 0
+     - 124,751 placed
+     - 1.923
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_placement.rst``,
-``r04_r09_clock_tree_and_route.rst``.
+``r04_r09_clock_tree_and_route.rst``, ``r10_utilization.rst``.
