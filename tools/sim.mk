@@ -1,0 +1,18 @@
+# NETLIST SIMULATION
+# Poppy runs the netlist in four states on the kit's Verilog models of the cells and memories. Specify paths stay
+# on with the timing checks off, so that the SDF can give every flop a clock-to-output delay. Without it, a flop
+# behind a deeper clock tree or a clock gate could take the new value of a zero-delay neighbour in the same step.
+KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+MEMORY_VERILOG = $(SRAM)/verilog
+NETLIST_MODELS = $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_udp.v \
+                 $(MEMORY_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                 $(MEMORY_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                 $(foreach macro,$(MACROS),$(MEMORY_VERILOG)/$(macro).v)
+NETLIST_SIM_THREADS = 4
+FLOP_DELAY_SDF = tests/netlist/flop_delay.sdf
+
+netlist_sim = $(SIM) sim --timescale 1ns/1ps --top $(1) --seed 1 --threads $(NETLIST_SIM_THREADS) \
+              -notimingchecks -sdf typ:$(1).dut=$(FLOP_DELAY_SDF) $(NETLIST_MODELS)
+
+SCAN_SIM_RUN = $(call netlist_sim,scan_shift_tb)
+XCHECK_RUN = $(call netlist_sim,reset_xcheck_tb)
