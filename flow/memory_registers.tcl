@@ -51,16 +51,19 @@ foreach memory [$block getInsts] {
   set slots [lsort -integer -index 0 $slots]
 
   set slot 0
+  set from_right 0
   lassign [lindex $slots 0] distance row next right
   foreach entry [lsort -integer -index 0 $registers] {
     lassign $entry pin_x register
     set width [[$register getMaster] getWidth]
-    # Each register stands under its pin, or as near to it as the row allows, else on the next row
+    # Each register stands under its pin, or as near to it as the row allows, else on the next row.
+    # Registers that no longer fit at the right end fill the next row from its right end leftwards,
+    # so that the last pins' registers share one row instead of taking a row each.
     while 1 {
       set origin [[$row getBBox] xMin]
       set x [expr {max($next, $pin_x - $width / 2)}]
       set x [expr {$origin + (($x - $origin + $site_width - 1) / $site_width) * $site_width}]
-      if {$x + $width > $right} {
+      if {$from_right || $x + $width > $right} {
         set x [expr {$origin + (($right - $width - $origin) / $site_width) * $site_width}]
       }
       if {$x >= $next} {
@@ -71,11 +74,16 @@ foreach memory [$block getInsts] {
         error "memory registers: no room beside [$memory getName]"
       }
       lassign [lindex $slots $slot] distance row next right
+      set from_right 1
     }
     $register setOrient [$row getOrient]
     $register setLocation $x [[$row getBBox] yMin]
     $register setPlacementStatus FIRM
-    set next [expr {$x + $width}]
+    if {$from_right} {
+      set right $x
+    } else {
+      set next [expr {$x + $width}]
+    }
     incr held
   }
 }
