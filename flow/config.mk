@@ -118,6 +118,16 @@ export SETUP_MARGIN = 0.05
 export HOLD_MARGIN = 0.05
 export HOLD_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 
+# ECO ON THE ROUTED LAYOUT
+# Sign-off times the slow corner with its own extraction, capacitance 1.12 times
+# nominal, which the flow's nominal extraction reads about 0.23 ns better (r10:
+# +0.279 ns here, +0.049 ns at sign-off; r12 repaired to +0.318 here read
+# -0.056) and with up to 28% less slew on the longest reset nets (r11). The
+# ECO repairs against these margins.
+export ECO_SETUP_MARGIN = 0.5
+export ECO_SLEW_MARGIN = 30
+export ECO_CAP_MARGIN = 15
+
 # ROUTING
 export EXTRACTION_RULES = $(PLATFORM)/IHP_rcx_patterns.rules
 # Share of each layer's tracks that global routing keeps back for pin access and detailed routing. With 0.5 on

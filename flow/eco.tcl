@@ -17,10 +17,10 @@ read_spef $::env(BUILD)/route/$design.spef
 
 # VIOLATIONS
 set violations 0
-foreach side {max min} {
-  set violations [expr {$violations + [llength [find_timing_paths -path_delay $side -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max 0.0]]}]
-}
+set violations [llength [find_timing_paths -path_delay max -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)]]
+set violations [expr {$violations + [llength [find_timing_paths -path_delay min -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max 0.0]]}]
 foreach check {-max_slew -max_capacitance -max_fanout} {
   report_check_types -violators $check > $build/limits.rpt
   set handle [open $build/limits.rpt]
@@ -28,7 +28,7 @@ foreach check {-max_slew -max_capacitance -max_fanout} {
   close $handle
   incr violations [regexp -all -line {\(VIOLATED\)} $text]
 }
-puts "eco: $violations violations on the routed layout"
+puts "eco: $violations violations on the routed layout, setup against a margin of $::env(ECO_SETUP_MARGIN) ns"
 
 # REPAIR
 # A clean layout passes unchanged. Otherwise the fill makes way, the cells are repaired on the extracted wires,
@@ -38,10 +38,12 @@ if {$violations} {
   remove_fillers
   global_route -start_incremental
   set repaired [instance_names]
-  repair_design
-  repair_timing -setup -setup_margin 0
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   set before [instance_names]
   repair_timing -hold -hold_margin 0
+  # Listed before the fill goes back, which would otherwise count as new cells
+  write_hold_cells $before $::env(BUILD)/route/hold_cells.txt $build/hold_cells.txt $repaired
   source flow/port_buffers.tcl
   detailed_placement
   global_route -end_incremental
@@ -55,9 +57,7 @@ if {$violations} {
 } else {
   file copy -force $::env(BUILD)/route/drc.rpt $build/drc.rpt
 }
-if {$violations} {
-  write_hold_cells $before $::env(BUILD)/route/hold_cells.txt $build/hold_cells.txt $repaired
-} else {
+if {!$violations} {
   write_hold_cells $before $::env(BUILD)/route/hold_cells.txt $build/hold_cells.txt
 }
 check_antennas -report_file $build/antenna.rpt
