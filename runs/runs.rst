@@ -109,6 +109,27 @@ standard-cell area without macros.
      - 0
      - 124,751 placed
      - 1.923
+   * - r11 memory output registers fill spilled rows from the right
+     - 19c2394
+     - eco, GDS, views, sign-off (stopped)
+     - +0.125 flow, -0.117 sign-off
+     - -0.75 sign-off
+     - +0.051 (fast)
+     - 1,272 edges over the adjusted capacity, free tracks
+     - 0
+     - 124,622 placed
+     - 1.929
+   * - r12 ECO against sign-off margins
+     - 02875d2
+     - eco, GDS, views, sign-off
+     - +0.364 flow, -0.033 sign-off
+     - -0.14 sign-off
+     - +0.051 (fast)
+     - as r11
+     - 0
+     - 124,625 placed
+     - 1.930
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_placement.rst``,
-``r04_r09_clock_tree_and_route.rst``, ``r10_utilization.rst``.
+``r04_r09_clock_tree_and_route.rst``, ``r10_utilization.rst``,
+``r11_r12_memory_registers_and_eco.rst``.
