@@ -30,8 +30,9 @@ neighbouring blocks' trees, so the chip balances its clock ends to them
 without adding delay for this block. Skew inside each domain is at most
 0.6 ns. The two blocks may share ``clk_pix`` or take one each.
 
-**Open:** the measured insertion delay and skew of each tree come from the
-first routed run and are carried in the block's timing views.
+Measured on the routed layout (run r12) at the slow corner: clk_core 2.91 ns
+of insertion and 0.57 ns of skew, clk_pix 1.81 and 0.23 ns, PCLK 1.18 and
+0.02 ns. The timing views carry them.
 
 Resets
 ------
@@ -88,9 +89,10 @@ of a band, about 460 MB/s at the peak. The display rate holds only if the
 memory returns a fill's first beat soon enough for the footprint queue to
 hide it, as the specification's Throughput budgets derive.
 
-**Open:** the average read bandwidth of the workload, from the model's
-analysis, and the read latency, from the AR handshake to the first beat, for
-which the footprint queue is sized.
+The footprint queue of 32 entries is sized for a read latency, from the AR
+handshake to the first beat, of at most 39 core cycles (312 ns). The bench
+runs its memory at 24 cycles. A band of the workload reads 60 tiles of 256
+bytes at most, about 15 KB in 34,000 cycles, or 57 MB/s at 125 MHz.
 
 APB port and interrupt
 ----------------------
@@ -124,8 +126,9 @@ passing a lockup latch where it does. Only shift is timed, and capture runs
 from ``scan_clk`` without a timing guarantee. The SRAMs are not on the chains,
 and their BIST inputs are tied inactive inside the block.
 
-**Open:** the chain lengths, about 780 flops each as planned, come from scan
-insertion.
+The 14,048 flops form 16 chains, one clock domain each: one of 103 flops on
+PCLK, one of 425 on clk_pix and fourteen of 965 or 966 on clk_core. No chain
+needs a lockup latch.
 
 Power grid
 ----------
@@ -172,8 +175,8 @@ The north edge faces the frame-buffer interconnect, the east edge the display
 transmitter and the west edge the APB fabric and the test access. The LEF
 gives each pin's layer and place.
 
-**Open:** the outline is fixed from the measured cell area at RTL freeze. The
-plan is a core of about 2,740 x 1,710 um within 7 mm2.
+The die is 2,772.48 x 1,746.36 um (4.842 mm2) with a core of 2,741.76 x
+1,716.12 um, fixed at RTL freeze.
 
 Hand-off views
 --------------

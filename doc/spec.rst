@@ -10,7 +10,8 @@ a two-port FIFO and leave as 30-bit RGB with HS, VS and DE. The processor has
 two engines, one per projector output.
 
 The block is one flat level, ``wbe``, in IHP SG13G2. The core clock runs at
-125 MHz. The sizing parameter ``TAPS_PER_CYCLE`` is 8.
+125 MHz. The sizing parameter ``TAPS_PER_CYCLE`` is 8. The RTL is frozen: from here an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
 
 Sections marked *contract* are fixed decisions that the RTL, the reference
 model and the testbench follow. What is seen at the ports and registers is
@@ -846,9 +847,12 @@ about 1.9 mm2 of cells after the clock tree and repairs. The 16 chains of at
 most 1,400 flops allow 22,400 scan flops, so the planned 12,500 give about 780
 a chain.
 
-**Open:** the first synthesis replaces the planned cell count, the flop count
-and the cell area above, and the outline is then fixed from the measured area
-(see Floorplan).
+The first synthesis gave 101,705 cells and 12,489 flops (run r01). With the
+32-entry footprint queue the frozen RTL synthesizes to 106,511 cells and
+14,048 flops, 1.568 mm2 of cells; scan, the clock trees, repair and hold
+cells bring the routed cell area to 1.930 mm2 (run r12). The planned size of
+about 100,000 cells stands, and ``TAPS_PER_CYCLE`` stays at 8. The 14,048
+flops make 16 chains of 103 (PCLK), 425 (clk_pix) and 965 or 966 (clk_core).
 
 Throughput budgets
 ------------------
@@ -945,18 +949,22 @@ this. The workload run sits at the edge of the envelope, at the worst phase of
 tile-row straddling, with one band along a rotated face edge, and reports its
 fills.
 
-**Open:** the workload's warp and its fill count per band come from the
-model's analysis, which also confirms the set spread and the two reads per
-footprint over the whole edge table.
+The workload runs both bands toward -u on +X at 4.5 output pixels per
+texel along the line. Band 0 covers v from 7.85 down to 1.45 texels and
+starts straddling tile rows 0 and 1, a working set of 60 tiles. Band 1 runs
+from v = 1.45 to 0.3, so it first reaches the extension row of tiles rotated
+in from +Y and then runs along that edge. The model predicts 60 and 30 fills
+and 33,878 and 33,006 cycles (``model/analysis.py``, read latency 24 cycles);
+the bench's memory answers after the same 24 cycles.
 
 ============================  ============  =============
 figure                        budget        workload run
 ============================  ============  =============
-band cycles, worst band       37,000        **open**
-fills per band, worst band    529           **open**
-lost cycles, worst line       472           **open**
-FIFO low-water mark (words)   at least 236  **open**
-underflows                    0             **open**
+band cycles, worst band       37,000        34,012
+fills per band, worst band    529           60 (model), 90 in both bands
+lost cycles, worst line       472           not counted by the RTL
+FIFO low-water mark (words)   at least 236  349 after the first line, 164 in it
+underflows                    0             0
 ============================  ============  =============
 
 Latency budget
@@ -1022,8 +1030,12 @@ With 1.9 mm2 of cells the core is (1.9 + 1.018) / 0.62 = 4.7 mm2, which at
 1.6:1 is about 2,740 x 1,710 um and leaves room for the die margin within the
 7 mm2 outline.
 
-**Open:** the outline is fixed from the measured cell area at RTL freeze, and
-the core and die sizes here are replaced then.
+At RTL freeze the routed layout has 1.930 mm2 of standard cells and 1.018
+mm2 of macros (run r12). At 62% utilization that needs a core of 4.705 mm2,
+which at 1.6:1 is 2,741.76 x 1,716.12 um on the site and row grid. With a
+15.12 um margin for the pins the die is 2,772.48 x 1,746.36 um, 4,841,751
+um2, within the 7 mm2 outline. The floorplan stage sizes the core from the
+scan netlist's area plus the 12% that the tree, repair and hold cells add.
 
 ::
 
@@ -1087,8 +1099,11 @@ chain changes domain it passes a lockup latch. A shift path between the core
 tree of up to 3.0 ns and the shorter pixel and APB trees then has half a
 40 ns period of margin.
 
-**Open:** the measured insertion, skew and hold-buffer area by mode and corner
-come from the first routed run.
+Measured on the routed layout of run r12 (``make reports``), at the slow
+corner: clk_core 2.91 ns of insertion and 0.57 ns of skew with the memory
+clocks 0.10 to 0.43 ns ahead of the mean, clk_pix 1.81 and 0.23 ns, PCLK 1.18
+and 0.02 ns. Hold repair added 436 cells of 5,086 um2, 0.26% of the cell
+area, the same cells serving both modes at all three corners.
 
 Verification
 ------------
