@@ -50,3 +50,19 @@ Open: the flow's extraction does not match the sign-off's maximum RC, so the
 flow cannot close the last setup paths by itself; a flow corner with the
 sign-off's capacitance scaling is the next step. The clock tree moved to
 2.91 ns of insertion and 0.57 ns of skew, close to the 3.0 and 0.6 ns limits.
+
+Sign-off on r12 (run ``full4``, ``signoff run signoff/wbe.toml --record``)::
+
+    OPEN  slack        41 of 42 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          13 of 13 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF OPEN wbe (not signed off): 28 passed; open: slack
+
+Its figures: setup -0.033 ns (func, slow), hold +0.038 ns (fast), clock
+latency 3.05 ns and skew 0.597 ns, IR drop 0.13% at 88.3 mW. The kit's extra
+DRC rules were left out (``[decks] extra_rules = false``). ``runs/signoff.csv``
+holds this run's figures, written by the sign-off command's ``--record``.
