@@ -158,7 +158,7 @@ NETLIST ?= $(lastword $(wildcard $(foreach stage,place cts route eco,$(BUILD)/$(
 SCAN_CHAIN_LIST ?= $(firstword $(wildcard $(dir $(NETLIST))scan_chains.tsv) $(BUILD)/place/scan_chains.tsv)
 NETVER = $(BUILD)/netver
 
-include tools/sim.mk tools/eqcheck.mk
+include tools/sim.mk tools/equivalence.mk
 
 .PHONY: scan-sim xcheck netlist-checks
 
@@ -196,5 +196,5 @@ signoff: final views reports
 	$(MAKE) reports || status=1; \
 	$(MAKE) scan-sim NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) xcheck NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) eqcheck NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) equivalence NETLIST=$(FINAL_NETLIST) || status=1; \
 	exit $$status

@@ -16,7 +16,7 @@ STEPS = [
      ["signoff", "run", CONFIG, "--early", "build/place/wbe.def",
       "--out", "build/signoff/ci_early"]),
     ("equivalence of the routed netlist with the RTL",
-     ["make", "eqcheck", "NETLIST=build/eco/wbe.v", "EQUIV_THREADS=12", "EQUIV_WALL_S=5400"]),
+     ["make", "equivalence", "NETLIST=build/eco/wbe.v", "EQUIV_THREADS=12", "EQUIV_WALL_S=5400"]),
 ]
 
 

@@ -88,7 +88,7 @@ reason = "test_mode bypasses the reset synchronizers in shift, where the tester 
 # Synthesis joins grid-fetch and interpolation registers that are equal from
 # reset on, which the register-by-register RTL comparison cannot follow (522
 # registers reported as different from a shared random start). The equivalence
-# checker proves the netlist equal to the RTL from reset (make eqcheck), and
+# checker proves the netlist equal to the RTL from reset (make equivalence), and
 # what these registers feed rests on the comparison's random runs.
 [[retimed]]
 registers = ["u_grid_fetch.*", "u_grid_interp.*"]
