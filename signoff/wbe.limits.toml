@@ -79,3 +79,7 @@ load_ff = 20
 [[goal]]
 figure = "bench_band_cycles"        # FIGURE band_cycles of the workload run
 max = 37000
+
+[[goal]]
+figure = "die_area_um2"             # outline at RTL freeze: 62% utilization, 1.6:1, within 7 mm2
+max = 4842000
