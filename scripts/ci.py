@@ -7,8 +7,8 @@ import time
 CONFIG = "signoff/wbe.toml"
 
 STEPS = [
-    ("lock, design, bench and mutants",
-     ["signoff", "run", CONFIG, "--only", "lock,design,bench,mutants",
+    ("lock, design, bench, coverage and mutants",
+     ["signoff", "run", CONFIG, "--only", "lock,design,bench,coverage,mutants",
       "--out", "build/signoff/ci_function"]),
     ("flow through detailed routing and the layout check", ["make", "ci-check"]),
     ("floorplan and scan targets", ["make", "check-floorplan"]),
