@@ -33,9 +33,10 @@ floorplan: synth
 
 # GLOBAL PLACEMENT, SCAN STITCH, REPAIR AND DETAILED PLACEMENT
 PLACE_FILES = flow/place.tcl flow/libraries.tcl flow/hooks.tcl flow/memory_registers.tcl flow/scan_stitch.tcl \
-              flow/scan_stitch.py flow/timing_report.tcl $(FUNC_SDC)
+              flow/scan_stitch.py flow/tie_cells.tcl flow/clock_roots.tcl flow/timing_report.tcl $(FUNC_SDC)
 PLACE_ENV = DESIGN SLOW_LIBS RC_SETUP MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PNR_DONT_USE MACRO_HALO_PINS \
-            SCAN_CHAINS SCAN_CHAIN_MAX SCAN_LOCKUP SCAN_TIE_HIGH SYNC_FIRST_STAGE SCAN_TWINS STALL_NET
+            SCAN_CHAINS SCAN_CHAIN_MAX SCAN_LOCKUP SCAN_TIE_HIGH SYNC_FIRST_STAGE SCAN_TWINS STALL_NET TIE_CELLS TIE_FANOUT \
+            CLOCK_ROOT_PORTS
 
 place: floorplan
 	$(STAMP) $(BUILD)/place/stamp --log $(BUILD)/place/place.log \
@@ -59,9 +60,19 @@ cts: place
 	  $(BUILD)/cts/hold_cells.txt \
 	  -- $(PNR_RUN) flow/cts.tcl
 
+# EXTRACTION
+# A routed stage is extracted as the sign-off extracts it, each corner takes its copy with the sign-off's
+# capacitance scaling, and the stage's timing is reported on those
+EXTRACT_FILES = flow/extract.tcl flow/spef_corners.py flow/stage_report.tcl flow/connectivity_report.tcl
+extract = EXTRACT_STAGE=$(1) $(EXTRACT_RUN) flow/extract.tcl \
+	  && python3 flow/spef_corners.py $(BUILD)/$(1)/$(DESIGN).spef --scale $(EXTRACTION_SCALE) \
+	  --out $(BUILD)/$(1)/$(DESIGN)_{corner}.spef && REPORT_STAGE=$(1) $(PNR_RUN) flow/stage_report.tcl
+corner_spefs = $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(DESIGN)_$(corner).spef)
+
 # GLOBAL ROUTE, REPAIR, ANTENNAS, FILL, DETAILED ROUTE AND EXTRACTION
-ROUTE_FILES = flow/route.tcl flow/hold_cells.tcl flow/port_buffers.tcl flow/hooks.tcl flow/connectivity_report.tcl $(SCENE_FILES)
-ROUTE_ENV = DESIGN SLOW_LIBS TYP_LIBS FAST_LIBS RC_SETUP EXTRACTION_RULES MODES CORNERS MIN_ROUTING_LAYER \
+ROUTE_FILES = flow/route.tcl flow/hold_cells.tcl flow/port_buffers.tcl flow/hooks.tcl $(EXTRACT_FILES) $(SCENE_FILES)
+ROUTE_ENV = DESIGN SLOW_LIBS TYP_LIBS FAST_LIBS RC_SETUP EXTRACTION_RULES EXTRACTION_SCALE TECH_LEF CELL_LEF MACRO_LEFS \
+            MODES CORNERS MIN_ROUTING_LAYER \
             MAX_ROUTING_LAYER PNR_DONT_USE HOLD_CELLS SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENTS ANTENNA_CELL \
             ANTENNA_MARGIN FILL_CELLS HOLD_NAME_PATTERN CLOCK_PORTS PORT_BUFFER
 
@@ -71,20 +82,20 @@ route: cts
 	  $(call hooks,route) \
 	  --env $(ROUTE_ENV) \
 	  --outputs $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/$(DESIGN).def $(BUILD)/route/$(DESIGN).v \
-	  $(BUILD)/route/$(DESIGN).spef $(BUILD)/route/hold_cells.txt \
-	  -- $(PNR_RUN) flow/route.tcl
+	  $(BUILD)/route/$(DESIGN).spef $(call corner_spefs,route) $(BUILD)/route/hold_cells.txt \
+	  -- "$(PNR_RUN) flow/route.tcl && $(call extract,route)"
 
 # ECO ON THE ROUTED LAYOUT
-ECO_FILES = flow/eco.tcl flow/hold_cells.tcl flow/port_buffers.tcl flow/hooks.tcl flow/connectivity_report.tcl $(SCENE_FILES)
+ECO_FILES = flow/eco.tcl flow/hold_cells.tcl flow/port_buffers.tcl flow/hooks.tcl $(EXTRACT_FILES) $(SCENE_FILES)
 
 eco: route
 	$(STAMP) $(BUILD)/eco/stamp --log $(BUILD)/eco/eco.log \
-	  --inputs $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/$(DESIGN).spef $(BUILD)/route/hold_cells.txt \
+	  --inputs $(BUILD)/route/$(DESIGN).odb $(call corner_spefs,route) $(BUILD)/route/hold_cells.txt \
 	  $(BUILD)/route/drc.rpt $(ECO_FILES) $(PNR_TOOL_FILES) $(call hooks,route) \
 	  --env $(ROUTE_ENV) ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN \
 	  --outputs $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).def $(BUILD)/eco/$(DESIGN).v \
-	  $(BUILD)/eco/$(DESIGN).spef $(BUILD)/eco/hold_cells.txt $(BUILD)/eco/drc.rpt \
-	  -- $(PNR_RUN) flow/eco.tcl
+	  $(BUILD)/eco/$(DESIGN).spef $(call corner_spefs,eco) $(BUILD)/eco/hold_cells.txt $(BUILD)/eco/drc.rpt \
+	  -- "$(PNR_RUN) flow/eco.tcl && $(call extract,eco)"
 
 # GDS AND PICTURE
 # The GDS is merged from the last DEF and the kit's cell and memory layouts
@@ -134,6 +145,11 @@ reports: eco
 	python3 flow/utilization.py --def $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).def --lef $(CELL_LEF) $(MACRO_LEFS) \
 	  --fill $(FILL_CELLS) --max $(PLACED_UTILIZATION_MAX) --out $(BUILD)/reports/utilization.txt || status=1; \
 	exit $$status
+
+# The sign-off's worst setup and hold endpoints of each mode and corner against the flow's timing of the same layout
+.PHONY: correlation
+correlation:
+	SIGNOFF_OUT=$(SIGNOFF_OUT) $(PNR_RUN) flow/correlation.tcl
 
 # Router violations, slack that signoff/pending does not list, unconstrained endpoints, constraints that match
 # nothing, illegal macros, unconnected supplies and unrouted nets

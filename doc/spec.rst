@@ -1079,11 +1079,39 @@ Clock trees
 Insertion delay at the slow corner is at most 3.0 ns on clk_core and 2.7 ns on
 clk_pix and PCLK, to match the neighbours' trees, and skew is at most 0.6 ns
 over every sink of a domain, macro clock pins included. The kit's fanout limit
-of 8 holds on clocks. clk_core has about 12,000 sinks, and 8^4 = 4,096 <
-12,000 <= 8^5, so it needs five buffer levels, six with the gates and the
-mux. At about 0.35 ns a level that is about 2.2 ns. Its root is at the middle
-of the north edge. clk_pix and PCLK have a few hundred sinks each, three
-levels, with roots on the east and west edges.
+of 8 holds on clocks. clk_core has about 13,500 sinks, and 8^4 = 4,096 <
+13,500 <= 8^5, so it needs five buffer levels below its root mux. At about
+0.3 ns a level at the slow corner that is about 2.0 ns with the port, the root
+buffer and the mux.
+
+Each functional clock enters at its port and reaches a mux (``wbe_clock_mux``)
+that selects ``scan_clk`` in shift mode. The placement stage puts each mux at
+the centre of the pins that it clocks, found by query, and the tree builder
+buffers the wire from the port to it. The clk_core mux then stands near the
+middle of the core, about 630 um from the port on the north edge, and its tree
+reaches the far corners of the bank array in five levels. Leaf clusters hold
+up to eight sinks within 120 um. With 60 um the leaves held 4.4 sinks on
+average and the tree took a level more, 0.7 ns at the slow corner (runs r12
+and r13). Clock gates stay where placement puts them, at a leaf of the tree
+above, with their own tree below.
+
+Insertion and skew are measured by ``make reports`` on the routed layout, with
+the sign-off's parasitics for each corner and the constraints' 5% late derate
+on the clock path:
+
+- The sinks of a tree are the register and memory clock pins that its
+  functional clock reaches in the functional mode, behind the clock gates.
+  Clock gates and latches are not sinks.
+- Insertion is the latest late arrival of a rising edge at a sink, from the
+  clock port. It is judged at every corner against the limits above for the
+  functional clocks. In shift mode ``scan_clk`` reaches each tree through its
+  mux from the west edge. That arrival is reported, and has no limit.
+- Skew is the spread of the midway (mean of early and late) arrivals over all
+  sinks of a tree, memories included. It is judged at every corner in both
+  modes.
+
+The report fails over either limit. The run records give the sign-off
+command's own clock figures for the same layout beside it.
 
 Hold buffers may take 2% of the cell area, about 38,000 um2 of the expected
 1.9 mm2, in both modes at all three corners. The main need is about 570 SRAM
@@ -1104,6 +1132,27 @@ corner: clk_core 2.91 ns of insertion and 0.57 ns of skew with the memory
 clocks 0.10 to 0.43 ns ahead of the mean, clk_pix 1.81 and 0.23 ns, PCLK 1.18
 and 0.02 ns. Hold repair added 436 cells of 5,086 um2, 0.26% of the cell
 area, the same cells serving both modes at all three corners.
+
+Parasitics and repair margins
+-----------------------------
+
+The sign-off times the slow corner with the kit's nominal extraction rules and
+1.12 times their capacitance, the typical corner with the rules as they are,
+and the fast corner with 0.88 times the capacitance. The flow extracts every
+routed stage the same way, with OpenROAD's extractor, the same rules file and
+the technology LEF's via resistance, and gives each corner its scaled copy.
+The router's own extraction read 7% more capacitance than the sign-off's
+nominal on the same layout, and the slow corner without the 1.12 scaling read
+0.24 ns better (runs r10 to r12).
+
+On the layout of run r13 the flow's slack at the sign-off's 20 worst setup
+and hold endpoints of each mode and corner (``make correlation``) agreed with
+the sign-off within 1.1 ps at the slow corner and 0.7 ps for hold at every
+corner. Setup at the typical and fast corners differed by up to 42 ps, on
+paths from the AXI inputs whose budgets count from the mean clock arrival and
+which have over 1.7 ns of slack. The ECO on the routed layout therefore
+repairs setup against 0.05 ns, which covers the change that its own rerouting
+makes, and slew and capacitance against 5% of their limits.
 
 Verification
 ------------

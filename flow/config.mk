@@ -78,6 +78,9 @@ export MACRO_STRAP_PITCH = 12.6
 
 # PLACEMENT
 export MIN_ROUTING_LAYER = Metal2
+# Constant inputs, most of them the reset pins of registers without a reset, share a tie cell by eight
+export TIE_CELLS = sg13g2_tiehi L_HI sg13g2_tielo L_LO
+export TIE_FANOUT = 8
 export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.66
 # Delay cells are kept for hold repair behind the clock tree
@@ -99,15 +102,19 @@ export MODES = func shift
 export CORNERS = slow typ fast
 
 # CLOCK TREES
+# The root muxes of the functional clocks stand at the centre of their sinks
+export CLOCK_ROOT_PORTS = clk_core clk_pix PCLK
 export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUFFER = sg13g2_buf_16
 # The kit's fanout limit of 8 holds on clock nets
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
+# Leaf clusters of 60 um held 4.4 registers on average and took a level more than 120 um (0.7 ns at the slow corner)
+export CTS_CLUSTER_DIAMETER = 120
 export CTS_MAX_SKEW = 0.25
 export CTS_MAX_SLEW = 0.2
-# Memory clock pins arrive this far ahead of their domain's mean register arrival
-export MEMORY_CLOCK_ADVANCE = 0.3
+# Memory clock pins arrive this far ahead of their domain's mean register arrival. With 0.3 ns the earliest
+# memory and the latest register were 0.86 ns apart at the slow corner, over the 0.6 ns skew limit.
+export MEMORY_CLOCK_ADVANCE = 0.2
 
 # PORTS
 export CLOCK_PORTS = clk_core clk_pix PCLK scan_clk
@@ -119,17 +126,17 @@ export HOLD_MARGIN = 0.05
 export HOLD_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 
 # ECO ON THE ROUTED LAYOUT
-# Sign-off times the slow corner with its own extraction, capacitance 1.12 times
-# nominal, which the flow's nominal extraction reads about 0.23 ns better (r10:
-# +0.279 ns here, +0.049 ns at sign-off; r12 repaired to +0.318 here read
-# -0.056) and with up to 28% less slew on the longest reset nets (r11). The
-# ECO repairs against these margins.
-export ECO_SETUP_MARGIN = 0.5
-export ECO_SLEW_MARGIN = 30
-export ECO_CAP_MARGIN = 15
+# The routed stages are timed on the sign-off's own parasitics, and the flow's slack at the sign-off's worst
+# endpoints agreed within 1.1 ps at the slow corner (run r13). The margins cover the ECO's own rerouting.
+export ECO_SETUP_MARGIN = 0.05
+export ECO_SLEW_MARGIN = 5
+export ECO_CAP_MARGIN = 5
 
 # ROUTING
 export EXTRACTION_RULES = $(PLATFORM)/IHP_rcx_patterns.rules
+# Capacitance of each corner against the rules' nominal, as the sign-off times the slow corner at maximum and the
+# fast corner at minimum wiring capacitance
+export EXTRACTION_SCALE = slow 1.12 typ 1.0 fast 0.88
 # Share of each layer's tracks that global routing keeps back for pin access and detailed routing. With 0.5 on
 # Metal2 the tag logic north of the banks overflowed by 381 tracks.
 export ROUTING_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15
@@ -142,5 +149,8 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export STALL_NET = u_tex_cache.hold
 # Limits of the specification that the sign-off command does not measure
 export CLOCK_INSERTION_MAX = clk_core 3.0 clk_pix 2.7 PCLK 2.7
+export SCAN_CLOCK = scan_clk
 export CLOCK_SKEW_MAX = 0.6
 export HOLD_BUFFER_SHARE_MAX = 2
+# Endpoints of each mode, corner and check in the comparison of the flow's timing with the sign-off's
+export CORRELATION_ENDPOINTS = 20

@@ -5,6 +5,7 @@ file mkdir $build
 # DESIGN
 set ::clock_tree_built 1
 read_db $::env(BUILD)/route/$design.odb
+set parasitics $::env(BUILD)/route
 source flow/scenes.tcl
 source flow/hooks.tcl
 source flow/hold_cells.tcl
@@ -13,7 +14,6 @@ set_extraction_rules_file $::env(EXTRACTION_RULES)
 set_dont_use $::env(PNR_DONT_USE)
 unset_dont_use $::env(HOLD_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-read_spef $::env(BUILD)/route/$design.spef
 
 # VIOLATIONS
 set violations 0
@@ -66,14 +66,3 @@ check_antennas -report_file $build/antenna.rpt
 write_db $build/$design.odb
 write_def $build/$design.def
 write_verilog $build/$design.v
-
-# EXTRACTION AND TIMING
-if {$violations} {
-  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-  write_spef $build/$design.spef
-  read_spef $build/$design.spef
-} else {
-  file copy -force $::env(BUILD)/route/$design.spef $build/$design.spef
-}
-source flow/scene_report.tcl
-source flow/connectivity_report.tcl

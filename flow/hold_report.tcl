@@ -6,8 +6,8 @@ file mkdir $reports
 # DESIGN
 set ::clock_tree_built 1
 read_db $stage/$design.odb
+set parasitics $stage
 source flow/scenes.tcl
-read_spef $stage/$design.spef
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 

@@ -20,6 +20,10 @@ proc driver_of {net} {
   return NULL
 }
 
+proc pin_of {term} {
+  get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+}
+
 proc buffer_input {inst} {
   if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
     return NULL
@@ -81,6 +85,12 @@ foreach inst $memories {
       }
       set upper_input [buffer_input [$upper_output getInst]]
       if {$upper_input eq "NULL" || [llength [[$upper_input getNet] getITerms]] > 8} {
+        break
+      }
+      # A level up gains about the upper buffer's delay, and stops where that would pass the target
+      set gain [expr {[lindex [rising_arrival [pin_of $leaf_input] $scene] 1] - \
+        [lindex [rising_arrival [pin_of $upper_input] $scene] 1]}]
+      if {$arrival - $gain < $target - 0.05} {
         break
       }
       set old_net [$leaf_input getNet]

@@ -15,10 +15,18 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source flow/memory_registers.tcl
 
 # GLOBAL PLACEMENT
+source flow/tie_cells.tcl
+hold_tie_nets
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# TIE CELLS
+split_tie_nets
 
 # SCAN STITCH
 source flow/scan_stitch.tcl
+
+# CLOCK ROOTS
+source flow/clock_roots.tcl
 
 # PORT BUFFERS
 # Ports under case analysis get no buffer from buffer_ports, so the scan enable and test mode get theirs by hand

@@ -73,14 +73,8 @@ run_hook route_finish
 check_antennas -report_file $build/antenna.rpt
 
 # SAVE
-# The database and DEF are written before extraction, which drops the router's patches
+# The database and DEF are written before extraction, which drops the router's patches. The extraction and the
+# timing reports follow in their own sessions.
 write_db $build/$design.odb
 write_def $build/$design.def
 write_verilog $build/$design.v
-
-# EXTRACTION AND TIMING
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-write_spef $build/$design.spef
-read_spef $build/$design.spef
-source flow/scene_report.tcl
-source flow/connectivity_report.tcl

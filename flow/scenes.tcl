@@ -14,9 +14,20 @@ proc read_constraints {} {
   }
 }
 read_constraints
+
+# PARASITICS
+# Where a script names a routed stage, each corner takes that stage's extraction scaled as the sign-off scales it
+set corner_wires {}
+if {[info exists ::parasitics]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -name ${corner}_wires $::parasitics/$::env(DESIGN)_$corner.spef
+    dict set corner_wires $corner [list -spef ${corner}_wires]
+  }
+}
 foreach mode $::env(MODES) {
   foreach corner $::env(CORNERS) {
-    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIBS)
+    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIBS) \
+      {*}[expr {[dict exists $corner_wires $corner] ? [dict get $corner_wires $corner] : {}}]
   }
 }
 set_mode [lindex $::env(MODES) 0]
