@@ -92,7 +92,7 @@ eco: route
 	$(STAMP) $(BUILD)/eco/stamp --log $(BUILD)/eco/eco.log \
 	  --inputs $(BUILD)/route/$(DESIGN).odb $(call corner_spefs,route) $(BUILD)/route/hold_cells.txt \
 	  $(BUILD)/route/drc.rpt $(ECO_FILES) $(PNR_TOOL_FILES) $(call hooks,route) \
-	  --env $(ROUTE_ENV) ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN \
+	  --env $(ROUTE_ENV) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN \
 	  --outputs $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).def $(BUILD)/eco/$(DESIGN).v \
 	  $(BUILD)/eco/$(DESIGN).spef $(call corner_spefs,eco) $(BUILD)/eco/hold_cells.txt $(BUILD)/eco/drc.rpt \
 	  -- "$(PNR_RUN) flow/eco.tcl && $(call extract,eco)"

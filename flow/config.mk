@@ -51,11 +51,15 @@ export SCAN_TWINS = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfr
 # MACROS
 export MACRO_HALO_PINS = 40
 export MACRO_HALO = 20
-export MACRO_CHANNEL = 40
+# Channels between the banks carry the wires from the tag logic in the north to the spine. At 40 um the global
+# route left 1,558 gcell edges over capacity in them (run r13), at 60 um 527.
+export MACRO_CHANNEL = 60
 export MACRO_ORIENTATIONS = R0 MX MY R180
 # Rows between the bank rows' halos for the output registers, tap alignment and bank addresses. With 140 um
 # the alignment spilled over the banks and clk_core missed by 1.9 ns at placement.
-export SPINE_ROOM = 300
+# 340 um took the global route's overflow from 527 to 121 gcell edges at 60 um channels, and 380 um crowded the
+# north and south rows until it overflowed by thousands (runs r14 to r16).
+export SPINE_ROOM = 340
 # Rows between the FIFO's halo and the curves' for the FIFO write and video logic
 export COLUMN_GAP = 120
 
@@ -129,6 +133,7 @@ export HOLD_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3
 # The routed stages are timed on the sign-off's own parasitics, and the flow's slack at the sign-off's worst
 # endpoints agreed within 1.1 ps at the slow corner (run r13). The margins cover the ECO's own rerouting.
 export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.03
 export ECO_SLEW_MARGIN = 5
 export ECO_CAP_MARGIN = 5
 

@@ -20,7 +20,7 @@ set violations 0
 set violations [llength [find_timing_paths -path_delay max -group_path_count 100000 \
   -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)]]
 set violations [expr {$violations + [llength [find_timing_paths -path_delay min -group_path_count 100000 \
-  -endpoint_path_count 1 -slack_max 0.0]]}]
+  -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)]]}]
 foreach check {-max_slew -max_capacitance -max_fanout} {
   report_check_types -violators $check > $build/limits.rpt
   set handle [open $build/limits.rpt]
@@ -28,7 +28,8 @@ foreach check {-max_slew -max_capacitance -max_fanout} {
   close $handle
   incr violations [regexp -all -line {\(VIOLATED\)} $text]
 }
-puts "eco: $violations violations on the routed layout, setup against a margin of $::env(ECO_SETUP_MARGIN) ns"
+puts "eco: $violations violations on the routed layout, setup against a margin of $::env(ECO_SETUP_MARGIN) ns and\
+  hold against $::env(ECO_HOLD_MARGIN) ns"
 
 # REPAIR
 # A clean layout passes unchanged. Otherwise the fill makes way, the cells are repaired on the extracted wires,
@@ -41,7 +42,7 @@ if {$violations} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   set before [instance_names]
-  repair_timing -hold -hold_margin 0
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   # Listed before the fill goes back, which would otherwise count as new cells
   write_hold_cells $before $::env(BUILD)/route/hold_cells.txt $build/hold_cells.txt $repaired
   source flow/port_buffers.tcl
