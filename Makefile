@@ -125,12 +125,13 @@ picture: place
 	  --outputs $(BUILD)/picture/$(DESIGN)_placed.png \
 	  -- $(PICTURE_RUN) flow/picture.tcl
 
-# Clock trees, hold buffers and utilization of the last layout, against the specification's limits. Every report
-# is written before the target fails.
+# Clock trees, hold buffers, port timing and utilization of the last layout, against the specification's limits,
+# with each corner's extraction. Every report is written before the target fails.
 reports: eco
 	status=0; \
 	$(PNR_RUN) flow/clock_report.tcl || status=1; \
 	$(PNR_RUN) flow/hold_report.tcl || status=1; \
+	$(PNR_RUN) flow/port_report.tcl || status=1; \
 	python3 flow/utilization.py --def $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).def --lef $(CELL_LEF) $(MACRO_LEFS) \
 	  --fill $(FILL_CELLS) --max $(PLACED_UTILIZATION_MAX) --out $(BUILD)/reports/utilization.txt || status=1; \
 	exit $$status
@@ -184,8 +185,8 @@ netlist-checks: scan-sim xcheck equivalence
 
 # SIGN-OFF
 # The sign-off command on the final layout, then the project's own scripts on
-# the same build: clock trees, hold buffers and utilization, scan shift,
-# unknown control outputs after reset, and equivalence with the RTL.
+# the same build: clock trees, hold buffers, port timing and utilization, scan
+# shift, unknown control outputs after reset, and equivalence with the RTL.
 SIGNOFF_OUT ?= $(BUILD)/signoff/wbe
 FINAL_NETLIST = $(BUILD)/eco/$(DESIGN).v
 

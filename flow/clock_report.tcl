@@ -7,7 +7,14 @@ file mkdir $reports
 set ::clock_tree_built 1
 read_db $stage/$design.odb
 source flow/scenes.tcl
-read_spef $stage/$design.spef
+
+# PARASITICS BY CORNER
+# Each corner's scenes take the ECO's extraction for that corner, the one that sign-off times
+foreach corner $::env(CORNERS) {
+  foreach mode $::env(MODES) {
+    read_spef -corner ${mode}_$corner $stage/${design}_$corner.spef
+  }
+}
 
 # Late and midway arrival of a rising edge of the clock at a pin, in the scene given
 proc rising_arrival {pin clock scene} {
