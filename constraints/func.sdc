@@ -25,9 +25,12 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Port budgets count from the mean clock arrival at the registers, where the neighbours' trees are balanced to end
 source /opt/signoff/sdc.tcl
 
 # AXI READ MANAGER
+# The interconnect's inputs arrive up to 4.0 ns after the edge and hold 0.4 ns. It takes our outputs 3.6 ns before
+# the next edge and states no hold time, so they may change from the edge on.
 set core_edge [at_mean_arrival clk_core]
 set axi_inputs [get_ports {m_axi_arready m_axi_rvalid m_axi_rdata[*] m_axi_rresp[*] m_axi_rlast}]
 set axi_outputs [get_ports {m_axi_arvalid m_axi_araddr[*] m_axi_arlen[*] m_axi_rready}]
@@ -37,12 +40,14 @@ set_output_delay {*}$core_edge -max 3.600 $axi_outputs
 set_output_delay {*}$core_edge -min 0.000 $axi_outputs
 
 # VIDEO OUTPUT
+# The transmitter takes the outputs 5.4 ns before its capturing edge and needs them held 0.3 ns after it
 set pix_edge [at_mean_arrival clk_pix]
 set video_outputs [get_ports {vid_rgb[*] vid_hs vid_vs vid_de}]
 set_output_delay {*}$pix_edge -max 5.400 $video_outputs
 set_output_delay {*}$pix_edge -min -0.300 $video_outputs
 
 # APB
+# The fabric allows 8 ns on its inputs and on our outputs, and holds from the edge on
 set apb_edge [at_mean_arrival PCLK]
 set apb_inputs [get_ports {PSEL PENABLE PWRITE PADDR[*] PWDATA[*]}]
 set apb_outputs [get_ports {PRDATA[*] PREADY PSLVERR irq}]

@@ -19,10 +19,12 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 
 # SCAN PORTS
-# scan_en stays free, so that the shift paths, the capture paths and the enable's own tree are all timed
+# scan_en stays free, so that the shift paths, the capture paths and the enable's own tree are all timed. The
+# tester drives scan_in and scan_en, and strobes scan_out, 16 ns after the scan clock's edge.
 set scan_edge [at_mean_arrival scan_clk]
 set scan_inputs [get_ports {scan_in[*] scan_en}]
 set_input_delay {*}$scan_edge -max 16.000 $scan_inputs
