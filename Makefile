@@ -103,16 +103,18 @@ final: eco
 	  && PICTURE_STAGE=$(LAYOUT_STAGE) PICTURE_OUT=$(BUILD)/final/$(DESIGN).png $(PICTURE_RUN) flow/picture.tcl"
 
 # HAND-OFF VIEWS
+# The GDS comes from the final stage, the parasitics of each corner from the ECO's extraction
 VIEW_FILES = flow/views.tcl flow/timing_model.tcl flow/scenes.tcl constraints/func.sdc constraints/shift.sdc
+VIEW_PARASITICS = $(foreach corner,$(CORNERS),$(BUILD)/$(LAYOUT_STAGE)/$(DESIGN)_$(corner).spef)
 VIEW_RUNS = VIEW_SOURCE=$(LAYOUT_STAGE) $(PNR_RUN) flow/views.tcl \
 	  $(foreach corner,$(CORNERS),&& VIEW_SOURCE=$(LAYOUT_STAGE) VIEW_CORNER=$(corner) $(PNR_RUN) flow/timing_model.tcl)
 
-views: eco
+views: final
 	$(STAMP) $(BUILD)/views/stamp --log $(BUILD)/views/views.log \
-	  --inputs $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).odb $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).spef $(VIEW_FILES) \
+	  --inputs $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).odb $(VIEW_PARASITICS) $(VIEW_FILES) \
 	  $(PNR_TOOL_FILES) \
 	  --env DESIGN LAYOUT_STAGE SLOW_LIBS TYP_LIBS FAST_LIBS MODES CORNERS FILL_CELLS \
-	  --outputs $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN).v \
+	  --outputs $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN).v $(BUILD)/views/$(DESIGN)_power.v \
 	  $(foreach mode,$(MODES),$(BUILD)/views/$(DESIGN)_$(mode).sdc) \
 	  $(foreach corner,$(CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib $(BUILD)/views/$(DESIGN)_$(corner).spef) \
 	  -- "$(VIEW_RUNS)"

@@ -7,7 +7,11 @@ set source_stage $::env(BUILD)/$::env(VIEW_SOURCE)
 set ::clock_tree_built 1
 read_db $source_stage/$design.odb
 source flow/scenes.tcl
-read_spef $source_stage/$design.spef
+foreach corner $::env(CORNERS) {
+  foreach mode $::env(MODES) {
+    read_spef -corner ${mode}_$corner $source_stage/${design}_$corner.spef
+  }
+}
 
 # ABSTRACT AND NETLIST
 write_abstract_lef $build/$design.lef
@@ -20,7 +24,7 @@ foreach mode $::env(MODES) {
 }
 
 # PARASITICS BY CORNER
-# The kit has one set of extraction rules, so every corner's file holds the same extraction
+# The ECO's extraction for each corner, with the capacitance scaled as sign-off scales it
 foreach corner $::env(CORNERS) {
-  file copy -force $source_stage/$design.spef $build/${design}_$corner.spef
+  file copy -force $source_stage/${design}_$corner.spef $build/${design}_$corner.spef
 }
