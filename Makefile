@@ -6,7 +6,7 @@ include flow/config.mk
 export BUILD ?= build
 STAMP = python3 flow/stamp.py
 
-.PHONY: synth floorplan place cts route eco final views reports ci-check picture check-floorplan tool-versions
+.PHONY: synth floorplan place cts route eco final views check-views reports ci-check picture check-floorplan tool-versions
 
 # SYNTHESIS
 synth:
@@ -119,6 +119,25 @@ views: final
 	  $(foreach corner,$(CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib $(BUILD)/views/$(DESIGN)_$(corner).spef) \
 	  -- "$(VIEW_RUNS)"
 
+# CHECKS OF THE VIEWS
+# The LEF against the GDS and the netlist's ports, each mode's written constraints against the source, and each
+# corner's Liberty against the sign-off's timing of function mode in SIGNOFF_OUT. Every report is written before
+# the target fails.
+VIEW_SLEW = 0.05
+VIEW_SETUP_TOLERANCE = 0.1
+VIEW_HOLD_TOLERANCE = 0.05
+
+check-views: views
+	mkdir -p $(BUILD)/reports; status=0; \
+	python3 flow/check_lef.py --lef $(BUILD)/views/$(DESIGN).lef --gds $(BUILD)/final/$(DESIGN).gds \
+	  --netlist $(BUILD)/views/$(DESIGN)_power.v --map $(LAYER_MAP) --top $(DESIGN) --threads $(TOOL_THREADS) \
+	  --out $(BUILD)/reports/lef_gds.txt || status=1; \
+	$(foreach mode,$(MODES),CHECK_MODE=$(mode) $(PNR_RUN) flow/check_sdc.tcl || status=1;) \
+	python3 flow/check_liberty.py --views $(BUILD)/views --design $(DESIGN) --timing $(SIGNOFF_OUT)/timing/func \
+	  --corners $(CORNERS) --slew $(VIEW_SLEW) --setup-tolerance $(VIEW_SETUP_TOLERANCE) \
+	  --hold-tolerance $(VIEW_HOLD_TOLERANCE) --out $(BUILD)/reports/liberty.txt || status=1; \
+	exit $$status
+
 # PICTURE AND CHECKS
 picture: place
 	$(STAMP) $(BUILD)/picture/stamp --log $(BUILD)/picture/picture.log \
@@ -187,8 +206,9 @@ netlist-checks: scan-sim xcheck equivalence
 
 # SIGN-OFF
 # The sign-off command on the final layout, then the project's own scripts on
-# the same build: clock trees, hold buffers, port timing and utilization, scan
-# shift, unknown control outputs after reset, and equivalence with the RTL.
+# the same build: clock trees, hold buffers, port timing and utilization, the
+# hand-off views, scan shift, unknown control outputs after reset, and
+# equivalence with the RTL.
 SIGNOFF_OUT ?= $(BUILD)/signoff/wbe
 FINAL_NETLIST = $(BUILD)/eco/$(DESIGN).v
 
@@ -197,6 +217,7 @@ signoff: final views reports
 	status=0; \
 	signoff run signoff/wbe.toml -j $(TOOL_THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) reports || status=1; \
+	$(MAKE) check-views || status=1; \
 	$(MAKE) scan-sim NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) xcheck NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) equivalence NETLIST=$(FINAL_NETLIST) || status=1; \
