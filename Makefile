@@ -6,7 +6,8 @@ include flow/config.mk
 export BUILD ?= build
 STAMP = python3 flow/stamp.py
 
-.PHONY: synth floorplan place cts route eco final views check-views reports ci-check picture check-floorplan tool-versions
+.PHONY: synth floorplan place cts route eco final views check-views reports ci-check picture layout-picture \
+        check-floorplan tool-versions
 
 # SYNTHESIS
 synth:
@@ -139,6 +140,10 @@ check-views: views
 	exit $$status
 
 # PICTURE AND CHECKS
+# The README's picture of the routed layout is kept in the repository
+layout-picture: eco
+	PICTURE_OUT=doc/images/$(DESIGN)_layout.png $(PICTURE_RUN) flow/layout_picture.tcl
+
 picture: place
 	$(STAMP) $(BUILD)/picture/stamp --log $(BUILD)/picture/picture.log \
 	  --inputs $(BUILD)/place/$(DESIGN).def flow/picture.tcl \
