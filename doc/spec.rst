@@ -1099,11 +1099,12 @@ chain changes domain it passes a lockup latch. A shift path between the core
 tree of up to 3.0 ns and the shorter pixel and APB trees then has half a
 40 ns period of margin.
 
-Measured on the routed layout of run r12 (``make reports``), at the slow
-corner: clk_core 2.91 ns of insertion and 0.57 ns of skew with the memory
-clocks 0.10 to 0.43 ns ahead of the mean, clk_pix 1.81 and 0.23 ns, PCLK 1.18
-and 0.02 ns. Hold repair added 436 cells of 5,086 um2, 0.26% of the cell
-area, the same cells serving both modes at all three corners.
+Measured on the routed layout of run r12 (``make reports``, with sign-off's
+parasitics), at the slow corner: clk_core 3.14 ns of insertion, over the
+limit, and 0.60 ns of skew with the memory clocks 0.09 to 0.46 ns ahead of the
+mean, clk_pix 1.94 and 0.25 ns, PCLK 1.25 and 0.03 ns. Hold repair added 436
+cells of 5,086 um2, 0.26% of the cell area, the same cells serving both modes
+at all three corners.
 
 Verification
 ------------
