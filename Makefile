@@ -7,7 +7,7 @@ export BUILD ?= build
 STAMP = python3 flow/stamp.py
 
 .PHONY: synth floorplan place cts route eco final views check-views reports ci-check picture layout-picture \
-        check-floorplan tool-versions
+        check-floorplan integration-tables tool-versions
 
 # SYNTHESIS
 synth:
@@ -173,6 +173,15 @@ ci-check: eco
 check-floorplan: place
 	python3 flow/check_floorplan.py --config flow/config.mk --def $(BUILD)/place/$(DESIGN).def \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+
+# INTEGRATION TABLES
+# The generated tables of the integration notes, from the reports of make reports and make check-views and from
+# the sign-off run in SIGNOFF_OUT, all of one layout, whose run RUN names
+integration-tables:
+	@test -n "$(RUN)" || { echo "integration-tables: name the layout's run, RUN=NAME"; exit 1; }
+	python3 flow/integration_tables.py --reports $(BUILD)/reports --lef $(BUILD)/views/$(DESIGN).lef \
+	  --signoff $(SIGNOFF_OUT) --chains $(BUILD)/place/scan_chains.tsv --flops $(BUILD)/place/scan_flops.tsv \
+	  --run $(RUN) --out doc/tables
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

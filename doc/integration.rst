@@ -30,9 +30,17 @@ neighbouring blocks' trees, so the chip balances its clock ends to them
 without adding delay for this block. Skew inside each domain is at most
 0.6 ns. The two blocks may share ``clk_pix`` or take one each.
 
-Measured on the routed layout (run r12) at the slow corner: clk_core 2.91 ns
-of insertion and 0.57 ns of skew, clk_pix 1.81 and 0.23 ns, PCLK 1.18 and
-0.02 ns. The timing views carry them.
+The trees were built for these limits at the slow corner. The table gives the
+latest arrival at a clock pin (insertion), the mean arrival over the
+registers, from which the port budgets count, and the memory clock pins
+against that mean, which run about 0.1 to 0.46 ns ahead on purpose. The
+Liberty views give each clock's earliest and latest tree delay, the latest
+within 0.035 ns of the latest register arrival.
+
+.. include:: tables/clock_insertion.rst
+
+clk_core's latest arrival at the slow corner is over its limit (see Known
+misses). Its mean, which port timing uses, is 2.86 ns.
 
 Resets
 ------
@@ -51,6 +59,170 @@ governs.
 
 In shift mode the block holds its resets inactive, so the resets need no
 control from the tester.
+
+The minimum lengths below hold while all three functional clocks run.
+
+============  =======  ==============  ==============================================
+reset         minimum  when released   note
+============  =======  ==============  ==============================================
+core_rst_n    60 ns    any order       also ARESETn of the interconnect port, which
+                                       must release it synchronously to clk_core
+pix_rst_n     60 ns    any order
+PRESETn       100 ns   any order       ``PREADY`` stays low until the bridge's own
+                                       synchronizer releases
+============  =======  ==============  ==============================================
+
+A domain whose clock is stopped acts on a reset only when its clock starts, so
+a reset given then must last until that clock has run for the cycles that the
+specification's table gives.
+
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the block's registers, so
+the neighbours see the block as if its registers sat at the end of a tree of
+that length. The budgets are those of *Sabine-WBE interface*. The port report
+times every port of an interface at the three corners, with each corner's
+extraction.
+
+.. include:: tables/port_timing.rst
+
+The router's timer, which writes this report, takes the reference register's
+early arrival for an output's capture. Sign-off takes the late one and reads
+the output slacks up to 0.13 ns better (AXI outputs 1.456 ns at slow).
+
+Timing exceptions
+-----------------
+
+Both modes keep every timing exception of the block's own constraints, and
+each has its reason beside it in the constraint file. No multicycle path is
+used. Every crossing keeps a bound of the faster period without the trees'
+latency, and only its hold check is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - from
+     - to
+     - bound
+     - reason
+     - proof or test
+   * - func
+     - ``test_mode`` = 0
+     - root clock muxes, reset bypass
+     - case analysis
+     - functional clocks, resets through their synchronizers
+     - equivalence proof, which holds it at 0
+   * - func
+     - ``scan_en`` = 0
+     - scan flops, clock gate test enables
+     - case analysis
+     - functional data inputs
+     - equivalence proof, which holds it at 0
+   * - func
+     - ``core_rst_n``, ``pix_rst_n``
+     - every register they reach
+     - 8.000 ns, no hold
+     - asserted asynchronously, released through each domain's synchronizer
+     - sign-off crossings (reset), bench runs reset_core, reset_pix, reset_all
+   * - func
+     - ``PRESETn``
+     - every register it reaches
+     - 20.000 ns, no hold
+     - as above
+     - sign-off crossings (reset), bench runs reset_apb, reset_all
+   * - func
+     - ``scan_in``
+     - first flop of each chain
+     - 16.000 ns, no hold
+     - ``scan_en`` = 0 shuts the scan input
+     - equivalence proof with ``scan_en`` = 0 against an RTL that never reads ``scan_in``
+   * - func
+     - last flop of each chain
+     - ``scan_out``
+     - 16.000 ns, no hold
+     - no function reads ``scan_out``
+     - equivalence proof without ``scan_out``; timed in shift mode
+   * - func
+     - clk_core
+     - write pointer synchronizers (clk_pix)
+     - 8.000 ns, no hold
+     - Gray code, one bit changes a word
+     - sign-off crossings (synchroniser), bench runs workload, display, underflow
+   * - func
+     - clk_pix
+     - read pointer and frame token synchronizers (clk_core)
+     - 8.000 ns, no hold
+     - Gray code and a toggle
+     - as above
+   * - func
+     - PCLK
+     - core request synchronizer
+     - 8.000 ns, no hold
+     - four-phase request level
+     - sign-off crossings (synchroniser), bench runs apb, reset_apb
+   * - func
+     - clk_core
+     - APB acknowledge and interrupt synchronizers
+     - 8.000 ns, no hold
+     - acknowledge and interrupt levels
+     - as above
+   * - func
+     - ``u_apb.req_*`` (PCLK)
+     - clk_core registers
+     - 8.000 ns, no hold
+     - address, data and direction held until acknowledged
+     - sign-off crossings (qualified), reset_apb checks register contents
+   * - func
+     - ``u_regs.rsp_*`` (clk_core)
+     - PCLK registers
+     - 8.000 ns, no hold
+     - response held until the next request
+     - as above
+   * - func
+     - PCLK
+     - pixel request synchronizer
+     - 15.384 ns, no hold
+     - four-phase request level
+     - as for the core side
+   * - func
+     - clk_pix
+     - APB acknowledge and interrupt synchronizers
+     - 15.384 ns, no hold
+     - acknowledge and interrupt levels
+     - as for the core side
+   * - func
+     - ``u_apb.req_*`` (PCLK)
+     - clk_pix registers
+     - 15.384 ns, no hold
+     - held request
+     - as for the core side
+   * - func
+     - ``u_pix_regs.rsp_*`` (clk_pix)
+     - PCLK registers
+     - 15.384 ns, no hold
+     - held response
+     - as for the core side
+   * - shift
+     - ``test_mode`` = 1
+     - root clock muxes, reset bypass
+     - case analysis
+     - every flop shifts on scan_clk, resets held inactive
+     - scan shift simulation through every chain (``make scan-sim``)
+
+The only false path inside one clock is the hold check from ``scan_in`` in
+function mode, where ``scan_in`` is given a clk_core input delay so that the
+first flop of each chain is timed. The equivalence proof (``make
+equivalence``) holds ``scan_en`` and ``test_mode`` at 0 and shows the netlist
+equal to the RTL, which never reads ``scan_in``, so no value on it reaches the
+function.
+
+``make check-views`` reads the source constraints and the hand-off file of
+each mode into the timer and compares them entry by entry, one entry for each
+object, edge and side (``build/reports/sdc_func.txt`` and ``sdc_shift.txt``).
+It fails on an entry that is missing from either file.
 
 AXI port
 --------
@@ -126,9 +298,24 @@ passing a lockup latch where it does. Only shift is timed, and capture runs
 from ``scan_clk`` without a timing guarantee. The SRAMs are not on the chains,
 and their BIST inputs are tied inactive inside the block.
 
-The 14,048 flops form 16 chains, one clock domain each: one of 103 flops on
-PCLK, one of 425 on clk_pix and fourteen of 965 or 966 on clk_core. No chain
-needs a lockup latch.
+The chains were stitched by location inside each clock domain, so none
+changes domain and none needs a lockup latch.
+
+.. include:: tables/scan_chains.rst
+
+``test_mode`` and ``scan_en`` are set in this order:
+
+====  =====================  =========  =======  ==========================================
+step  phase                  test_mode  scan_en  note
+====  =====================  =========  =======  ==========================================
+1     function               0          0        resets through their synchronizers
+2     enter test             1          0        root muxes take scan_clk before any shift
+3     shift                  1          1        up to 25 MHz, 16 ns budgets on the ports
+4     capture                1          0        on scan_clk, not timed
+5     leave test             0          0        ``scan_en`` low first, then a reset of
+                                                 each domain before function resumes
+====  =====================  =========  =======  ==========================================
+
 
 Power grid
 ----------
@@ -141,8 +328,7 @@ TopMetal1, so TopMetal2 is free for the chip over the whole block.
 The chip must run horizontal TopMetal2 straps of each net across the block at
 a pitch of at most 200 um, with TopVia2 at every crossing with our TopMetal1
 straps of the same net, and with a strap within 100 um of the block's north
-and south edges. These crossings are the feed points from which the block's
-static IR drop is judged.
+and south edges. These crossings are the block's feed points.
 
 The pitch keeps the drop along TopMetal1 negligible. A strap of sheet
 resistance 0.021 ohm/sq, fed at both ends a distance ``P`` apart, carrying the
@@ -152,54 +338,134 @@ net, drops ``J R P^2 / (8 d)`` at its middle. For each 100 mW of block power
 Almost all of the block's drop is therefore in Metal5, the rails and the vias
 below TopMetal1.
 
-The drop that the block's sign-off reports from these feed points is the
-block's share of the 2.5% limit (30 mV at 1.2 V). Drops at the two levels add,
-so the chip's own drop down to the feed points must fit in what remains.
+The drop that the block's sign-off reports is the block's share of the 2.5%
+limit (30 mV at 1.2 V). Drops at the two levels add, so the chip's own drop
+down to the feed points must fit in what remains.
 
-**Open:** the block's power and its static IR drop from the first sign-off
-run, which fix the chip's remaining share.
+.. include:: tables/supply_pins.rst
+
+.. include:: tables/power.rst
+
+Sign-off took every TopMetal1 pin shape, over its whole length, as an ideal
+source. Fed only at TopMetal2 crossings 200 um apart, the straps add at most
+``J R P^2 / (8 d)`` as derived above, 0.02 mV at 88 mW, so the block's share
+stays near 1.6 mV and the chip keeps about 28 mV.
+
 
 Pins and outline
 ----------------
 
-=====  ===========================================================  ======
-edge   pins                                                         count
-=====  ===========================================================  ======
-north  ``m_axi_*``, ``clk_core``, ``core_rst_n``                    113
-east   ``vid_*``, ``clk_pix``, ``pix_rst_n``                        35
-west   APB (``P*``), ``irq``, ``scan_*``, ``test_mode``             123
-south  none
-=====  ===========================================================  ======
-
 The north edge faces the frame-buffer interconnect, the east edge the display
-transmitter and the west edge the APB fabric and the test access. The LEF
-gives each pin's layer and place.
+transmitter and the west edge the APB fabric and the test access. The south
+edge has no pins. Pins on the north edge are on Metal2 and those on the side
+edges on Metal3, each 0.2 um wide and 0.72 um deep, and the LEF gives each
+pin's place.
+
+.. include:: tables/pins.rst
 
 The die is 2,772.48 x 1,746.36 um (4.842 mm2) with a core of 2,741.76 x
 1,716.12 um, fixed at RTL freeze.
 
+
 Hand-off views
 --------------
 
-The Makefile builds these views from the final layout:
+``make views`` builds these views from the final layout into ``build/views/``:
 
 =============  =================================================================
 view           content
 =============  =================================================================
 GDS            the merged layout, with the kit's cells and the 13 SRAMs
+               (``build/final/``)
 LEF            abstract with pins, obstructions on Metal1 to TopMetal1, and the
                TopMetal1 supply pins
-Liberty        timing views at the slow (1.08 V, 125 C), typical and fast
-               corners, one corner a file, in function mode
-netlist        Verilog of the final layout, scan included
-SPEF           parasitics of the final layout at each corner
-SDC            constraints of the two modes, ``func`` and ``shift``, with a
-               written reason for each timing exception
+Liberty        timing views at the slow (1.08 V, 125 C), typical (1.20 V, 25 C)
+               and fast (1.32 V, -40 C) corners, function mode, each written in
+               a session of its own with only that corner loaded
+netlist        Verilog of the final layout, scan included, without and with the
+               supply pins (``wbe.v``, ``wbe_power.v``)
+SPEF           parasitics of each corner as sign-off extracts them, the kit's
+               rules with capacitance scaled by 1.12 (slow), 1.0 (typical) and
+               0.88 (fast)
+SDC            constraints of the two modes, ``func`` and ``shift``
 =============  =================================================================
 
-The views are made for hold met at all three corners in both modes, with
-hold buffers under 2% of the cell area.
+The Liberty views carry delays without OCV. The chip should derate them as it
+derates its own cells (5% early and late in the block's sign-off), checks
+included. The views describe function mode only. The reset ports and
+``scan_in`` appear in them with setup and hold arcs like any input, so at the
+top they keep the bounds and false paths of the hand-off constraints. Shift
+mode at the top is timed from the netlist, the SPEF and the shift SDC.
 
-**Open:** the table of hold-buffer area and worst hold slack by mode and
-corner, the other measured figures, and whether the block is signed off, come
-with the release and are recorded with the runs.
+Hold is met at all three corners in both modes, with hold buffers well within 2%
+of the cell area. The buffers are those that hold repair added in the tree,
+route and ECO stages and that remain in the layout, and the same cells serve
+every mode and corner.
+
+.. include:: tables/hold_buffers.rst
+
+View checks
+~~~~~~~~~~~
+
+``make check-views`` compares the views with the layout and with sign-off,
+writes its reports into ``build/reports/`` and fails on any difference below.
+
+- LEF against GDS (``lef_gds.txt``). Compared: the outline, the pin names and
+  directions against the netlist's ports, every signal pin rectangle (layer
+  and corners to the database unit) against a GDS pin shape with its label,
+  every supply rectangle against a GDS pin shape whose net is traced through
+  Metal1 to TopMetal1 and their vias, every drawn shape on Metal1 to TopMetal1
+  (cells and memories included) against the obstructions and pins of its
+  layer, a free part of each signal pin at the die edge, and nothing on
+  TopVia2 or TopMetal2. Not compared: antenna figures, cut layers and the
+  layers below Metal1, which carry no obstruction, and whether obstructions
+  are larger than the metal needs. Found on r12: no difference. Every signal
+  pin is partly under an obstruction and keeps at least its outer 0.32 um free,
+  and all 109 supply pin shapes lie wholly inside the TopMetal1 obstruction.
+- SDC against the source (``sdc_MODE.txt``). Compared: clocks, uncertainty,
+  case analysis, false paths, bounds, multicycle paths, disabled arcs, clock
+  groups, derates and port delays, by object, edge, side and value, and
+  whether a port delay has a reference register. Not compared: which register
+  that is (it follows the corners loaded), port loads and drivers, and the
+  propagated clocks that the hand-off file adds. Found on r12: no difference.
+- Liberty against sign-off (``liberty.txt``). Compared for each corner: the
+  view's operating point against the sign-off corner, and for the inputs and
+  outputs of each clock the worst setup and hold slack that the view gives
+  with the block's budgets and derates, against sign-off's slack of the same
+  ports. Every output is compared. An input is compared only where sign-off
+  records its path as the worst at some register, which at typical and fast
+  leaves clk_core's inputs without a hold comparison. The view fails where it
+  is optimistic by more than 0.1 ns on setup or 0.05 ns on hold. Not compared:
+  shift mode, the reset and scan ports, which are bounded, pin capacitance,
+  limits and power. The view's clock tree paths are listed beside sign-off's
+  arrivals.
+
+.. include:: tables/liberty_check.rst
+
+On r12 the views are within 0.071 ns of sign-off on setup and 0.043 ns on
+hold where optimistic, both at the slow corner. The hold figure comes from
+the views' checks, which carry no derate. Views written from one nominal
+extraction for every corner were up to 0.59 ns optimistic, and the check fails
+on them.
+
+Known misses
+------------
+
+- Setup at the slow corner misses by 0.033 ns on 6 registers of tap
+  alignment at sign-off, where the flow reads +0.364 ns. The block is not
+  signed off.
+- clk_core's latest register arrival at the slow corner is 3.144 ns against the
+  3.0 ns limit, with sign-off's parasitics. Its mean is 2.857 ns.
+- The supply pins lie inside the TopMetal1 obstruction of the LEF. A tool that
+  takes an obstruction over a pin as a blockage must be given the pins' own
+  shapes, or a copy of the LEF with the strap rectangles cut out of it.
+- The IR figure rests on ideal sources over every TopMetal1 pin, not on the
+  chip's TopMetal2 crossings. The margin above covers the difference.
+- The Liberty views' checks carry no OCV derate, worth up to 0.043 ns of hold
+  at the block's inputs at the slow corner.
+- clk_core's inputs have no hold comparison of the Liberty views at typical
+  and fast, because sign-off records none of their paths as a register's worst.
+
+The tables above are generated by ``flow/integration_tables.py`` (``make
+integration-tables RUN=NAME``) from the reports of ``make reports``, ``make
+check-views`` and sign-off of the named run, and each names that run.
