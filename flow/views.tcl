@@ -7,11 +7,16 @@ set source_stage $::env(BUILD)/$::env(VIEW_SOURCE)
 set ::clock_tree_built 1
 read_db $source_stage/$design.odb
 source flow/scenes.tcl
+
+# PARASITICS BY CORNER
+# The constraints are read again on the extracted wires, so that the written port delays name a reference register
+# near the mean clock arrival
 foreach corner $::env(CORNERS) {
   foreach mode $::env(MODES) {
     read_spef -corner ${mode}_$corner $source_stage/${design}_$corner.spef
   }
 }
+read_constraints
 
 # ABSTRACT AND NETLIST
 write_abstract_lef $build/$design.lef
@@ -23,7 +28,7 @@ foreach mode $::env(MODES) {
   write_sdc -mode $mode $build/${design}_$mode.sdc
 }
 
-# PARASITICS BY CORNER
+# PARASITIC VIEWS
 # The ECO's extraction for each corner, with the capacitance scaled as sign-off scales it
 foreach corner $::env(CORNERS) {
   file copy -force $source_stage/${design}_$corner.spef $build/${design}_$corner.spef
