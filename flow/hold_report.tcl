@@ -9,12 +9,14 @@ read_db $stage/$design.odb
 source flow/scenes.tcl
 
 # PARASITICS BY CORNER
-# Each corner's scenes take the ECO's extraction for that corner, the one that sign-off times
+# Each corner's scenes take the ECO's extraction for that corner, the one that sign-off times. The constraints are
+# read again on it, since the port budgets count from the mean register clock arrival.
 foreach corner $::env(CORNERS) {
   foreach mode $::env(MODES) {
     read_spef -corner ${mode}_$corner $stage/${design}_$corner.spef
   }
 }
+read_constraints
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 
