@@ -41,7 +41,15 @@ puts $line
 set failures 0
 foreach interface $interfaces {
   lassign $interface edge name mode direction patterns budget
-  set ports [get_ports $patterns]
+  set ports {}
+  foreach pattern $patterns {
+    set matched [get_ports -quiet $pattern]
+    if {![llength $matched]} {
+      puts "port report: $pattern matches no port"
+      incr failures
+    }
+    lappend ports {*}$matched
+  }
   set side [expr {$direction eq "input" ? "-from" : "-to"}]
   set line [format "%-6s %-14s %-6s %7.1f %7.1f" $edge $name $mode {*}$budget]
   foreach corner $::env(CORNERS) {
@@ -67,5 +75,5 @@ puts $handle "\nWorst slack in ns of the paths from each interface's inputs or t
 own extraction. Budgets in ns after the mean register clock arrival."
 close $handle
 if {$failures} {
-  error "port report: $failures interface and corner checks have no path or negative slack"
+  error "port report: $failures ports or interface and corner checks match nothing, have no path or miss"
 }
