@@ -6,7 +6,8 @@ include flow/config.mk
 export BUILD ?= build
 STAMP = python3 flow/stamp.py
 
-.PHONY: synth floorplan place cts route eco final views reports ci-check picture check-floorplan tool-versions
+.PHONY: synth floorplan place cts route eco final views check-views reports ci-check picture layout-picture \
+        check-floorplan integration-tables tool-versions
 
 # SYNTHESIS
 synth:
@@ -114,21 +115,46 @@ final: eco
 	  && PICTURE_STAGE=$(LAYOUT_STAGE) PICTURE_OUT=$(BUILD)/final/$(DESIGN).png $(PICTURE_RUN) flow/picture.tcl"
 
 # HAND-OFF VIEWS
+# The GDS comes from the final stage, the parasitics of each corner from the ECO's extraction
 VIEW_FILES = flow/views.tcl flow/timing_model.tcl flow/scenes.tcl constraints/func.sdc constraints/shift.sdc
+VIEW_PARASITICS = $(foreach corner,$(CORNERS),$(BUILD)/$(LAYOUT_STAGE)/$(DESIGN)_$(corner).spef)
 VIEW_RUNS = VIEW_SOURCE=$(LAYOUT_STAGE) $(PNR_RUN) flow/views.tcl \
 	  $(foreach corner,$(CORNERS),&& VIEW_SOURCE=$(LAYOUT_STAGE) VIEW_CORNER=$(corner) $(PNR_RUN) flow/timing_model.tcl)
 
-views: eco
+views: final
 	$(STAMP) $(BUILD)/views/stamp --log $(BUILD)/views/views.log \
-	  --inputs $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).odb $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).spef $(VIEW_FILES) \
+	  --inputs $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).odb $(VIEW_PARASITICS) $(VIEW_FILES) \
 	  $(PNR_TOOL_FILES) \
 	  --env DESIGN LAYOUT_STAGE SLOW_LIBS TYP_LIBS FAST_LIBS MODES CORNERS FILL_CELLS \
-	  --outputs $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN).v \
+	  --outputs $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN).v $(BUILD)/views/$(DESIGN)_power.v \
 	  $(foreach mode,$(MODES),$(BUILD)/views/$(DESIGN)_$(mode).sdc) \
 	  $(foreach corner,$(CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib $(BUILD)/views/$(DESIGN)_$(corner).spef) \
 	  -- "$(VIEW_RUNS)"
 
+# CHECKS OF THE VIEWS
+# The LEF against the GDS and the netlist's ports, each mode's written constraints against the source, and each
+# corner's Liberty against the sign-off's timing of function mode in SIGNOFF_OUT. Every report is written before
+# the target fails.
+VIEW_SLEW = 0.05
+VIEW_SETUP_TOLERANCE = 0.1
+VIEW_HOLD_TOLERANCE = 0.05
+
+check-views: views
+	mkdir -p $(BUILD)/reports; status=0; \
+	python3 flow/check_lef.py --lef $(BUILD)/views/$(DESIGN).lef --gds $(BUILD)/final/$(DESIGN).gds \
+	  --netlist $(BUILD)/views/$(DESIGN)_power.v --map $(LAYER_MAP) --top $(DESIGN) --threads $(TOOL_THREADS) \
+	  --out $(BUILD)/reports/lef_gds.txt || status=1; \
+	$(foreach mode,$(MODES),CHECK_MODE=$(mode) $(PNR_RUN) flow/check_sdc.tcl || status=1;) \
+	python3 flow/check_liberty.py --views $(BUILD)/views --design $(DESIGN) --timing $(SIGNOFF_OUT)/timing/func \
+	  --corners $(CORNERS) --slew $(VIEW_SLEW) --setup-tolerance $(VIEW_SETUP_TOLERANCE) \
+	  --hold-tolerance $(VIEW_HOLD_TOLERANCE) --out $(BUILD)/reports/liberty.txt || status=1; \
+	exit $$status
+
 # PICTURE AND CHECKS
+# The README's picture of the routed layout is kept in the repository
+layout-picture: eco
+	PICTURE_OUT=doc/images/$(DESIGN)_layout.png $(PICTURE_RUN) flow/layout_picture.tcl
+
 picture: place
 	$(STAMP) $(BUILD)/picture/stamp --log $(BUILD)/picture/picture.log \
 	  --inputs $(BUILD)/place/$(DESIGN).def flow/picture.tcl \
@@ -136,12 +162,13 @@ picture: place
 	  --outputs $(BUILD)/picture/$(DESIGN)_placed.png \
 	  -- $(PICTURE_RUN) flow/picture.tcl
 
-# Clock trees, hold buffers and utilization of the last layout, against the specification's limits. Every report
-# is written before the target fails.
+# Clock trees, hold buffers, port timing and utilization of the last layout, against the specification's limits,
+# with each corner's extraction. Every report is written before the target fails.
 reports: eco
 	status=0; \
 	$(PNR_RUN) flow/clock_report.tcl || status=1; \
 	$(PNR_RUN) flow/hold_report.tcl || status=1; \
+	$(PNR_RUN) flow/port_report.tcl || status=1; \
 	python3 flow/utilization.py --def $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).def --lef $(CELL_LEF) $(MACRO_LEFS) \
 	  --fill $(FILL_CELLS) --max $(PLACED_UTILIZATION_MAX) --out $(BUILD)/reports/utilization.txt || status=1; \
 	exit $$status
@@ -162,6 +189,15 @@ ci-check: eco
 check-floorplan: place
 	python3 flow/check_floorplan.py --config flow/config.mk --def $(BUILD)/place/$(DESIGN).def \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+
+# INTEGRATION TABLES
+# The generated tables of the integration notes, from the reports of make reports and make check-views and from
+# the sign-off run in SIGNOFF_OUT, all of one layout, whose run RUN names
+integration-tables:
+	@test -n "$(RUN)" || { echo "integration-tables: name the layout's run, RUN=NAME"; exit 1; }
+	python3 flow/integration_tables.py --reports $(BUILD)/reports --lef $(BUILD)/views/$(DESIGN).lef \
+	  --signoff $(SIGNOFF_OUT) --chains $(BUILD)/place/scan_chains.tsv --flops $(BUILD)/place/scan_flops.tsv \
+	  --run $(RUN) --out doc/tables
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
@@ -200,16 +236,18 @@ netlist-checks: scan-sim xcheck equivalence
 
 # SIGN-OFF
 # The sign-off command on the final layout, then the project's own scripts on
-# the same build: clock trees, hold buffers and utilization, scan shift,
-# unknown control outputs after reset, and equivalence with the RTL.
+# the same build: clock trees, hold buffers, port timing and utilization, the
+# hand-off views, scan shift, unknown control outputs after reset, and
+# equivalence with the RTL.
 SIGNOFF_OUT ?= $(BUILD)/signoff/wbe
 FINAL_NETLIST = $(BUILD)/eco/$(DESIGN).v
 
 .PHONY: signoff
-signoff: final views reports
+signoff: final views
 	status=0; \
 	signoff run signoff/wbe.toml -j $(TOOL_THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) reports || status=1; \
+	$(MAKE) check-views || status=1; \
 	$(MAKE) scan-sim NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) xcheck NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) equivalence NETLIST=$(FINAL_NETLIST) || status=1; \

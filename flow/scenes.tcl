@@ -30,4 +30,10 @@ foreach mode $::env(MODES) {
       {*}[expr {[dict exists $corner_wires $corner] ? [dict get $corner_wires $corner] : {}}]
   }
 }
+
+# The port budgets count from the mean register clock arrival, so the constraints are read again on the
+# extracted wires
+if {[dict size $corner_wires]} {
+  read_constraints
+}
 set_mode [lindex $::env(MODES) 0]

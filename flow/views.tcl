@@ -6,8 +6,8 @@ set source_stage $::env(BUILD)/$::env(VIEW_SOURCE)
 # DESIGN
 set ::clock_tree_built 1
 read_db $source_stage/$design.odb
+set parasitics $source_stage
 source flow/scenes.tcl
-read_spef $source_stage/$design.spef
 
 # ABSTRACT AND NETLIST
 write_abstract_lef $build/$design.lef
@@ -19,8 +19,8 @@ foreach mode $::env(MODES) {
   write_sdc -mode $mode $build/${design}_$mode.sdc
 }
 
-# PARASITICS BY CORNER
-# The kit has one set of extraction rules, so every corner's file holds the same extraction
+# PARASITIC VIEWS
+# The ECO's extraction for each corner, with the capacitance scaled as sign-off scales it
 foreach corner $::env(CORNERS) {
-  file copy -force $source_stage/$design.spef $build/${design}_$corner.spef
+  file copy -force $source_stage/${design}_$corner.spef $build/${design}_$corner.spef
 }
