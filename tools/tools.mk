@@ -11,7 +11,7 @@ export TOOL_THREADS ?= 8
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR_RUN = $(PNR) -no_splash -exit -threads $(TOOL_THREADS)
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -no_init -exit
-# The router's extraction reads about 7% more capacitance than the sign-off's on the same layout (run r12), so
+# The router's extraction reads a median 8% more capacitance a net than the sign-off's on the same layout (run r12), so
 # routed stages are extracted by OpenROAD as the sign-off extracts them
 EXTRACT_RUN = $(OPENROAD) -no_splash -no_init -exit -threads $(TOOL_THREADS)
 
