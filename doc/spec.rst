@@ -1142,7 +1142,7 @@ The sign-off times the slow corner with the kit's nominal extraction rules and
 and the fast corner with 0.88 times the capacitance. The flow extracts every
 routed stage the same way, with OpenROAD's extractor, the same rules file and
 the technology LEF's via resistance, and gives each corner its scaled copy.
-The router's own extraction read 7% more capacitance than the sign-off's
+The router's own extraction read a median 8% more capacitance a net than the sign-off's
 nominal on the same layout, and the slow corner without the 1.12 scaling read
 0.24 ns better (runs r10 to r12).
 
