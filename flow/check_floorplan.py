@@ -49,7 +49,7 @@ def main():
 
     settings = read_settings(options.config)
     need = ["CORE_UTILIZATION", "CORE_ASPECT", "DIE_AREA_MAX", "PLACED_UTILIZATION_MAX", "MACRO_HALO",
-            "MACRO_HALO_PINS", "MACRO_CHANNEL", "MACRO_ORIENTATIONS", "PINS_NORTH", "PINS_EAST", "PINS_WEST",
+            "MACRO_HALO_PINS", "MACRO_CHANNEL", "COLUMN_CHANNEL", "MACRO_ORIENTATIONS", "PINS_NORTH", "PINS_EAST", "PINS_WEST",
             "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "STRAP_LAYER", "MACRO_STRAP_LAYER", "SCAN_CHAINS",
             "SCAN_CHAIN_MAX", "SCAN_TWINS", "SCAN_LOCKUP", "SYNC_FIRST_STAGE"]
     missing = [name for name in need if name not in settings]
@@ -113,7 +113,7 @@ def main():
     # MACROS
     allowed = settings["MACRO_ORIENTATIONS"].split()
     halo, halo_pins = float(settings["MACRO_HALO"]), float(settings["MACRO_HALO_PINS"])
-    channel = float(settings["MACRO_CHANNEL"])
+    channel = min(float(settings["MACRO_CHANNEL"]), float(settings["COLUMN_CHANNEL"]))
     keepouts = {}
     for name in macros:
         part = components[name]

@@ -41,7 +41,8 @@ export CORE_ASPECT = 1.6
 export LAYOUT_GROWTH = 12
 # Die edge to core, for the pins
 export CORE_MARGIN = 15.12
-export DIE_AREA_MAX = 7000000
+# The outline was frozen at RTL freeze, and the floorplan stops rather than grow it
+export DIE_AREA_MAX = 4842000
 export SITE = CoreSite
 export ROW_HEIGHT = 3.78
 export SITE_WIDTH = 0.48
@@ -54,11 +55,13 @@ export MACRO_HALO = 20
 # Channels between the banks carry the wires from the tag logic in the north to the spine. At 40 um the global
 # route left 1,558 gcell edges over capacity in them (run r13), at 60 um 527.
 export MACRO_CHANNEL = 60
+# The curves keep 40 um between them, which the east column needs to stay within the frozen outline
+export COLUMN_CHANNEL = 40
 export MACRO_ORIENTATIONS = R0 MX MY R180
 # Rows between the bank rows' halos for the output registers, tap alignment and bank addresses. With 140 um
 # the alignment spilled over the banks and clk_core missed by 1.9 ns at placement.
 # 340 um took the global route's overflow from 527 to 121 gcell edges at 60 um channels, and 380 um crowded the
-# north and south rows until it overflowed by thousands (runs r14 to r16).
+# north and south rows until it overflowed by thousands (runs r14, r16 and r17).
 export SPINE_ROOM = 340
 # Rows between the FIFO's halo and the curves' for the FIFO write and video logic
 export COLUMN_GAP = 120

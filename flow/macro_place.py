@@ -32,7 +32,8 @@ def main():
     parser.add_argument("--macros", required=True, help="lines of instance and master")
     parser.add_argument("--halo", type=float, required=True)
     parser.add_argument("--halo-pins", type=float, required=True)
-    parser.add_argument("--channel", type=float, required=True)
+    parser.add_argument("--channel", type=float, required=True, help="between the banks and beside the array")
+    parser.add_argument("--column-channel", type=float, required=True, help="between the curves")
     parser.add_argument("--spine", type=float, required=True, help="room for logic between the bank rows")
     parser.add_argument("--column-gap", type=float, required=True, help="room for logic above the FIFO")
     parser.add_argument("--site", nargs=2, type=float, default=[0.48, 3.78])
@@ -67,7 +68,7 @@ def main():
 
     # Banks in two rows of four with channels between, then the east column
     array_w = 4 * bank_w + 3 * channel
-    column_w = max(grid_w, fifo_w, 3 * curve_w + 2 * channel)
+    column_w = max(grid_w, fifo_w, 3 * curve_w + 2 * options.column_channel)
     # Snapping to the site grid may push each macro up to one site east
     least_width = halo + array_w + channel + column_w + halo + 8 * options.site[0]
     if options.min_width:
@@ -106,7 +107,7 @@ def main():
     x = snap_up(column_x, site_x)
     for name in curves:
         places.append((name, x, curve_y, "MX"))
-        x = snap_up(x + curve_w + channel, site_x)
+        x = snap_up(x + curve_w + options.column_channel, site_x)
 
     if curve_y + curve_h + halo_pins > grid_y - halo:
         sys.exit("macro_place: the east column does not fit between the grid memory and the FIFO")
