@@ -19,6 +19,27 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
+# PARASITICS
+# A net whose wire misses one of its pins comes out of the extraction with no or partial parasitics. Unread
+# memory outputs drive no net and are left out.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set partial 0
+foreach line [split $text \n] {
+  if {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+    set partial $count
+  } elseif {[regexp {^ (\S+)$} $line -> name]} {
+    set driver [get_pins -quiet $name]
+    if {![llength $driver]} {
+      set driver [get_ports -quiet $name]
+    }
+    if {![llength $driver] || [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] \
+      -filter "direction == input"]]} {
+      incr unrouted
+    }
+  }
+}
+incr unrouted $partial
+
 set handle [open $build/connectivity.txt w]
 puts $handle "unconnected supply pins $unconnected"
 puts $handle "unrouted nets $unrouted"

@@ -66,8 +66,9 @@ proc split_tie_nets {} {
     }
     foreach group [split_by_place $loads $::env(TIE_FANOUT)] {
       incr index
+      # A net never takes its cell's name, which the sign-off's parasitics check would read as the cell
       set tie [odb::dbInst_create $block $master "tie_${pin}_$index"]
-      set net [odb::dbNet_create $block "tie_${pin}_$index"]
+      set net [odb::dbNet_create $block "tie_${pin}_net_$index"]
       [$tie findITerm $pin] connect $net
       set x 0
       set y 0
