@@ -21,7 +21,7 @@ synth:
 FLOORPLAN_FILES = flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl flow/pdn.tcl \
                   flow/macro_place.py flow/pin_place.py
 FLOORPLAN_ENV = DESIGN SLOW_LIBS TECH_LEF CELL_LEF MACRO_LEFS SITE SITE_WIDTH ROW_HEIGHT CORE_UTILIZATION LAYOUT_GROWTH CORE_ASPECT CORE_MARGIN DIE_AREA_MAX \
-                SCAN_TWINS MACRO_HALO_PINS MACRO_HALO MACRO_CHANNEL COLUMN_CHANNEL PINS_NORTH PINS_EAST PINS_WEST \
+                SCAN_TWINS MACRO_HALO_PINS MACRO_HALO MACRO_CHANNEL COLUMN_CHANNEL ARRAY_COLUMN_GAP PINS_NORTH PINS_EAST PINS_WEST \
                 PIN_LAYER_NORTH PIN_LAYER_SIDE RAIL_WIDTH STRAP_LAYER STRAP_WIDTH STRAP_PITCH \
                 STRAP_OFFSET MACRO_STRAP_LAYER MACRO_STRAP_WIDTH MACRO_STRAP_PITCH SPINE_ROOM COLUMN_GAP
 
@@ -198,6 +198,19 @@ integration-tables:
 	python3 flow/integration_tables.py --reports $(BUILD)/reports --lef $(BUILD)/views/$(DESIGN).lef \
 	  --signoff $(SIGNOFF_OUT) --chains $(BUILD)/place/scan_chains.tsv --flops $(BUILD)/place/scan_flops.tsv \
 	  --run $(RUN) --out doc/tables
+
+# KIT DRC WITH ITS EXTRA RULES
+# The kit's whole deck on the final GDS, run outside CI and the sign-off, which leave the extra rules out at this
+# size. It takes hours, and its log and result database stay in build/drc.
+PYTHON_EXE ?= python3
+KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+.PHONY: full-drc
+full-drc: final
+	rm -rf $(BUILD)/drc && mkdir -p $(BUILD)/drc
+	$(PYTHON_EXE) $(KIT_DRC) --path=$(abspath $(BUILD)/final/$(DESIGN).gds) --topcell=$(DESIGN) \
+	  --run_dir=$(abspath $(BUILD)/drc) --mp=$(TOOL_THREADS) > $(BUILD)/drc/drc.log 2>&1; status=$$?; \
+	  grep -E "Violated rules|DRC Check|Total DRC Run time" $(BUILD)/drc/drc.log; exit $$status
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

@@ -52,16 +52,19 @@ export SCAN_TWINS = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfr
 # MACROS
 export MACRO_HALO_PINS = 40
 export MACRO_HALO = 20
-# Channels between the banks carry the wires from the tag logic in the north to the spine. At 40 um the global
-# route left 1,558 gcell edges over capacity in them (run r13), at 60 um 527.
-export MACRO_CHANNEL = 60
-# The curves keep 40 um between them, which the east column needs to stay within the frozen outline
+# Channels between the banks carry the wires from the tag logic in the north to the spine, and from the colour
+# registers in the south. At 40 um the global route left 1,558 gcell edges over capacity in them (run r13), at
+# 60 um 911 and at 66 um, the widest that the outline allows, 283 (runs r18 and r19).
+export MACRO_CHANNEL = 66
+# The curves keep 40 um between them, and the array at least 40 um from the east column, which the macro plan
+# needs to stay within the frozen outline
 export COLUMN_CHANNEL = 40
+export ARRAY_COLUMN_GAP = 40
 export MACRO_ORIENTATIONS = R0 MX MY R180
 # Rows between the bank rows' halos for the output registers, tap alignment and bank addresses. With 140 um
 # the alignment spilled over the banks and clk_core missed by 1.9 ns at placement.
-# 340 um took the global route's overflow from 527 to 121 gcell edges at 60 um channels, and 380 um crowded the
-# north and south rows until it overflowed by thousands (runs r14, r16 and r17).
+# 340 um took the global route's overflow from 527 to 121 gcell edges at 60 um channels on a trial die 1.4%
+# wider, and 380 um crowded the north and south rows until it overflowed by thousands (runs r14, r16 and r17).
 export SPINE_ROOM = 340
 # Rows between the FIFO's halo and the curves' for the FIFO write and video logic
 export COLUMN_GAP = 120

@@ -66,7 +66,7 @@ puts $handle [join $macros \n]
 close $handle
 set macro_plan [list python3 flow/macro_place.py --lef {*}$::env(MACRO_LEFS) --macros $macro_list \
   --halo $::env(MACRO_HALO) --halo-pins $::env(MACRO_HALO_PINS) --channel $::env(MACRO_CHANNEL) \
-  --column-channel $::env(COLUMN_CHANNEL) \
+  --column-channel $::env(COLUMN_CHANNEL) --column-gap-x $::env(ARRAY_COLUMN_GAP) \
   --spine $::env(SPINE_ROOM) --column-gap $::env(COLUMN_GAP)]
 
 # The macro plan sets the least width; the core only grows to it, which lowers the utilization

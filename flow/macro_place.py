@@ -34,6 +34,7 @@ def main():
     parser.add_argument("--halo-pins", type=float, required=True)
     parser.add_argument("--channel", type=float, required=True, help="between the banks and beside the array")
     parser.add_argument("--column-channel", type=float, required=True, help="between the curves")
+    parser.add_argument("--column-gap-x", type=float, required=True, help="least room between the array and the column")
     parser.add_argument("--spine", type=float, required=True, help="room for logic between the bank rows")
     parser.add_argument("--column-gap", type=float, required=True, help="room for logic above the FIFO")
     parser.add_argument("--site", nargs=2, type=float, default=[0.48, 3.78])
@@ -70,7 +71,7 @@ def main():
     array_w = 4 * bank_w + 3 * channel
     column_w = max(grid_w, fifo_w, 3 * curve_w + 2 * options.column_channel)
     # Snapping to the site grid may push each macro up to one site east
-    least_width = halo + array_w + channel + column_w + halo + 8 * options.site[0]
+    least_width = halo + array_w + options.column_gap_x + column_w + halo + 8 * options.site[0]
     if options.min_width:
         print(f"{least_width:.2f}")
         return 0
