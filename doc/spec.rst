@@ -1054,16 +1054,22 @@ scan netlist's area plus the 12% that the tree, repair and hold cells add.
 
 - The eight banks form a 2x4 array west of centre, with their pin edges
   facing a central spine that holds the bank address registers, the DOUT
-  registers and tap alignment. The array is 4 x 416.64 um of macros, three
-  40 um channels and two 20 um outer halos, about 1,830 um wide. The filter starts
-  at the spine's east end.
-- The east column, 2,740 - 1,830 = 910 um wide, holds the grid memory at the
-  north next to the AXI pins and the interpolation, the three curves side by
-  side (3 x 236.8 + 2 x 40 = 790 um) and the FIFO at the south next to the
-  video pins, with the colour path between them.
+  registers and tap alignment, 340 um of rows between the pin-edge halos.
+  The array is 4 x 416.64 um of macros, three 66 um channels and a 20 um
+  outer halo, about 1,885 um wide. The filter starts at the spine's east end.
+- The channels carry the wires between the tag logic in the north, the spine
+  and the colour registers in the south, since over the memories only
+  Metal5 runs, across them. At 40 um they held most of the global route's
+  overflow, and 66 um is the widest that the outline allows (runs r13 to
+  r19).
+- The east column, at least 40 um from the array, holds the grid memory at
+  the north next to the AXI pins and the interpolation, the three curves
+  side by side (3 x 236.8 + 2 x 40 = 790 um) and the FIFO at the south next
+  to the video pins, with the colour path between them.
 - Macros keep a 40 um halo on their pin edges, where the routing to their
-  Metal2 pins needs room, and at least 20 um elsewhere. They are only flipped (R0, MX, MY, R180), since rotated Metal2 pins
-  would face across their routing direction.
+  Metal2 pins needs room, and at least 20 um elsewhere. They are only
+  flipped (R0, MX, MY, R180), since rotated Metal2 pins would face across
+  their routing direction.
 - Pins are on three edges, 113 on the north, 35 on the east and 123 on the
   west, and none on the south. The north edge then has a pin every 24 um and the
   west every 14 um.

@@ -129,7 +129,88 @@ standard-cell area without macros.
      - 0
      - 124,625 placed
      - 1.930
+   * - r13 sign-off parasitics in the flow, root muxes at the sinks' centre, 120 um leaf clusters
+     - before 9a75ab9
+     - eco, sign-off timing
+     - +0.129 flow, +0.131 sign-off
+     - 0
+     - +0.058 (fast)
+     - 1,558 edges over the adjusted capacity
+     - 0
+     - not kept
+     - not kept
+   * - r14 60 um channels (die 1.4% over the outline)
+     - before bcd1cdc
+     - global route
+     - not kept
+     - not kept
+     - not run
+     - 527 edges
+     - n/a
+     - not kept
+     - not kept
+   * - r15 tap alignment held in the spine by a region
+     - before bcd1cdc
+     - placement, stopped
+     - -6.46
+     - -1,125
+     - not run
+     - not run
+     - n/a
+     - not kept
+     - not kept
+   * - r16 60 um channels, 340 um spine (die over the outline)
+     - before bcd1cdc
+     - detailed route
+     - +0.290
+     - 0
+     - +0.014 (fast)
+     - 121 edges
+     - 0
+     - not kept
+     - not kept
+   * - r17 380 um spine (die over the outline)
+     - before bcd1cdc
+     - global route, stopped
+     - not kept
+     - not kept
+     - not run
+     - 2,094 edges, stopped
+     - n/a
+     - not kept
+     - not kept
+   * - r18 60 um channels at the frozen outline
+     - a4894d2
+     - eco, GDS
+     - +0.099 flow
+     - 0
+     - +0.058 (fast)
+     - 911 edges
+     - 0
+     - not kept
+     - not kept
+   * - r19 66 um channels
+     - before 87f8119
+     - global route
+     - not kept
+     - not kept
+     - not run
+     - 283 edges
+     - n/a
+     - not kept
+     - not kept
+   * - r20 66 um channels, tie nets named apart
+     - 87f8119
+     - eco, GDS, sign-off timing and layout checks
+     - +0.069 flow, +0.069 sign-off
+     - 0
+     - +0.053 (fast)
+     - 283 edges
+     - 0
+     - 123,336 placed
+     - 1.904
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_placement.rst``,
 ``r04_r09_clock_tree_and_route.rst``, ``r10_utilization.rst``,
-``r11_r12_memory_registers_and_eco.rst``.
+``r11_r12_memory_registers_and_eco.rst``, ``r13_signoff_parasitics.rst``,
+``r13_clock_trees.rst``, ``r13_tie_cells.rst``, ``r14_r19_congestion.rst``.
