@@ -112,11 +112,13 @@ found. Runs named in the last column are runs of the testbench described in
        2,657 um with 20 um halos in a 2,560 um core, and 20 um pin-edge
        halos leave too little routing room between stacked SRAMs.
      - high
-     - 40 um halos on pin edges and 40 um channels. The bank array is about
-       1,830 um wide, and the grid memory, curves and FIFO stack in an east
-       column of about 910 um.
-     - floorplan check (keep-outs, orientation, pin sides), first global
-       route
+     - 40 um halos on pin edges and 40 um channels. The grid memory, curves
+       and FIFO stack in an east column. The global route later showed the
+       channels between the banks too narrow for the wires that cross the
+       bank rows, and they are now 66 um, which makes the array about
+       1,885 um wide.
+     - floorplan check (keep-outs, orientation, pin sides), global routes of
+       runs r13 to r20
    * - R9
      - A scan flop with reset is 63.5 to 69 um2, so 12,000 flops alone take
        0.8 mm2. At about 10 um2 a logic cell the cells come to about

@@ -40,13 +40,14 @@ def clocks(reports):
     rows = []
     for line in read_lines(os.path.join(reports, "clock_trees.txt"))[1:]:
         fields = line.split()
-        if len(fields) != 10 or fields[0] == "Times":
+        if len(fields) != 12 or fields[0] not in ("func", "shift"):
             continue
-        clock, corner, sinks, insertion, limit, skew, _, mean, memories, result = fields
-        rows.append([clock, corner, insertion, "" if limit == "-" else limit, mean, skew, memories])
+        mode, tree, clock, corner, sinks, insertion, limit, skew, _, mean, memories, result = fields
+        rows.append([mode, tree, clock, corner, insertion, "" if limit == "-" else limit, mean, skew, memories])
     if not rows:
         fail("the clock report has no rows")
-    return table(["clock", "corner", "insertion (ns)", "limit (ns)", "mean (ns)", "skew (ns)", "memories (ns)"], rows)
+    return table(["mode", "tree", "clock", "corner", "insertion (ns)", "limit (ns)", "mean (ns)", "skew (ns)",
+                  "memories (ns)"], rows)
 
 
 # PORT TIMING
@@ -245,8 +246,9 @@ def main():
 
     os.makedirs(options.out, exist_ok=True)
     write(options.out, "clock_insertion", options.run,
-          "Clock arrival at the register and memory clock pins in function mode, from the clock report "
-          "(``make reports``), with each corner's extraction.", clocks(options.reports))
+          "Clock arrival at the register and memory clock pins of each tree, from the clock report "
+          "(``make reports``), with each corner's extraction. In shift mode the scan clock reaches each tree "
+          "through its root mux.", clocks(options.reports))
     write(options.out, "port_timing", options.run,
           "Worst slack in ns at each interface, from the port report (``make reports``).", ports(options.reports))
     write(options.out, "hold_buffers", options.run,
