@@ -46,9 +46,17 @@ proc split_tie_nets {} {
       }
       set net [[$inst findITerm $pin] getNet]
       $net setDoNotTouch 0
-      # A tie that drives a port stays as it is
-      if {[llength [$net getBTerms]]} {
-        continue
+      # Each port on the net (the scan outputs of the RTL's stand-in) gets a tie of its own beside it, which the
+      # scan stitch later takes away
+      foreach port [$net getBTerms] {
+        set port_tie [odb::dbInst_create $block $master "tie_[$port getName]"]
+        set port_net [odb::dbNet_create $block "tie_net_[$port getName]"]
+        [$port_tie findITerm $pin] connect $port_net
+        $port disconnect
+        $port connect $port_net
+        set box [$port getBBox]
+        $port_tie setLocation [$box xMin] [$box yMin]
+        $port_tie setPlacementStatus PLACED
       }
       foreach term [$net getITerms] {
         if {[$term getInst] ne $inst} {
