@@ -250,8 +250,8 @@ netlist-checks: scan-sim xcheck equivalence
 # SIGN-OFF
 # The sign-off command on the final layout, then the project's own scripts on
 # the same build: clock trees, hold buffers, port timing and utilization, the
-# hand-off views, scan shift, unknown control outputs after reset, and
-# equivalence with the RTL.
+# floorplan and scan rules, the hand-off views, scan shift, unknown control
+# outputs after reset, and equivalence with the RTL.
 SIGNOFF_OUT ?= $(BUILD)/signoff/wbe
 FINAL_NETLIST = $(BUILD)/eco/$(DESIGN).v
 
@@ -260,6 +260,7 @@ signoff: final views
 	status=0; \
 	signoff run signoff/wbe.toml -j $(TOOL_THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) reports || status=1; \
+	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) scan-sim NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) xcheck NETLIST=$(FINAL_NETLIST) || status=1; \
