@@ -70,7 +70,10 @@ module wbe_grid_interp (
   endfunction
 
   // STAGES
-  logic       stage_valid [0:LAST-1];
+  // Arrays with a reset count down. The RTL comparison numbers an ascending
+  // one from its far end and would pair each valid flop with the wrong flop
+  // of the netlist.
+  logic       stage_valid [LAST-1:0];
   logic [3:0] stage_fx    [0:LAST-1];
   logic [3:0] stage_flags [0:LAST-1];     // {sof, sol, sob, eob}
   logic [5:0] stage_cx    [0:2];
@@ -162,7 +165,7 @@ module wbe_grid_interp (
   // READ RETURN
   // Read data arrives three cycles after the request whether or not hold
   // is high, so this tracker and the landing registers never freeze.
-  logic       track_valid [0:2];
+  logic       track_valid [2:0];
   logic [1:0] track_kind  [0:2];
   logic [3:0] track_fy    [0:2];
 

@@ -84,12 +84,3 @@ scheme = "other"
 modes = ["shift"]
 from = ["core_rst_n", "pix_rst_n", "PRESETn"]
 reason = "test_mode bypasses the reset synchronizers in shift, where the tester holds every reset inactive"
-
-# Synthesis joins grid-fetch and interpolation registers that are equal from
-# reset on, which the register-by-register RTL comparison cannot follow (522
-# registers reported as different from a shared random start). The equivalence
-# checker proves the netlist equal to the RTL from reset (make equivalence), and
-# what these registers feed rests on the comparison's random runs.
-[[retimed]]
-registers = ["u_grid_fetch.*", "u_grid_interp.*"]
-reason = "synthesis joins registers equal from reset on; the equivalence checker proves the netlist equal to the RTL"
