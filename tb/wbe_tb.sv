@@ -997,6 +997,186 @@ module wbe_tb;
     check_reg(V_TIMING2, V_TIMING2_RESET, '1, "V_TIMING2 after pixel reset");
   endtask
 
+  // SHORTEST RESETS
+  typedef enum int {CORE_DOMAIN, PIXEL_DOMAIN, APB_DOMAIN} domain_e;
+
+  localparam logic [15:0] CURVE_END = 16'h2800;
+
+  real released_at = -1.0;
+
+  // The case's core registers without the curves, which keep their contents
+  // through every reset
+  task automatic configure_core_registers();
+    for (int i = 0; i < REG_WORDS && regs[i] !== 48'hFFFF_FFFF_FFFF; i++)
+      if (!regs[i][47] && !(regs[i][47:32] >= CURVE_R && regs[i][47:32] < CURVE_END))
+        write_reg(regs[i][47:32], regs[i][31:0]);
+  endtask
+
+  // A write that is `delay` ns into its transfer when one reset asserts for
+  // exactly its minimum length, or -delay ns after the transfer has ended.
+  // Returns at the release if the transfer has ended by then, else when it
+  // ends; first_cycle tells which.
+  task automatic write_across_reset(input domain_e domain, input logic [15:0] address, input logic [31:0] data,
+                                    input real delay, output bit error, output bit first_cycle);
+    logic [31:0] unused;
+    bit aborted;
+    bit ended_before;
+
+    @(posedge PCLK);
+    #1;
+    fork
+      u_apb.access(1'b1, address, data, unused, error, aborted);
+      begin
+        if (delay >= 0.0) begin
+          #(delay);
+        end else begin
+          #1;
+          wait (!u_apb.active);
+          #(-delay);
+        end
+        ended_before = !u_apb.active;
+        case (domain)
+          CORE_DOMAIN: begin
+            // the pixel side acts by its second edge, sampled at the third
+            core_rst_n = 1'b0;
+            u_checker.expect_black(3);
+            #(CORE_RESET_NS);
+            core_rst_n = 1'b1;
+          end
+          PIXEL_DOMAIN: begin
+            u_checker.disarm();
+            u_checker.stop_timing();
+            pix_rst_n = 1'b0;
+            pixel_defaults();
+            #(PIX_RESET_NS);
+            pix_rst_n = 1'b1;
+          end
+          default: begin
+            PRESETn = 1'b0;
+            #(APB_RESET_NS);
+            PRESETn = 1'b1;
+          end
+        endcase
+        released_at = $realtime;
+      end
+    join
+
+    first_cycle = $realtime == released_at;
+    $display("%s: write to %h %s the reset%s, next access %s", test, address,
+             pick(ended_before, "ended before", "in flight at"),
+             pick(ended_before, "", pick(aborted, ", cut", pick(error, ", refused", ", accepted"))),
+             pick(first_cycle, "in the first PCLK cycle after it", "once the bus was free"));
+    if (aborted && domain != APB_DOMAIN)
+      fail($sformatf("write to %h did not complete across the reset", address));
+  endtask
+
+  // core_rst_n for exactly 60 ns while pixels flow and a burst is
+  // outstanding, with a write to FACE_BASE1 `delay` ns into its transfer
+  task automatic shortest_core_reset(input real delay, input bit need_first_cycle);
+    logic [31:0] timing;
+    bit error;
+    bit first_cycle;
+
+    read_reg(H_TIMING1, timing);
+    wait_mid_traffic();
+    $display("%s: shortest core reset on line %0d with %0d bursts outstanding", test,
+             u_checker.line, u_memory.outstanding());
+    write_across_reset(CORE_DOMAIN, FACE_BASE0 + 16'h4, 32'h0ABC_DE00, delay, error, first_cycle);
+    release_and_write(GRID_BASE, params[10], 32'h0, "GRID_BASE written just after the shortest core reset");
+    if (need_first_cycle && !first_cycle)
+      fail("bus still busy at the core reset's release");
+
+    // a write cut or taken before the reset is never carried out after it
+    check_reg(FACE_BASE0 + 16'h4, 32'h0, '1, "FACE_BASE1 after the shortest core reset");
+    check_core_reset_values();
+    check_reg(VID_CTRL, 32'h1, '1, "VID_CTRL after the shortest core reset");
+    check_reg(H_TIMING1, timing, '1, "H_TIMING1 after the shortest core reset");
+
+    // no read until the engine is enabled and a token arrives
+    configure_core_registers();
+    if (u_memory.reads_since_reset != 0)
+      fail($sformatf("%0d AXI reads after the core reset with the engine stopped", u_memory.reads_since_reset));
+    enable_engine();
+    u_checker.arm_at_frame_end(1, EXACT, 1'b0);
+    wait_checked(4.0 * frame_ns());
+    if (u_memory.first_read != longint'(params[10]))
+      fail($sformatf("first AXI read after the core reset at %h, grid row 0 at %h expected",
+                     u_memory.first_read, params[10]));
+  endtask
+
+  // pix_rst_n for exactly 60 ns while pixels flow and a burst is
+  // outstanding, with a write to VID_IRQ_ENABLE `delay` ns into its transfer
+  task automatic shortest_pixel_reset(input real delay, input bit need_first_cycle);
+    logic [31:0] timing;
+    logic [31:0] frames_before;
+    real case_frame_ns;
+    bit error;
+    bit first_cycle;
+
+    case_frame_ns = frame_ns();
+    read_reg(H_TIMING1, timing);
+    wait_mid_traffic();
+    read_reg(FRAME_COUNT, frames_before);
+    $display("%s: shortest pixel reset on line %0d with %0d bursts outstanding", test,
+             u_checker.line, u_memory.outstanding());
+    write_across_reset(PIXEL_DOMAIN, VID_IRQ_ENABLE, 32'h1, delay, error, first_cycle);
+    release_and_write(H_TIMING1, timing, H_TIMING1_RESET, "H_TIMING1 written just after the shortest pixel reset");
+    if (need_first_cycle && !first_cycle)
+      fail("bus still busy at the pixel reset's release");
+
+    // VID_IRQ_ENABLE still 0, so the cut write was not repeated
+    check_pixel_reset_values();
+    check_reg(CTRL, 32'h1, '1, "CTRL after the shortest pixel reset");
+    check_reg(GRID_BASE, params[10], '1, "GRID_BASE after the shortest pixel reset");
+
+    // the core drops the frame and starts none until the display sends a token
+    wait_idle(20000.0);
+    check_reg(FRAME_COUNT, frames_before, '1, "FRAME_COUNT after the shortest pixel reset");
+    #(case_frame_ns);
+    check_reg(FRAME_COUNT, frames_before, '1, "FRAME_COUNT a frame after the pixel reset, display off");
+
+    program_timing();
+    u_checker.arm_now(1, EXACT, 1'b0);
+    display_on();
+    wait_frame_start();
+    check_reg(FRAME_COUNT, frames_before + 1, '1, "FRAME_COUNT once the display is on again");
+    wait_checked(3.0 * frame_ns());
+    check_reg(VID_STATUS, 32'h0, '1, "VID_STATUS after the frame that follows the pixel reset");
+  endtask
+
+  // PRESETn for exactly 100 ns while a frame is shown, with a write in
+  // flight to each domain in turn and a read in the first cycle after
+  task automatic shortest_apb_reset(input bit pixel_side, input real delay);
+    logic [15:0] target;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit error;
+    bit first_cycle;
+
+    target = pixel_side ? VID_IRQ_ENABLE : IRQ_ENABLE;
+    value = pixel_side ? 32'h1 : AXI_ERROR;
+    wait_mid_traffic();
+    $display("%s: shortest APB reset on line %0d with %0d bursts outstanding", test,
+             u_checker.line, u_memory.outstanding());
+    write_across_reset(APB_DOMAIN, target, value, delay, error, first_cycle);
+    if (pixel_side)
+      check_reg(H_TIMING1, {5'd0, 11'(u_checker.h_front), 5'd0, 11'(u_checker.h_active)}, '1,
+                "H_TIMING1 read just after the shortest APB reset");
+    else
+      check_reg(FRAME_SIZE, {6'd0, 10'(height), 5'd0, 11'(width)}, '1,
+                "FRAME_SIZE read just after the shortest APB reset");
+
+    // the cut write took effect or not, and nothing else changed
+    read_reg(target, data);
+    if (data != 32'h0 && data != value)
+      fail($sformatf("%h holds %h after a write of %h cut by PRESETn", target, data, value));
+    write_reg(target, 32'h0);
+    check_reg(CTRL, 32'h1, '1, "CTRL after the shortest APB reset");
+    check_reg(GRID_BASE, params[10], '1, "GRID_BASE after the shortest APB reset");
+    check_reg(FACE_SIZE, params[3], '1, "FACE_SIZE after the shortest APB reset");
+    check_reg(VID_CTRL, 32'h1, '1, "VID_CTRL after the shortest APB reset");
+  endtask
+
   task automatic run_reset_core();
     real asserted_at;
     logic [31:0] timing;
@@ -1037,6 +1217,11 @@ module wbe_tb;
     enable_engine();
     u_checker.arm_at_frame_end(1, EXACT, 1'b0);
     wait_checked(4.0 * frame_ns());
+
+    // shortest length, with the request up and then with the handshake
+    // going back to idle after the transfer
+    shortest_core_reset(70.0, 1'b0);
+    shortest_core_reset(-2.0, 1'b1);
   endtask
 
   task automatic run_reset_pix();
@@ -1082,6 +1267,9 @@ module wbe_tb;
     u_checker.arm_now(1, EXACT, 1'b0);
     display_on();
     wait_checked(3.0 * frame_ns());
+
+    shortest_pixel_reset(70.0, 1'b0);
+    shortest_pixel_reset(-2.0, 1'b1);
   endtask
 
   // Registers watched for writes out of nothing, with their values
@@ -1232,6 +1420,21 @@ module wbe_tb;
             serial++;
           end
     $display("reset_apb: %0d interrupted transfers", serial);
+
+    // shortest PRESETn in mid-traffic, the displayed frames exact throughout
+    power_on();
+    load_case("small");
+    configure();
+    enable_engine();
+    u_checker.arm_now(2, EXACT, 1'b0);
+    display_on();
+    wait_checked_count(u_checker.checked + 1, 3.0 * frame_ns());
+    wait_frame_start();
+    shortest_apb_reset(1'b0, 70.0);
+    shortest_apb_reset(1'b1, 70.0);
+    wait_checked(3.0 * frame_ns());
+    check_reg(STATUS, 32'h0, AXI_ERROR, "STATUS after the shortest APB resets");
+    check_reg(VID_STATUS, 32'h0, '1, "VID_STATUS after the shortest APB resets");
   endtask
 
   task automatic run_reset_all();
@@ -1281,7 +1484,13 @@ module wbe_tb;
 
     check_core_reset_values();
     check_pixel_reset_values();
+    wait_irq(1'b0, "after the resets");
+    if (u_memory.reads_since_reset != 0)
+      fail($sformatf("%0d AXI reads after the resets with the engine stopped", u_memory.reads_since_reset));
     run_case("small", 1);
+    if (u_memory.first_read != longint'(params[10]))
+      fail($sformatf("first AXI read after the resets at %h, grid row 0 at %h expected",
+                     u_memory.first_read, params[10]));
   endtask
 
   // DISPLAY

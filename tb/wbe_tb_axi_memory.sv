@@ -56,6 +56,8 @@ module wbe_tb_axi_memory (
   int rows_outstanding = 0;
   int faulty_bursts = 0;
   int faulty_pending = 0;
+  int reads_since_reset = 0;          // AR handshakes since core reset
+  longint first_read = -1;            // address of the first of them
 
   // Tile bursts of each engine frame, which starts with its grid row 0
   bit check_resident = 1'b0;          // refills of a one-face frame judged
@@ -236,6 +238,9 @@ module wbe_tb_axi_memory (
     burst.faulty = 1'b0;
     burst.ready_at = cycle + latency + (latency_spread > 0 ? $urandom_range(latency_spread) : 0);
     burst.requested_at = $realtime;
+    if (reads_since_reset == 0)
+      first_read = burst.address;
+    reads_since_reset++;
 
     if (address[2:0] != 3'b000)
       fail($sformatf("ARADDR %h not aligned to the bus width", address));
@@ -296,6 +301,8 @@ module wbe_tb_axi_memory (
       faulty_pending = 0;
       tiles_outstanding = 0;
       rows_outstanding = 0;
+      reads_since_reset = 0;
+      first_read = -1;
       arready <= 1'b0;
       rvalid <= 1'b0;
       rlast <= 1'b0;
