@@ -16,3 +16,13 @@ netlist_sim = $(SIM) sim --timescale 1ns/1ps --top $(1) --seed 1 --threads $(NET
 
 SCAN_SIM_RUN = $(call netlist_sim,scan_shift_tb)
 XCHECK_RUN = $(call netlist_sim,reset_xcheck_tb)
+
+# RTL BENCH
+# The bench runs four-state on the same cell and memory models, with specify
+# blocks off, and reset_all again from random two-state starts of the design.
+BENCH_SOURCES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+
+bench_sim = $(SIM) sim --timescale 1ns/1ps --top $(BENCH_TOP) --seed 1 --threads 1 --build-threads 1 -nospecify \
+            $(NETLIST_MODELS) $(BENCH_SOURCES) $(1) +period_ns=8
+bench_random_start = --two-state=random:$(1) --two-state-module $(DESIGN)
