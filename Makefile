@@ -182,6 +182,37 @@ xcheck:
 
 netlist-checks: scan-sim xcheck equivalence
 
+# RTL BENCH
+# Every run that design.json lists, four-state, then reset_all from random
+# two-state starts of the design
+BENCH_DIR = $(BUILD)/bench
+BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(run.split()[0].split("=")[1] for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_RANDOM_SEEDS = 1 2 3
+BENCH_LOGS = $(BENCH_TESTS:%=$(BENCH_DIR)/%.log) $(BENCH_RANDOM_SEEDS:%=$(BENCH_DIR)/reset_all-random%.log)
+
+.PHONY: bench FORCE
+
+bench: $(BENCH_LOGS)
+	@status=0; \
+	for log in $(BENCH_LOGS); do \
+	  if tail -n 1 $$log | grep -q '^BENCH PASS$$' && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "PASS $$log"; \
+	  else \
+	    echo "FAIL $$log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+$(BENCH_DIR)/reset_all-random%.log: FORCE
+	@mkdir -p $(BENCH_DIR)
+	-$(call bench_sim,+test=reset_all $(call bench_random_start,$*)) > $@ 2>&1
+
+$(BENCH_DIR)/%.log: FORCE
+	@mkdir -p $(BENCH_DIR)
+	-$(call bench_sim,+test=$*) > $@ 2>&1
+
+FORCE:
+
 # SIGN-OFF
 # The sign-off command on the final layout, then the project's own scripts on
 # the same build: clock trees, hold buffers and utilization, scan shift,
