@@ -28,50 +28,69 @@ foreach inst [$block getInsts] {
 }
 
 # HOLD BUFFERS
-# The cells that hold repair added in every stage, as far as they are still in the layout
+# Each repair stage lists the cells that it added, after those of the stages before it. A cell counts once, and
+# only while it is still in the layout.
+set listed [dict create]
+foreach list_stage [list cts route $::env(LAYOUT_STAGE)] {
+  set handle [open $::env(BUILD)/$list_stage/hold_cells.txt r]
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 2} {
+      error "hold report: line '$line' of $list_stage/hold_cells.txt is not an instance and its cell"
+    }
+    dict set listed [lindex $line 0] $list_stage
+  }
+  close $handle
+}
+if {![dict size $listed]} {
+  error "hold report: the hold cell lists are empty"
+}
 set hold_area 0.0
 set hold_count 0
-set listed 0
-set handle [open $stage/hold_cells.txt r]
-foreach line [split [read $handle] \n] {
-  if {[llength $line] != 2} {
-    continue
-  }
-  incr listed
-  set inst [$block findInst [lindex $line 0]]
+dict for {name list_stage} $listed {
+  set inst [$block findInst $name]
   if {$inst ne "NULL"} {
     set hold_area [expr {$hold_area + [area $inst]}]
     incr hold_count
   }
 }
-close $handle
 set share [expr {100.0 * $hold_area / $cell_area}]
+set limit $::env(HOLD_BUFFER_SHARE_MAX)
 
 # TABLE BY MODE AND CORNER
-set handle [open $reports/hold.txt w]
-set line [format "%-6s %-6s %14s %12s %14s  %s" mode corner "buffers (um2)" "share (%)" "hold WNS (ns)" result]
-puts $handle $line
-puts $line
+# The same cells serve every mode and corner, so the area is one figure
+set rows {}
 set failures 0
 foreach mode $::env(MODES) {
   foreach corner $::env(CORNERS) {
-    set worst [lindex [find_timing_paths -scenes ${mode}_$corner -path_delay min -group_path_count 1 -sort_by_slack] 0]
+    set worst [lindex [find_timing_paths -scenes ${mode}_$corner -path_delay min -group_path_count 1 \
+      -sort_by_slack] 0]
     if {$worst eq ""} {
-      error "hold report: no hold check in ${mode}_$corner"
-    }
-    set slack [sta::time_sta_ui [$worst slack]]
-    set result pass
-    if {$slack < 0.0 || $share >= $::env(HOLD_BUFFER_SHARE_MAX)} {
+      set slack "none"
       set result FAIL
       incr failures
+    } else {
+      set value [sta::time_sta_ui [$worst slack]]
+      set slack [format %.3f $value]
+      set result pass
+      if {$value < 0.0 || $share > $limit} {
+        set result FAIL
+        incr failures
+      }
     }
-    set line [format "%-6s %-6s %14.0f %12.2f %14.3f  %s" $mode $corner $hold_area $share $slack $result]
-    puts $handle $line
-    puts $line
+    lappend rows [format "%-6s %-6s %14.0f %10.2f %8s %14s  %s" $mode $corner $hold_area $share $limit $slack $result]
   }
 }
-puts $handle [format "\n%d hold cells of %d listed remain, in %.0f um2 of standard cells; limit %s%% of the cell area." \
-  $hold_count $listed $cell_area $::env(HOLD_BUFFER_SHARE_MAX)]
+set handle [open $reports/hold.txt w]
+foreach line [concat [list [format "%-6s %-6s %14s %10s %8s %14s  %s" mode corner "buffers (um2)" "share (%)" \
+  "(limit)" "hold WNS (ns)" result]] $rows] {
+  puts $handle $line
+  puts $line
+}
+puts $handle [format "\n%d hold cells of %d listed remain, in %.0f um2 of standard cells. Hold and removal\
+checks, with each corner's own extraction." $hold_count [dict size $listed] $cell_area]
 close $handle
 if {$failures} {
   error "hold report: $failures mode and corner pairs fail hold or the buffer budget"
