@@ -33,14 +33,16 @@ without adding delay for this block. Skew inside each domain is at most
 The trees were built for these limits at the slow corner. The table gives the
 latest arrival at a clock pin (insertion), the mean arrival over the
 registers, from which the port budgets count, and the memory clock pins
-against that mean, which run about 0.1 to 0.46 ns ahead on purpose. The
-Liberty views give each clock's earliest and latest tree delay, the latest
-within 0.035 ns of the latest register arrival.
+against that mean, which run about 0.03 to 0.31 ns ahead on purpose. In
+shift mode the scan clock reaches each tree from the west edge through the
+tree's root mux. The Liberty views give each clock's earliest and latest
+tree delay, the latest within 0.031 ns of the latest register arrival.
 
 .. include:: tables/clock_insertion.rst
 
-clk_core's latest arrival at the slow corner is over its limit (see Known
-misses). Its mean, which port timing uses, is 2.86 ns.
+Every tree meets its limits at every corner. At the slow corner clk_core's
+latest arrival is 2.17 ns against 3.0, and its mean, which port timing uses,
+is 1.90 ns.
 
 Resets
 ------
@@ -419,15 +421,15 @@ writes its reports into ``build/reports/`` and fails on any difference below.
   layer, a free part of each signal pin at the die edge, and nothing on
   TopVia2 or TopMetal2. Not compared: antenna figures, cut layers and the
   layers below Metal1, which carry no obstruction, and whether obstructions
-  are larger than the metal needs. Found on r12: no difference. Every signal
+  are larger than the metal needs. Found on r21: no difference. Every signal
   pin is partly under an obstruction and keeps at least its outer 0.32 um free,
-  and all 109 supply pin shapes lie wholly inside the TopMetal1 obstruction.
+  and all 113 supply pin shapes lie wholly inside the TopMetal1 obstruction.
 - SDC against the source (``sdc_MODE.txt``). Compared: clocks, uncertainty,
   case analysis, false paths, bounds, multicycle paths, disabled arcs, clock
   groups, derates and port delays, by object, edge, side and value, and
   whether a port delay has a reference register. Not compared: which register
   that is (it follows the corners loaded), port loads and drivers, and the
-  propagated clocks that the hand-off file adds. Found on r12: no difference.
+  propagated clocks that the hand-off file adds. Found on r21: no difference.
 - Liberty against sign-off (``liberty.txt``). Compared for each corner: the
   view's operating point against the sign-off corner, and for the inputs and
   outputs of each clock the worst setup and hold slack that the view gives
@@ -442,29 +444,35 @@ writes its reports into ``build/reports/`` and fails on any difference below.
 
 .. include:: tables/liberty_check.rst
 
-On r12 the views are within 0.071 ns of sign-off on setup and 0.043 ns on
-hold where optimistic, both at the slow corner. The hold figure comes from
-the views' checks, which carry no derate. Views written from one nominal
-extraction for every corner were up to 0.59 ns optimistic, and the check fails
-on them.
+On r21 the views are within 0.070 ns of sign-off on setup (the video outputs)
+and 0.040 ns on hold (clk_core's inputs) where optimistic, both at the slow
+corner. The hold figure comes from the views' checks, which carry no derate.
+Views written from one nominal extraction for every corner were up to 0.59 ns
+optimistic on r12, and the check fails on them.
 
 Known misses
 ------------
 
-- Setup at the slow corner misses by 0.033 ns on 6 registers of tap
-  alignment at sign-off, where the flow reads +0.364 ns. The block is not
-  signed off.
-- clk_core's latest register arrival at the slow corner is 3.144 ns against the
-  3.0 ns limit, with sign-off's parasitics. Its mean is 2.857 ns.
+- The kit's density rules for Metal1 to Metal5 and Activ fill fail on the
+  block alone, because the block has no metal or active fill. Fill is left to
+  the chip's fill step. The kit's extra rules also flag off-grid Metal1 pin
+  shapes inside the kit's own SRAM layouts. The sign-off's DRC, which leaves
+  the extra rules and density out at this size, is clean.
 - The supply pins lie inside the TopMetal1 obstruction of the LEF. A tool that
   takes an obstruction over a pin as a blockage must be given the pins' own
   shapes, or a copy of the LEF with the strap rectangles cut out of it.
 - The IR figure rests on ideal sources over every TopMetal1 pin, not on the
   chip's TopMetal2 crossings. The margin above covers the difference.
-- The Liberty views' checks carry no OCV derate, worth up to 0.043 ns of hold
+- The Liberty views' checks carry no OCV derate, worth up to 0.040 ns of hold
   at the block's inputs at the slow corner.
 - clk_core's inputs have no hold comparison of the Liberty views at typical
   and fast, because sign-off records none of their paths as a register's worst.
+- Four data registers keep a reset that they do not need (see the
+  specification's Resets section). This costs a little area and nothing at
+  the ports.
+- A diagonal line at 4.5 output pixels per texel overruns the band budget
+  (*Sabine-WBE design review*, D3), so the texel-density envelope is stated
+  per slope.
 
 The tables above are generated by ``flow/integration_tables.py`` (``make
 integration-tables RUN=NAME``) from the reports of ``make reports``, ``make

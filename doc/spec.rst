@@ -728,6 +728,54 @@ No port accepts a transfer while the logic behind it is in reset:
   side sees a core reset it takes no word from the FIFO and sends black.
 - While the core sees a pixel reset it writes no word into the FIFO.
 
+Registers with and without reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register has a reset when its value decides what the block does after the
+reset ends. These are control states, valid bits, handshake requests and
+acknowledges, counters and pointers, synchronizers, and the registers that the
+register map gives a reset value. Data and pipeline payload have no reset.
+Each such register is qualified by a valid bit, a count or a handshake that
+the reset clears, or is loaded again before it is read. The four-state
+simulation of the netlist (``make xcheck``) shows that no control output is
+unknown after reset. ``vid_rgb`` is the one data output with a reset, because
+the display must see black during ``pix_rst_n``.
+
+======  ==========================================  ==========================================
+domain  reset                                       no reset
+======  ==========================================  ==========================================
+core    valid bits of every pipeline stage, the     grid nodes, interpolated directions,
+        states and counters of the sequencer and    projection and footprint fields, queue
+        grid fetch, the frame token's reference,    entries, cache tags, taps and the corner
+        tag valid and present bits, pin counts,     value, filter, blend, matrix and curve
+        replacement order, queue and miss           data, read beats (valid with the
+        pointers, gather and bank enables, FIFO     buffer's count), the held response
+        write pointer, credit and in-flight
+        count, ``m_axi_arvalid``, ``m_axi_rready``
+        and the read buffer's count, registers
+        with a reset value, acknowledge, ``irq``
+pixel   video timing counters and phases, the       prefetched FIFO words (valid with the
+        video outputs, resynchronisation, FIFO      prefetch count), the held response
+        read pointer and its Gray copy, prefetch
+        pointers and count, the FIFO level,
+        pixel registers, frame token toggle,
+        acknowledge, ``irq``
+APB     transfer state, ``PREADY``, ``PSLVERR``,    held address, data and direction
+        the request toward each domain
+======  ==========================================  ==========================================
+
+Four data registers of release 1.0 still carry a reset that they do not need:
+``m_axi_araddr`` and ``m_axi_arlen`` (valid only with ``m_axi_arvalid``),
+``PRDATA`` (0 outside the last cycle of a read) and the grid fetch's burst
+slot (loaded with every row request). Taking it out passes the bench and the
+four-state check, but changes the netlist, and the floorplan, which sizes the
+core from the netlist's area, then grew the die past the frozen outline. The
+released netlist keeps them.
+
+The registers without a reset still have a reset pin, as every IHP flop does.
+It is tied high, each tie cell serving at most eight nearby pins, so the core
+reset never reaches a data register.
+
 Handshakes across a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1094,7 +1142,7 @@ Each functional clock enters at its port and reaches a mux (``wbe_clock_mux``)
 that selects ``scan_clk`` in shift mode. The placement stage puts each mux at
 the centre of the pins that it clocks, found by query, and the tree builder
 buffers the wire from the port to it. The clk_core mux then stands near the
-middle of the core, about 630 um from the port on the north edge, and its tree
+middle of the core, about 640 um from the port on the north edge, and its tree
 reaches the far corners of the bank array in five levels. Leaf clusters hold
 up to eight sinks within 120 um. With 60 um the leaves held 4.4 sinks on
 average and the tree took a level more, 0.7 ns at the slow corner (runs r12
@@ -1133,12 +1181,14 @@ chain changes domain it passes a lockup latch. A shift path between the core
 tree of up to 3.0 ns and the shorter pixel and APB trees then has half a
 40 ns period of margin.
 
-Measured on the routed layout of run r12 (``make reports``, with sign-off's
-parasitics), at the slow corner: clk_core 3.14 ns of insertion, over the
-limit, and 0.60 ns of skew with the memory clocks 0.09 to 0.46 ns ahead of the
-mean, clk_pix 1.94 and 0.25 ns, PCLK 1.25 and 0.03 ns. Hold repair added 436
-cells of 5,086 um2, 0.26% of the cell area, the same cells serving both modes
-at all three corners.
+Measured on the routed layout of the release, run r21 (``make reports``,
+with the sign-off's parasitics and the 5% late derate), at the slow corner:
+clk_core 2.17 ns of insertion and 0.48 ns of skew, with the memory clocks 0.09
+to 0.31 ns ahead of the mean register arrival of 1.90 ns, clk_pix 1.45 and
+0.14 ns, PCLK 1.20 and 0.01 ns. In shift mode ``scan_clk`` reaches the three
+trees at 2.88, 2.91 and 2.78 ns at the latest. Hold repair added 4,610 um2 of
+cells, 0.24% of the cell area, the same cells serving both modes at all three
+corners.
 
 Parasitics and repair margins
 -----------------------------

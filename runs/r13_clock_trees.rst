@@ -49,7 +49,7 @@ buffer above already drove eight loads; neither was kept.
 
 Fix. The placement stage puts each functional clock's root mux at the centre
 of the pins that it clocks, found by query (clk_core's at 1,422 x 1,121 um,
-630 um from the port), and leaf clusters may span 120 um. The tree builder
+660 um from the port), and leaf clusters may span 120 um. The tree builder
 buffers the port's wire to the mux.
 
 On the routed r13 layout the clock report (each corner on the sign-off's

@@ -209,8 +209,19 @@ standard-cell area without macros.
      - 0
      - 123,336 placed
      - 1.904
+   * - r21 release 1.0: tie cells of the scan outputs apart
+     - ad8dda0
+     - eco, GDS, views, full sign-off (PASS)
+     - +0.106 flow, +0.109 sign-off
+     - 0
+     - +0.057 (fast)
+     - 183 edges
+     - 0
+     - 122,219 placed
+     - 1.904
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_placement.rst``,
 ``r04_r09_clock_tree_and_route.rst``, ``r10_utilization.rst``,
 ``r11_r12_memory_registers_and_eco.rst``, ``r13_signoff_parasitics.rst``,
-``r13_clock_trees.rst``, ``r13_tie_cells.rst``, ``r14_r19_congestion.rst``.
+``r13_clock_trees.rst``, ``r13_tie_cells.rst``, ``r14_r19_congestion.rst``,
+``r21_release.rst``.
