@@ -33,6 +33,23 @@ sign-off's parasitics check failed it::
     fail slow_1p08V_125C: 1 of 122891 loaded nets have no or partial
          parasitics (unrouted or open?): tie_L_HI_1
 
-The project's connectivity report had passed the net, since it counts a net
-without any wire as unrouted, not one whose wire misses a pin. The release
-layout's sign-off run shows whether any tie net is left unrouted.
+Its extraction had the net whole. The sign-off read the net's name as that of
+its cell, ``tie_L_HI_1``, which has no parasitics, so tie nets are now named
+``tie_<pin>_net_<n>``. The connectivity report also counts every loaded net
+whose driver has no or only partial parasitics; a SPEF with one net taken out
+fails it.
+
+r20 brought a second case of the same kind. Synthesis had named its tie-low
+net ``scan_out[0]`` after the first port that it drove. Kept whole for its
+ports, that net outlived the scan stitch with a memory's BIST input on it,
+and the sign-off's structure, equivalence and RTL checks took it for the
+port's net::
+
+    fail drivers: 1 nets with drivers that can fight not listed under
+         [[allow]] what = "drivers": scan_out[0]
+    fail macros: 1 of 2118 macro inputs differ from the synthesised netlist:
+         u_curve[1].u_mem.u_macro/A_BIST_BM[13]
+
+Every port on a tie net now moves to a tie of its own before the split, and
+the scan stitch removes it. On the release layout (r21) the structure,
+equivalence, RTL and parasitics checks pass.
