@@ -282,7 +282,9 @@ FORCE:
 # The sign-off command on the final layout, then the project's own scripts on
 # the same build: clock trees, hold buffers, port timing and utilization, the
 # floorplan and scan rules, the hand-off views, scan shift, unknown control
-# outputs after reset, and equivalence with the RTL.
+# outputs after reset, and equivalence with the RTL. The proof takes the CI's
+# 12 threads: with 4 it was still searching after 23 minutes on the release
+# layout, where 12 took 2.
 SIGNOFF_OUT ?= $(BUILD)/signoff/wbe
 FINAL_NETLIST = $(BUILD)/eco/$(DESIGN).v
 
@@ -295,5 +297,5 @@ signoff: final views
 	$(MAKE) check-views || status=1; \
 	$(MAKE) scan-sim NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) xcheck NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) equivalence NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) equivalence NETLIST=$(FINAL_NETLIST) EQUIV_THREADS=12 EQUIV_WALL_S=5400 || status=1; \
 	exit $$status
