@@ -898,7 +898,8 @@ a chain.
 The first synthesis gave 101,705 cells and 12,489 flops (run r01). With the
 32-entry footprint queue the frozen RTL synthesizes to 106,511 cells and
 14,048 flops, 1.568 mm2 of cells; scan, the clock trees, repair and hold
-cells bring the routed cell area to 1.930 mm2 (run r12). The planned size of
+cells bring the routed cell area to 1.930 mm2 (run r12), and 1.904 mm2 in the
+release layout, whose tie cells replace about 1,900 buffers (run r21). The planned size of
 about 100,000 cells stands, and ``TAPS_PER_CYCLE`` stays at 8. The 14,048
 flops make 16 chains of 103 (PCLK), 425 (clk_pix) and 965 or 966 (clk_core).
 
