@@ -456,8 +456,9 @@ Known misses
 - The kit's density rules for Metal1 to Metal5 and Activ fill fail on the
   block alone, because the block has no metal or active fill. Fill is left to
   the chip's fill step. The kit's off-grid check also flags Metal1 pin shapes
-  inside the kit's own SRAM layouts. Its extra rules add nothing (run r21). The sign-off's DRC, which leaves
-  the extra rules and density out at this size, is clean.
+  inside the kit's own SRAM layouts, and its extra rules add nothing (run
+  r21). The sign-off's DRC, which leaves the extra rules and density out at
+  this size, is clean.
 - The supply pins lie inside the TopMetal1 obstruction of the LEF. A tool that
   takes an obstruction over a pin as a blockage must be given the pins' own
   shapes, or a copy of the LEF with the strap rectangles cut out of it.
