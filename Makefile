@@ -19,10 +19,10 @@ synth:
 
 # FLOORPLAN, PINS, SCAN SWAP AND POWER GRID
 FLOORPLAN_FILES = flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl flow/pdn.tcl \
-                  flow/macro_place.py flow/pin_place.py
-FLOORPLAN_ENV = DESIGN SLOW_LIBS TECH_LEF CELL_LEF MACRO_LEFS SITE SITE_WIDTH ROW_HEIGHT CORE_UTILIZATION LAYOUT_GROWTH CORE_ASPECT CORE_MARGIN DIE_AREA_MAX \
-                SCAN_TWINS MACRO_HALO_PINS MACRO_HALO MACRO_CHANNEL COLUMN_CHANNEL ARRAY_COLUMN_GAP PINS_NORTH PINS_EAST PINS_WEST \
-                PIN_LAYER_NORTH PIN_LAYER_SIDE RAIL_WIDTH STRAP_LAYER STRAP_WIDTH STRAP_PITCH \
+                  flow/macro_place.py $(PIN_TABLE)
+FLOORPLAN_ENV = DESIGN SLOW_LIBS TECH_LEF CELL_LEF MACRO_LEFS SITE SITE_WIDTH ROW_HEIGHT DIE_AREA CORE_AREA PIN_TABLE \
+                SCAN_TWINS MACRO_HALO_PINS MACRO_HALO MACRO_CHANNEL COLUMN_CHANNEL ARRAY_COLUMN_GAP \
+                RAIL_WIDTH STRAP_LAYER STRAP_WIDTH STRAP_PITCH \
                 STRAP_OFFSET MACRO_STRAP_LAYER MACRO_STRAP_WIDTH MACRO_STRAP_PITCH SPINE_ROOM COLUMN_GAP
 
 floorplan: synth
@@ -170,7 +170,8 @@ reports: eco
 	$(PNR_RUN) flow/hold_report.tcl || status=1; \
 	$(PNR_RUN) flow/port_report.tcl || status=1; \
 	python3 flow/utilization.py --def $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).def --lef $(CELL_LEF) $(MACRO_LEFS) \
-	  --fill $(FILL_CELLS) --max $(PLACED_UTILIZATION_MAX) --out $(BUILD)/reports/utilization.txt || status=1; \
+	  --fill $(FILL_CELLS) --target $(UTILIZATION) --band $(UTILIZATION_BAND) --aspect $(CORE_ASPECT) \
+	  --aspect-tolerance $(ASPECT_TOLERANCE) --out $(BUILD)/reports/utilization.txt || status=1; \
 	exit $$status
 
 # The sign-off's worst setup and hold endpoints of each mode and corner against the flow's timing of the same layout

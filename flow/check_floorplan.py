@@ -48,7 +48,7 @@ def main():
     options = parser.parse_args()
 
     settings = read_settings(options.config)
-    need = ["CORE_UTILIZATION", "CORE_ASPECT", "DIE_AREA_MAX", "PLACED_UTILIZATION_MAX", "MACRO_HALO",
+    need = ["UTILIZATION", "UTILIZATION_BAND", "CORE_ASPECT", "ASPECT_TOLERANCE", "DIE_AREA", "CORE_AREA", "MACRO_HALO",
             "MACRO_HALO_PINS", "MACRO_CHANNEL", "COLUMN_CHANNEL", "MACRO_ORIENTATIONS", "PINS_NORTH", "PINS_EAST", "PINS_WEST",
             "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "STRAP_LAYER", "MACRO_STRAP_LAYER", "SCAN_CHAINS",
             "SCAN_CHAIN_MAX", "SCAN_TWINS", "SCAN_LOCKUP", "SYNC_FIRST_STAGE"]
@@ -79,8 +79,10 @@ def main():
     # OUTLINE
     die_box = [value / units for value in die]
     die_area = (die_box[2] - die_box[0]) * (die_box[3] - die_box[1])
-    report.check("outline", die_area <= float(settings["DIE_AREA_MAX"]),
-                 f"die {die_area / 1e6:.3f} mm2, limit {float(settings['DIE_AREA_MAX']) / 1e6:.3f} mm2")
+    fixed_die = [float(value) for value in settings["DIE_AREA"].split()]
+    report.check("outline", all(abs(a - b) < 0.001 for a, b in zip(die_box, fixed_die)),
+                 f"die {' '.join(f'{value:.2f}' for value in die_box)} ({die_area / 1e6:.3f} mm2), "
+                 f"fixed at {settings['DIE_AREA']}")
     row_boxes = []
     for site, x, y, orient, count, _, step in rows:
         row_boxes.append((x / units, y / units, (x + count * step) / units))
@@ -90,8 +92,9 @@ def main():
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     aspect = core_width / core_height
     wanted = float(settings["CORE_ASPECT"])
-    report.check("aspect", abs(aspect / wanted - 1) <= 0.02, f"core {core_width:.1f} x {core_height:.1f} um, "
-                 f"{aspect:.3f}:1 against {wanted}:1")
+    tolerance = float(settings["ASPECT_TOLERANCE"])
+    report.check("aspect", abs(aspect - wanted) <= tolerance, f"core {core_width:.2f} x {core_height:.2f} um, "
+                 f"{aspect:.4f}:1 against {wanted} within {tolerance}")
 
     # UTILIZATION
     macros = [name for name in components if cells[components[name]["master"]]["class"] == "BLOCK"]
@@ -105,10 +108,11 @@ def main():
                     for name in standard)
     macro_area = sum((box(name)[2] - box(name)[0]) * (box(name)[3] - box(name)[1]) for name in macros)
     utilization = 100 * (cell_area + macro_area) / (core_width * core_height)
-    ceiling = float(settings["PLACED_UTILIZATION_MAX"])
+    # The tree and hold repair still add cells, so the placed layout is held only below the band's top
+    ceiling = float(settings["UTILIZATION"]) + float(settings["UTILIZATION_BAND"])
     report.check("utilization", utilization <= ceiling,
                  f"{utilization:.1f}% (cells {cell_area / 1e6:.3f} mm2, macros {macro_area / 1e6:.3f} mm2), "
-                 f"sized at {settings['CORE_UTILIZATION']}%, at most {ceiling:.0f}% once placed")
+                 f"at most {ceiling:.0f}% once placed")
 
     # MACROS
     allowed = settings["MACRO_ORIENTATIONS"].split()

@@ -34,15 +34,14 @@ export SYNTH_DONT_USE = sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold 
                         sg13g2_dlygate* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp
 
 # FLOORPLAN
-export CORE_UTILIZATION = 62
+# Die and core are release 1.0's and fixed, since the chip's floorplan is built around them. Utilization is a
+# result at this outline, judged on the routed layout against the specification's 62% within a point either way.
+export DIE_AREA = 0 0 2772.48 1746.36
+export CORE_AREA = 15.36 15.12 2757.12 1731.24
+export UTILIZATION = 62
+export UTILIZATION_BAND = 1
 export CORE_ASPECT = 1.6
-# Cell area that the tree, repair, hold cells and port buffers add by the routed
-# layout, in percent of the scan netlist's (r09: 1.692 to 1.899 mm2)
-export LAYOUT_GROWTH = 12
-# Die edge to core, for the pins
-export CORE_MARGIN = 15.12
-# The outline was frozen at RTL freeze, and the floorplan stops rather than grow it
-export DIE_AREA_MAX = 4842000
+export ASPECT_TOLERANCE = 0.01
 export SITE = CoreSite
 export ROW_HEIGHT = 3.78
 export SITE_WIDTH = 0.48
@@ -70,11 +69,11 @@ export SPINE_ROOM = 340
 export COLUMN_GAP = 120
 
 # PINS
+# Places, layers and sizes of the signal pins, generated from release 1.0's final DEF; the sides are checked
+export PIN_TABLE = flow/pins.csv
 export PINS_NORTH = clk_core core_rst_n m_axi_*
 export PINS_EAST = clk_pix pix_rst_n vid_*
 export PINS_WEST = PCLK PRESETn P* irq scan_clk scan_en scan_in* scan_out* test_mode
-export PIN_LAYER_NORTH = Metal2
-export PIN_LAYER_SIDE = Metal3
 
 # POWER GRID
 export RAIL_WIDTH = 0.44
@@ -96,8 +95,6 @@ export PLACE_DENSITY = 0.66
 # Delay cells are kept for hold repair behind the clock tree
 export PNR_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dlygate* \
                       sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
-# Room for the clock tree and hold buffers after placement
-export PLACED_UTILIZATION_MAX = 72
 
 # SCAN
 export SCAN_CHAINS = 16

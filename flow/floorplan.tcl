@@ -29,15 +29,9 @@ if {[llength $handed_over]} {
 }
 puts "floorplan: [llength $handed_over] synthesis buffers removed"
 
-# CORE SIZE
-# Cells are counted with the area that each flop gains from its scan twin
-set twins [dict create]
-foreach pair $::env(SCAN_TWINS) {
-  lassign [split $pair :] plain scan
-  dict set twins $plain [$db findMaster $scan]
-}
+# AREAS
+# The outline is release 1.0's and fixed, so the utilization that the cells give is only reported here
 set cell_area 0.0
-set scan_area 0.0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -46,19 +40,17 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros "[$inst getName] [$master getName]"
-    continue
-  }
-  set cell_area [expr {$cell_area + $area}]
-  if {[dict exists $twins [$master getName]]} {
-    set growth [expr {[[dict get $twins [$master getName]] getWidth] - [$master getWidth]}]
-    set scan_area [expr {$scan_area + double($growth) * [$master getHeight] / $unit / $unit}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
   }
 }
-# The tree, timing repair, hold cells and port buffers add LAYOUT_GROWTH percent
-# of cell area by the routed layout, and utilization is judged there
-set final_area [expr {($cell_area + $scan_area) * (1.0 + $::env(LAYOUT_GROWTH) / 100.0)}]
-set core_area [expr {($final_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_width [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
+
+lassign $::env(DIE_AREA) die_lx die_ly die_ux die_uy
+lassign $::env(CORE_AREA) core_lx core_ly core_ux core_uy
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+puts [format "floorplan: cells %.0f um2 before scan, tree and repair, macros %.0f um2, core %.2f x %.2f um (%.1f%%)" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set macro_list $build/macros.txt
 set handle [open $macro_list w]
@@ -69,33 +61,7 @@ set macro_plan [list python3 flow/macro_place.py --lef {*}$::env(MACRO_LEFS) --m
   --column-channel $::env(COLUMN_CHANNEL) --column-gap-x $::env(ARRAY_COLUMN_GAP) \
   --spine $::env(SPINE_ROOM) --column-gap $::env(COLUMN_GAP)]
 
-# The macro plan sets the least width; the core only grows to it, which lowers the utilization
-set least_width [exec {*}$macro_plan --core 0 0 0 0 --min-width]
-if {$core_width < $least_width} {
-  puts [format "floorplan: %.0f um at %s%% utilization is narrower than the macro plan's %.0f um" \
-    $core_width $::env(CORE_UTILIZATION) $least_width]
-  set core_width $least_width
-}
-set site_width $::env(SITE_WIDTH)
-set row_height $::env(ROW_HEIGHT)
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $::env(CORE_ASPECT) / $row_height) * $row_height}]
-set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
-set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set utilization [expr {100.0 * ($final_area + $macro_area) / ($core_width * $core_height)}]
-
-puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, macros %.0f um2" $cell_area $scan_area $macro_area]
-puts [format "floorplan: core %.2f x %.2f um (%.3f mm2), die %.2f x %.2f um (%.3f mm2), expected routed utilization %.1f%%" \
-  $core_width $core_height [expr {$core_width * $core_height / 1e6}] $die_width $die_height \
-  [expr {$die_width * $die_height / 1e6}] $utilization]
-if {$die_width * $die_height > $::env(DIE_AREA_MAX)} {
-  error "floorplan: die of [expr {$die_width * $die_height / 1e6}] mm2 exceeds the outline"
-}
-
-initialize_floorplan -site $::env(SITE) -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+initialize_floorplan -site $::env(SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 
 # TRACKS
 # Tracks on the cells' own grid, 0.48 um across and 0.42 um along the rows, on every signal layer
@@ -120,12 +86,23 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO_PINS)
 
 # PINS
-set die_box [list 0 0 $die_width $die_height]
-puts [exec python3 flow/pin_place.py --netlist $::env(BUILD)/synth/$design.v --top $design --die {*}$die_box \
-  --anchors $build/anchors.txt --north {*}$::env(PINS_NORTH) --east {*}$::env(PINS_EAST) \
-  --west {*}$::env(PINS_WEST) --north-layer $::env(PIN_LAYER_NORTH) --side-layer $::env(PIN_LAYER_SIDE) \
-  --out $build/pins.tcl]
-source $build/pins.tcl
+# Every signal pin takes the place, layer and size that the pin table gives, from release 1.0
+set pin_table [open $::env(PIN_TABLE)]
+set placed 0
+while {[gets $pin_table line] >= 0} {
+  if {[string match "#*" $line] || [string match "name,*" $line]} {
+    continue
+  }
+  lassign [split $line ,] name edge layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  incr placed
+}
+close $pin_table
+set ports [llength [$block getBTerms]]
+if {$placed != $ports} {
+  error "floorplan: the pin table places $placed pins, and the design has $ports ports"
+}
+puts "floorplan: $placed pins placed from $::env(PIN_TABLE)"
 
 # SCAN SWAP
 # The swap must come before the power grid, once the cells have their rows

@@ -12,7 +12,10 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--fill", nargs="*", default=[], help="fill cells, left out of the cell area")
-    parser.add_argument("--max", type=float, required=True, help="highest utilization in percent")
+    parser.add_argument("--target", type=float, required=True, help="utilization in percent")
+    parser.add_argument("--band", type=float, required=True, help="points allowed either way of the target")
+    parser.add_argument("--aspect", type=float, required=True, help="core width over height")
+    parser.add_argument("--aspect-tolerance", type=float, required=True)
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
@@ -50,6 +53,8 @@ def main():
         if part["status"] not in ("PLACED", "FIXED"):
             unplaced += 1
     utilization = 100.0 * (areas["cells"] + areas["macros"]) / core_area
+    aspect = (core[2] - core[0]) / (core[3] - core[1])
+    low, high = options.target - options.band, options.target + options.band
 
     lines = [
         f"{'item':<22} {'value':>14}",
@@ -61,10 +66,13 @@ def main():
         f"{'macro area (mm2)':<22} {areas['macros'] / 1e6:>14.3f}",
         f"{'fill cells':<22} {counts['fill']:>14,}",
         f"{'unplaced instances':<22} {unplaced:>14,}",
-        f"{'utilization (%)':<22} {utilization:>14.1f}",
-        f"{'limit (%)':<22} {options.max:>14.1f}",
+        f"{'utilization (%)':<22} {utilization:>14.2f}",
+        f"{'band (%)':<22} {f'{low:.1f} to {high:.1f}':>14}",
+        f"{'aspect':<22} {aspect:>14.4f}",
+        f"{'aspect band':<22} {f'{options.aspect - options.aspect_tolerance:.2f} to {options.aspect + options.aspect_tolerance:.2f}':>14}",
     ]
-    passed = utilization <= options.max and unplaced == 0
+    passed = (low <= utilization <= high and abs(aspect - options.aspect) <= options.aspect_tolerance
+              and unplaced == 0)
     lines.append(f"{'result':<22} {'pass' if passed else 'FAIL':>14}")
     os.makedirs(os.path.dirname(options.out) or ".", exist_ok=True)
     with open(options.out, "w") as handle:
