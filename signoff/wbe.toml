@@ -12,6 +12,11 @@ synth = "build/synth/wbe.v"
 def = "build/eco/wbe.def"
 gds = "build/final/wbe.gds"
 
+# The die, core rows and pins of release 1.0, which the chip's floorplan is built around
+[frozen]
+start = "signoff/release_1_0.def"
+keep = ["pins", "pin_order", "outline"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
