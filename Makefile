@@ -150,6 +150,18 @@ check-views: views
 	  --hold-tolerance $(VIEW_HOLD_TOLERANCE) --out $(BUILD)/reports/liberty.txt || status=1; \
 	exit $$status
 
+# RELEASE 1.0 OUTLINE
+# The pin table and the frozen check's start DEF are generated from the final DEF of a build of release 1.0
+# (commit 0066b4b), named by RELEASE_DEF
+RELEASE_SOURCE = release 1.0 (commit 0066b4b, layout run r21, rebuilt from that commit)
+
+.PHONY: release-outline
+release-outline:
+	@test -f "$(RELEASE_DEF)" || { echo "release-outline: name release 1.0's final DEF, RELEASE_DEF=FILE"; exit 1; }
+	python3 flow/pin_table.py --def $(RELEASE_DEF) --source "$(RELEASE_SOURCE)" --out $(PIN_TABLE)
+	python3 flow/outline_def.py --def $(RELEASE_DEF) --source "$(RELEASE_SOURCE)" --macros $(MACROS) \
+	  --out signoff/release_1_0.def
+
 # PICTURE AND CHECKS
 # The README's picture of the routed layout is kept in the repository
 layout-picture: eco
