@@ -186,6 +186,13 @@ reports: eco
 	  --aspect-tolerance $(ASPECT_TOLERANCE) --out $(BUILD)/reports/utilization.txt || status=1; \
 	exit $$status
 
+# The five worst setup endpoints of each mode at the slow corner and hold endpoints at the fast one, with their
+# units, from the sign-off run in SIGNOFF_OUT, for the run records
+.PHONY: worst-paths
+worst-paths:
+	mkdir -p $(BUILD)/reports
+	python3 flow/worst_paths.py --signoff $(SIGNOFF_OUT) --modes $(MODES) --out $(BUILD)/reports/worst_paths.txt
+
 # The sign-off's worst setup and hold endpoints of each mode and corner against the flow's timing of the same layout
 .PHONY: correlation
 correlation:
@@ -305,6 +312,7 @@ signoff: final views
 	status=0; \
 	signoff run signoff/wbe.toml -j $(TOOL_THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) reports || status=1; \
+	$(MAKE) worst-paths || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) scan-sim NETLIST=$(FINAL_NETLIST) || status=1; \
