@@ -305,12 +305,14 @@ FORCE:
 # outputs after reset, and equivalence with the RTL. The proof takes the CI's
 # 12 threads: with 4 it took 44 minutes on the release layout, and 12 took 2.
 SIGNOFF_OUT ?= $(BUILD)/signoff/wbe
+# --release for a release run, --record to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 FINAL_NETLIST = $(BUILD)/eco/$(DESIGN).v
 
 .PHONY: signoff
 signoff: final views
 	status=0; \
-	signoff run signoff/wbe.toml -j $(TOOL_THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/wbe.toml -j $(TOOL_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) reports || status=1; \
 	$(MAKE) worst-paths || status=1; \
 	$(MAKE) check-floorplan || status=1; \
