@@ -1079,12 +1079,28 @@ With 1.9 mm2 of cells the core is (1.9 + 1.018) / 0.62 = 4.7 mm2, which at
 1.6:1 is about 2,740 x 1,710 um and leaves room for the die margin within the
 7 mm2 outline.
 
-At RTL freeze the routed layout has 1.930 mm2 of standard cells and 1.018
-mm2 of macros (run r12). At 62% utilization that needs a core of 4.705 mm2,
+At RTL freeze the routed layout had 1.930 mm2 of standard cells and 1.018
+mm2 of macros (run r12). At 62% utilization that needed a core of 4.705 mm2,
 which at 1.6:1 is 2,741.76 x 1,716.12 um on the site and row grid. With a
 15.12 um margin for the pins the die is 2,772.48 x 1,746.36 um, 4,841,751
-um2, within the 7 mm2 outline. The floorplan stage sizes the core from the
-scan netlist's area plus the 12% that the tree, repair and hold cells add.
+um2, within the 7 mm2 outline.
+
+Release 1.0 fixed that outline, and the chip's floorplan is built around it.
+From release 1.1 on the floorplan takes die and core as fixed figures
+(``DIE_AREA`` and ``CORE_AREA``), so the core no longer follows the
+netlist's area, and the macros keep their release-1.0 places, which the
+macro plan derives from the core. Every signal pin takes its edge, layer,
+centre and size from the pin table ``flow/pins.csv``, which
+``flow/pin_table.py`` generates from release 1.0's final DEF (``make
+release-outline``). The supply pins and the straps of the grid follow from
+the same core and keep their places. The sign-off's frozen check compares
+pins, pin order and outline with a DEF of release 1.0's die, rows, memories
+and pins (``signoff/release_1_0.def``, written by ``flow/outline_def.py``).
+
+At a fixed outline utilization is a result. The routed layout must hold
+62% within one point either way, counting every standard cell but fill
+(clock tree, hold and spare cells included) and the macros over the core,
+and the core 1.6:1 within 0.01 (2,741.76 / 1,716.12 = 1.598).
 
 ::
 
