@@ -116,7 +116,8 @@ final: eco
 
 # HAND-OFF VIEWS
 # The GDS comes from the final stage, the parasitics of each corner from the ECO's extraction
-VIEW_FILES = flow/views.tcl flow/timing_model.tcl flow/scenes.tcl constraints/func.sdc constraints/shift.sdc
+VIEW_FILES = flow/views.tcl flow/lef_pin_access.py flow/timing_model.tcl flow/scenes.tcl constraints/func.sdc \
+             constraints/shift.sdc
 VIEW_PARASITICS = $(foreach corner,$(CORNERS),$(BUILD)/$(LAYOUT_STAGE)/$(DESIGN)_$(corner).spef)
 VIEW_RUNS = VIEW_SOURCE=$(LAYOUT_STAGE) $(PNR_RUN) flow/views.tcl \
 	  $(foreach corner,$(CORNERS),&& VIEW_SOURCE=$(LAYOUT_STAGE) VIEW_CORNER=$(corner) $(PNR_RUN) flow/timing_model.tcl)
