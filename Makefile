@@ -135,21 +135,31 @@ views: final
 # CHECKS OF THE VIEWS
 # The LEF against the GDS and the netlist's ports, each mode's written constraints against the source, and each
 # corner's Liberty against the sign-off's timing of function mode in SIGNOFF_OUT. Every report is written before
-# the target fails.
+# the target fails. check-lef runs the LEF check alone, on VIEW_LEF, and fails on release 1.0's own LEF, whose
+# TopMetal1 obstruction covers every supply pin.
 VIEW_SLEW = 0.05
 VIEW_SETUP_TOLERANCE = 0.1
 VIEW_HOLD_TOLERANCE = 0.05
+VIEW_LEF ?= $(BUILD)/views/$(DESIGN).lef
+
+CHECK_LEF = python3 flow/check_lef.py --lef $(VIEW_LEF) --gds $(BUILD)/final/$(DESIGN).gds \
+	  --netlist $(BUILD)/views/$(DESIGN)_power.v --map $(LAYER_MAP) --tech $(TECH_LEF) --top $(DESIGN) \
+	  --threads $(TOOL_THREADS) --out $(BUILD)/reports/lef_gds.txt
 
 check-views: views
 	mkdir -p $(BUILD)/reports; status=0; \
-	python3 flow/check_lef.py --lef $(BUILD)/views/$(DESIGN).lef --gds $(BUILD)/final/$(DESIGN).gds \
-	  --netlist $(BUILD)/views/$(DESIGN)_power.v --map $(LAYER_MAP) --top $(DESIGN) --threads $(TOOL_THREADS) \
-	  --out $(BUILD)/reports/lef_gds.txt || status=1; \
+	$(CHECK_LEF) || status=1; \
 	$(foreach mode,$(MODES),CHECK_MODE=$(mode) $(PNR_RUN) flow/check_sdc.tcl || status=1;) \
 	python3 flow/check_liberty.py --views $(BUILD)/views --design $(DESIGN) --timing $(SIGNOFF_OUT)/timing/func \
 	  --corners $(CORNERS) --slew $(VIEW_SLEW) --setup-tolerance $(VIEW_SETUP_TOLERANCE) \
 	  --hold-tolerance $(VIEW_HOLD_TOLERANCE) --out $(BUILD)/reports/liberty.txt || status=1; \
 	exit $$status
+
+.PHONY: check-lef
+
+check-lef: views
+	mkdir -p $(BUILD)/reports
+	$(CHECK_LEF)
 
 # PICTURE AND CHECKS
 # The README's picture of the routed layout is kept in the repository

@@ -71,6 +71,22 @@ def read_lef(path, dbu):
     return size, pins, obstructions
 
 
+def read_spacing(path, dbu):
+    """Plain minimum spacing of each layer of a technology LEF."""
+    spacing = {}
+    layer = None
+    with open(path) as handle:
+        for line in handle:
+            fields = line.replace(";", " ").split()
+            if fields[:1] == ["LAYER"] and len(fields) == 2 and layer is None:
+                layer = fields[1]
+            elif layer and fields[:2] == ["END", layer]:
+                layer = None
+            elif layer and fields[:1] == ["SPACING"] and len(fields) == 2 and layer not in spacing:
+                spacing[layer] = round(float(fields[1]) / dbu)
+    return spacing
+
+
 def read_ports(path):
     ports = {}
     with open(path) as handle:
@@ -99,6 +115,7 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--netlist", required=True, help="netlist of the view with supply pins")
     parser.add_argument("--map", required=True, help="layer map of the GDS")
+    parser.add_argument("--tech", required=True, help="technology LEF, for the spacing kept free around supply pins")
     parser.add_argument("--top", required=True)
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--out", required=True)
@@ -193,27 +210,28 @@ def main():
     supply_labels = extraction.make_text_layer(layer_index("TopMetal1", "label"), "TopMetal1.label")
     extraction.connect(stack[-1], supply_labels)
     extraction.extract_netlist()
-    supply_nets = {}
-    for key, name in lef_supply.items():
-        box = db.Box(*key[1:])
-        if key[0] != "TopMetal1":
-            supply_nets[key] = f"on {key[0]}"
-            continue
-        net = extraction.probe_net(stack[-1], db.DPoint(box.center().x * dbu, box.center().y * dbu))
-        supply_nets[key] = net.expanded_name() if net else "no metal"
+    metals = dict(zip(ROUTING_LAYERS, stack[0::2]))
+    circuit = extraction.netlist().circuit_by_name(options.top)
+    net_metal = {}
+    for name in supply:
+        net = circuit.net_by_name(name) if circuit else None
+        for layer, region in metals.items():
+            net_metal[(name, layer)] = extraction.shapes_of_net(net, region, True) if net else db.Region()
     for name in sorted(supply):
         keys = [key for key, owner in lef_supply.items() if owner == name]
         absent = [key for key in keys if key not in gds_pins]
-        other = [key for key in keys if supply_nets[key] != name]
-        result(f"supply pin {name}", not keys or absent or other,
+        off = [key for key in keys if key[0] not in metals
+               or not (db.Region(db.Box(*key[1:])) - net_metal[(name, key[0])]).is_empty()]
+        result(f"supply pin {name}", not keys or absent or off,
                f"{len(keys)} LEF rectangles on {' '.join(sorted({key[0] for key in keys}))}; missing in GDS: "
-               f"{len(absent)}; on another net in GDS: {len(other)}"
-               + (f" ({', '.join(sorted({supply_nets[key] for key in other}))})" if other else ""))
+               f"{len(absent)}; not wholly on the net's metal in GDS: {len(off)}")
+        for key in off[:10]:
+            rows.append(("", "", f"{name} {key[0]} {box_text(db.Box(*key[1:]), dbu)} off the net's metal"))
     result("supply pins", len(supply) != 2, f"{len(supply)} supply pins: {' '.join(sorted(supply))}")
 
     # OBSTRUCTIONS
     # Every drawn shape of a routing layer, flattened through cells and macros, lies under an obstruction or a pin of
-    # that layer. A signal pin keeps a free part at the die edge, where the chip's wire joins it.
+    # that layer
     store = db.DeepShapeStore()
     store.threads = options.threads
     die = db.Region(outline) if outline else db.Region()
@@ -230,23 +248,43 @@ def main():
         result(f"obstruction {layer}", not uncovered.is_empty() or not outside.is_empty(),
                f"{blocked.count()} rectangles; drawn area outside obstructions and pins {uncovered.area() * dbu * dbu:.3f} um2 "
                f"in {uncovered.count()} shapes; obstruction outside the die {outside.area() * dbu * dbu:.3f} um2")
+    # PIN ACCESS
+    # No obstruction overlaps a pin shape, a signal pin reaches the die edge, and a supply pin keeps its layer's
+    # spacing free of obstruction all round, where the chip's straps join it from above
+    spacing = read_spacing(options.tech, dbu)
     edge_free = 0
-    no_free = []
-    covered_supply = 0
+    no_edge = []
+    covered = []
+    crowded = []
     for key, name in list(lef_signal.items()) + list(lef_supply.items()):
         box = db.Box(*key[1:])
-        free = db.Region(box) - obstructions.get(key[0], db.Region())
-        at_edge = not free.is_empty() and not free.bbox().inside(outline.enlarged(-1, -1))
+        blocked = obstructions.get(key[0], db.Region())
+        if not (db.Region(box) & blocked).is_empty():
+            covered.append(f"{name} {key[0]} {box_text(box, dbu)}")
         if name in supply:
-            covered_supply += free.is_empty()
-        elif at_edge:
+            margin = spacing.get(key[0])
+            if margin is None or not (db.Region(box.enlarged(margin, margin)) & blocked).is_empty():
+                crowded.append(f"{name} {key[0]} {box_text(box, dbu)}")
+        elif not box.inside(outline.enlarged(-1, -1)):
             edge_free += 1
         else:
-            no_free.append(name)
-    result("signal pin access", no_free, f"{edge_free} of {len(lef_signal)} signal pin rectangles keep a free part at the die "
-           f"edge; without one: {' '.join(no_free[:10]) or 'none'}")
-    rows.append(("supply pin access", "note", f"{covered_supply} of {len(lef_supply)} supply pin rectangles lie wholly "
-                 "under the TopMetal1 obstruction"))
+            no_edge.append(name)
+    covered_signal = [text for text in covered if text.split()[0] not in supply]
+    covered_supply = [text for text in covered if text.split()[0] in supply]
+    result("pins free of obstruction", covered, f"{len(lef_signal) + len(lef_supply) - len(covered)} of "
+           f"{len(lef_signal) + len(lef_supply)} pin rectangles clear of every obstruction of their layer; under one: "
+           f"{len(covered_signal)} signal and {len(covered_supply)} supply pin rectangles")
+    for text in covered_signal[:5] + covered_supply[:5]:
+        rows.append(("", "", f"under an obstruction: {text}"))
+    result("signal pins at the edge", no_edge, f"{edge_free} of {len(lef_signal)} signal pin rectangles reach the die "
+           f"edge; not reaching it: {' '.join(no_edge[:10]) or 'none'}")
+    result("supply pin spacing", crowded or not lef_supply,
+           f"{len(lef_supply) - len(crowded)} of {len(lef_supply)} supply pin rectangles keep "
+           + ", ".join(f"{spacing[layer] * dbu:g} um on {layer}" for layer in sorted({key[0] for key in lef_supply})
+                       if layer in spacing)
+           + " free of obstruction around them")
+    for text in crowded[:10]:
+        rows.append(("", "", f"obstruction within spacing: {text}"))
     for layer in CHIP_LAYERS:
         index = layer_index(layer, "drawing")
         count = 0 if index is None else db.Region(top.begin_shapes_rec(index), store).count()
