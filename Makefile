@@ -133,10 +133,10 @@ views: final
 	  -- "$(VIEW_RUNS)"
 
 # CHECKS OF THE VIEWS
-# The LEF against the GDS and the netlist's ports, each mode's written constraints against the source, and each
-# corner's Liberty against the sign-off's timing of function mode in SIGNOFF_OUT. Every report is written before
-# the target fails. check-lef runs the LEF check alone, on VIEW_LEF, and fails on release 1.0's own LEF, whose
-# TopMetal1 obstruction covers every supply pin.
+# The LEF against the GDS and the netlist's ports, each mode's written constraints against the source, each
+# corner's Liberty against the sign-off's timing of function mode in SIGNOFF_OUT, and the LEF and Liberty against
+# release 1.0. Every report is written before the target fails. check-lef runs the LEF check alone, on VIEW_LEF,
+# and fails on release 1.0's own LEF, whose TopMetal1 obstruction covers every supply pin.
 VIEW_SLEW = 0.05
 VIEW_SETUP_TOLERANCE = 0.1
 VIEW_HOLD_TOLERANCE = 0.05
@@ -153,6 +153,7 @@ check-views: views
 	python3 flow/check_liberty.py --views $(BUILD)/views --design $(DESIGN) --timing $(SIGNOFF_OUT)/timing/func \
 	  --corners $(CORNERS) --slew $(VIEW_SLEW) --setup-tolerance $(VIEW_SETUP_TOLERANCE) \
 	  --hold-tolerance $(VIEW_HOLD_TOLERANCE) --out $(BUILD)/reports/liberty.txt || status=1; \
+	$(COMPARE_RELEASE) || status=1; \
 	exit $$status
 
 .PHONY: check-lef
@@ -160,6 +161,32 @@ check-views: views
 check-lef: views
 	mkdir -p $(BUILD)/reports
 	$(CHECK_LEF)
+
+# RELEASE 1.0
+# Release 1.0's pins, outline, port capacitances and arcs stand in doc/tables/release_1_0_*.csv, generated from the
+# views of a build of its commit, 0066b4b (layout run r21), given as RELEASE_VIEWS. The comparison fails on a pin
+# or outline change, and so on a LEF with one pin moved given as VIEW_LEF. It lists every arc that moved by more
+# than RELEASE_ARC_TOLERANCE at the ports' transition and load, with its figure, and does not fail on them.
+RELEASE_TABLES = doc/tables/release_1_0
+RELEASE_ARC_TOLERANCE = 0.1
+RELEASE_CAPACITANCE_TOLERANCE = 0.001
+VIEW_LOAD = 0.020
+
+COMPARE_RELEASE = python3 flow/compare_release.py compare --views $(BUILD)/views --lef $(VIEW_LEF) \
+	  --design $(DESIGN) --corners $(CORNERS) --reference $(RELEASE_TABLES) --threshold $(RELEASE_ARC_TOLERANCE) \
+	  --capacitance $(RELEASE_CAPACITANCE_TOLERANCE) --out $(BUILD)/reports/release_compare.txt
+
+.PHONY: compare-release release-reference
+
+compare-release: views
+	mkdir -p $(BUILD)/reports
+	$(COMPARE_RELEASE)
+
+release-reference:
+	@test -n "$(RELEASE_VIEWS)" || { echo "release-reference: give RELEASE_VIEWS, the views of commit 0066b4b"; exit 1; }
+	python3 flow/compare_release.py table --views $(RELEASE_VIEWS) --design $(DESIGN) --corners $(CORNERS) \
+	  --slew $(VIEW_SLEW) --load $(VIEW_LOAD) \
+	  --source "release 1.0, commit 0066b4b (layout run r21), built again from that commit" --out $(RELEASE_TABLES)
 
 # PICTURE AND CHECKS
 # The README's picture of the routed layout is kept in the repository
