@@ -380,7 +380,7 @@ view           content
 GDS            the merged layout, with the kit's cells and the 13 SRAMs
                (``build/final/``)
 LEF            abstract with pins, obstructions on Metal1 to TopMetal1, and the
-               TopMetal1 supply pins
+               TopMetal1 supply pins, every pin clear of obstruction
 Liberty        timing views at the slow (1.08 V, 125 C), typical (1.20 V, 25 C)
                and fast (1.32 V, -40 C) corners, function mode, each written in
                a session of its own with only that corner loaded
@@ -392,9 +392,7 @@ SPEF           parasitics of each corner as sign-off extracts them, the kit's
 SDC            constraints of the two modes, ``func`` and ``shift``
 =============  =================================================================
 
-The Liberty views carry delays without OCV. The chip should derate them as it
-derates its own cells (5% early and late in the block's sign-off), checks
-included. The views describe function mode only. The reset ports and
+The views describe function mode only. The reset ports and
 ``scan_in`` appear in them with setup and hold arcs like any input, so at the
 top they keep the bounds and false paths of the hand-off constraints. Shift
 mode at the top is timed from the netlist, the SPEF and the shift SDC.
@@ -406,6 +404,49 @@ every mode and corner.
 
 .. include:: tables/hold_buffers.rst
 
+Derates and uncertainty in the Liberty views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each Liberty view is written from the function-mode constraints with the
+driving cells left out. Of those constraints, the arcs carry the OCV derate in
+their checks and the setup uncertainty in each clock's minimum period, and
+nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block constraint
+     - in the Liberty arcs
+     - the chip adds
+   * - OCV derate, 0.95 early and 1.05 late on cells and nets
+     - in the setup, hold, pulse width and period checks, over the block's
+       data and clock paths
+     - its own derate on the clock-to-output arcs and the clock tree paths,
+       which carry none, and none on the checks
+   * - setup uncertainty, 3% of the period (0.240, 0.462, 0.600 ns)
+     - only in each clock's minimum_period arc
+     - its own setup uncertainty on every path through a port
+   * - hold uncertainty, 50 ps
+     - not included
+     - its own hold uncertainty
+   * - port budgets
+     - not included, since every arc counts from the clock port
+     - its own arrival and required times at the ports
+   * - port load (20 fF) and driving cell
+     - not included, since the arcs are tables in transition and load
+     - its own loads and drivers
+
+We found this by writing the slow view again from the same layout with one
+kind of constraint taken out at a time, and reading every arc at 0.05 ns
+transition and 20 fF load. Without the derates the setup checks fell by 0.10
+to 0.23 ns and the hold checks by 0.10 to 0.17 ns, and no clock-to-output arc
+or clock tree path changed. Without the uncertainty only the minimum_period
+arcs changed, each by its clock's setup uncertainty. Without the port budgets
+or the port load, and with the driving cell added, no arc changed. A chip that
+derates the views as it derates its own cells must therefore derate their
+delays but not their checks (in OpenSTA, ``set_timing_derate -cell_delay``
+without ``-cell_check``), or the block's variation is counted twice.
+
 View checks
 ~~~~~~~~~~~
 
@@ -415,15 +456,19 @@ writes its reports into ``build/reports/`` and fails on any difference below.
 - LEF against GDS (``lef_gds.txt``). Compared: the outline, the pin names and
   directions against the netlist's ports, every signal pin rectangle (layer
   and corners to the database unit) against a GDS pin shape with its label,
-  every supply rectangle against a GDS pin shape whose net is traced through
-  Metal1 to TopMetal1 and their vias, every drawn shape on Metal1 to TopMetal1
-  (cells and memories included) against the obstructions and pins of its
-  layer, a free part of each signal pin at the die edge, and nothing on
-  TopVia2 or TopMetal2. Not compared: antenna figures, cut layers and the
-  layers below Metal1, which carry no obstruction, and whether obstructions
-  are larger than the metal needs. Found on r21: no difference. Every signal
-  pin is partly under an obstruction and keeps at least its outer 0.32 um free,
-  and all 113 supply pin shapes lie wholly inside the TopMetal1 obstruction.
+  every supply rectangle against a GDS pin shape that lies wholly on its
+  net's metal, the net being traced through Metal1 to TopMetal1 and their
+  vias, every drawn shape on Metal1 to TopMetal1 (cells and memories
+  included) against the obstructions and pins of its layer, no obstruction
+  over any pin rectangle, the layer's spacing (1.64 um on TopMetal1) free of
+  obstruction around every supply pin, each signal pin at the die edge, and
+  nothing on TopVia2 or TopMetal2. Not compared: antenna figures, cut layers
+  and the layers below Metal1, which carry no obstruction, and whether
+  obstructions are larger than the metal needs. Found on r21 with this
+  release's view scripts: no difference. Release 1.0's own LEF fails the
+  check (``make check-lef VIEW_LEF=FILE``), because its TopMetal1 obstruction
+  covers all 113 supply pin shapes and its Metal2 and Metal3 obstructions
+  cover the inner 0.20 to 0.40 um of every signal pin.
 - SDC against the source (``sdc_MODE.txt``). Compared: clocks, uncertainty,
   case analysis, false paths, bounds, multicycle paths, disabled arcs, clock
   groups, derates and port delays, by object, edge, side and value, and
@@ -441,14 +486,48 @@ writes its reports into ``build/reports/`` and fails on any difference below.
   shift mode, the reset and scan ports, which are bounded, pin capacitance,
   limits and power. The view's clock tree paths are listed beside sign-off's
   arrivals.
+- Views against release 1.0 (``release_compare.txt``). See the next section.
 
 .. include:: tables/liberty_check.rst
 
 On r21 the views are within 0.070 ns of sign-off on setup (the video outputs)
 and 0.040 ns on hold (clk_core's inputs) where optimistic, both at the slow
-corner. The hold figure comes from the views' checks, which carry no derate.
-Views written from one nominal extraction for every corner were up to 0.59 ns
-optimistic on r12, and the check fails on them.
+corner. Views written from one nominal extraction for every corner were up to
+0.59 ns optimistic on r12, and the check fails on them.
+
+Changes from release 1.0
+------------------------
+
+Release 1.0 is commit 0066b4b, whose layout is run r21. Its LEF pins and
+outline, port capacitances and Liberty arcs at each corner are kept in
+``doc/tables/release_1_0_*.csv``, generated from a build of that commit by
+``make release-reference``. ``make compare-release``, which ``make
+check-views`` also runs, compares the views with them and writes
+``build/reports/release_compare.txt``. It fails on any change of a pin (name,
+direction, use, layer or rectangle) or of the outline (size, origin, class).
+It lists, without failing, every arc added or removed, every port arc whose
+delay, check or transition moved by more than 0.1 ns at 0.05 ns transition
+and 20 fF load, and every port capacitance that changed by more than 1 fF.
+Each listed move becomes a row below, with its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - what moved
+     - by how much
+     - why
+   * - LEF obstructions
+     - TopMetal1 obstruction cut around each of the 113 supply pin shapes,
+       Metal2 and Metal3 obstructions cut off every signal pin
+     - each supply strap and 1.64 um on each side of it, and the inner
+       0.20 to 0.40 um of each 0.72 um deep signal pin, now free
+     - In release 1.0 every supply pin lay inside the obstruction, so a router
+       could not reach it. Pins and outline are unchanged.
+
+On views built from release 1.0's layout with this release's view scripts,
+the comparison found no pin or outline change, no capacitance change and no
+arc that moved.
 
 Known misses
 ------------
@@ -459,13 +538,8 @@ Known misses
   inside the kit's own SRAM layouts, and its extra rules add nothing (run
   r21). The sign-off's DRC, which leaves the extra rules and density out at
   this size, is clean.
-- The supply pins lie inside the TopMetal1 obstruction of the LEF. A tool that
-  takes an obstruction over a pin as a blockage must be given the pins' own
-  shapes, or a copy of the LEF with the strap rectangles cut out of it.
 - The IR figure rests on ideal sources over every TopMetal1 pin, not on the
   chip's TopMetal2 crossings. The margin above covers the difference.
-- The Liberty views' checks carry no OCV derate, worth up to 0.040 ns of hold
-  at the block's inputs at the slow corner.
 - clk_core's inputs have no hold comparison of the Liberty views at typical
   and fast, because sign-off records none of their paths as a register's worst.
 - Four data registers keep a reset that they do not need (see the

@@ -187,7 +187,7 @@ def port_timing(port, delay, facts, arcs, slew):
         return pick(values) if values else None
 
     # The port budgets count from the reference register's clock arrival, late for setup and early for hold. The
-    # view's delays take the sign-off's derates, as the chip's timing will, but its checks do not.
+    # view's delays take the sign-off's derates, as the chip's timing will. Its checks carry them already.
     if delay["direction"] == "output":
         point = {"input_net_transition": slew, "total_output_net_capacitance": facts["load"].get(port, 0.0)}
         latest = extreme(max, ("rising_edge",), ("cell_rise", "cell_fall"), point, False)
@@ -292,7 +292,8 @@ def main():
     lines.append("")
     lines.append(f"Slack in ns of the worst port of each group, from the sign-off's records and as the view implies with "
                  f"the same budgets, at {options.slew} ns transition on clock and data ports and the SDC's port loads. "
-                 f"The view's delays take the sign-off's derates ({early} early, {late} late), its checks none. "
+                 f"The view's delays take the sign-off's derates ({early} early, {late} late), and its checks, "
+                 f"which carry them already, are taken as written. "
                  f"Optimism is the view's slack over the sign-off's, judged against {options.setup_tolerance} ns (setup) "
                  f"and {options.hold_tolerance} ns (hold), on every port for outputs and on the recorded ports for "
                  f"inputs. A group whose inputs sign-off never records is not compared.")
