@@ -225,7 +225,7 @@ NETVER = $(BUILD)/netver
 
 include tools/sim.mk tools/equivalence.mk
 
-.PHONY: scan-sim xcheck netlist-checks
+.PHONY: scan-sim xcheck xcheck-negative netlist-checks
 
 scan-sim:
 	@test -f "$(NETLIST)" || { echo "scan-sim: no netlist '$(NETLIST)'"; exit 1; }
@@ -245,11 +245,29 @@ xcheck:
 	  test $$status -eq 0 && grep -q '^no unknown control output' $(NETVER)/xcheck/xcheck.log \
 	  || { tail -n 30 $(NETVER)/xcheck/xcheck.log; echo "xcheck: FAIL on $(NETLIST)"; exit 1; }
 
-netlist-checks: scan-sim xcheck equivalence
+# The reset check on a copy of NETLIST whose BAND_CYCLES register has no reset. The register is read through
+# PRDATA before the first band ends, so the check must fail there, and this target fails if it does not.
+NEGATIVE_REGISTER = u_regs.band_cycles[
+
+xcheck-negative:
+	@test -f "$(NETLIST)" || { echo "xcheck-negative: no netlist '$(NETLIST)'"; exit 1; }
+	mkdir -p $(NETVER)/xcheck-negative
+	python3 tests/netlist/unreset.py $(NETLIST) --register '$(NEGATIVE_REGISTER)' \
+	  --out $(NETVER)/xcheck-negative/$(DESIGN).v
+	$(XCHECK_RUN) $(NETVER)/xcheck-negative/$(DESIGN).v tests/netlist/reset_xcheck_tb.sv \
+	  > $(NETVER)/xcheck-negative/xcheck.log 2>&1; status=$$?; \
+	  grep -E 'samples' $(NETVER)/xcheck-negative/xcheck.log; \
+	  test $$status -ne 0 && grep -q '^PRDATA unknown in' $(NETVER)/xcheck-negative/xcheck.log \
+	  && ! grep -q '^no unknown control output' $(NETVER)/xcheck-negative/xcheck.log \
+	  && echo "xcheck-negative: the check failed on the unreset register, as it must" \
+	  || { tail -n 30 $(NETVER)/xcheck-negative/xcheck.log; echo "xcheck-negative: FAIL, the check passed without the reset"; exit 1; }
+
+netlist-checks: scan-sim xcheck xcheck-negative equivalence
 
 # RTL BENCH
 # Every run that design.json lists, four-state, then reset_all from random
-# two-state starts of the design
+# two-state starts of the design. A run passes on its last line and on the
+# simulator's exit status, which alone reports a failed assertion of the RTL.
 BENCH_DIR = $(BUILD)/bench
 BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(run.split()[0].split("=")[1] for run in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_RANDOM_SEEDS = 1 2 3
@@ -260,7 +278,8 @@ BENCH_LOGS = $(BENCH_TESTS:%=$(BENCH_DIR)/%.log) $(BENCH_RANDOM_SEEDS:%=$(BENCH_
 bench: $(BENCH_LOGS)
 	@status=0; \
 	for log in $(BENCH_LOGS); do \
-	  if tail -n 1 $$log | grep -q '^BENCH PASS$$' && ! grep -q 'BENCH FAIL' $$log; then \
+	  if tail -n 1 $$log | grep -q '^BENCH PASS$$' && ! grep -q 'BENCH FAIL' $$log \
+	    && test "$$(cat $$log.status)" = 0; then \
 	    echo "PASS $$log"; \
 	  else \
 	    echo "FAIL $$log"; status=1; \
@@ -270,11 +289,11 @@ bench: $(BENCH_LOGS)
 
 $(BENCH_DIR)/reset_all-random%.log: FORCE
 	@mkdir -p $(BENCH_DIR)
-	-$(call bench_sim,+test=reset_all $(call bench_random_start,$*)) > $@ 2>&1
+	-$(call bench_sim,+test=reset_all $(call bench_random_start,$*)) > $@ 2>&1; echo $$? > $@.status
 
 $(BENCH_DIR)/%.log: FORCE
 	@mkdir -p $(BENCH_DIR)
-	-$(call bench_sim,+test=$*) > $@ 2>&1
+	-$(call bench_sim,+test=$*) > $@ 2>&1; echo $$? > $@.status
 
 FORCE:
 
