@@ -182,13 +182,14 @@ module wbe_tap_align (
             lower[tap] = word[tap_bank(2'(tap % 4), 2'(tap / 4 + 2), x0_3, y0_3)];
     end
 
-    // CORNER VALUE
+    // CORNER SUM
     // The sources are picked from the first-read taps and straight from the
-    // banks, so that the unskew mux stays off this path.
+    // banks, so that the unskew mux stays off this path. Only the three
+    // channel sums are registered with the raw taps.
     logic [29:0] own;
     logic [29:0] neighbour_a;
     logic [29:0] neighbour_b;
-    logic [29:0] corner;
+    logic [35:0] next_sum;
 
     always_comb begin
         own         = '0;
@@ -202,21 +203,38 @@ module wbe_tap_align (
             neighbour_b = neighbour_b | (b_select[source]       ? upper[source] : 30'd0);
             neighbour_b = neighbour_b | (b_select[8 + source]   ? word[source]  : 30'd0);
         end
-        for (int channel = 0; channel < 3; channel++) begin
-            logic [11:0] sum;
-            logic [20:0] scaled;
-            sum    = 12'(own[10*channel +: 10]) + 12'(neighbour_a[10*channel +: 10]) + 12'(neighbour_b[10*channel +: 10]);
-            scaled = 21'(sum) * 21'd683;
-            corner[10*channel +: 10] = 10'(scaled >> 11);
+        for (int channel = 0; channel < 3; channel++)
+            next_sum[12*channel +: 12] = 12'(own[10*channel +: 10]) + 12'(neighbour_a[10*channel +: 10])
+                                       + 12'(neighbour_b[10*channel +: 10]);
+    end
+
+    logic [479:0] raw_taps;
+    logic [35:0]  corner_sum;
+    logic [15:0]  mask_4;
+
+    always_ff @(posedge clk) begin
+        for (int tap = 0; tap < 8; tap++) begin
+            raw_taps[30*tap +: 30]       <= upper[tap];
+            raw_taps[30*(tap + 8) +: 30] <= lower[tap];
         end
+        corner_sum <= next_sum;
+        mask_4     <= mask_3;
     end
 
     // TAPS
-    always_ff @(posedge clk) begin
-        for (int tap = 0; tap < 8; tap++) begin
-            tp_taps[30*tap +: 30]       <= mask_3[tap]     ? corner : upper[tap];
-            tp_taps[30*(tap + 8) +: 30] <= mask_3[tap + 8] ? corner : lower[tap];
+    // The corner mean and the substitution run in the filter's load cycle.
+    // The outputs are combinational, and wbe_bicubic takes them straight
+    // into its own registers.
+    logic [29:0] corner;
+
+    always_comb begin
+        for (int channel = 0; channel < 3; channel++) begin
+            logic [20:0] scaled;
+            scaled = 21'(corner_sum[12*channel +: 12]) * 21'd683;
+            corner[10*channel +: 10] = 10'(scaled >> 11);
         end
+        for (int tap = 0; tap < 16; tap++)
+            tp_taps[30*tap +: 30] = mask_4[tap] ? corner : raw_taps[30*tap +: 30];
     end
 
 endmodule
