@@ -976,23 +976,25 @@ module wbe #(
 
   // ASSERTIONS
 
-  // A pixel reaches the FIFO exactly 16 core cycles after its first bank
+  // A pixel reaches the FIFO exactly 17 core cycles after its first bank
   // read, inside the specification's limit of 18, and never otherwise.
   // px_valid still follows while FIFO writes are dropped in a pixel reset.
   /* verilator lint_off TICKCOUNT */
   /* verilator lint_off SYNCASYNCNET */
   fifo_write_has_issue : assert property (
     @(posedge core_clk) disable iff (!core_rst_n)
-    !px_valid || $past(issue_first, 16)
+    !px_valid || $past(issue_first, 17)
   );
 
   // A core reset in between flushes the pixel. The synchronized reset is
-  // low for at least two sampled edges, so every second sample shows it.
+  // low for at least two sampled edges, so a sample at every odd distance
+  // and one at 16 see any reset between the issue and the write.
   issue_reaches_fifo : assert property (
     @(posedge core_clk) disable iff (!core_rst_n)
-    px_valid || !($past(issue_first, 16) && $past(core_rst_sync_n, 15) && $past(core_rst_sync_n, 13)
-      && $past(core_rst_sync_n, 11) && $past(core_rst_sync_n, 9) && $past(core_rst_sync_n, 7)
-      && $past(core_rst_sync_n, 5) && $past(core_rst_sync_n, 3) && $past(core_rst_sync_n, 1))
+    px_valid || !($past(issue_first, 17) && $past(core_rst_sync_n, 16) && $past(core_rst_sync_n, 15)
+      && $past(core_rst_sync_n, 13) && $past(core_rst_sync_n, 11) && $past(core_rst_sync_n, 9)
+      && $past(core_rst_sync_n, 7) && $past(core_rst_sync_n, 5) && $past(core_rst_sync_n, 3)
+      && $past(core_rst_sync_n, 1))
   );
   /* verilator lint_on SYNCASYNCNET */
   /* verilator lint_on TICKCOUNT */

@@ -21,7 +21,7 @@ module wbe_bicubic #(
   input  wire         tp_sol,
   input  wire         tp_eob,
 
-  // filtered pixel at n+8
+  // filtered pixel at n+9
   output logic        cubic_valid,
   output logic [29:0] cubic_rgb,
   output logic [11:0] cubic_weight,
@@ -50,16 +50,16 @@ module wbe_bicubic #(
 
   // Footprints arrive at least two cycles apart, so every register below
   // that is loaded once a pixel holds its value for two cycles.
-  logic [4:3] phase_valid;          // phase pipeline, by cycle
-  logic [8:5] valid;                // tap pipeline, by cycle
+  logic [5:3] phase_valid;          // phase pipeline, by cycle
+  logic [9:5] valid;                // tap pipeline, by cycle
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_valid <= '0;
       valid       <= '0;
     end else begin
-      phase_valid <= {phase_valid[3], ph_valid};
-      valid       <= {valid[7:5], tp_valid};
+      phase_valid <= {phase_valid[4:3], ph_valid};
+      valid       <= {valid[8:5], tp_valid};
     end
   end
 
@@ -76,13 +76,15 @@ module wbe_bicubic #(
   end
 
   // PHASE POWERS
+  // The vertical weights are needed a cycle after the horizontal ones, so
+  // the y axis runs a cycle later and its weights still hold at n+7.
   logic [5:0]  linear [2];
   logic [11:0] square [2];
   logic [17:0] cube   [2];
 
   always_ff @(posedge clk) begin
-    if (phase_valid[3]) begin
-      for (int axis = 0; axis < 2; axis++) begin
+    for (int axis = 0; axis < 2; axis++) begin
+      if (phase_valid[3 + axis]) begin
         linear[axis] <= phase[axis];
         square[axis] <= phase[axis] * phase[axis];
         cube[axis]   <= phase[axis] * phase[axis] * phase[axis];
@@ -92,35 +94,36 @@ module wbe_bicubic #(
 
   // CATMULL-ROM WEIGHTS
   // The outer weights lie in [-76, 0] and the inner ones in [0, 1024] for
-  // every phase, which the narrow multipliers below rely on.
+  // every phase, which the narrow multipliers below rely on. The outer ones
+  // are kept as magnitudes, so that every horizontal product is unsigned.
   logic signed [21:0] raw0    [2];  // W0, W2 and W3 with the rounding term
   logic signed [21:0] raw2    [2];
   logic signed [21:0] raw3    [2];
-  logic signed [7:0]  next_w0 [2];
+  logic        [6:0]  next_w0 [2];  // -w0
   logic        [10:0] next_w2 [2];
-  logic signed [7:0]  next_w3 [2];
+  logic        [6:0]  next_w3 [2];  // -w3
 
   always_comb begin
     for (int axis = 0; axis < 2; axis++) begin
       raw0[axis]    = (22'(square[axis]) << 7) - 22'(cube[axis]) - (22'(linear[axis]) << 12) + 22'd256;
       raw2[axis]    = (22'(square[axis]) << 8) + (22'(linear[axis]) << 12) - 22'(cube[axis]) * 22'd3 + 22'd256;
       raw3[axis]    = 22'(cube[axis]) - (22'(square[axis]) << 6) + 22'd256;
-      next_w0[axis] = 8'(raw0[axis] >>> 9);
+      next_w0[axis] = 7'(-(raw0[axis] >>> 9));
       next_w2[axis] = 11'(raw2[axis] >>> 9);
-      next_w3[axis] = 8'(raw3[axis] >>> 9);
+      next_w3[axis] = 7'(-(raw3[axis] >>> 9));
     end
   end
 
-  logic signed [7:0]  w0 [2];
-  logic        [10:0] w1 [2];
-  logic        [10:0] w2 [2];
-  logic signed [7:0]  w3 [2];
+  logic [6:0]  w0 [2];              // -w0
+  logic [10:0] w1 [2];
+  logic [10:0] w2 [2];
+  logic [6:0]  w3 [2];              // -w3
 
   always_ff @(posedge clk) begin
-    if (phase_valid[4]) begin
-      for (int axis = 0; axis < 2; axis++) begin
+    for (int axis = 0; axis < 2; axis++) begin
+      if (phase_valid[4 + axis]) begin
         w0[axis] <= next_w0[axis];
-        w1[axis] <= 11'd1024 - 11'(next_w0[axis]) - next_w2[axis] - 11'(next_w3[axis]);
+        w1[axis] <= 11'd1024 + 11'(next_w0[axis]) - next_w2[axis] + 11'(next_w3[axis]);
         w2[axis] <= next_w2[axis];
         w3[axis] <= next_w3[axis];
       end
@@ -135,6 +138,7 @@ module wbe_bicubic #(
   logic [PAIR_BITS-1:0] far_rows;
   logic [PAIR_BITS-1:0] row_pair;
   pixel_tag_t           tag_early;
+  pixel_tag_t           tag_middle;
   pixel_tag_t           tag_late;
 
   always_ff @(posedge clk) begin
@@ -147,35 +151,62 @@ module wbe_bicubic #(
     end
 
     if (valid[6]) begin
-      tag_late <= tag_early;
+      tag_middle <= tag_early;
+    end
+
+    if (valid[8]) begin
+      tag_late <= tag_middle;
     end
   end
 
-  // HORIZONTAL FILTER
-  function automatic logic signed [14:0] filter_row(
-    input logic [ROW_BITS-1:0] row,
-    input int                  channel,
-    input logic signed [7:0]   weight0,
-    input logic        [10:0]  weight1,
-    input logic        [10:0]  weight2,
-    input logic signed [7:0]   weight3
-  );
-    logic signed [21:0] total;
-    total = $signed({1'b0, row[10 * channel +: 10]}) * weight0
-          + $signed({1'b0, row[30 + 10 * channel +: 10]}) * $signed({1'b0, weight1})
-          + $signed({1'b0, row[60 + 10 * channel +: 10]}) * $signed({1'b0, weight2})
-          + $signed({1'b0, row[90 + 10 * channel +: 10]}) * weight3
-          + 22'sd64;
-    return 15'(total >>> 7);
-  endfunction
+  // HORIZONTAL PRODUCTS
+  // The multiply-add of a row takes two cycles, because the filter straddles
+  // the lower bank row and one cycle could not also cross it. The first cycle
+  // sums the outer and the inner products apart, with the rounding term in
+  // the inner sum, and keeps their bits above the shift and the borrow of the
+  // bits below. The outer sum is at most 1023 x 128 and the inner one
+  // 1023 x 1152 + 64, so 10 and 14 bits are exact.
+  logic [16:0] outer_sum   [2][3];  // slot, channel
+  logic [20:0] inner_sum   [2][3];
+  logic [9:0]  outer_high  [2][3];
+  logic [13:0] inner_high  [2][3];
+  logic        borrow      [2][3];
 
-  logic signed [14:0] row_sum [2][3];  // slot, channel
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int channel = 0; channel < 3; channel++) begin
+        logic [ROW_BITS-1:0] row;
+        row = row_pair[ROW_BITS * slot +: ROW_BITS];
+        outer_sum[slot][channel] = 17'(row[10 * channel +: 10]) * 17'(w0[0])
+                                 + 17'(row[90 + 10 * channel +: 10]) * 17'(w3[0]);
+        inner_sum[slot][channel] = 21'(row[30 + 10 * channel +: 10]) * 21'(w1[0])
+                                 + 21'(row[60 + 10 * channel +: 10]) * 21'(w2[0])
+                                 + 21'd64;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (valid[5] || valid[6]) begin
       for (int slot = 0; slot < 2; slot++) begin
         for (int channel = 0; channel < 3; channel++) begin
-          row_sum[slot][channel] <= filter_row(row_pair[ROW_BITS * slot +: ROW_BITS], channel, w0[0], w1[0], w2[0], w3[0]);
+          outer_high[slot][channel] <= outer_sum[slot][channel][16:7];
+          inner_high[slot][channel] <= inner_sum[slot][channel][20:7];
+          borrow[slot][channel]     <= inner_sum[slot][channel][6:0] < outer_sum[slot][channel][6:0];
+        end
+      end
+    end
+  end
+
+  // HORIZONTAL SUMS
+  logic signed [14:0] row_sum [2][3];  // slot, channel
+
+  always_ff @(posedge clk) begin
+    if (valid[6] || valid[7]) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int channel = 0; channel < 3; channel++) begin
+          row_sum[slot][channel] <= $signed(15'(inner_high[slot][channel]) - 15'(outer_high[slot][channel])
+                                            - 15'(borrow[slot][channel]));
         end
       end
     end
@@ -183,14 +214,14 @@ module wbe_bicubic #(
 
   // VERTICAL WEIGHTS
   // Slot 0 meets rows 0 and 3 (outer weights), slot 1 rows 1 and 2.
-  logic signed [7:0]  outer_weight;
-  logic        [10:0] inner_weight;
+  logic [6:0]  outer_weight;        // magnitude
+  logic [10:0] inner_weight;
 
   always_ff @(posedge clk) begin
-    if (valid[5]) begin
+    if (valid[6]) begin
       outer_weight <= w0[1];
       inner_weight <= w1[1];
-    end else if (valid[6]) begin
+    end else if (valid[7]) begin
       outer_weight <= w3[1];
       inner_weight <= w2[1];
     end
@@ -205,9 +236,9 @@ module wbe_bicubic #(
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
-      column_total[channel] = row_sum[0][channel] * outer_weight
-                            + row_sum[1][channel] * $signed({1'b0, inner_weight})
-                            + (valid[7] ? partial[channel] : 25'sd4096);
+      column_total[channel] = row_sum[1][channel] * $signed({1'b0, inner_weight})
+                            - row_sum[0][channel] * $signed({1'b0, outer_weight})
+                            + (valid[8] ? partial[channel] : 25'sd4096);
       scaled[channel] = 12'(column_total[channel] >>> 13);
       if (scaled[channel] < 0) begin
         clamped[channel] = 10'd0;
@@ -220,11 +251,11 @@ module wbe_bicubic #(
   end
 
   always_ff @(posedge clk) begin
-    if (valid[6]) begin
+    if (valid[7]) begin
       partial <= column_total;
     end
 
-    if (valid[7]) begin
+    if (valid[8]) begin
       for (int channel = 0; channel < 3; channel++) begin
         cubic_rgb[10 * channel +: 10] <= clamped[channel];
       end
@@ -232,7 +263,7 @@ module wbe_bicubic #(
   end
 
   // OUTPUT
-  assign cubic_valid  = valid[8];
+  assign cubic_valid  = valid[9];
   assign cubic_weight = tag_late.weight;
   assign cubic_zone   = tag_late.zone;
   assign cubic_sof    = tag_late.sof;

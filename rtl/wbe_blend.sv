@@ -5,7 +5,7 @@ module wbe_blend (
   input  wire         clk,
   input  wire         rst_n,
 
-  // filtered pixel at n+8
+  // filtered pixel at n+9
   input  wire         cubic_valid,
   input  wire [29:0]  cubic_rgb,
   input  wire [11:0]  cubic_weight,
@@ -13,7 +13,7 @@ module wbe_blend (
   input  wire         cubic_sol,
   input  wire         cubic_eob,
 
-  // blended pixel at n+9
+  // blended pixel at n+10
   output logic        blend_valid,
   output logic [29:0] blend_rgb,
   output logic        blend_sof,

@@ -15,18 +15,18 @@ module wbe_color (
   input  wire [3:0]   col_rd_entry,
   output logic [11:0] col_rd_data,
 
-  // zone at n+8, a cycle ahead of its pixel
+  // zone at n+9, a cycle ahead of its pixel
   input  wire         cubic_valid,
   input  wire [3:0]   cubic_zone,
 
-  // blended pixel at n+9
+  // blended pixel at n+10
   input  wire         blend_valid,
   input  wire [29:0]  blend_rgb,
   input  wire         blend_sof,
   input  wire         blend_sol,
   input  wire         blend_eob,
 
-  // curve index at n+11
+  // curve index at n+12
   output logic        color_valid,
   output logic [35:0] color_index,
   output logic        color_sof,
@@ -69,20 +69,20 @@ module wbe_color (
   assign col_rd_data = bank[col_rd_zone][col_rd_entry];
 
   // PIPELINE VALIDS
-  logic [11:10] valid;              // by cycle
+  logic [12:11] valid;              // by cycle
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[10], blend_valid};
+      valid <= {valid[11], blend_valid};
     end
   end
 
   // ZONE SELECT
   // The zone is known a cycle before its pixel, so the 16-way select runs
   // beside the blend and stays out of the multiplier cycle. Pixels come at
-  // least two cycles apart, so the offsets still hold at n+10.
+  // least two cycles apart, so the offsets still hold at n+11.
   logic [ENTRIES-1:0][11:0] selected;
 
   always_ff @(posedge clk) begin
@@ -130,7 +130,7 @@ module wbe_color (
   end
 
   always_ff @(posedge clk) begin
-    if (valid[10]) begin
+    if (valid[11]) begin
       for (int row = 0; row < 3; row++) begin
         if (shifted[row] < 0) begin
           color_index[12 * row +: 12] <= 12'd0;
@@ -144,7 +144,7 @@ module wbe_color (
   end
 
   // OUTPUT
-  assign color_valid = valid[11];
+  assign color_valid = valid[12];
   assign color_sof   = tag_sof;
   assign color_sol   = tag_sol;
   assign color_eob   = tag_eob;

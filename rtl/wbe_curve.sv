@@ -5,7 +5,7 @@ module wbe_curve (
   input  wire         clk,
   input  wire         rst_n,
 
-  // curve index at n+11
+  // curve index at n+12
   input  wire         color_valid,
   input  wire [35:0]  color_index,
   input  wire         color_sof,
@@ -29,13 +29,13 @@ module wbe_curve (
   output logic [47:0] curve_wdata,
   input  wire  [47:0] curve_rdata,
 
-  // FIFO word at n+16
+  // FIFO word at n+17
   output logic        px_valid,
   output logic [31:0] px_word,
   output logic        px_eob
 );
 
-  logic [16:12] valid;              // by cycle
+  logic [17:13] valid;              // by cycle
   logic [2:1]   access;             // register access, cycles after crv_req
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -44,14 +44,14 @@ module wbe_curve (
       access   <= '0;
       crv_done <= 1'b0;
     end else begin
-      valid    <= {valid[15:12], color_valid};
+      valid    <= {valid[16:13], color_valid};
       access   <= {access[1], crv_req};
       crv_done <= access[2];
     end
   end
 
   // MEMORY CONTROLS
-  // Entry i is read at n+12 and entry min(i + 1, 511) at n+13. The register
+  // Entry i is read at n+13 and entry min(i + 1, 511) at n+14. The register
   // access shares these flops, and wbe_regs asks for it only while no pixel
   // is in flight.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -61,9 +61,9 @@ module wbe_curve (
       curve_ren <= '0;
     end else begin
       for (int channel = 0; channel < 3; channel++) begin
-        curve_men[channel] <= color_valid || valid[12] || (crv_req && crv_sel == 2'(channel));
+        curve_men[channel] <= color_valid || valid[13] || (crv_req && crv_sel == 2'(channel));
         curve_wen[channel] <= crv_req && crv_write && crv_sel == 2'(channel);
-        curve_ren[channel] <= color_valid || valid[12] || (crv_req && !crv_write && crv_sel == 2'(channel));
+        curve_ren[channel] <= color_valid || valid[13] || (crv_req && !crv_write && crv_sel == 2'(channel));
       end
     end
   end
@@ -74,7 +74,7 @@ module wbe_curve (
     for (int channel = 0; channel < 3; channel++) begin
       if (color_valid) begin
         curve_addr[9 * channel +: 9] <= color_index[12 * channel + 3 +: 9];
-      end else if (valid[12]) begin
+      end else if (valid[13]) begin
         if (curve_addr[9 * channel +: 9] != 9'd511) begin
           curve_addr[9 * channel +: 9] <= curve_addr[9 * channel +: 9] + 9'd1;
         end
@@ -121,7 +121,7 @@ module wbe_curve (
       tag_early <= {color_sof, color_sol, color_eob};
     end
 
-    if (valid[13]) begin
+    if (valid[14]) begin
       fraction_late <= fraction_early;
       tag_late      <= tag_early;
     end
@@ -135,7 +135,7 @@ module wbe_curve (
   logic [9:0]  level     [3];
 
   always_ff @(posedge clk) begin
-    if (valid[14]) begin
+    if (valid[15]) begin
       for (int channel = 0; channel < 3; channel++) begin
         left_part[channel] <= 20'(curve_rdata[16 * channel +: 16]) * (20'd8 - 20'(fraction_late[channel])) + 20'd260;
       end
@@ -154,17 +154,17 @@ module wbe_curve (
     if (!rst_n) begin
       px_eob <= 1'b0;
     end else begin
-      px_eob <= valid[15] && tag_late[0];
+      px_eob <= valid[16] && tag_late[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (valid[15]) begin
+    if (valid[16]) begin
       px_word <= {tag_late[2], tag_late[1], level[2], level[1], level[0]};
     end
   end
 
-  assign px_valid = valid[16];
+  assign px_valid = valid[17];
 
 endmodule
 

@@ -622,7 +622,7 @@ module wbe_tex_cache (
     assign issue_corner_b    = head_pixel.corner_b;
 
     // STATUS
-    // A pixel reaches the FIFO 16 cycles after its first read.
+    // A pixel reaches the FIFO 17 cycles after its first read.
     logic [4:0] flight;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -633,7 +633,7 @@ module wbe_tex_cache (
             fill_done    <= 1'b0;
         end else begin
             if (start_read)
-                flight <= 5'd17;
+                flight <= 5'd18;
             else if (flight != 5'd0)
                 flight <= flight - 5'd1;
             credit_stall <= !issue_first && !gather_full && head_ready && !fifo_credit;
