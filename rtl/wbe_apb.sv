@@ -127,11 +127,9 @@ module wbe_apb (
       state   <= IDLE;
       pready  <= 1'b0;
       pslverr <= 1'b0;
-      prdata  <= '0;
     end else begin
       pready  <= 1'b0;
       pslverr <= 1'b0;
-      prdata  <= '0;
       case (state)
         IDLE: begin
           if (request && request_fault) begin
@@ -151,12 +149,19 @@ module wbe_apb (
           end else if (state == WAIT && ack_seen) begin
             pready  <= 1'b1;
             pslverr <= error;
-            prdata  <= (req_write | error) ? '0 : rdata;
             state   <= IDLE;
           end
         end
       endcase
     end
+  end
+
+  // Read data, 0 outside the last cycle of a read. It is read only with
+  // PREADY, which the reset clears, so it needs no reset of its own.
+  wire respond = (state == WAIT) & target_ready & ack_seen;
+
+  always_ff @(posedge clk) begin
+    prdata <= (respond & !req_write & !error) ? rdata : '0;
   end
 
   // Request levels

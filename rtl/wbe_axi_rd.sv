@@ -89,18 +89,21 @@ module wbe_axi_rd (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             m_axi_arvalid <= 1'b0;
-            m_axi_araddr  <= '0;
-            m_axi_arlen   <= '0;
-        end else if (load_grid) begin
+        end else if (load_grid || load_tile) begin
             m_axi_arvalid <= 1'b1;
-            m_axi_araddr  <= gr_req_addr;
-            m_axi_arlen   <= gr_req_len;
-        end else if (load_tile) begin
-            m_axi_arvalid <= 1'b1;
-            m_axi_araddr  <= {face_base + {12'd0, tile_offset}, 8'h00};
-            m_axi_arlen   <= 8'd31;
         end else if (m_axi_arready) begin
             m_axi_arvalid <= 1'b0;
+        end
+    end
+
+    // Address and length, read only with ARVALID
+    always_ff @(posedge clk) begin
+        if (load_grid) begin
+            m_axi_araddr <= gr_req_addr;
+            m_axi_arlen  <= gr_req_len;
+        end else if (load_tile) begin
+            m_axi_araddr <= {face_base + {12'd0, tile_offset}, 8'h00};
+            m_axi_arlen  <= 8'd31;
         end
     end
 

@@ -150,12 +150,8 @@ module wbe_curve (
   end
 
   // OUTPUT
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      px_eob <= 1'b0;
-    end else begin
-      px_eob <= valid[16] && tag_late[0];
-    end
+  always_ff @(posedge clk) begin
+    px_eob <= valid[16] && tag_late[0];
   end
 
   always_ff @(posedge clk) begin

@@ -126,10 +126,8 @@ module wbe_grid_fetch (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       burst_active <= 1'b0;
-      burst_slot   <= '0;
     end else if (issue) begin
       burst_active <= 1'b1;
-      burst_slot   <= next_row_slot;
     end else if (row_done) begin
       burst_active <= 1'b0;
     end
@@ -145,10 +143,10 @@ module wbe_grid_fetch (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      burst_column <= '0;
-    end else if (issue) begin
+  // Slot and column are loaded with every row and read only with its beats
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      burst_slot   <= next_row_slot;
       burst_column <= '0;
     end else if (drain) begin
       burst_column <= burst_column + 7'd1;

@@ -242,27 +242,34 @@ module wbe_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       band_running <= 1'b0;
-      band_count   <= '0;
       tail_running <= 1'b0;
-      tail_count   <= '0;
     end else begin
       if (band_start & band_running & !head_end) begin
         tail_running <= 1'b1;
-        tail_count   <= band_count + {23'd0, counting};
       end else if (tail_end | (px_valid & px_sof)) begin
         tail_running <= 1'b0;
-      end else begin
-        tail_count <= tail_count + {23'd0, counting};
       end
 
       if (band_start) begin
         band_running <= 1'b1;
-        band_count   <= {23'd0, counting};
       end else if (head_end) begin
         band_running <= 1'b0;
-      end else begin
-        band_count <= band_count + {23'd0, counting};
       end
+    end
+  end
+
+  // The counts are loaded when their band starts and read only while it runs
+  always_ff @(posedge clk) begin
+    if (band_start & band_running & !head_end) begin
+      tail_count <= band_count + {23'd0, counting};
+    end else if (!(tail_end | (px_valid & px_sof))) begin
+      tail_count <= tail_count + {23'd0, counting};
+    end
+
+    if (band_start) begin
+      band_count <= {23'd0, counting};
+    end else if (!head_end) begin
+      band_count <= band_count + {23'd0, counting};
     end
   end
 

@@ -91,12 +91,9 @@ module wbe_seq (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pixel_x  <= '0;
-      pixel_y  <= '0;
-      row_slot <= '0;
-    end else if (start) begin
+  // The position is loaded at every frame start, before anything reads it
+  always_ff @(posedge clk) begin
+    if (start) begin
       pixel_x  <= '0;
       pixel_y  <= '0;
       row_slot <= '0;
