@@ -8,6 +8,7 @@ module reset_xcheck_tb;
   localparam real APB_PERIOD  = 20.0;
   localparam real RESET_NS    = 100.0;   // the longest minimum reset length
   localparam real RUN_NS      = 80000.0; // one display frame of the short timing below, and some
+  localparam real STEADY_NS   = 220000.0; // three display frames
   localparam int  READ_DELAY  = 12;      // core cycles from AR handshake to the first beat
   localparam int  REPORTED    = 20;      // unknown samples printed in full
 
@@ -89,14 +90,16 @@ module reset_xcheck_tb;
     .scan_out      (scan_out)
   );
 
-  // CONTROL OUTPUTS
-  // Sampled at every falling edge of the three clocks, from the end of the reset's minimum length on. The address
-  // and length count only while the request is valid.
+  // OUTPUTS
+  // Sampled at every falling edge of the three clocks, from the end of the reset's minimum length on. The data
+  // outputs count only while their valid or select says that they are read: the address and length with the
+  // request, the read data in the last cycle of an APB read.
   logic checking = 1'b0;
   int   samples = 0;
   int   unknown = 0;
   int   unknown_by_port [string];
   int   requests = 0;
+  int   reads = 0;
   int   active_pixels = 0;
 
   task automatic check_port(input string name, input logic [31:0] value, input int width);
@@ -130,6 +133,10 @@ module reset_xcheck_tb;
         check_port("m_axi_araddr", m_axi_araddr, 32);
         check_port("m_axi_arlen", m_axi_arlen, 8);
       end
+      if (PSEL === 1'b1 && PENABLE === 1'b1 && PREADY === 1'b1 && PWRITE === 1'b0) begin
+        reads++;
+        check_port("PRDATA", PRDATA, 32);
+      end
     end
   end
 
@@ -139,9 +146,13 @@ module reset_xcheck_tb;
 
   // READ RESPONDER
   // Every request is taken at once and answered in order after a fixed delay, with random beats, so that the
-  // engine meets faces, misses and stalls of every kind. One beat carries an error response.
+  // engine meets faces, misses and stalls of every kind. One beat carries an error response. With steady_grid
+  // set, grid nodes point near the centre of face +Z instead, so that a frame can finish its band.
+  logic        steady_grid = 1'b0;
+  logic        beat_grid = 1'b0;
   int unsigned burst_beats [$];
   int unsigned burst_ready [$];
+  logic        burst_grid [$];
   int unsigned core_cycle = 0;
   int unsigned beats_left = 0;
   int unsigned beats_sent = 0;
@@ -158,6 +169,7 @@ module reset_xcheck_tb;
       requests++;
       burst_beats.push_back(m_axi_arlen + 1);
       burst_ready.push_back(core_cycle + READ_DELAY);
+      burst_grid.push_back(m_axi_arlen != 8'd31);
     end
     if (beat) begin
       beats_sent++;
@@ -166,15 +178,20 @@ module reset_xcheck_tb;
     if (beats_left == 0 && burst_beats.size() != 0 && core_cycle >= burst_ready[0]) begin
       beats_left = burst_beats.pop_front();
       void'(burst_ready.pop_front());
+      beat_grid = burst_grid.pop_front();
     end
     m_axi_arready = core_rst_n;
     m_axi_rvalid = beats_left != 0;
     m_axi_rlast = beats_left == 1;
     m_axi_rdata = {$urandom, $urandom};
+    if (steady_grid && beat_grid)
+      m_axi_rdata[47:0] = {16'h4000, 16'($urandom_range(0, 127)) - 16'd64, 16'($urandom_range(0, 127)) - 16'd64};
     m_axi_rresp = beats_sent == 300 ? 2'b10 : 2'b00;
   end
 
   // APB
+  logic [31:0] last_read;
+
   task automatic apb_access(input logic write, input logic [15:0] address, input logic [31:0] data);
     int cycles;
     @(posedge PCLK);
@@ -196,6 +213,7 @@ module reset_xcheck_tb;
     end while (PREADY !== 1'b1);
     $display("%t  APB %s %h: %h%s", $realtime, write ? "write" : "read ", address, write ? data : PRDATA,
              PSLVERR === 1'b1 ? ", error" : "");
+    last_read = PRDATA;
     #1;
     PSEL = 1'b0;
     PENABLE = 1'b0;
@@ -215,6 +233,15 @@ module reset_xcheck_tb;
     PRESETn = 1'b1;
     repeat (20)
       @(posedge PCLK);
+
+    // Status and counters at their reset values, before anything loads them
+    apb_access(1'b0, 16'h0004, 32'h0);
+    apb_access(1'b0, 16'h0040, 32'h0);
+    apb_access(1'b0, 16'h0044, 32'h0);
+    apb_access(1'b0, 16'h0048, 32'h0);
+    apb_access(1'b0, 16'h004C, 32'h0);
+    apb_access(1'b0, 16'h8004, 32'h0);
+    apb_access(1'b0, 16'h800C, 32'h0);
 
     // Short display timing (176 x 26 clocks) and a 128 x 16 frame, so that a whole frame fits the run
     apb_access(1'b1, 16'h8010, 32'h0008_0080);
@@ -238,17 +265,25 @@ module reset_xcheck_tb;
     apb_access(1'b0, 16'h004C, 32'h0);
     apb_access(1'b0, 16'h0048, 32'h0);
 
+    // Band counters after a finished band
+    steady_grid = 1'b1;
+    #(STEADY_NS);
+    apb_access(1'b0, 16'h0044, 32'h0);
+    apb_access(1'b0, 16'h0040, 32'h0);
+    if (last_read === 32'd0)
+      $error("no band finished with the steady grid, so the band counters were never read loaded");
+
     // REPORT
-    $display("%0d samples, %0d read requests, %0d beats, %0d active pixels", samples, requests, beats_sent,
-             active_pixels);
+    $display("%0d samples, %0d read requests, %0d beats, %0d active pixels, %0d APB read samples", samples, requests,
+             beats_sent, active_pixels, reads);
     foreach (unknown_by_port[name])
       $display("%s unknown in %0d samples", name, unknown_by_port[name]);
-    if (requests == 0 || active_pixels == 0)
-      $error("the run never reached a read request or an active pixel, so the address and video checks are void");
+    if (requests == 0 || active_pixels == 0 || reads == 0)
+      $error("the run never reached a read request, an active pixel or an APB read, so some checks are void");
     if (unknown != 0)
-      $error("%0d unknown samples on control outputs", unknown);
+      $error("%0d unknown samples on control outputs or read data", unknown);
     else
-      $display("no unknown control output in %0d samples", samples);
+      $display("no unknown control output or read data in %0d samples", samples);
     $finish;
   end
 
