@@ -87,15 +87,21 @@ module wbe_grid_fetch (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetching      <= 1'b0;
-      next_row      <= '0;
-      next_row_slot <= '0;
+      fetching <= 1'b0;
+      next_row <= '0;
     end else if (frame_start) begin
-      fetching      <= 1'b1;
-      next_row      <= '0;
+      fetching <= 1'b1;
+      next_row <= '0;
+    end else if (issue) begin
+      next_row <= next_row + 7'd1;
+    end
+  end
+
+  // The slot is an address, loaded at every frame start
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
       next_row_slot <= '0;
     end else if (issue) begin
-      next_row      <= next_row + 7'd1;
       next_row_slot <= next_slot(next_row_slot);
     end
   end

@@ -91,22 +91,29 @@ module wbe_seq (
     end
   end
 
-  // The position is loaded at every frame start, before anything reads it
-  always_ff @(posedge clk) begin
-    if (start) begin
-      pixel_x  <= '0;
-      pixel_y  <= '0;
-      row_slot <= '0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_x <= '0;
+      pixel_y <= '0;
+    end else if (start) begin
+      pixel_x <= '0;
+      pixel_y <= '0;
     end else if (take) begin
       if (last_x) begin
         pixel_x <= '0;
         pixel_y <= pixel_y + 10'd1;
-        if (last_line_of_band) begin
-          row_slot <= (row_slot == 2'd2) ? 2'd0 : row_slot + 2'd1;
-        end
       end else begin
         pixel_x <= pixel_x + 10'd1;
       end
+    end
+  end
+
+  // The node-row slot is an address, loaded at every frame start
+  always_ff @(posedge clk) begin
+    if (start) begin
+      row_slot <= '0;
+    end else if (take && last_x && last_line_of_band) begin
+      row_slot <= (row_slot == 2'd2) ? 2'd0 : row_slot + 2'd1;
     end
   end
 
