@@ -8,7 +8,8 @@ hazards) and its budgets were recomputed. Each finding below is a case that
 broke the plan as first written, with the fix that the plan and the
 specification now carry. No requirement was eased. Findings R1 to R11 come
 from the first round on the plan, and D1 to D5 from a second round on the
-revised cache, fills and grid layout.
+revised cache, fills and grid layout. N1 to N4 are the cases behind the RTL
+changes of release 1.1, each shown on release 1.0's layout or checks.
 
 Severity is high where the case breaks the function, a limit or sign-off, and
 medium where it breaks a budget or an estimate that later work would have
@@ -197,6 +198,67 @@ found. Runs named in the last column are runs of the testbench described in
      - Rows are 1,024 bytes apart from a 1 KB aligned base, so a 520-byte
        row never crosses.
      - axi, and the bench's AXI model checks every burst of every run
+   * - N1
+     - On the release-1.0 layout the three worst setup endpoints at the slow
+       corner (flow timing on the sign-off's parasitics) are
+       ``u_bicubic.row_sum[*][*][14]``, +0.106 to +0.167 ns, from
+       ``w1[0]``, ``w3[0]`` and ``row_pair``. The row registers sit in the
+       spine, where the tap bus pulls them, and the sums in the south band,
+       so one horizontal multiply-add crosses the lower bank row within its
+       cycle. On the worst, of 38 gates, an ``inv_4`` drives 259 fF and an
+       ``inv_2`` 231 fF at 0.73 ns slew, about 1.1 ns on two cells.
+     - high
+     - The multiply-add takes two cycles with an exact cut of 25 flops a
+       slot and channel (inner sum's high 14 bits, outer sum's high 10, a
+       borrow), 150 in all against 228 for the two whole sums. The chain
+       grows from 16 to 17 cycles, one of the two spare, and the weights,
+       qualifiers and pixel tag move with it.
+     - every bench run, bit-exact against the reference model, the latency
+       assertions, the equivalence check of the synthesized netlist; the
+       slack at the slow corner on the release-1.1 layout
+   * - N2
+     - In one cycle from the second bank read, tap alignment picked the
+       corner's three sources, summed them, scaled the sum by 683/2048 and
+       substituted it into up to four of 16 taps. At run r12 that path
+       (``u_tap_align.upper[31]`` to ``tp_taps[9]``) failed the sign-off's
+       slow corner by 0.033 ns, and later layouts met it only with the
+       corrected parasitics.
+     - medium
+     - The three 12-bit sums and the corner mask are registered at n+4 beside
+       the raw taps (52 flops), and the scaling and substitution run on the
+       way into the filter's row registers. No cycle and no 480-bit register
+       are added.
+     - edges (one, two and four taps beyond a corner at all 24 face
+       corners), the equivalence check of the synthesized netlist
+   * - N3
+     - The chain from first bank address to FIFO write grows to 17 cycles.
+       An assertion left at 16, or a busy count that ends a cycle before the
+       last write, would let a curve access meet the last pixel's curve
+       reads, and ``make bench`` judged a run by its last line alone, so a
+       failed assertion still passed.
+     - medium
+     - The two latency assertions (exactly 17 cycles, and every issue
+       reaches the FIFO unless a core reset intervenes, sampled at every odd
+       distance and at 16), ``engine_busy`` for 18 cycles after an issue, and
+       the bench target fails on the simulator's exit status. The FIFO credit
+       counts each pixel from issue to write, at most nine at this depth.
+     - the RTL's assertions in all 15 bench runs, on every footprint kind
+       that the bench makes (inside a face, across edges, at corners with
+       one, two and four taps beyond); an assertion set to 16 was seen to
+       fail every run
+   * - N4
+     - Release 1.0 gave eight data registers a reset they do not need, and
+       the four-state reset check judged no data output. A copy of the
+       synthesized netlist whose ``BAND_CYCLES`` register has no reset
+       passes that check although ``PRDATA`` reads unknown.
+     - low
+     - The data registers loaded before they are read lose their reset
+       (*Sabine-WBE specification*, Registers with and without reset). The
+       check also judges ``PRDATA`` in the last cycle of every read, reads
+       the counters at their reset values and once loaded, and keeps
+       ``m_axi_araddr`` and ``m_axi_arlen`` while ARVALID is high.
+     - ``make xcheck`` on the synthesized netlist, and
+       ``make xcheck-negative``, which fails the broken copy on ``PRDATA``
 
 The first round also recomputed these figures and found them consistent with
 the plan, the macro areas (1.018 mm2), the SRAM read access (6.45, 5.22, 6.31

@@ -297,6 +297,11 @@ Resets section. At the ports this is seen as follows:
   core starts no frame until ``CTRL.enable`` is set and a token arrives.
 - After ``pix_rst_n`` the display is off and the core waits for the next
   frame token, which comes when software turns the display on again.
+- ``m_axi_araddr`` and ``m_axi_arlen`` have no reset. They may be unknown
+  from power-up until the first request and are meaningful only while
+  ``m_axi_arvalid`` is high. ``PRDATA`` has no reset either. It is 0 from the
+  first PCLK edge in ``PRESETn`` on, and meaningful only in the last cycle of
+  a read.
 
 Requests that meet
 ------------------
@@ -344,7 +349,7 @@ follows, or the order is free as stated.
        one is free. FILL_COUNT counts each fill once.
    * - Fill write and bank reads
      - A fill writes the banks only between footprints, never between the
-       two reads of one, so every pixel keeps the 16-cycle latency.
+       two reads of one, so every pixel keeps the 17-cycle latency.
    * - FIFO full at a frame token
      - The old frame's pixels in flight still reach the FIFO. The new
        frame's first pixel issues when credit is free again. If the read

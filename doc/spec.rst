@@ -42,7 +42,7 @@ footprint into the footprint queue and issues a fill at once for every tile
 that is missing. The issue stage takes the head of the queue when all its
 tiles are present and the FIFO has credit for it, and reads the banks twice.
 From there the pixel passes tap alignment, the filter, blend, the matrix and
-the curves without a stall and is written into the FIFO 16 cycles after its
+the curves without a stall and is written into the FIFO 17 cycles after its
 first bank read.
 
 The pixel side reads one word for each active pixel and sends it out with HS,
@@ -334,7 +334,7 @@ integration notes ask of the memory system.
 Latency
 ~~~~~~~
 
-From a footprint's first bank address to its FIFO write is exactly 16 core
+From a footprint's first bank address to its FIFO write is exactly 17 core
 cycles:
 
 =====  ==========================================================
@@ -344,19 +344,22 @@ n      first bank read (rows y0, y0+1) at the bank pins
 n+1    second bank read (rows y0+2, y0+3) at the bank pins
 n+2    first read data in the wrappers' output registers
 n+3    second read data in the output registers
-n+4    16 aligned taps with the corner value (``tp_*``)
-n+5    taps in the filter's local registers; weights
-n+6    horizontal filter, rows 0 and 1 (8 taps a cycle)
-n+7    horizontal filter, rows 2 and 3; vertical rows 0 and 1 summed
-n+8    vertical rows 2 and 3 added, shifted and clamped
-n+9    blend
-n+10   colour matrix, products
-n+11   colour matrix, sum, offset and clamp; curve index
-n+12   first curve read (entry i) at the curve pins
-n+13   second curve read (entry i+1) at the curve pins
-n+14   first curve data in the output registers
-n+15   second curve data; interpolation and output rounding
-n+16   FIFO word at the FIFO memory pins (``px_valid``)
+n+4    16 aligned taps, the corner sums and the corner mask;
+       the corner value substituted on the way out (``tp_*``)
+n+5    taps in the filter's local registers; horizontal weights
+n+6    horizontal products of rows 0 and 1 (8 taps a cycle), cut;
+       vertical weights
+n+7    horizontal sums of rows 0 and 1; products of rows 3 and 2
+n+8    horizontal sums of rows 3 and 2; vertical rows 0 and 1 summed
+n+9    vertical rows 2 and 3 added, shifted and clamped
+n+10   blend
+n+11   colour matrix, products
+n+12   colour matrix, sum, offset and clamp; curve index
+n+13   first curve read (entry i) at the curve pins
+n+14   second curve read (entry i+1) at the curve pins
+n+15   first curve data in the output registers
+n+16   second curve data; interpolation and output rounding
+n+17   FIFO word at the FIFO memory pins (``px_valid``)
 =====  ==========================================================
 
 Each row names what registers hold during that cycle. The logic between two
@@ -365,6 +368,25 @@ The limit is 18 cycles. The taps get a cycle of their own into the filter,
 because the row select and a multiply did not fit one 8 ns stage at the slow
 corner (5.75 ns of logic); the vertical products overlap the second
 horizontal pair to win the cycle back.
+
+The horizontal multiply-add of a row takes two cycles. The filter's row
+registers sit in the spine, where the tap bus pulls them, and its sums and
+the stages after them sit in the south band, so in release 1.0 one
+multiply-add crossed the lower bank row within its cycle and held the worst
+setup paths. The cut between the two cycles is exact and smallest for each
+slot and channel: the inner products' sum with the rounding term (at most
+1023 x 1152 + 64) keeps its 14 bits above the shift, the outer products' sum
+(at most 1023 x 128, taken as a magnitude) its 10, and a borrow records
+whether the inner sum's low 7 bits are below the outer sum's, so that
+
+::
+
+    h = inner_high - outer_high - borrow
+
+equals the rounded row sum of the Bicubic filter section. The cut is 150
+flops, against 228 for the two whole sums. The y weights are formed a cycle
+after the x weights, so that they still hold when the vertical filter needs
+them.
 
 Register map (contract)
 -----------------------
@@ -548,10 +570,23 @@ tp_sof, tp_sol         1
 tp_sob, tp_eob         1
 =====================  ======  ==================================================
 
+At n+4 ``wbe_tap_align`` holds the 16 taps as read, the three 12-bit channel
+sums of the corner's three sources and the corner mask in registers.
+``tp_taps`` is formed from them within the cycle: each channel's sum times
+683, shifted right by 11, is the corner value, and the mask selects it in
+place of the taps beyond the corner. ``wbe_bicubic`` loads ``tp_taps`` into
+its row registers at the end of the cycle. The substitution stays in
+``wbe_tap_align`` because the corner rule then lives in one unit and the
+filter keeps taking 16 finished taps. In the flat layout the placer puts
+those gates where the paths need them whichever module holds them. Only the
+sums are registered, not the corner value, because the sum ends the cycle of
+the second bank read, and registering the substituted taps would add a cycle
+or a second 480-bit register.
+
 Back end to FIFO (``wbe_curve`` to ``wbe_out_fifo``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``px_valid`` and ``px_word[31:0]`` (the FIFO word) at cycle n+16, with
+``px_valid`` and ``px_word[31:0]`` (the FIFO word) at cycle n+17, with
 ``px_eob`` marking a band's last pixel. The FIFO write side takes every word
 without back-pressure.
 
@@ -733,13 +768,24 @@ Registers with and without reset
 
 A register has a reset when its value decides what the block does after the
 reset ends. These are control states, valid bits, handshake requests and
-acknowledges, counters and pointers, synchronizers, and the registers that the
-register map gives a reset value. Data and pipeline payload have no reset.
-Each such register is qualified by a valid bit, a count or a handshake that
-the reset clears, or is loaded again before it is read. The four-state
-simulation of the netlist (``make xcheck``) shows that no control output is
-unknown after reset. ``vid_rgb`` is the one data output with a reset, because
-the display must see black during ``pix_rst_n``.
+acknowledges, counters and pointers that run on from their reset value,
+outstanding counts, synchronizers, and the registers that the register map
+gives a reset value. Data and pipeline payload have no reset. Each such
+register is qualified by a valid bit, a count or a handshake that the reset
+clears, or is loaded again before it is read. A register that only carries
+data or an address and is loaded before every use has no reset even where it
+counts, such as the grid fetch's burst column. A counter whose value decides
+a step of control keeps its reset even where it is reloaded at a start, such
+as the sequencer's pixel position, which ends the frame.
+
+The four-state simulation of the netlist (``make xcheck``) shows that no
+control output is unknown after reset, and that ``m_axi_araddr``,
+``m_axi_arlen`` and ``PRDATA`` are known whenever they are read. The data
+registers inside the block reach those outputs through the grid nodes, which
+set the tile addresses, and through ``BAND_CYCLES``. ``make xcheck-negative``
+shows the check failing on a netlist whose ``BAND_CYCLES`` register has lost
+its reset. ``vid_rgb`` is the one data output with a reset, because the
+display must see black during ``pix_rst_n``.
 
 ======  ==========================================  ==========================================
 domain  reset                                       no reset
@@ -747,10 +793,10 @@ domain  reset                                       no reset
 core    valid bits of every pipeline stage, the     grid nodes, interpolated directions,
         states and counters of the sequencer and    projection and footprint fields, queue
         grid fetch, the frame token's reference,    entries, cache tags, taps and the corner
-        tag valid and present bits, pin counts,     value, filter, blend, matrix and curve
+        tag valid and present bits, pin counts,     sums, filter, blend, matrix and curve
         replacement order, queue and miss           data, read beats (valid with the
-        pointers, gather and bank enables, FIFO     buffer's count), the held response
-        write pointer, credit and in-flight
+        pointers, gather and bank enables, FIFO     buffer's count), the held response,
+        write pointer, credit and in-flight         the loaded registers of the table below
         count, ``m_axi_arvalid``, ``m_axi_rready``
         and the read buffer's count, registers
         with a reset value, acknowledge, ``irq``
@@ -760,17 +806,38 @@ pixel   video timing counters and phases, the       prefetched FIFO words (valid
         pointers and count, the FIFO level,
         pixel registers, frame token toggle,
         acknowledge, ``irq``
-APB     transfer state, ``PREADY``, ``PSLVERR``,    held address, data and direction
-        the request toward each domain
+APB     transfer state, ``PREADY``, ``PSLVERR``,    held address, data and direction,
+        the request toward each domain              ``PRDATA``
 ======  ==========================================  ==========================================
 
-Four data registers of release 1.0 still carry a reset that they do not need:
-``m_axi_araddr`` and ``m_axi_arlen`` (valid only with ``m_axi_arvalid``),
-``PRDATA`` (0 outside the last cycle of a read) and the grid fetch's burst
-slot (loaded with every row request). Taking it out passes the bench and the
-four-state check, but changes the netlist, and the floorplan, which sizes the
-core from the netlist's area, then grew the die past the frozen outline. The
-released netlist keeps them.
+Release 1.0 gave these registers a reset that they do not need. Release
+1.1 takes it out, and each is read only as the last column says:
+
+=============================  ==================  ========================================
+register                       unit                read only
+=============================  ==================  ========================================
+``m_axi_araddr``,              ``wbe_axi_rd``      with ``m_axi_arvalid``, which loads with
+``m_axi_arlen``                                    them
+``prdata`` (``PRDATA``)        ``wbe_apb``         with ``PREADY``; 0 in every other cycle,
+                                                   from the first PCLK edge in reset
+``burst_slot``,                ``wbe_grid_fetch``  with the beats of the row whose request
+``burst_column``                                   loads them
+``next_row_slot``              ``wbe_grid_fetch``  at a row request, after the frame start
+                                                   that loads it
+``row_slot``                   ``wbe_seq``         with ``pixel_valid``, after the frame
+                                                   start that loads it
+``band_count``,                ``wbe_regs``        while their band runs, loaded at its
+``tail_count``                                     start
+``px_eob``                     ``wbe_curve``       with ``px_valid``
+=============================  ==================  ========================================
+
+The registers of the same search that keep their reset are control:
+``pixel_x`` and ``pixel_y`` (they end the frame and the band), ``next_row`` and
+``rows_ready`` (they decide the row requests and when pixels may issue),
+``flight`` and ``drain_count`` (the busy flag), ``hold``, ``divide_second`` and
+``product_second`` (the stall and the steps of the divider and multipliers),
+``gather_beat`` and ``gather_row`` (they run on from their reset value), and
+the registers that the register map gives a reset value.
 
 The registers without a reset still have a reset pin, as every IHP flop does.
 It is tied high, each tie cell serving at most eight nearby pins, so the core
@@ -900,7 +967,16 @@ The first synthesis gave 101,705 cells and 12,489 flops (run r01). With the
 14,048 flops, 1.568 mm2 of cells; scan, the clock trees, repair and hold
 cells bring the routed cell area to 1.930 mm2 (run r12), and 1.904 mm2 in the
 release layout, whose tie cells replace about 1,900 buffers (run r21). The planned size of
-about 100,000 cells stands, and ``TAPS_PER_CYCLE`` stays at 8. The 14,048
+about 100,000 cells stands, and ``TAPS_PER_CYCLE`` stays at 8.
+
+The RTL of release 1.1 adds 218 flops, 166 in the filter (the 150 of the
+horizontal cut, a third pixel tag of 19, two valid bits, less 5 from the
+outer weights kept as magnitudes) and 52 in tap alignment (the corner sums
+and mask). It synthesizes to 106,136 cells and 14,266 flops with 1.557 mm2 of
+cells, 11,362 um2 less than release 1.0. Its flops add 10,776 um2 and its
+gates 9,322, while its buffers take 31,460 less, and its worst slack before
+layout (ideal clocks) moves from -2.10 to -1.23 ns. As scan twins the added
+flops take about 3,200 um2 more than in this netlist. The 14,048
 flops make 16 chains of 103 (PCLK), 425 (clk_pix) and 965 or 966 (clk_core).
 
 Throughput budgets
@@ -920,8 +996,8 @@ The band figure counts core cycles from a band's first issued pixel to its
 last FIFO write, less the cycles in which only FIFO credit held the issue
 stage. The core keeps it in ``BAND_CYCLES`` and ``BAND_CYCLES_MAX``, and the
 workload run prints it as ``FIGURE band_cycles``. A band without a lost cycle
-gives 32,782, because its last pixel issues 2 x 16,383 cycles after the first
-and reaches the FIFO 16 cycles later. The figure must stay at or below 37,000.
+gives 32,783, because its last pixel issues 2 x 16,383 cycles after the first
+and reaches the FIFO 17 cycles later. The figure must stay at or below 37,000.
 
 Display
 ~~~~~~~
@@ -1019,7 +1095,7 @@ underflows                    0             0
 Latency budget
 --------------
 
-From a footprint's first bank address to its FIFO write the chain is 16
+From a footprint's first bank address to its FIFO write the chain is 17
 cycles, against a limit of 18 that line-start prefetch during horizontal
 blanking relies on. The table in Tile cache, Latency gives what is valid in
 each cycle. Edge by edge:
@@ -1032,33 +1108,45 @@ first bank address to its data         2       The address is registered at the 
                                                n + 1, and DOUT is registered at the pins.
 second read                            1       The second read follows in n + 1, so its
                                                data is one cycle behind.
-tap alignment                          1       Eight banks to 16 taps, with the corner
-                                               mean.
-filter input                           1       Taps into the filter's own registers,
+tap alignment                          1       Eight banks to 16 taps, and the sum of
+                                               the corner's three sources.
+filter input                           1       The corner mean substituted and the taps
+                                               taken into the filter's own registers,
                                                weights ready.
-horizontal filter                      2       Eight taps a cycle, two rows a cycle.
-                                               Vertical rows 0 and 1 sum in the
-                                               second cycle.
+horizontal filter                      3       Eight taps a cycle, two rows a cycle,
+                                               each row's multiply-add over two cycles.
+                                               Vertical rows 0 and 1 sum in the third.
 vertical filter                        1       Rows 2 and 3 added, shift and clamp.
 blend                                  1
 colour matrix                          2       Products, then sum, offset and clamp. The
                                                curve index is formed in the same stage.
 curves                                 4       Two reads of one single-port macro at
-                                               n + 12 and n + 13, data registered at
-                                               n + 14 and n + 15, interpolation in n + 15.
-FIFO write                             1       The word is at the FIFO pins in n + 16.
-total                                  16
+                                               n + 13 and n + 14, data registered at
+                                               n + 15 and n + 16, interpolation in n + 16.
+FIFO write                             1       The word is at the FIFO pins in n + 17.
+total                                  17
 =====================================  ======  ==========================================
 
-The worst footprint also takes 16 cycles. Extension tiles are filled rotated
+The worst footprint also takes 17 cycles. Extension tiles are filled rotated
 into the requesting face's coordinates and tagged as that face's, so every
 footprint, at edges and corners too, takes two bank reads. Fill writes take
 the banks only between footprints, and ``m_axi_rready`` falls while a full
 gather buffer waits, so no write lands between the two reads of a footprint.
 The issue stage waits for all tiles and for FIFO credit, so nothing after the
-bank address stalls. The two spare cycles stay unspent. An assertion in the
-RTL checks that every pixel reaches the FIFO 16 cycles after its first bank
-read.
+bank address stalls. Of the two spare cycles release 1.1 spends one, on the
+horizontal multiply-add, and the tap alignment's corner sum adds none. The
+other stays unspent, and nothing else is pipelined. Two assertions in the RTL
+check that every pixel reaches the FIFO exactly 17 cycles after its first
+bank read, and that every first bank read reaches the FIFO unless a core
+reset comes in between.
+
+The FIFO credit counts a pixel from its issue (``fifo_reserve``, with the
+first bank read) to its write, whatever the depth between them. At 17 cycles
+and a pixel at most every second cycle at most nine pixels are in flight,
+within the five bits of the in-flight count, and the credit, which needs two
+free words after all reservations, is registered a cycle after each
+reservation, before the next issue can use it. ``engine_busy`` holds for 18
+cycles after the last issue, until that pixel's write.
 
 Floorplan
 ---------
@@ -1256,7 +1344,7 @@ state, and the bench's AXI model checks every burst of every run against the
 4 KB rule. Beside the
 sign-off command we keep our own scripts for a scan shift through every chain,
 a short four-state simulation in which no control output is unknown after
-reset, insertion delay, skew, hold-buffer area by mode and corner, and the
+reset and no data output is unknown where it is read, insertion delay, skew, hold-buffer area by mode and corner, and the
 floorplan rules (utilization, keep-outs, pin sides, macro orientation, chains
 and routing layers). The model's analysis enumerates reads per footprint over
 the edge table and the set spread of the workload's tiles.
