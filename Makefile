@@ -48,9 +48,9 @@ place: floorplan
 
 # CLOCK TREES, MEMORY CLOCKS, SETUP AND HOLD REPAIR
 SCENE_FILES = flow/scenes.tcl flow/scene_report.tcl constraints/func.sdc constraints/shift.sdc
-CTS_FILES = flow/cts.tcl flow/memory_clocks.tcl flow/hold_cells.tcl flow/port_buffers.tcl flow/hooks.tcl $(SCENE_FILES)
+CTS_FILES = flow/cts.tcl flow/cts_trial.tcl flow/memory_clocks.tcl flow/hold_cells.tcl flow/port_buffers.tcl flow/hooks.tcl $(SCENE_FILES)
 CTS_ENV = DESIGN SLOW_LIBS TYP_LIBS FAST_LIBS RC_SETUP MODES CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PNR_DONT_USE \
-          CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_MAX_SLEW \
+          CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETERS CLOCK_ARRIVAL_REFERENCE CLOCK_ARRIVAL_TOLERANCE CTS_MAX_SKEW CTS_MAX_SLEW \
           MEMORY_CLOCK_ADVANCE SETUP_MARGIN HOLD_MARGIN HOLD_CELLS HOLD_NAME_PATTERN CLOCK_PORTS PORT_BUFFER ANTENNA_CELL
 
 cts: place
@@ -59,7 +59,8 @@ cts: place
 	  --env $(CTS_ENV) \
 	  --outputs $(BUILD)/cts/$(DESIGN).odb $(BUILD)/cts/$(DESIGN).def $(BUILD)/cts/$(DESIGN).v \
 	  $(BUILD)/cts/hold_cells.txt \
-	  -- $(PNR_RUN) flow/cts.tcl
+	  -- "$(foreach diameter,$(CTS_CLUSTER_DIAMETERS),CTS_TRIAL_DIAMETER=$(diameter) $(PNR_RUN) flow/cts_trial.tcl && ) \
+	  $(PNR_RUN) flow/cts.tcl"
 
 # EXTRACTION
 # A routed stage is extracted as the sign-off extracts it, each corner takes its copy with the sign-off's

@@ -11,9 +11,29 @@ set_dont_use $::env(PNR_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # CLOCK TREES
-# The trees are built in the functional mode below the root muxes, and scan_clk reaches them through the muxes
+# The trees are built in the functional mode below the root muxes, and scan_clk reaches them through the muxes.
+# The chip's own trees are balanced against release 1.0's mean register arrivals, and the tree builder's depth
+# moves with small changes of placement (0.2 ns on clk_pix for one RTL change). Each cluster diameter was tried in
+# a session of its own (flow/cts_trial.tcl), and the first whose mean arrivals at the slow corner all lie within
+# the tolerance of release 1.0's is taken, or else the closest.
+set chosen {}
+foreach diameter $::env(CTS_CLUSTER_DIAMETERS) {
+  set handle [open $build/trial_$diameter.txt]
+  set worst [lindex [gets $handle] 1]
+  close $handle
+  if {$chosen eq {} || $worst < [lindex $chosen 1]} {
+    set chosen [list $diameter $worst]
+  }
+  if {$worst <= $::env(CLOCK_ARRIVAL_TOLERANCE)} {
+    set chosen [list $diameter $worst]
+    break
+  }
+}
+lassign $chosen diameter worst
+puts [format "clock trees: %s um, mean arrivals within %.3f ns of release 1.0's in its trial" $diameter $worst]
+
 set cts_args [list -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $diameter]
 run_hook cts
 clock_tree_synthesis {*}$cts_args
 report_cts -out_file $build/cts.rpt
