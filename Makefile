@@ -34,10 +34,11 @@ floorplan: synth
 
 # GLOBAL PLACEMENT, SCAN STITCH, REPAIR AND DETAILED PLACEMENT
 PLACE_FILES = flow/place.tcl flow/libraries.tcl flow/hooks.tcl flow/memory_registers.tcl flow/scan_stitch.tcl \
-              flow/scan_stitch.py flow/tie_cells.tcl flow/clock_roots.tcl flow/timing_report.tcl $(FUNC_SDC)
+              flow/scan_stitch.py flow/tie_cells.tcl flow/clock_roots.tcl flow/timing_report.tcl flow/spare_cells.tcl \
+              $(FUNC_SDC)
 PLACE_ENV = DESIGN SLOW_LIBS RC_SETUP MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PNR_DONT_USE MACRO_HALO_PINS \
             SCAN_CHAINS SCAN_CHAIN_MAX SCAN_LOCKUP SCAN_TIE_HIGH SYNC_FIRST_STAGE SCAN_TWINS STALL_NET TIE_CELLS TIE_FANOUT \
-            CLOCK_ROOT_PORTS
+            CLOCK_ROOT_PORTS MACRO_HALO SPARE_PITCH SPARE_GATES SPARE_FLOP SPARE_AREA_MAX SPARE_GROUPS_MIN
 
 place: floorplan
 	$(STAMP) $(BUILD)/place/stamp --log $(BUILD)/place/place.log \

@@ -7,6 +7,7 @@ from collections import defaultdict
 
 import defread
 from lefinfo import pin_edges, read_macros, read_tech_layers
+from macro_place import BANK
 
 # DEF orientations that are flips of R0: R0, MX, MY, R180
 FLIPS = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
@@ -219,6 +220,12 @@ def main():
     else:
         check_chains(report, settings, components, pins, nets, cells)
 
+    # SPARE CELLS
+    if options.floorplan:
+        print("SKIP  spare cells: a floorplan, before they are placed")
+    else:
+        check_spares(report, settings, components, nets, cells, box)
+
     print(f"{'FAILED' if report.failures else 'PASSED'}: {report.failures} failures")
     return 1 if report.failures else 0
 
@@ -346,6 +353,129 @@ def check_chains(report, settings, components, pins, nets, cells):
                                                               net_of, components)]
     report.check("scan enable", not off_enable, f"{len(flops) - len(off_enable)} of {len(flops)} SCE pins on "
                  f"{enable_port}" + (f", first off: {off_enable[0]}" if off_enable else ""))
+
+
+def check_spares(report, settings, components, nets, cells, box):
+    gates = [pair.split(":") for pair in settings["SPARE_GATES"].split()]
+    flop_master = settings["SPARE_FLOP"]
+    tie_words = settings["TIE_CELLS"].split()
+    ties = {tie_words[index]: "high" if tie_words[index + 1].endswith("HI") else "low"
+            for index in range(0, len(tie_words), 2)}
+
+    net_of = {}
+    driver = {}
+    for name, net in nets.items():
+        for part, pin in net["connections"]:
+            net_of[(part, pin)] = name
+            if part != "PIN" and cells[components[part]["master"]]["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                driver[name] = part
+            elif part == "PIN" and pin in settings["CLOCK_ROOT_PORTS"].split():
+                driver[name] = "PIN " + pin
+
+    # GROUPS
+    groups = defaultdict(list)
+    for name, part in components.items():
+        found = re.match(r"spare_(\d+)_", name)
+        if found:
+            groups[int(found.group(1))].append(name)
+    wanted = sorted([flop_master] + [master for master, _ in gates])
+    incomplete = [index for index, names in groups.items()
+                  if sorted(components[name]["master"] for name in names if components[name]["master"] not in ties)
+                  != wanted]
+    area = sum(cells[components[name]["master"]]["size"][0] * cells[components[name]["master"]]["size"][1]
+               for names in groups.values() for name in names)
+    least = int(settings["SPARE_GROUPS_MIN"])
+    report.check("spare groups", len(groups) >= least and not incomplete,
+                 f"{len(groups)} groups, at least {least}" +
+                 (f", {len(incomplete)} without the mix, first spare_{min(incomplete)}" if incomplete else ""))
+    report.check("spare area", area <= float(settings["SPARE_AREA_MAX"]),
+                 f"{area:.0f} um2, at most {settings['SPARE_AREA_MAX']} um2")
+
+    # TIES AND OPEN OUTPUTS
+    level = {master: tie_level for master, tie_level in gates}
+    faults = []
+    for names in groups.values():
+        for name in names:
+            master = components[name]["master"]
+            if master in ties:
+                continue
+            for pin, data in cells[master]["pins"].items():
+                if data["use"] != "SIGNAL":
+                    continue
+                net = net_of.get((name, pin))
+                if data["direction"] == "OUTPUT":
+                    others = [connection for connection in nets.get(net, {"connections": []})["connections"]
+                              if connection != (name, pin)]
+                    if master != flop_master and others:
+                        faults.append(f"{name}/{pin} drives {len(others)} pins")
+                    continue
+                if master == flop_master:
+                    expected = {"D": "low", "RESET_B": "high"}.get(pin)
+                else:
+                    expected = level[master]
+                if expected is None:
+                    continue
+                tie = driver.get(net)
+                if tie is None or tie.startswith("PIN") or ties.get(components[tie]["master"]) != expected:
+                    faults.append(f"{name}/{pin} not tied {expected}")
+    report.check("spare ties", not faults, f"{len(faults)} faults" + (f", first {faults[0]}" if faults else ""))
+
+    # FLOP CLOCKS
+    def root_port(net):
+        """The clock port behind a root mux that reaches the net through buffers alone, else why not."""
+        for _ in range(64):
+            part = driver.get(net)
+            if part is None:
+                return "no driver"
+            if part.startswith("PIN"):
+                return part.split()[1]
+            kind = components[part]["master"]
+            if kind.startswith(("sg13g2_buf_", "sg13g2_mux2_")):
+                net = net_of.get((part, "A0" if kind.startswith("sg13g2_mux2_") else "A"))
+                continue
+            return f"behind {part} ({kind})"
+        return "no port"
+
+    roots = settings["CLOCK_ROOT_PORTS"].split()
+    clocked = defaultdict(int)
+    off = []
+    for names in groups.values():
+        for name in names:
+            if components[name]["master"] != flop_master:
+                continue
+            port = root_port(net_of.get((name, "CLK")))
+            if port in roots:
+                clocked[port] += 1
+            else:
+                off.append(f"{name}: {port}")
+    report.check("spare flop clocks", not off, ", ".join(f"{port} {clocked[port]}" for port in roots) +
+                 (f"; {len(off)} without a root clock, first {off[0]}" if off else ""))
+
+    # PLACES
+    # No spare cell in the spine between the bank rows or in a channel between two banks of a row
+    banks = sorted((box(name) for name, part in components.items() if part["master"] == BANK),
+                   key=lambda bank: bank[0])
+    middle = (min(bank[1] for bank in banks) + max(bank[3] for bank in banks)) / 2 if banks else 0.0
+    lower = [bank for bank in banks if bank[1] < middle]
+    upper = [bank for bank in banks if bank[1] >= middle]
+    halo, halo_pins = float(settings["MACRO_HALO"]), float(settings["MACRO_HALO_PINS"])
+    keepouts = []
+    if lower and upper:
+        keepouts.append(("spine", (lower[0][0] - halo, max(bank[3] for bank in lower),
+                                   lower[-1][2] + halo, min(bank[1] for bank in upper))))
+    for row in (lower, upper):
+        for west, east in zip(row, row[1:]):
+            keepouts.append(("channel", (west[2], west[1] - halo_pins, east[0], west[3] + halo_pins)))
+    inside = []
+    for names in groups.values():
+        for name in names:
+            x1, y1, x2, y2 = box(name)
+            for kind, (kx1, ky1, kx2, ky2) in keepouts:
+                if x1 < kx2 and x2 > kx1 and y1 < ky2 and y2 > ky1:
+                    inside.append(f"{name} in the {kind}")
+    report.check("spare places", len(banks) == 8 and not inside,
+                 f"{len(inside)} spare cells in the spine or a bank channel, {len(banks)} banks found" +
+                 (f", first {inside[0]}" if inside else ""))
 
 
 def reaches_port(net, port, driver, net_of, components):

@@ -115,6 +115,13 @@ foreach mode $::env(MODES) {
     }
   }
 }
+
+# Spare flops are registers of their domain's tree and count in its insertion, skew and mean
+set spares [join [lmap {tree insertion_max} $::env(CLOCK_INSERTION_MAX) {
+  format "%s %d" $tree [llength [lsearch -all -glob [lmap pin [dict get $sinks $tree] { get_full_name $pin }] spare_*]]
+}] ", "]
+puts $handle "\nSpare flops among the sinks: $spares"
+puts "spare flops among the sinks: $spares"
 puts $handle "\nTimes in ns from the clock port, with the constraints' late derate on the clock path. A tree is the set of\
 sinks that its functional clock reaches in the functional mode. Memories: earliest and latest memory clock pin\
 against the mean register arrival. Skew is judged at every corner in both modes, and insertion at every corner\

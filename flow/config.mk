@@ -96,6 +96,17 @@ export PLACE_DENSITY = 0.66
 export PNR_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dlygate* \
                       sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
 
+# SPARE CELLS
+# Groups for metal-only fixes, one at each point of a square lattice over the rows outside the memories, the bank
+# channels and the spine. NAND and AND-OR inputs share the flop's high tie, the rest are tied low.
+export SPARE_PITCH = 161
+export SPARE_GATES = sg13g2_mux2_1:low sg13g2_dlygate4sd3_1:low sg13g2_a21oi_1:high sg13g2_buf_2:low \
+                     sg13g2_nand2_1:high sg13g2_nand2_1:high sg13g2_nor2_1:low sg13g2_nor2_1:low \
+                     sg13g2_inv_1:low sg13g2_inv_1:low
+export SPARE_FLOP = sg13g2_sdfrbpq_1
+export SPARE_AREA_MAX = 20000
+export SPARE_GROUPS_MIN = 60
+
 # SCAN
 export SCAN_CHAINS = 16
 export SCAN_CHAIN_MAX = 1400

@@ -22,6 +22,9 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 # TIE CELLS
 split_tie_nets
 
+# SPARE CELLS
+source flow/spare_cells.tcl
+
 # SCAN STITCH
 source flow/scan_stitch.tcl
 
