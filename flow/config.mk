@@ -142,6 +142,7 @@ export MEMORY_CLOCK_ADVANCE = 0.2
 # PORTS
 export CLOCK_PORTS = clk_core clk_pix PCLK scan_clk
 export PORT_BUFFER = sg13g2_buf_2
+export PORT_BUFFER_REACH = 40
 
 # REPAIR AFTER THE TREE
 export SETUP_MARGIN = 0.05
