@@ -8,7 +8,10 @@ hazards) and its budgets were recomputed. Each finding below is a case that
 broke the plan as first written, with the fix that the plan and the
 specification now carry. No requirement was eased. Findings R1 to R11 come
 from the first round on the plan, and D1 to D5 from a second round on the
-revised cache, fills and grid layout. N1 to N4 are the cases behind the RTL
+revised cache, fills and grid layout. Release 1.1 (a revision inside release
+1.0's outline and pins, with the deferred RTL changes and spare cells) added
+N1 to N4 for its RTL changes and S1 to S8 from a round on its plan and its
+first layouts. N1 to N4 are the cases behind the RTL
 changes of release 1.1, each shown on release 1.0's layout or checks.
 
 Severity is high where the case breaks the function, a limit or sign-off, and
@@ -259,6 +262,91 @@ found. Runs named in the last column are runs of the testbench described in
        ``m_axi_araddr`` and ``m_axi_arlen`` while ARVALID is high.
      - ``make xcheck`` on the synthesized netlist, and
        ``make xcheck-negative``, which fails the broken copy on ``PRDATA``
+   * - S1
+     - A spare scan flop with its clock, scan input and scan enable tied and
+       its output open is a flop that scan shift never reaches, and no
+       metal-only change can give it a clock later, since every leaf buffer
+       already drives up to the fanout limit of 8.
+     - high
+     - Each spare flop is clocked from the net below its domain's root mux
+       before the tree is built, so it gets a leaf like any register, is
+       stitched into the nearest chain with its scan enable on ``scan_en``,
+       and has only data and reset tied (*Sabine-WBE specification*, Spare
+       cells). The clock report and the chain check count them.
+     - ``make scan-sim`` through all 16 chains, spare flops included;
+       the clock report (79 spare flops among the sinks); the floorplan and
+       scan check (spare ties, clocks and places)
+   * - S2
+     - At the fixed core (4.705 mm2, 62.1% in release 1.0) a 63% ceiling
+       leaves about 42,800 um2. About 260 spare groups (38,700 um2) and a
+       split multiply-add of whole sums (about 20,000 um2 of scan flops)
+       together exceed it, and a removed reset saves no area, since every
+       flop of the kit keeps its reset pin.
+     - high
+     - Spare cells at most 20,000 um2 (79 groups, about 14,000 um2), the
+       RTL changes measured at their first synthesis (11,362 um2 less, fewer
+       buffers), an exact cut of 150 flops for the filter. The spare count
+       gives way first, down to 60 groups.
+     - ``make reports``: utilization of the routed layout between 61% and
+       63% and the core at 1.6:1 within 0.01 (it fails at a 60% target)
+   * - S3
+     - Listing a change that needs a bench edit, or a standing miss (D3,
+       mutants 99 and 107, DRC density), in a pending list gives SIGNOFF
+       OPEN or a row under which nothing fails, and a release run allows
+       nothing open.
+     - high
+     - No such change is taken, the bench is the locked one, and the
+       standing misses are listed in the README and this table, not in a
+       pending list, which stays empty.
+     - ``make signoff`` from a clean checkout and the ``--release`` run
+   * - S4
+     - The chain is exactly 16 cycles for every footprint. A corner-sum
+       register plus a split row sum would reach 18 with nothing left, and
+       any further stage breaks the limit of 18.
+     - medium
+     - The corner sum is registered without a cycle (N2) and only the filter
+       adds one (N1), 17 cycles in all, every footprint still at two reads.
+     - the RTL's latency assertions in every bench run (N3)
+   * - S5
+     - A later metal-only fix held by ``keep = ["base_layers"]`` alone could
+       move a pin or the die and still pass, breaking the premise that what
+       the chip sees is unchanged.
+     - medium
+     - The next fix keeps ``base_layers``, ``pins``, ``pin_order`` and
+       ``outline`` against the release-1.1 layout.
+     - the frozen check of that release's sign-off configuration
+   * - S6
+     - With the core sized from the netlist's area, the two deferred RTL
+       changes grew the die to 4.864 mm2, past the frozen outline, and the
+       pins, supply pins and straps would have moved with it.
+     - high
+     - Die and core are release 1.0's fixed figures, the macros keep their
+       places, and every signal pin comes from the pin table generated from
+       release 1.0's final DEF. The floorplan of the release-1.0 netlist is
+       byte for byte release 1.0's.
+     - the sign-off's frozen check (pins, pin order and outline against
+       release 1.0's DEF); ``make check-views`` (LEF pins and outline
+       against release 1.0's)
+   * - S7
+     - One RTL change moved clk_pix's mean register arrival at the slow
+       corner from 1.349 to 1.561 ns and PCLK's from 1.140 to 1.266 ns, with
+       the tree builder's depth, against trees of the chip that are balanced
+       to release 1.0's figures within 0.10 ns.
+     - medium
+     - The tree is built in trial at five cluster diameters, each in a
+       session of its own, and the first whose mean arrivals all lie within
+       0.05 ns of release 1.0's is taken.
+     - the clock report's mean arrivals of the release-1.1 layout; the
+       sign-off's clock figures in ``runs/signoff.csv``
+   * - S8
+     - Setup repair moved the only buffer of 15 APB and AXI inputs up to
+       1.1 mm towards their logic, which put up to 0.19 pF of wire on the
+       pin, against 3.7 fF in release 1.0.
+     - medium
+     - An input whose buffer is farther than 40 um from its pin gets one at
+       the pin in front of it.
+     - ``make check-views``: the comparison of port capacitances with
+       release 1.0's
 
 The first round also recomputed these figures and found them consistent with
 the plan, the macro areas (1.018 mm2), the SRAM read access (6.45, 5.22, 6.31

@@ -1232,6 +1232,59 @@ and the core 1.6:1 within 0.01 (2,741.76 / 1,716.12 = 1.598).
   Static IR drop is judged with feed points where our TopMetal1 straps cross
   the chip's TopMetal2 straps, at the pitch that the integration notes state.
 
+Spare cells
+-----------
+
+Release 1.1 carries spare cells for later metal-only fixes. ``flow/spare_cells.tcl`` places them after global
+placement, one group at each point of a 161 um lattice centred on the core. A point moves by up to a quarter pitch
+until its group clears every memory with its halo, the channels between the banks and the spine, and a point that
+cannot do so gets no group. That gives 79 groups over the rows, each 30 um wide in two rows.
+
+=====================  =====  ==============================================================
+cell                   count  use in a fix
+=====================  =====  ==============================================================
+sg13g2_nand2_1         2      any two-input function with the inverters
+sg13g2_nor2_1          2
+sg13g2_inv_1           2      polarity, or a NAND2 into AND
+sg13g2_mux2_1          1      a select or a held value (with its own output fed back)
+sg13g2_a21oi_1         1      an AND-OR term, such as a qualified enable
+sg13g2_buf_2           1      a repeater on a rerouted net
+sg13g2_dlygate4sd3_1   1      a hold fix
+sg13g2_sdfrbpq_1       1      a pipeline or state bit
+=====================  =====  ==============================================================
+
+The groups take about 14,000 um2, within 20,000 um2 of the area budget below. If the budget were short, the pitch
+would grow before anything else, down to 60 groups (``SPARE_GROUPS_MIN``).
+
+- Gate inputs are tied through tie cells of the group's own (NAND and AND-OR inputs high, the rest low), and the
+  outputs are open. The gates are marked so that repair never sizes or removes them.
+- A spare flop cannot be given a clock by a metal-only change, and scan shift must reach every flop. Each spare
+  flop's clock pin is therefore on the net below its domain's root multiplexer before the tree is built, so that it
+  gets a leaf of the tree like any register. Its domain is that of most of the eight nearest registers: 73 flops are
+  on ``clk_core``, 4 on ``clk_pix`` and 2 on ``PCLK``. Its scan enable is ``scan_en``, it is stitched into the
+  nearest chain by the same stitch as the other flops, and only its data (low) and reset (high) are tied.
+- Spare flops count as tree sinks in the clock report and the mean arrivals, and as chain flops (16 chains of at most
+  987 flops).
+
+A metal-only fix cuts a spare's tie wire, and wires its inputs and output to the nets of the fix on Metal1 to
+Metal5, with every cell left in place. It is signed off with the frozen check keeping ``base_layers``, ``pins``,
+``pin_order`` and ``outline`` against the release-1.1 layout.
+
+Area budget
+-----------
+
+At the fixed outline the core is 4.705 mm2, so the band's top of 63% allows 2.964 mm2 of cells and macros, 1.946
+mm2 of standard cells. Release 1.0 used 1.904 mm2, which leaves about 42,800 um2.
+
+==================================  ==============  ==============================================
+item                                area (um2)      measured
+==================================  ==============  ==============================================
+RTL changes, synthesis              -11,362         106,136 cells against 106,511 (218 flops more,
+                                                    fewer buffers)
+spare cells                         about 14,000    79 groups
+routed layout, all standard cells   see below       run r22
+==================================  ==============  ==============================================
+
 Clock trees
 -----------
 
