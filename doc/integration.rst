@@ -525,9 +525,59 @@ Each listed move becomes a row below, with its reason.
      - In release 1.0 every supply pin lay inside the obstruction, so a router
        could not reach it. Pins and outline are unchanged.
 
-On views built from release 1.0's layout with this release's view scripts,
-the comparison found no pin or outline change, no capacitance change and no
-arc that moved.
+   * - pins, outline, supply pins
+     - nothing
+     - none
+     - Die, core, macros and pins are release 1.0's fixed figures, and the
+       sign-off's frozen check holds pins, pin order and outline.
+   * - mean register arrival, slow corner (sign-off)
+     - clk_core, clk_pix, PCLK
+     - 1.898 to 1.867, 1.349 to 1.340, 1.140 to 1.138 ns (flow figures of
+       run r22; the sign-off's are in ``runs/signoff.csv``)
+     - The trees are rebuilt for the new placement, and their cluster
+       diameter is chosen to keep release 1.0's mean arrivals within 0.05 ns.
+   * - port capacitance
+     - 348 capacitance figures (pin, rise and fall at three corners) by more
+       than 1 fF
+     - at most 5.3 fF more (``vid_rgb[21]``); the largest is PCLK at 23 fF
+     - Every input's buffer now stands at its pin. Without that, setup repair
+       had left up to 0.19 pF of wire on 15 APB and AXI inputs.
+   * - port arcs of the AXI inputs and outputs (clk_core)
+     - 724 arcs over the three corners
+     - -0.88 to +1.56 ns at the slow corner
+     - The logic behind the ports was placed anew with the RTL changes, the
+       spare cells and the port buffers. Every arc still meets its interface
+       budget in the sign-off (port timing table).
+   * - port arcs of the APB ports (PCLK)
+     - 723 arcs over the three corners
+     - -3.11 to +1.41 ns at the slow corner
+     - as above, and ``PRDATA`` is now cleared in every cycle outside a read
+       without a reset of its own
+   * - port arcs of the video outputs (clk_pix)
+     - 26 arcs over the three corners
+     - -0.93 to +0.75 ns at the slow corner
+     - as above
+   * - outputs after reset
+     - ``m_axi_araddr``, ``m_axi_arlen``, ``PRDATA``
+     - unknown until first loaded
+     - These data registers lost their reset. The address and length are
+       loaded with every ARVALID, and ``PRDATA`` one PCLK cycle after
+       ``PRESETn`` is released, and both are only read while valid.
+   * - latency and band
+     - first bank address to FIFO write, workload band
+     - 16 to 17 core cycles, 34,012 to 34,013 cycles
+     - The filter's horizontal multiply-add takes two cycles.
+   * - scan chains
+     - chain lengths
+     - 79 spare flops added, longest chain 987
+     - Spare cells for later metal-only fixes.
+
+``make compare-release`` on the release-1.1 views (run r22) found no pin or
+outline change, and lists 1,473 arcs that moved by more than 0.1 ns in
+``build/reports/release_compare.txt``, summed up by interface above. On
+views built from release 1.0's layout with this release's view scripts, the
+comparison found no pin or outline change, no capacitance change and no arc
+that moved.
 
 Known misses
 ------------
