@@ -533,7 +533,7 @@ Each listed move becomes a row below, with its reason.
    * - mean register arrival, slow corner (sign-off)
      - clk_core, clk_pix, PCLK
      - 1.898 to 1.867, 1.349 to 1.340, 1.140 to 1.138 ns (flow figures of
-       run r22; the sign-off's are in ``runs/signoff.csv``)
+       run r24; the sign-off's are in ``runs/signoff.csv``)
      - The trees are rebuilt for the new placement, and their cluster
        diameter is chosen to keep release 1.0's mean arrivals within 0.05 ns.
    * - port capacitance
@@ -572,7 +572,7 @@ Each listed move becomes a row below, with its reason.
      - 79 spare flops added, longest chain 987
      - Spare cells for later metal-only fixes.
 
-``make compare-release`` on the release-1.1 views (run r22) found no pin or
+``make compare-release`` on the release-1.1 views (run r24) found no pin or
 outline change, and lists 1,473 arcs that moved by more than 0.1 ns in
 ``build/reports/release_compare.txt``, summed up by interface above. On
 views built from release 1.0's layout with this release's view scripts, the

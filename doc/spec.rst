@@ -1282,8 +1282,11 @@ item                                area (um2)      measured
 RTL changes, synthesis              -11,362         106,136 cells against 106,511 (218 flops more,
                                                     fewer buffers)
 spare cells                         about 14,000    79 groups
-routed layout, all standard cells   see below       run r22
+routed layout, all standard cells   +5,000          1.909 mm2 against 1.904, 62.19% (run r24)
 ==================================  ==============  ==============================================
+
+The RTL changes took less area than release 1.0's logic, because the filter's shorter cycles need fewer repair
+buffers, so the spare cells fit whole and the routed layout sits at 62.2%, inside the band of 61% to 63%.
 
 Clock trees
 -----------
