@@ -99,6 +99,7 @@ export PNR_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antenna
 # SPARE CELLS
 # Groups for metal-only fixes, one at each point of a square lattice over the rows outside the memories, the bank
 # channels and the spine. NAND and AND-OR inputs share the flop's high tie, the rest are tied low.
+# 161 um gives 79 groups, about 14,000 um2, within the 20,000 um2 that the area budget allows them
 export SPARE_PITCH = 161
 export SPARE_GATES = sg13g2_mux2_1:low sg13g2_dlygate4sd3_1:low sg13g2_a21oi_1:high sg13g2_buf_2:low \
                      sg13g2_nand2_1:high sg13g2_nand2_1:high sg13g2_nor2_1:low sg13g2_nor2_1:low \
