@@ -66,7 +66,7 @@ module wbe_bicubic #(
   // PHASE DELAY
   // The phases wait one cycle, because the filter takes its first operands
   // at n+5, a cycle after the taps arrive.
-  logic [5:0] phase [2];            // x, y
+  logic [5:0] phase [1:0];            // x, y
 
   always_ff @(posedge clk) begin
     if (ph_valid) begin
@@ -78,9 +78,9 @@ module wbe_bicubic #(
   // PHASE POWERS
   // The vertical weights are needed a cycle after the horizontal ones, so
   // the y axis runs a cycle later and its weights still hold at n+7.
-  logic [5:0]  linear [2];
-  logic [11:0] square [2];
-  logic [17:0] cube   [2];
+  logic [5:0]  linear [1:0];
+  logic [11:0] square [1:0];
+  logic [17:0] cube   [1:0];
 
   always_ff @(posedge clk) begin
     for (int axis = 0; axis < 2; axis++) begin
@@ -96,12 +96,12 @@ module wbe_bicubic #(
   // The outer weights lie in [-76, 0] and the inner ones in [0, 1024] for
   // every phase, which the narrow multipliers below rely on. The outer ones
   // are kept as magnitudes, so that every horizontal product is unsigned.
-  logic signed [21:0] raw0    [2];  // W0, W2 and W3 with the rounding term
-  logic signed [21:0] raw2    [2];
-  logic signed [21:0] raw3    [2];
-  logic        [6:0]  next_w0 [2];  // -w0
-  logic        [10:0] next_w2 [2];
-  logic        [6:0]  next_w3 [2];  // -w3
+  logic signed [21:0] raw0    [1:0];  // W0, W2 and W3 with the rounding term
+  logic signed [21:0] raw2    [1:0];
+  logic signed [21:0] raw3    [1:0];
+  logic        [6:0]  next_w0 [1:0];  // -w0
+  logic        [10:0] next_w2 [1:0];
+  logic        [6:0]  next_w3 [1:0];  // -w3
 
   always_comb begin
     for (int axis = 0; axis < 2; axis++) begin
@@ -114,10 +114,10 @@ module wbe_bicubic #(
     end
   end
 
-  logic [6:0]  w0 [2];              // -w0
-  logic [10:0] w1 [2];
-  logic [10:0] w2 [2];
-  logic [6:0]  w3 [2];              // -w3
+  logic [6:0]  w0 [1:0];              // -w0
+  logic [10:0] w1 [1:0];
+  logic [10:0] w2 [1:0];
+  logic [6:0]  w3 [1:0];              // -w3
 
   always_ff @(posedge clk) begin
     for (int axis = 0; axis < 2; axis++) begin
@@ -166,11 +166,11 @@ module wbe_bicubic #(
   // the inner sum, and keeps their bits above the shift and the borrow of the
   // bits below. The outer sum is at most 1023 x 128 and the inner one
   // 1023 x 1152 + 64, so 10 and 14 bits are exact.
-  logic [16:0] outer_sum   [2][3];  // slot, channel
-  logic [20:0] inner_sum   [2][3];
-  logic [9:0]  outer_high  [2][3];
-  logic [13:0] inner_high  [2][3];
-  logic        borrow      [2][3];
+  logic [16:0] outer_sum   [1:0][2:0];  // slot, channel
+  logic [20:0] inner_sum   [1:0][2:0];
+  logic [9:0]  outer_high  [1:0][2:0];
+  logic [13:0] inner_high  [1:0][2:0];
+  logic        borrow      [1:0][2:0];
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
@@ -199,7 +199,7 @@ module wbe_bicubic #(
   end
 
   // HORIZONTAL SUMS
-  logic signed [14:0] row_sum [2][3];  // slot, channel
+  logic signed [14:0] row_sum [1:0][2:0];  // slot, channel
 
   always_ff @(posedge clk) begin
     if (valid[6] || valid[7]) begin
@@ -229,10 +229,10 @@ module wbe_bicubic #(
 
   // VERTICAL FILTER
   // The first pair's sum carries the rounding constant into the second.
-  logic signed [24:0] partial      [3];
-  logic signed [24:0] column_total [3];
-  logic signed [11:0] scaled       [3];
-  logic        [9:0]  clamped      [3];
+  logic signed [24:0] partial      [2:0];
+  logic signed [24:0] column_total [2:0];
+  logic signed [11:0] scaled       [2:0];
+  logic        [9:0]  clamped      [2:0];
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
