@@ -219,9 +219,39 @@ standard-cell area without macros.
      - 0
      - 122,219 placed
      - 1.904
+   * - r22 release 1.1 RTL (filter over two cycles, corner sum registered, resets), fixed outline
+     - 96b6d1b
+     - eco, GDS, sign-off slack and clocks
+     - +0.311 sign-off
+     - 0
+     - +0.054 (fast)
+     - not kept
+     - 0
+     - 121,534 placed
+     - 1.898
+   * - r23 spare cells on release 1.0's netlist, pitches of 150 to 170 um
+     - spare cells before 36e05cf
+     - eco, GDS, sign-off checks of the spares
+     - +0.061 flow, +0.062 sign-off
+     - 0
+     - +0.043 (fast)
+     - 434 edges
+     - 0
+     - not kept
+     - not kept
+   * - r24 release 1.1: r22 with spare cells, clock tree trials and port buffers at the pins
+     - 88ea930
+     - eco, GDS, views, full sign-off
+     - +0.159 flow, SETUP_SO sign-off
+     - 0
+     - HOLD_SO (fast)
+     - 1,315 edges
+     - 0
+     - 122,485 placed
+     - 1.909
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_placement.rst``,
 ``r04_r09_clock_tree_and_route.rst``, ``r10_utilization.rst``,
 ``r11_r12_memory_registers_and_eco.rst``, ``r13_signoff_parasitics.rst``,
 ``r13_clock_trees.rst``, ``r13_tie_cells.rst``, ``r14_r19_congestion.rst``,
-``r21_release.rst``.
+``r21_release.rst``, ``r23_spare_cells.rst``, ``r24_release_1_1.rst``.
