@@ -976,8 +976,9 @@ and mask). It synthesizes to 106,136 cells and 14,266 flops with 1.557 mm2 of
 cells, 11,362 um2 less than release 1.0. Its flops add 10,776 um2 and its
 gates 9,322, while its buffers take 31,460 less, and its worst slack before
 layout (ideal clocks) moves from -2.10 to -1.23 ns. As scan twins the added
-flops take about 3,200 um2 more than in this netlist. The 14,048
-flops make 16 chains of 103 (PCLK), 425 (clk_pix) and 965 or 966 (clk_core).
+flops take about 3,200 um2 more than in this netlist. With the 79
+spare flops the routed layout's flops make 16 chains of 105 (PCLK), 429
+(clk_pix) and 986 or 987 (clk_core) (run r24).
 
 Throughput budgets
 ------------------
