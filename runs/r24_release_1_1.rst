@@ -153,8 +153,46 @@ Worst endpoints (``make worst-paths`` on run ``record``)::
     shift  hold   fast     0.046  u_tex_cache.bank_addr[60]              u_bank[6] A_ADDR[6]
     shift  hold   fast     0.046  u_tex_cache.bank_ren[0]                u_bank[0] A_REN
 
+Clean checkout
+--------------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 93a306c
+with an empty ``build/`` (``make final views`` first at dc3ab1b, then the
+pull of the later commits, which rebuilt only synthesis to the same netlist)
+rebuilt r24's DEF byte for byte. Its sign-off run::
+
+    PASS  rtl          7 of 7 items passed   (arrays declared descending)
+    PASS  frozen       3 of 3 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS wbe: 31 passed; not applicable: rebuilt, levels, faults
+
+and the project's scripts that ``make signoff`` runs after it:
+
+==================================  ============================================
+script                              result
+==================================  ============================================
+clock report                        pass, every tree, mode and corner
+hold report                         pass, 2,731 um2 (0.14%), hold +0.041 ns
+port report, utilization            pass, 62.19% in 61% to 63%, aspect 1.598
+worst paths                         written (above)
+floorplan and scan check            PASSED, 0 failures (spares included)
+view checks                         FAIL: Liberty hold optimism 0.059 ns at the
+                                    slow corner on two AXI inputs, limit 0.05;
+                                    LEF, SDC and the release comparison pass
+scan shift                          16 passed, 0 failed
+four-state reset check              no unknown control output or read data in
+                                    65,646 samples
+equivalence (12 threads)            EQUIVALENT, 57 s
+==================================  ============================================
+
+``make signoff`` therefore exits 1. The view check's miss stands in
+``signoff/pending`` under a key of the project's own.
+
 Not done or open
 ----------------
+
+- The Liberty view's hold optimism at the slow corner on two AXI inputs,
+  0.059 ns against 0.05 (release 1.0: 0.040). Its cause was not found.
 
 - Setup WNS +0.159 ns meets release 1.0's +0.109 ns but not the aim of +0.25.
 - The global route leaves 1,315 gcell edges over their adjusted capacity,
