@@ -20,8 +20,8 @@ XCHECK_RUN = $(call netlist_sim,reset_xcheck_tb)
 # RTL BENCH
 # The bench runs four-state on the same cell and memory models, with specify
 # blocks off, and reset_all again from random two-state starts of the design.
-BENCH_SOURCES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_SOURCES = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
 
 bench_sim = $(SIM) sim --timescale 1ns/1ps --top $(BENCH_TOP) --seed 1 --threads 1 --build-threads 1 -nospecify \
             $(NETLIST_MODELS) $(BENCH_SOURCES) $(1) +period_ns=8
