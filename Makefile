@@ -4,6 +4,7 @@ include tools/tools.mk
 include flow/config.mk
 
 export BUILD ?= build
+DESIGN_JSON ?= design.json
 STAMP = python3 flow/stamp.py
 
 .PHONY: synth floorplan place cts route eco final views check-views reports ci-check picture layout-picture \
@@ -272,6 +273,103 @@ full-drc: final
 	  --run_dir=$(abspath $(BUILD)/drc) --mp=$(TOOL_THREADS) > $(BUILD)/drc/drc.log 2>&1; status=$$?; \
 	  grep -E "Violated rules|DRC Check|Total DRC Run time" $(BUILD)/drc/drc.log; exit $$status
 
+# RELEASE 1.2: FRAME INTERRUPT AS A METAL-ONLY CHANGE
+# The change starts from release 1.1's routed layout as the stages above build it, held to the digests of run r24
+# in eco/release_1_1.md5. The RTL and bench patches apply to a copy in ECO_BUILD, whose stages mirror the main
+# ones: synthesis of the patched RTL, spare-cell connections on the routed database, routing of the changed nets
+# alone, extraction, GDS and views. Nothing of release 1.1's build is written.
+ECO_BUILD = $(BUILD)/wbe_eco
+ECO_SOURCE = $(ECO_BUILD)/src
+ECO_DESIGN_JSON = $(ECO_SOURCE)/design.json
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_SIGNOFF_OUT ?= $(ECO_BUILD)/signoff/wbe_eco
+
+.PHONY: wbe-eco-src wbe-eco-synth wbe-eco-start wbe-eco-connect wbe-eco-route wbe-eco-final wbe-eco-views \
+        wbe-eco-bench wbe-eco-layout
+
+wbe-eco-src:
+	$(STAMP) $(ECO_BUILD)/src.stamp --log $(ECO_BUILD)/src.log \
+	  --inputs design.json $(RTL_FILES) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+	  $(ECO_PATCHES) flow/eco_source.py \
+	  --env ECO_PATCHES \
+	  --outputs $(ECO_DESIGN_JSON) \
+	  -- python3 flow/eco_source.py --patches $(ECO_PATCHES) --out $(ECO_SOURCE)
+
+wbe-eco-bench: wbe-eco-src
+	$(MAKE) bench DESIGN_JSON=$(ECO_DESIGN_JSON) BENCH_DIR=$(ECO_BUILD)/bench
+
+wbe-eco-synth: wbe-eco-src
+	$(STAMP) $(ECO_BUILD)/synth/stamp --log $(ECO_BUILD)/synth/synth.log \
+	  --inputs $(ECO_RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_FILES) $(SLOW_LIBS) \
+	  --env DESIGN SLOW_LIBS SYNTH_DONT_USE TOOL_THREADS \
+	  --outputs $(ECO_BUILD)/synth/$(DESIGN).v \
+	  -- "BUILD=$(ECO_BUILD) RTL_FILES='$(ECO_RTL_FILES)' $(SYNTH_RUN)"
+
+# The start: release 1.1's final DEF and the GDS's geometry, without its write dates
+wbe-eco-start: final
+	python3 flow/gds_digest.py --check eco/release_1_1.md5 $(BUILD)/eco/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds
+
+# Spare cells joined to the nets that eco/frame_irq_taps.json finds by function
+ECO_TAPS = $(ECO_BUILD)/connect/taps.tsv
+
+wbe-eco-connect: wbe-eco-start
+	$(STAMP) $(ECO_BUILD)/connect/stamp --log $(ECO_BUILD)/connect/connect.log \
+	  --inputs $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).v $(call corner_spefs,eco) \
+	  $(BUILD)/place/spare_groups.tsv $(ECO_TAPS_QUERIES) flow/eco_nets.py flow/eco_connect.tcl \
+	  $(SCENE_FILES) $(PNR_TOOL_FILES) \
+	  --env DESIGN SLOW_LIBS TYP_LIBS FAST_LIBS MODES CORNERS ECO_SPARE_GROUPS_MAX ECO_HOLD_MARGIN \
+	  --outputs $(ECO_TAPS) $(ECO_BUILD)/connect/$(DESIGN).def $(ECO_BUILD)/connect/nets.txt \
+	  $(ECO_BUILD)/connect/connections.tsv $(ECO_BUILD)/connect/$(DESIGN).v \
+	  -- "mkdir -p $(ECO_BUILD)/connect && python3 flow/eco_nets.py --netlist $(BUILD)/eco/$(DESIGN).v \
+	  --liberty $(firstword $(SLOW_LIBS)) --queries $(ECO_TAPS_QUERIES) --out $(ECO_TAPS) \
+	  && BUILD=$(ECO_BUILD) RELEASE_BUILD=$(BUILD) ECO_TAPS=$(ECO_TAPS) $(PNR_RUN) flow/eco_connect.tcl"
+
+# Only the changed nets are routed, in a session where every other net is held as special wiring, and their
+# wiring is spliced into the connected DEF. The result is extracted and reported like release 1.1's ECO stage.
+ECO_ROUTE_FILES = flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl $(EXTRACT_FILES) $(SCENE_FILES)
+
+wbe-eco-route: wbe-eco-connect
+	$(STAMP) $(ECO_BUILD)/eco/stamp --log $(ECO_BUILD)/eco/eco.log \
+	  --inputs $(ECO_BUILD)/connect/$(DESIGN).def $(ECO_BUILD)/connect/nets.txt $(ECO_BUILD)/connect/dont_touch.txt \
+	  $(ECO_ROUTE_FILES) $(PNR_TOOL_FILES) \
+	  --env $(ROUTE_ENV) \
+	  --outputs $(ECO_BUILD)/eco/$(DESIGN).def $(ECO_BUILD)/eco/$(DESIGN).odb $(ECO_BUILD)/eco/$(DESIGN).v \
+	  $(ECO_BUILD)/eco/$(DESIGN).spef $(foreach corner,$(CORNERS),$(ECO_BUILD)/eco/$(DESIGN)_$(corner).spef) \
+	  -- "mkdir -p $(ECO_BUILD)/route $(ECO_BUILD)/eco \
+	  && ECO_ROUTE_DEF=$(ECO_BUILD)/connect/$(DESIGN).def ECO_ROUTE_NETS=$(ECO_BUILD)/connect/nets.txt \
+	  ECO_ROUTE_OUT=$(ECO_BUILD)/route/$(DESIGN).def $(PNR_RUN) flow/eco_route.tcl \
+	  && python3 flow/eco_splice.py --patched $(ECO_BUILD)/connect/$(DESIGN).def \
+	  --routed $(ECO_BUILD)/route/$(DESIGN).def --nets $(ECO_BUILD)/connect/nets.txt --out $(ECO_BUILD)/eco/$(DESIGN).def \
+	  && BUILD=$(ECO_BUILD) $(PNR_RUN) flow/eco_finish.tcl \
+	  && BUILD=$(ECO_BUILD) $(call extract,eco)"
+
+wbe-eco-final: wbe-eco-route
+	$(STAMP) $(ECO_BUILD)/final/stamp --log $(ECO_BUILD)/final/final.log \
+	  --inputs $(ECO_BUILD)/eco/$(DESIGN).def flow/gds_merge.py flow/picture.tcl \
+	  --env DESIGN TECH_LEF CELL_LEF MACRO_LEFS \
+	  --outputs $(ECO_BUILD)/final/$(DESIGN).gds $(ECO_BUILD)/final/$(DESIGN).png \
+	  -- "python3 flow/gds_merge.py --def $(ECO_BUILD)/eco/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEF) \
+	  $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) --map $(LAYER_MAP) --top $(DESIGN) --out $(ECO_BUILD)/final/$(DESIGN).gds \
+	  && BUILD=$(ECO_BUILD) PICTURE_STAGE=eco PICTURE_OUT=$(ECO_BUILD)/final/$(DESIGN).png $(PICTURE_RUN) flow/picture.tcl"
+
+# The masks that the change alters, against release 1.1's GDS
+wbe-eco-masks: wbe-eco-final
+	mkdir -p $(ECO_BUILD)/reports
+	$(PYTHON_EXE) flow/mask_compare.py --before $(BUILD)/final/$(DESIGN).gds --after $(ECO_BUILD)/final/$(DESIGN).gds \
+	  --map $(LAYER_MAP) --out $(ECO_BUILD)/reports/masks.txt
+
+wbe-eco-views: wbe-eco-final
+	$(STAMP) $(ECO_BUILD)/views/stamp --log $(ECO_BUILD)/views/views.log \
+	  --inputs $(ECO_BUILD)/eco/$(DESIGN).odb $(foreach corner,$(CORNERS),$(ECO_BUILD)/eco/$(DESIGN)_$(corner).spef) \
+	  $(VIEW_FILES) $(PNR_TOOL_FILES) \
+	  --env DESIGN SLOW_LIBS TYP_LIBS FAST_LIBS MODES CORNERS FILL_CELLS \
+	  --outputs $(ECO_BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).v $(ECO_BUILD)/views/$(DESIGN)_power.v \
+	  $(foreach mode,$(MODES),$(ECO_BUILD)/views/$(DESIGN)_$(mode).sdc) \
+	  $(foreach corner,$(CORNERS),$(ECO_BUILD)/views/$(DESIGN)_$(corner).lib $(ECO_BUILD)/views/$(DESIGN)_$(corner).spef) \
+	  -- "BUILD=$(ECO_BUILD) $(VIEW_RUNS)"
+
+wbe-eco-layout: wbe-eco-synth wbe-eco-views wbe-eco-masks
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:
@@ -328,8 +426,8 @@ netlist-checks: scan-sim xcheck xcheck-negative equivalence
 # Every run that design.json lists, four-state, then reset_all from random
 # two-state starts of the design. A run passes on its last line and on the
 # simulator's exit status, which alone reports a failed assertion of the RTL.
-BENCH_DIR = $(BUILD)/bench
-BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(run.split()[0].split("=")[1] for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_DIR ?= $(BUILD)/bench
+BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(run.split()[0].split("=")[1] for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 BENCH_RANDOM_SEEDS = 1 2 3
 BENCH_LOGS = $(BENCH_TESTS:%=$(BENCH_DIR)/%.log) $(BENCH_RANDOM_SEEDS:%=$(BENCH_DIR)/reset_all-random%.log)
 

@@ -180,3 +180,9 @@ export CLOCK_SKEW_MAX = 0.6
 export HOLD_BUFFER_SHARE_MAX = 2
 # Endpoints of each mode, corner and check in the comparison of the flow's timing with the sign-off's
 export CORRELATION_ENDPOINTS = 20
+
+# RELEASE 1.2 METAL-ONLY CHANGE
+# The frame interrupt is built from spare cells on release 1.1's routed layout, within six spare groups
+export ECO_PATCHES = eco/frame_irq_rtl.patch eco/frame_irq_bench.patch
+export ECO_TAPS_QUERIES = eco/frame_irq_taps.json
+export ECO_SPARE_GROUPS_MAX = 6
