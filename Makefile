@@ -149,8 +149,7 @@ CHECK_LEF = python3 flow/check_lef.py --lef $(VIEW_LEF) --gds $(BUILD)/final/$(D
 	  --netlist $(BUILD)/views/$(DESIGN)_power.v --map $(LAYER_MAP) --tech $(TECH_LEF) --top $(DESIGN) \
 	  --threads $(TOOL_THREADS) --out $(BUILD)/reports/lef_gds.txt
 
-check-views: views
-	mkdir -p $(BUILD)/reports; status=0; \
+CHECK_VIEWS = mkdir -p $(BUILD)/reports; status=0; \
 	$(CHECK_LEF) || status=1; \
 	$(foreach mode,$(MODES),CHECK_MODE=$(mode) $(PNR_RUN) flow/check_sdc.tcl || status=1;) \
 	python3 flow/check_liberty.py --views $(BUILD)/views --design $(DESIGN) --timing $(SIGNOFF_OUT)/timing/func \
@@ -158,6 +157,9 @@ check-views: views
 	  --hold-tolerance $(VIEW_HOLD_TOLERANCE) --out $(BUILD)/reports/liberty.txt || status=1; \
 	$(COMPARE_RELEASE) || status=1; \
 	exit $$status
+
+check-views: views
+	$(CHECK_VIEWS)
 
 .PHONY: check-lef
 
@@ -217,8 +219,7 @@ picture: place
 
 # Clock trees, hold buffers, port timing and utilization of the last layout, against the specification's limits,
 # with each corner's extraction. Every report is written before the target fails.
-reports: eco
-	status=0; \
+REPORTS = status=0; \
 	$(PNR_RUN) flow/clock_report.tcl || status=1; \
 	$(PNR_RUN) flow/hold_report.tcl || status=1; \
 	$(PNR_RUN) flow/port_report.tcl || status=1; \
@@ -226,6 +227,9 @@ reports: eco
 	  --fill $(FILL_CELLS) --target $(UTILIZATION) --band $(UTILIZATION_BAND) --aspect $(CORE_ASPECT) \
 	  --aspect-tolerance $(ASPECT_TOLERANCE) --out $(BUILD)/reports/utilization.txt || status=1; \
 	exit $$status
+
+reports: eco
+	$(REPORTS)
 
 # The five worst setup endpoints of each mode at the slow corner and hold endpoints at the fast one, with their
 # units, from the sign-off run in SIGNOFF_OUT, for the run records
@@ -319,7 +323,7 @@ wbe-eco-connect: wbe-eco-start
 	  $(SCENE_FILES) $(PNR_TOOL_FILES) \
 	  --env DESIGN SLOW_LIBS TYP_LIBS FAST_LIBS MODES CORNERS ECO_SPARE_GROUPS_MAX ECO_HOLD_MARGIN \
 	  --outputs $(ECO_TAPS) $(ECO_BUILD)/connect/$(DESIGN).def $(ECO_BUILD)/connect/nets.txt \
-	  $(ECO_BUILD)/connect/connections.tsv $(ECO_BUILD)/connect/$(DESIGN).v \
+	  $(ECO_BUILD)/connect/connections.tsv $(ECO_BUILD)/connect/$(DESIGN).v $(ECO_BUILD)/connect/dont_touch.txt \
 	  -- "mkdir -p $(ECO_BUILD)/connect && python3 flow/eco_nets.py --netlist $(BUILD)/eco/$(DESIGN).v \
 	  --liberty $(firstword $(SLOW_LIBS)) --queries $(ECO_TAPS_QUERIES) --out $(ECO_TAPS) \
 	  && BUILD=$(ECO_BUILD) RELEASE_BUILD=$(BUILD) ECO_TAPS=$(ECO_TAPS) $(PNR_RUN) flow/eco_connect.tcl"
@@ -331,17 +335,21 @@ ECO_ROUTE_FILES = flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl $(EX
 wbe-eco-route: wbe-eco-connect
 	$(STAMP) $(ECO_BUILD)/eco/stamp --log $(ECO_BUILD)/eco/eco.log \
 	  --inputs $(ECO_BUILD)/connect/$(DESIGN).def $(ECO_BUILD)/connect/nets.txt $(ECO_BUILD)/connect/dont_touch.txt \
+	  $(foreach stage,cts route eco,$(BUILD)/$(stage)/hold_cells.txt) \
 	  $(ECO_ROUTE_FILES) $(PNR_TOOL_FILES) \
 	  --env $(ROUTE_ENV) \
 	  --outputs $(ECO_BUILD)/eco/$(DESIGN).def $(ECO_BUILD)/eco/$(DESIGN).odb $(ECO_BUILD)/eco/$(DESIGN).v \
 	  $(ECO_BUILD)/eco/$(DESIGN).spef $(foreach corner,$(CORNERS),$(ECO_BUILD)/eco/$(DESIGN)_$(corner).spef) \
-	  -- "mkdir -p $(ECO_BUILD)/route $(ECO_BUILD)/eco \
-	  && ECO_ROUTE_DEF=$(ECO_BUILD)/connect/$(DESIGN).def ECO_ROUTE_NETS=$(ECO_BUILD)/connect/nets.txt \
+	  -- "mkdir -p $(ECO_BUILD)/cts $(ECO_BUILD)/route $(ECO_BUILD)/eco \
+	  && $(foreach stage,cts route eco,cp $(BUILD)/$(stage)/hold_cells.txt $(ECO_BUILD)/$(stage)/ &&) \
+	  ECO_ROUTE_DEF=$(ECO_BUILD)/connect/$(DESIGN).def ECO_ROUTE_NETS=$(ECO_BUILD)/connect/nets.txt \
 	  ECO_ROUTE_OUT=$(ECO_BUILD)/route/$(DESIGN).def $(PNR_RUN) flow/eco_route.tcl \
 	  && python3 flow/eco_splice.py --patched $(ECO_BUILD)/connect/$(DESIGN).def \
 	  --routed $(ECO_BUILD)/route/$(DESIGN).def --nets $(ECO_BUILD)/connect/nets.txt --out $(ECO_BUILD)/eco/$(DESIGN).def \
 	  && BUILD=$(ECO_BUILD) $(PNR_RUN) flow/eco_finish.tcl \
-	  && BUILD=$(ECO_BUILD) $(call extract,eco)"
+	  && BUILD=$(ECO_BUILD) EXTRACT_STAGE=eco $(EXTRACT_RUN) flow/extract.tcl \
+	  && python3 flow/spef_corners.py $(ECO_BUILD)/eco/$(DESIGN).spef --scale $(EXTRACTION_SCALE) \
+	  --out $(ECO_BUILD)/eco/$(DESIGN)_{corner}.spef && BUILD=$(ECO_BUILD) REPORT_STAGE=eco $(PNR_RUN) flow/stage_report.tcl"
 
 wbe-eco-final: wbe-eco-route
 	$(STAMP) $(ECO_BUILD)/final/stamp --log $(ECO_BUILD)/final/final.log \
@@ -366,9 +374,61 @@ wbe-eco-views: wbe-eco-final
 	  --outputs $(ECO_BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).v $(ECO_BUILD)/views/$(DESIGN)_power.v \
 	  $(foreach mode,$(MODES),$(ECO_BUILD)/views/$(DESIGN)_$(mode).sdc) \
 	  $(foreach corner,$(CORNERS),$(ECO_BUILD)/views/$(DESIGN)_$(corner).lib $(ECO_BUILD)/views/$(DESIGN)_$(corner).spef) \
-	  -- "BUILD=$(ECO_BUILD) $(VIEW_RUNS)"
+	  -- "export BUILD=$(ECO_BUILD) && $(VIEW_RUNS)"
 
 wbe-eco-layout: wbe-eco-synth wbe-eco-views wbe-eco-masks
+
+# The project's own checks on the changed layout, run by a make of their own with BUILD set to the change's
+# folder. The view comparison takes release 1.1's views, tabled at the same slew and load, as its reference.
+.PHONY: report-scripts view-checks wbe-eco-reports wbe-eco-check-views wbe-eco-ci-check wbe-eco-netlist-checks \
+        wbe-eco-signoff
+
+report-scripts:
+	$(REPORTS)
+
+view-checks:
+	$(CHECK_VIEWS)
+
+wbe-eco-reports: wbe-eco-route
+	mkdir -p $(ECO_BUILD)/reports
+	$(MAKE) report-scripts BUILD=$(ECO_BUILD)
+
+ECO_RELEASE_TABLES = $(ECO_BUILD)/reports/release_1_1
+
+wbe-eco-check-views: wbe-eco-views views
+	mkdir -p $(ECO_BUILD)/reports
+	python3 flow/compare_release.py table --views $(BUILD)/views --design $(DESIGN) --corners $(CORNERS) \
+	  --slew $(VIEW_SLEW) --load $(VIEW_LOAD) --source "release 1.1 (layout run r24), built by make from this commit" \
+	  --out $(ECO_RELEASE_TABLES)
+	$(MAKE) view-checks BUILD=$(ECO_BUILD) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) RELEASE_TABLES=$(ECO_RELEASE_TABLES)
+
+wbe-eco-ci-check: wbe-eco-route
+	python3 flow/ci_check.py --design $(DESIGN) --stage $(ECO_BUILD)/eco \
+	  --logs $(ECO_BUILD)/connect/connect.log $(ECO_BUILD)/eco/eco.log \
+	  --drc $(ECO_BUILD)/route/drc.rpt --lef $(CELL_LEF) $(MACRO_LEFS) --orientations $(MACRO_ORIENTATIONS) \
+	  --modes $(MODES) --messages tools/messages.txt --pending signoff/pending
+
+# Scan shift through the unchanged chains, unknown control outputs after reset, and equivalence with the patched RTL
+ECO_NETLIST = $(ECO_BUILD)/eco/$(DESIGN).v
+
+wbe-eco-netlist-checks: wbe-eco-route wbe-eco-synth
+	status=0; \
+	$(MAKE) scan-sim NETLIST=$(ECO_NETLIST) SCAN_CHAIN_LIST=$(BUILD)/place/scan_chains.tsv NETVER=$(ECO_BUILD)/netver \
+	  || status=1; \
+	$(MAKE) xcheck NETLIST=$(ECO_NETLIST) NETVER=$(ECO_BUILD)/netver || status=1; \
+	$(MAKE) eqcheck BUILD=$(ECO_BUILD) NETLIST=$(ECO_NETLIST) RTL_FILES="$(ECO_RTL_FILES)" EQUIV_THREADS=12 \
+	  EQUIV_WALL_S=5400 || status=1; \
+	exit $$status
+
+wbe-eco-signoff: wbe-eco-layout
+	status=0; \
+	signoff run signoff/wbe_eco.toml -j $(TOOL_THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) wbe-eco-reports || status=1; \
+	$(MAKE) worst-paths BUILD=$(ECO_BUILD) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) wbe-eco-check-views || status=1; \
+	$(MAKE) wbe-eco-masks || status=1; \
+	$(MAKE) wbe-eco-netlist-checks || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
@@ -461,6 +521,7 @@ FORCE:
 # floorplan and scan rules, the hand-off views, scan shift, unknown control
 # outputs after reset, and equivalence with the RTL. The proof takes the CI's
 # 12 threads: with 4 it took 44 minutes on the release layout, and 12 took 2.
+# Release 1.2's change is then built on this layout and signed off the same way.
 SIGNOFF_OUT ?= $(BUILD)/signoff/wbe
 # --release for a release run, --record to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -477,4 +538,5 @@ signoff: final views
 	$(MAKE) scan-sim NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) xcheck NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) equivalence NETLIST=$(FINAL_NETLIST) EQUIV_THREADS=12 EQUIV_WALL_S=5400 || status=1; \
+	$(MAKE) wbe-eco-signoff || status=1; \
 	exit $$status
