@@ -83,9 +83,23 @@ def interpolate(axis, values, x):
     return values[at - 1] + (values[at] - values[at - 1]) * (x - x0) / (x1 - x0)
 
 
+def read_templates(library):
+    templates = {}
+    for item in library[3]:
+        if item[0] == "group" and item[1] == "lu_table_template":
+            template = {}
+            for entry in item[3]:
+                if entry[0] == "attribute":
+                    template[entry[1]] = entry[2]
+                elif entry[0] == "complex":
+                    template[entry[1]] = numbers(entry[2][0])
+            templates[item[2][0]] = template
+    return templates
+
+
 def read_liberty(path):
     library = parse_liberty(path)[0]
-    templates = {}
+    templates = read_templates(library)
     pins = {}
     attributes = {}
 
@@ -99,18 +113,16 @@ def read_liberty(path):
     for item in library[3]:
         if item[0] == "attribute":
             attributes[item[1]] = item[2]
-        elif item[0] == "group" and item[1] == "lu_table_template":
-            template = {}
-            for entry in item[3]:
-                if entry[0] == "attribute":
-                    template[entry[1]] = entry[2]
-                elif entry[0] == "complex":
-                    template[entry[1]] = numbers(entry[2][0])
-            templates[item[2][0]] = template
         elif item[0] == "group" and item[1] == "cell":
             collect(item[3])
     arcs = {}
+    loads = {}
     for pin, items in pins.items():
+        capacitances = {item[1]: float(item[2]) for item in items
+                        if item[0] == "attribute" and item[1].endswith("capacitance")}
+        if "capacitance" in capacitances:
+            loads[pin] = {edge: capacitances.get(f"{edge}_capacitance", capacitances["capacitance"])
+                          for edge in ("rise", "fall")}
         for item in items:
             if item[0] != "group" or item[1] != "timing":
                 continue
@@ -122,13 +134,33 @@ def read_liberty(path):
                 "early": "sdf_cond" in fields,
                 "tables": tables,
             })
-    return attributes, arcs
+    return attributes, arcs, loads
+
+
+def read_driver(paths, cell, pin):
+    """Delay and transition tables of a driving cell's arc to its output pin, from the first library that has it."""
+    for path in paths:
+        with open(path) as handle:
+            if not re.search(rf'\bcell\s*\(\s*"?{re.escape(cell)}"?\s*\)', handle.read()):
+                continue
+        library = parse_liberty(path)[0]
+        templates = read_templates(library)
+        for item in library[3]:
+            if item[0] != "group" or item[1] != "cell" or item[2][0] != cell:
+                continue
+            for group in item[3]:
+                if group[0] != "group" or group[1] != "pin" or group[2][0] != pin:
+                    continue
+                for timing in group[3]:
+                    if timing[0] == "group" and timing[1] == "timing":
+                        return {entry[1]: Table(entry, templates) for entry in timing[3] if entry[0] == "group"}
+    return None
 
 
 # SIGN-OFF TIMING
 def read_timing(path):
     facts = {"period": {}, "uncertainty": {}, "delay": {}, "reference": {}, "derate": {}, "load": {},
-             "slack": [], "sink": {}, "bounded": set()}
+             "driver": {}, "slack": [], "sink": {}, "bounded": set()}
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
@@ -158,6 +190,11 @@ def read_timing(path):
                 elif command == "set_load":
                     # The sign-off writes capacitance in fF
                     facts["load"][arguments[-1].split(":", 1)[1]] = float(arguments[-2]) / 1000.0
+                elif command == "set_driving_cell":
+                    options = dict(zip(arguments[:-1:2], arguments[1:-1:2]))
+                    facts["driver"][arguments[-1].split(":", 1)[1]] = (
+                        options["-lib_cell"], options["-pin"],
+                        {edge: float(options.get(f"-input_transition_{edge}", 0.0)) for edge in ("rise", "fall")})
                 elif command in ("set_max_delay", "set_min_delay"):
                     facts["bounded"].update(re.findall(r"ports:([^\s{}]+)", line))
     return facts
@@ -171,7 +208,24 @@ def corner_conditions(folder):
     return float(f"{volts}.{fraction}"), -float(degrees) if minus else float(degrees)
 
 
-def port_timing(port, delay, facts, arcs, slew):
+def port_drive(port, facts, loads, drivers, slew):
+    """{edge: (delay, transition)} at the port, from the sign-off's driving cell into the view's port capacitance."""
+    if port not in facts["driver"]:
+        return {edge: (0.0, slew) for edge in ("rise", "fall")}
+    cell, pin, transitions = facts["driver"][port]
+    tables = drivers[(cell, pin)]
+    drive = {}
+    for edge in ("rise", "fall"):
+        point = {"input_net_transition": transitions[edge],
+                 "total_output_net_capacitance": loads.get(port, {}).get(edge, 0.0)}
+        unloaded = dict(point, total_output_net_capacitance=0.0)
+        # The timer counts only what the port's load adds to the driving cell's delay
+        delay = tables[f"cell_{edge}"].value(point) - tables[f"cell_{edge}"].value(unloaded)
+        drive[edge] = (delay, tables[f"{edge}_transition"].value(point))
+    return drive
+
+
+def port_timing(port, delay, facts, arcs, drive):
     """Slack of the port's worst path as the sign-off records it and as the Liberty view implies it."""
     clock = delay["clock"]
     reference = facts["reference"][clock]
@@ -180,6 +234,7 @@ def port_timing(port, delay, facts, arcs, slew):
     setup_room = facts["period"][clock] - facts["uncertainty"][(clock, "setup")]
     hold_room = facts["uncertainty"][(clock, "hold")]
     port_arcs = [arc for arc in arcs.get(port, []) if arc["related"] == clock]
+    clock_delay, clock_slew = drive(clock)["rise"]
 
     def extreme(pick, kinds, names, point, early_arcs=None):
         values = [arc["tables"][name].value(point) for arc in port_arcs if arc["type"] in kinds
@@ -188,21 +243,32 @@ def port_timing(port, delay, facts, arcs, slew):
 
     # The port budgets count from the reference register's clock arrival, late for setup and early for hold. The
     # view's delays take the sign-off's derates, as the chip's timing will. Its checks carry them already.
+    # The sign-off's clock reaches the clock pin through its driving cell, which the reference arrival contains and
+    # the view leaves out, so that delay is added to the view's clock side.
     if delay["direction"] == "output":
-        point = {"input_net_transition": slew, "total_output_net_capacitance": facts["load"].get(port, 0.0)}
+        point = {"input_net_transition": clock_slew, "total_output_net_capacitance": facts["load"].get(port, 0.0)}
         latest = extreme(max, ("rising_edge",), ("cell_rise", "cell_fall"), point, False)
         earliest = extreme(min, ("rising_edge",), ("cell_rise", "cell_fall"), point, True)
-        view = (None if latest is None else setup_room + reference * late - delay["max"] - latest * late,
-                None if earliest is None else earliest * early - reference * early - hold_room + delay["min"])
+        view = (None if latest is None
+                else setup_room + reference * late - delay["max"] - (clock_delay + latest) * late,
+                None if earliest is None
+                else (clock_delay + earliest) * early - reference * early - hold_room + delay["min"])
         kinds = ("output setup", "output hold")
         signoff = tuple(min((slack for side, kind, slack, end, start in facts["slack"] if kind == wanted and end == port),
                             default=None) for wanted in kinds)
     else:
-        point = {"related_pin_transition": slew, "constrained_pin_transition": slew}
-        setup = extreme(max, ("setup_rising",), ("rise_constraint", "fall_constraint"), point)
-        hold = extreme(max, ("hold_rising",), ("rise_constraint", "fall_constraint"), point)
-        view = (None if setup is None else setup_room - reference * late - delay["max"] - setup,
-                None if hold is None else reference * early + delay["min"] - hold_room - hold)
+        setups = []
+        holds = []
+        for edge, (data_delay, data_slew) in drive(port).items():
+            point = {"related_pin_transition": clock_slew, "constrained_pin_transition": data_slew}
+            setup = extreme(max, ("setup_rising",), (f"{edge}_constraint",), point)
+            hold = extreme(max, ("hold_rising",), (f"{edge}_constraint",), point)
+            if setup is not None:
+                setups.append(setup + data_delay * late)
+            if hold is not None:
+                holds.append(hold - data_delay * early)
+        view = (setup_room + clock_delay * early - reference * late - delay["max"] - max(setups) if setups else None,
+                reference * early + delay["min"] - hold_room - clock_delay * late - max(holds) if holds else None)
         kinds = ("setup", "hold")
         signoff = tuple(min((slack for side, kind, slack, end, start in facts["slack"] if kind == wanted and start == port),
                             default=None) for wanted in kinds)
@@ -215,7 +281,8 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--timing", required=True, help="sign-off timing folder of the Liberty's mode")
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--slew", type=float, required=True, help="clock and data transition at the ports, ns")
+    parser.add_argument("--slew", type=float, required=True,
+                        help="transition at a port that the sign-off gives no driving cell, ns")
     parser.add_argument("--setup-tolerance", type=float, required=True, help="largest optimism of the view, ns")
     parser.add_argument("--hold-tolerance", type=float, required=True, help="largest optimism of the view, ns")
     parser.add_argument("--out", required=True)
@@ -232,12 +299,27 @@ def main():
         folders = sorted(glob.glob(os.path.join(options.timing, f"{corner}_*")))
         if len(folders) != 1 or not os.path.isfile(os.path.join(folders[0], "sta.tsv")):
             sys.exit(f"liberty check: no single sign-off timing folder {options.timing}/{corner}_* with sta.tsv")
-        attributes, arcs = read_liberty(library)
+        attributes, arcs, loads = read_liberty(library)
         facts = read_timing(os.path.join(folders[0], "sta.tsv"))
         early = facts["derate"].get("early", 1.0)
         late = facts["derate"].get("late", 1.0)
         if not facts["delay"] or not facts["slack"] or not facts["reference"]:
             sys.exit(f"liberty check: {folders[0]}/sta.tsv has no port budgets, slacks or clock references")
+
+        # Driving cells
+        # Their tables come from the corner's library list that make exports (SLOW_LIBS, TYP_LIBS, FAST_LIBS)
+        cell_libraries = os.environ.get(f"{corner.upper()}_LIBS", "").split()
+        drivers = {}
+        for cell, pin in sorted(set((cell, pin) for cell, pin, _ in facts["driver"].values())):
+            drivers[(cell, pin)] = read_driver(cell_libraries, cell, pin)
+            if drivers[(cell, pin)] is None:
+                sys.exit(f"liberty check: no library in {corner.upper()}_LIBS has the driving cell {cell}/{pin}")
+        drives = {}
+
+        def drive(port):
+            if port not in drives:
+                drives[port] = port_drive(port, facts, loads, drivers, options.slew)
+            return drives[port]
 
         # Operating point of the view against the sign-off corner
         conditions = corner_conditions(folders[0])
@@ -252,7 +334,7 @@ def main():
                 continue
             groups.setdefault(f"{delay['clock']} {delay['direction']}s", []).append(port)
         for group, ports in sorted(groups.items()):
-            timings = {port: port_timing(port, facts["delay"][port], facts, arcs, options.slew) for port in ports}
+            timings = {port: port_timing(port, facts["delay"][port], facts, arcs, drive) for port in ports}
             output = facts["delay"][ports[0]]["direction"] == "output"
             for index, check in enumerate(("setup", "hold")):
                 budget = max(facts["delay"][port]["max" if check == "setup" else "min"] for port in ports)
@@ -280,8 +362,9 @@ def main():
 
         # Clock tree paths of the view against the latest register clock arrival
         for clock, arrivals in sorted(facts["sink"].items()):
-            point = {"input_net_transition": options.slew, "related_pin_transition": options.slew}
-            tree = [arc["tables"][name].value(point) for arc in arcs.get(clock, [])
+            clock_delay, clock_slew = drive(clock)["rise"]
+            point = {"input_net_transition": clock_slew, "related_pin_transition": clock_slew}
+            tree = [clock_delay + arc["tables"][name].value(point) for arc in arcs.get(clock, [])
                     if arc["type"] == "max_clock_tree_path" for name in ("cell_rise",) if name in arc["tables"]]
             text = f"{max(tree):.3f}" if tree else "none"
             lines.append(f"{corner:6s} {clock} clock tree path {text} ns in the view, latest register arrival "
@@ -291,7 +374,9 @@ def main():
 
     lines.append("")
     lines.append(f"Slack in ns of the worst port of each group, from the sign-off's records and as the view implies with "
-                 f"the same budgets, at {options.slew} ns transition on clock and data ports and the SDC's port loads. "
+                 f"the same budgets, port loads and driving cells. A driving cell gives its port the transition and "
+                 f"the delay that its capacitance in the view adds, the clock's in the view's clock tree paths too, "
+                 f"and a port without one takes {options.slew} ns and no delay. "
                  f"The view's delays take the sign-off's derates ({early} early, {late} late), and its checks, "
                  f"which carry them already, are taken as written. "
                  f"Optimism is the view's slack over the sign-off's, judged against {options.setup_tolerance} ns (setup) "
