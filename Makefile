@@ -264,6 +264,18 @@ integration-tables:
 	  --signoff $(SIGNOFF_OUT) --chains $(BUILD)/place/scan_chains.tsv --flops $(BUILD)/place/scan_flops.tsv \
 	  --run $(RUN) --out doc/tables
 
+# GLOBAL ROUTE CONGESTION MAP
+# Edges over capacity by layer and region, and a picture of them, for a routed stage. The router's session
+# reads CONGESTION_DB (the stage's database by default), the drawing session the stage's DEF.
+CONGESTION_STAGE ?= route
+CONGESTION_OUT = $(BUILD)/congestion/$(CONGESTION_STAGE)
+
+.PHONY: congestion-map
+congestion-map: $(CONGESTION_STAGE)
+	CONGESTION_STAGE=$(CONGESTION_STAGE) CONGESTION_OUT=$(CONGESTION_OUT) $(PNR_RUN) flow/congestion_map.tcl
+	CONGESTION_STAGE=$(CONGESTION_STAGE) CONGESTION_OUT=$(CONGESTION_OUT) \
+	  CONGESTION_IMAGE=$(CONGESTION_OUT)/$(DESIGN)_congestion.png $(PICTURE_RUN) flow/congestion_map.tcl
+
 # KIT DRC WITH ITS EXTRA RULES
 # The kit's whole deck on the final GDS, run outside CI and the sign-off, which leave the extra rules out at this
 # size. It takes hours, and its log and result database stay in build/drc.
@@ -321,9 +333,10 @@ wbe-eco-connect: wbe-eco-start
 	  --inputs $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).v $(call corner_spefs,eco) \
 	  $(BUILD)/place/spare_groups.tsv $(ECO_TAPS_QUERIES) flow/eco_nets.py flow/eco_connect.tcl \
 	  $(SCENE_FILES) $(PNR_TOOL_FILES) \
-	  --env DESIGN SLOW_LIBS TYP_LIBS FAST_LIBS MODES CORNERS ECO_SPARE_GROUPS_MAX ECO_HOLD_MARGIN \
+	  --env DESIGN SLOW_LIBS TYP_LIBS FAST_LIBS MODES CORNERS ECO_SPARE_GROUPS_MAX ECO_HOLD_MARGIN ECO_MAX_FANOUT \
 	  --outputs $(ECO_TAPS) $(ECO_BUILD)/connect/$(DESIGN).def $(ECO_BUILD)/connect/nets.txt \
 	  $(ECO_BUILD)/connect/connections.tsv $(ECO_BUILD)/connect/$(DESIGN).v $(ECO_BUILD)/connect/dont_touch.txt \
+	  $(ECO_BUILD)/connect/pins.txt \
 	  -- "mkdir -p $(ECO_BUILD)/connect && python3 flow/eco_nets.py --netlist $(BUILD)/eco/$(DESIGN).v \
 	  --liberty $(firstword $(SLOW_LIBS)) --queries $(ECO_TAPS_QUERIES) --out $(ECO_TAPS) \
 	  && BUILD=$(ECO_BUILD) RELEASE_BUILD=$(BUILD) ECO_TAPS=$(ECO_TAPS) $(PNR_RUN) flow/eco_connect.tcl"
@@ -335,17 +348,19 @@ ECO_ROUTE_FILES = flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl $(EX
 wbe-eco-route: wbe-eco-connect
 	$(STAMP) $(ECO_BUILD)/eco/stamp --log $(ECO_BUILD)/eco/eco.log \
 	  --inputs $(ECO_BUILD)/connect/$(DESIGN).def $(ECO_BUILD)/connect/nets.txt $(ECO_BUILD)/connect/dont_touch.txt \
+	  $(ECO_BUILD)/connect/pins.txt $(call hooks,eco_route) \
 	  $(foreach stage,cts route eco,$(BUILD)/$(stage)/hold_cells.txt) \
 	  $(ECO_ROUTE_FILES) $(PNR_TOOL_FILES) \
-	  --env $(ROUTE_ENV) \
+	  --env $(ROUTE_ENV) ECO_ROUTE_TOP_LAYERS ECO_ROUTE_ACCESS_MARGIN \
 	  --outputs $(ECO_BUILD)/eco/$(DESIGN).def $(ECO_BUILD)/eco/$(DESIGN).odb $(ECO_BUILD)/eco/$(DESIGN).v \
 	  $(ECO_BUILD)/eco/$(DESIGN).spef $(foreach corner,$(CORNERS),$(ECO_BUILD)/eco/$(DESIGN)_$(corner).spef) \
 	  -- "mkdir -p $(ECO_BUILD)/cts $(ECO_BUILD)/route $(ECO_BUILD)/eco \
 	  && $(foreach stage,cts route eco,cp $(BUILD)/$(stage)/hold_cells.txt $(ECO_BUILD)/$(stage)/ &&) \
 	  ECO_ROUTE_DEF=$(ECO_BUILD)/connect/$(DESIGN).def ECO_ROUTE_NETS=$(ECO_BUILD)/connect/nets.txt \
-	  ECO_ROUTE_OUT=$(ECO_BUILD)/route/$(DESIGN).def $(PNR_RUN) flow/eco_route.tcl \
+	  ECO_ROUTE_OUT=$(ECO_BUILD)/route/$(DESIGN).def ECO_ROUTE_PINS=$(ECO_BUILD)/connect/pins.txt \
+	  $(PNR_RUN) flow/eco_route.tcl \
 	  && python3 flow/eco_splice.py --patched $(ECO_BUILD)/connect/$(DESIGN).def \
-	  --routed $(ECO_BUILD)/route/$(DESIGN).def --nets $(ECO_BUILD)/connect/nets.txt --out $(ECO_BUILD)/eco/$(DESIGN).def \
+	  --scratch $(ECO_BUILD)/route/$(DESIGN).def --nets $(ECO_BUILD)/route/routed_nets.txt --out $(ECO_BUILD)/eco/$(DESIGN).def \
 	  && BUILD=$(ECO_BUILD) $(PNR_RUN) flow/eco_finish.tcl \
 	  && BUILD=$(ECO_BUILD) EXTRACT_STAGE=eco $(EXTRACT_RUN) flow/extract.tcl \
 	  && python3 flow/spef_corners.py $(ECO_BUILD)/eco/$(DESIGN).spef --scale $(EXTRACTION_SCALE) \
@@ -364,7 +379,7 @@ wbe-eco-final: wbe-eco-route
 wbe-eco-masks: wbe-eco-final
 	mkdir -p $(ECO_BUILD)/reports
 	$(PYTHON_EXE) flow/mask_compare.py --before $(BUILD)/final/$(DESIGN).gds --after $(ECO_BUILD)/final/$(DESIGN).gds \
-	  --map $(LAYER_MAP) --out $(ECO_BUILD)/reports/masks.txt
+	  --map $(LAYER_MAP) --threads $(TOOL_THREADS) --out $(ECO_BUILD)/reports/masks.txt
 
 wbe-eco-views: wbe-eco-final
 	$(STAMP) $(ECO_BUILD)/views/stamp --log $(ECO_BUILD)/views/views.log \
@@ -416,9 +431,13 @@ wbe-eco-netlist-checks: wbe-eco-route wbe-eco-synth
 	$(MAKE) scan-sim NETLIST=$(ECO_NETLIST) SCAN_CHAIN_LIST=$(BUILD)/place/scan_chains.tsv NETVER=$(ECO_BUILD)/netver \
 	  || status=1; \
 	$(MAKE) xcheck NETLIST=$(ECO_NETLIST) NETVER=$(ECO_BUILD)/netver || status=1; \
-	$(MAKE) eqcheck BUILD=$(ECO_BUILD) NETLIST=$(ECO_NETLIST) RTL_FILES="$(ECO_RTL_FILES)" EQUIV_THREADS=12 \
-	  EQUIV_WALL_S=5400 || status=1; \
+	$(MAKE) wbe-eco-equivalence || status=1; \
 	exit $$status
+
+.PHONY: wbe-eco-equivalence
+wbe-eco-equivalence: wbe-eco-route wbe-eco-synth
+	$(MAKE) eqcheck BUILD=$(ECO_BUILD) NETLIST=$(ECO_NETLIST) RTL_FILES="$(ECO_RTL_FILES)" EQUIV_THREADS=12 \
+	  EQUIV_WALL_S=5400
 
 wbe-eco-signoff: wbe-eco-layout
 	status=0; \
