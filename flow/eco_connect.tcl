@@ -28,8 +28,13 @@ set handle [open $::env(ECO_TAPS)]
 gets $handle
 while {[gets $handle line] >= 0} {
   lassign [split $line \t] query name polarity
-  set tap($query) [find_net $name]
-  set tap_polarity($query) $polarity
+  if {![info exists tap($query)]} {
+    set tap($query) [find_net $name]
+    set tap_polarity($query) $polarity
+  }
+  if {$polarity eq "true"} {
+    lappend candidates($query) [find_net $name]
+  }
 }
 close $handle
 foreach query {store accept low_half_page word_one irq_enable_select frame_start} {
@@ -46,6 +51,41 @@ proc register_of {net_name} {
     }
   }
   error "eco connect: no register drives $net_name"
+}
+
+# Of the nets that compute a tap, the one whose driver is nearest the group in use, with a load to spare
+proc loads_of {net} {
+  set count 0
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      incr count
+    }
+  }
+  return [expr {$count + [llength [$net getBTerms]]}]
+}
+
+proc tap_near {query} {
+  lassign $::group_place($::current_group) group_x group_y
+  set best ""
+  foreach net $::candidates($query) {
+    if {[loads_of $net] >= $::env(ECO_MAX_FANOUT)} {
+      continue
+    }
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        lassign [$term getAvgXY] found x y
+        set distance [expr {hypot($x / double($::unit) - $group_x, $y / double($::unit) - $group_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco connect: every net that computes $query is at its fanout limit"
+  }
+  return $best
 }
 
 set irq_register [register_of u_regs.irq]
@@ -81,6 +121,7 @@ while {[gets $handle line] >= 0} {
   lassign [split $line \t] group x y domain flop
   if {$domain eq "clk_core"} {
     lappend groups [list [expr {hypot($x - $centre_x, $y - $centre_y)}] $group]
+    set group_place($group) [list $x $y]
   }
 }
 close $handle
@@ -116,8 +157,32 @@ proc spare_is_free {inst group} {
 }
 
 set used_groups {}
-proc take_spare {master_name} {
+# Each part of the change is built in one group, the free one nearest the register that it serves, so that its
+# own nets stay inside the group
+proc use_group {register} {
+  lassign [$register getLocation] x y
+  set best ""
   foreach group $::groups {
+    if {$group in $::used_groups} {
+      continue
+    }
+    lassign $::group_place($group) group_x group_y
+    set distance [expr {hypot($group_x - $x / double($::unit), $group_y - $y / double($::unit))}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $group
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco connect: no free spare group left"
+  }
+  lappend ::used_groups $best
+  set ::current_group $best
+  return $best
+}
+
+proc take_spare {master_name} {
+  foreach group [list $::current_group] {
     foreach inst $::members($group) {
       if {[[$inst getMaster] getName] ne $master_name} {
         continue
@@ -126,9 +191,6 @@ proc take_spare {master_name} {
         continue
       }
       set ::taken([$inst getName]) 1
-      if {$group ni $::used_groups} {
-        lappend ::used_groups $group
-      }
       return $inst
     }
   }
@@ -139,10 +201,13 @@ proc take_spare {master_name} {
 # Each pin leaves its tie or old net for the net named; the nets on either side are routed again
 set changed {}
 set connections {}
+set opened {}
 proc join_pin {inst pin net role} {
   set term [$inst findITerm $pin]
   set old [$term getNet]
-  if {$old ne "NULL"} {
+  if {$old eq "NULL"} {
+    lappend ::opened [list [$inst getName] $pin]
+  } else {
     if {$old eq $net} {
       return
     }
@@ -179,25 +244,49 @@ proc gate {master pins output role} {
   return $net
 }
 
-# FLAG AND ENABLE REGISTERS
-# Spare flops keep their clock, scan input and scan enable; data and reset leave the ties
+# READ DATA BIT 9
+# STATUS and IRQ_ENABLE reads of the low page load their bit on an accepted read. Both registers read 0 on bit 9
+# in release 1.1, so the term joins the old D. The read path is the longest, so its group is chosen first.
+set read_group [use_group $data_register]
+set flag_group [use_group $error_register]
 set flag_register [take_spare sg13g2_sdfrbpq_1]
+set enable_group [use_group $irq_register]
 set enable_register_new [take_spare sg13g2_sdfrbpq_1]
 set flag [[$flag_register findITerm Q] getNet]
 set enable [[$enable_register_new findITerm Q] getNet]
+
+set current_group $read_group
+set status_select_n [gate sg13g2_nand2_1 [list A [tap_near low_half_page] B [tap_near word_one]] read_status_select_n \
+  "read data 9"]
+set flag_n [gate sg13g2_inv_1 [list A $flag] read_flag_n "read data 9"]
+set status_bit [gate sg13g2_nor2_1 [list A $status_select_n B $flag_n] read_status_bit "read data 9"]
+# Enable term and status term in one AND-OR-invert
+set read_bit_n [gate sg13g2_a21oi_1 [list A1 [tap_near irq_enable_select] A2 $enable B1 $status_bit] read_bit_n \
+  "read data 9"]
+set write_n [gate sg13g2_inv_1 [list A $write] read_write_n "read data 9"]
+set read_accept_n [gate sg13g2_nand2_1 [list A [tap_near accept] B $write_n] read_accept_n "read data 9"]
+set read_term [gate sg13g2_nor2_1 [list A $read_bit_n B $read_accept_n] read_term "read data 9"]
+# The old D selects itself when high, so the mux is an OR
+set data_next [gate sg13g2_mux2_1 [list A0 $read_term A1 $data_next_old S $data_next_old] data_next "read data 9"]
+join_pin $data_register D $data_next "read data 9"
+
+# FLAG AND ENABLE REGISTERS
+# Spare flops keep their clock, scan input and scan enable; data and reset leave the ties
 join_pin $flag_register RESET_B $reset_net "frame flag reset"
 join_pin $enable_register_new RESET_B $reset_net "frame enable reset"
 
 # STATUS.frame: set by a frame start, which wins over a clearing write of bit 9
-set status_select_n [gate sg13g2_nand2_1 [list A $tap(low_half_page) B $tap(word_one)] status_select_n "STATUS select"]
-set store_bit_n [gate sg13g2_nand2_1 [list A $tap(store) B $write_data] store_bit_n "STATUS clear"]
+set current_group $flag_group
+set status_select_n [gate sg13g2_nand2_1 [list A [tap_near low_half_page] B [tap_near word_one]] status_select_n "STATUS clear"]
+set store_bit_n [gate sg13g2_nand2_1 [list A [tap_near store] B $write_data] store_bit_n "STATUS clear"]
 set clear [gate sg13g2_nor2_1 [list A $status_select_n B $store_bit_n] clear "STATUS clear"]
 set clear_n [gate sg13g2_inv_1 [list A $clear] clear_n "STATUS clear"]
-set flag_next_n [gate sg13g2_a21oi_1 [list A1 $flag A2 $clear_n B1 $tap(frame_start)] flag_next_n "frame flag"]
+set flag_next_n [gate sg13g2_a21oi_1 [list A1 $flag A2 $clear_n B1 [tap_near frame_start]] flag_next_n "frame flag"]
 set flag_next [gate sg13g2_inv_1 [list A $flag_next_n] flag_next "frame flag"]
 join_pin $flag_register D $flag_next "frame flag"
 
 # IRQ_ENABLE.frame: loaded with bit 9 by the register's write strobe
+set current_group $enable_group
 if {$tap_polarity(irq_enable_write) eq "inverted"} {
   set mux_pins [list A0 $write_data A1 $enable S $tap(irq_enable_write)]
 } else {
@@ -210,18 +299,6 @@ join_pin $enable_register_new D $enable_next "frame enable"
 set irq_next_n [gate sg13g2_a21oi_1 [list A1 $flag A2 $enable B1 $irq_next_old] irq_next_n "interrupt level"]
 set irq_next [gate sg13g2_inv_1 [list A $irq_next_n] irq_next "interrupt level"]
 join_pin $irq_register D $irq_next "interrupt level"
-
-# Read data bit 9: STATUS and IRQ_ENABLE reads of the low page load their bit on an accepted read. Both
-# registers read 0 on bit 9 in release 1.1, so the term joins the old D.
-set status_select [gate sg13g2_inv_1 [list A $status_select_n] status_select "read data 9"]
-set read_flag_n [gate sg13g2_nand2_1 [list A $status_select B $flag] read_flag_n "read data 9"]
-set read_enable_n [gate sg13g2_nand2_1 [list A $tap(irq_enable_select) B $enable] read_enable_n "read data 9"]
-set read_bit [gate sg13g2_nand2_1 [list A $read_flag_n B $read_enable_n] read_bit "read data 9"]
-set read_load_n [gate sg13g2_nand2_1 [list A $read_bit B $tap(accept)] read_load_n "read data 9"]
-set read_term [gate sg13g2_nor2_1 [list A $read_load_n B $write] read_term "read data 9"]
-set data_next_n [gate sg13g2_nor2_1 [list A $data_next_old B $read_term] data_next_n "read data 9"]
-set data_next [gate sg13g2_inv_1 [list A $data_next_n] data_next "read data 9"]
-join_pin $data_register D $data_next "read data 9"
 
 if {[llength $used_groups] > $::env(ECO_SPARE_GROUPS_MAX)} {
   error "eco connect: [llength $used_groups] spare groups used, at most $::env(ECO_SPARE_GROUPS_MAX) allowed"
@@ -244,7 +321,10 @@ foreach register $endpoints {
     error "eco connect: no hold path to [$register getName]/D"
   }
   set slack [get_property [lindex $paths 0] slack]
-  puts [format "eco connect: hold slack %.3f ns at %s/D" $slack [$register getName]]
+  set setup_paths [find_timing_paths -to [get_pins -of_objects [get_cells [$register getName]] -filter "name == D"] \
+    -path_delay max -scenes $scenes -sort_by_slack]
+  puts [format "eco connect: hold slack %.3f ns, setup slack %.3f ns at %s/D" $slack \
+    [get_property [lindex $setup_paths 0] slack] [$register getName]]
   if {$slack < $::env(ECO_HOLD_MARGIN)} {
     set term [$register findITerm D]
     set net [$term getNet]
@@ -257,6 +337,12 @@ foreach register $endpoints {
 # Every net whose pins changed loses its wiring and is routed again on its own
 set changed [lsort -unique $changed]
 foreach name $changed {
+  set loads [loads_of [$block findNet $name]]
+  if {$loads > $::env(ECO_MAX_FANOUT)} {
+    error "eco connect: $name drives $loads loads, over the limit of $::env(ECO_MAX_FANOUT)"
+  }
+}
+foreach name $changed {
   set net [$block findNet $name]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -266,6 +352,12 @@ foreach name $changed {
 
 set handle [open $build/nets.txt w]
 puts $handle [join $changed \n]
+close $handle
+# Pins that were open, which the router may find covered by held wiring
+set handle [open $build/pins.txt w]
+foreach pin $opened {
+  puts $handle [join $pin]
+}
 close $handle
 set handle [open $build/connections.tsv w]
 puts $handle "instance\tcell\tpin\tnet\trole"

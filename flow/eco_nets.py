@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Find the nets of a netlist that compute given functions of given register outputs."""
+"""Find the nets of a netlist that compute given functions of given register outputs, best first."""
 import argparse
 import json
 import re
@@ -156,8 +156,8 @@ def main():
             print(f"eco_nets: no net computes {query['name']} = {query['function']}")
             failed = True
             continue
-        polarity, net = matches[0]
-        results.append((query["name"], net, polarity, drivers[net][0], len(loads.get(net, [])), len(matches)))
+        for polarity, net in matches:
+            results.append((query["name"], net, polarity, drivers[net][0], len(loads.get(net, [])), len(matches)))
 
     with open(args.out, "w") as handle:
         handle.write("query\tnet\tpolarity\tdriver\tfanout\tmatches\n")
