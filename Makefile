@@ -282,8 +282,15 @@ congestion-map: $(CONGESTION_STAGE)
 PYTHON_EXE ?= python3
 KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 
-.PHONY: full-drc
+.PHONY: full-drc wbe-eco-full-drc
+wbe-eco-full-drc: wbe-eco-final
+	$(MAKE) full-drc-run BUILD=$(ECO_BUILD)
+
 full-drc: final
+	$(MAKE) full-drc-run
+
+.PHONY: full-drc-run
+full-drc-run:
 	rm -rf $(BUILD)/drc && mkdir -p $(BUILD)/drc
 	$(PYTHON_EXE) $(KIT_DRC) --path=$(abspath $(BUILD)/final/$(DESIGN).gds) --topcell=$(DESIGN) \
 	  --run_dir=$(abspath $(BUILD)/drc) --mp=$(TOOL_THREADS) > $(BUILD)/drc/drc.log 2>&1; status=$$?; \

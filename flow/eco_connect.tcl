@@ -92,8 +92,9 @@ set irq_register [register_of u_regs.irq]
 set enable_register [register_of u_regs.irq_enable]
 set error_register [register_of u_regs.axi_error_flag]
 set data_register [register_of {u_regs.rsp_rdata[9]}]
-set write_data [find_net {u_apb.req_wdata[9]}]
-set write [find_net u_apb.req_write]
+# A register's own output is a tap too, beside the buffered copies that compute it
+lappend candidates(write_data) [find_net {u_apb.req_wdata[9]}]
+lappend candidates(write) [find_net u_apb.req_write]
 set irq_next_old [[$irq_register findITerm D] getNet]
 set data_next_old [[$data_register findITerm D] getNet]
 
@@ -263,7 +264,7 @@ set status_bit [gate sg13g2_nor2_1 [list A $status_select_n B $flag_n] read_stat
 # Enable term and status term in one AND-OR-invert
 set read_bit_n [gate sg13g2_a21oi_1 [list A1 [tap_near irq_enable_select] A2 $enable B1 $status_bit] read_bit_n \
   "read data 9"]
-set write_n [gate sg13g2_inv_1 [list A $write] read_write_n "read data 9"]
+set write_n [gate sg13g2_inv_1 [list A [tap_near write]] read_write_n "read data 9"]
 set read_accept_n [gate sg13g2_nand2_1 [list A [tap_near accept] B $write_n] read_accept_n "read data 9"]
 set read_term [gate sg13g2_nor2_1 [list A $read_bit_n B $read_accept_n] read_term "read data 9"]
 # The old D selects itself when high, so the mux is an OR
@@ -278,7 +279,7 @@ join_pin $enable_register_new RESET_B $reset_net "frame enable reset"
 # STATUS.frame: set by a frame start, which wins over a clearing write of bit 9
 set current_group $flag_group
 set status_select_n [gate sg13g2_nand2_1 [list A [tap_near low_half_page] B [tap_near word_one]] status_select_n "STATUS clear"]
-set store_bit_n [gate sg13g2_nand2_1 [list A [tap_near store] B $write_data] store_bit_n "STATUS clear"]
+set store_bit_n [gate sg13g2_nand2_1 [list A [tap_near store] B [tap_near write_data]] store_bit_n "STATUS clear"]
 set clear [gate sg13g2_nor2_1 [list A $status_select_n B $store_bit_n] clear "STATUS clear"]
 set clear_n [gate sg13g2_inv_1 [list A $clear] clear_n "STATUS clear"]
 set flag_next_n [gate sg13g2_a21oi_1 [list A1 $flag A2 $clear_n B1 [tap_near frame_start]] flag_next_n "frame flag"]
@@ -288,9 +289,9 @@ join_pin $flag_register D $flag_next "frame flag"
 # IRQ_ENABLE.frame: loaded with bit 9 by the register's write strobe
 set current_group $enable_group
 if {$tap_polarity(irq_enable_write) eq "inverted"} {
-  set mux_pins [list A0 $write_data A1 $enable S $tap(irq_enable_write)]
+  set mux_pins [list A0 [tap_near write_data] A1 $enable S $tap(irq_enable_write)]
 } else {
-  set mux_pins [list A0 $enable A1 $write_data S $tap(irq_enable_write)]
+  set mux_pins [list A0 $enable A1 [tap_near write_data] S $tap(irq_enable_write)]
 }
 set enable_next [gate sg13g2_mux2_1 $mux_pins enable_next "frame enable"]
 join_pin $enable_register_new D $enable_next "frame enable"
