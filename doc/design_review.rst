@@ -13,6 +13,8 @@ revised cache, fills and grid layout. Release 1.1 (a revision inside release
 N1 to N4 for its RTL changes and S1 to S8 from a round on its plan and its
 first layouts. N1 to N4 are the cases behind the RTL
 changes of release 1.1, each shown on release 1.0's layout or checks.
+Release 1.2 (a frame interrupt built as a metal-only change of release 1.1)
+added T1 to T5 from a round on its plan, and T6 for the change itself.
 
 Severity is high where the case breaks the function, a limit or sign-off, and
 medium where it breaks a budget or an estimate that later work would have
@@ -347,6 +349,69 @@ found. Runs named in the last column are runs of the testbench described in
        the pin in front of it.
      - ``make check-views``: the comparison of port capacitances with
        release 1.0's
+   * - T1
+     - Mapping the resynthesized cones onto spare cells: read-data bit 9
+       alone has about 40 inputs (a 16-way select, a 13-bit address decode,
+       the handshake and the curve terms), about 10 to 15 spare groups up to
+       three pitches away and over 100 nets, with gate and net names unlike
+       release 1.1's netlist.
+     - high
+     - Only the increment is built, on release-1.1 nets that
+       ``flow/eco_nets.py`` finds by their function of named registers
+       (``eco/frame_irq_taps.json``): the frame flag, the enable bit, the
+       interrupt register's D and read-data bit 9, within six groups. It
+       took 19 spare cells of 3 groups.
+     - the connection list; equivalence of the changed netlist with the
+       patched RTL (``make wbe-eco-equivalence``) and the sign-off's
+       ``equiv`` against the patched RTL's synthesis
+   * - T2
+     - The kit's ECO route reruns the router's first passes and moves
+       neighbours and clock trunks. The change's nets cross the south band
+       and the bank channels, so "other wires held", 100 rerouted nets and
+       10 ps could not hold, and antenna repair adds diodes, which breaks
+       ``base_layers``.
+     - high
+     - The changed nets are routed in a scratch session from the DEF with
+       every other net held as special wiring, and their wiring is spliced
+       back (``flow/eco_route.tcl``, ``flow/eco_splice.py``). Antennas are
+       mended by layer changes only.
+     - the frozen check (``base_layers``), the goal on ``nets_rerouted``,
+       the antenna check, and the slack goals against r24
+   * - T3
+     - A configuration named ``wbe_eco`` must include a limits file of its
+       own name, and with only ``wbe.limits.toml`` the lock check fails.
+     - medium
+     - ``signoff/wbe_eco.limits.toml`` holds the same limits as ``wbe``'s,
+       and the change's own targets are goals in ``signoff/wbe_eco.toml``.
+     - the lock check in CI
+   * - T4
+     - The bench writes all ones to IRQ_ENABLE and expects 0x100 under a
+       full mask. With bit 9 read-write it reads 0x300, and the APB run
+       fails on the patched RTL and both netlists (seen on the patched RTL:
+       ``IRQ_ENABLE: 0008 reads 00000300, expected 00000100``).
+     - medium
+     - The change's bench is a patch, ``eco/frame_irq_bench.patch``, written
+       apart from the RTL patch. It widens the mask and adds the frame bit's
+       cases. The bench in ``tb/`` is unchanged and passes on release 1.1.
+     - the bench and gate-level runs of ``wbe_eco``
+   * - T5
+     - The frozen start is release 1.1 as make rebuilds it, so a tool update
+       or a changed input gives another placement, and the change would pass
+       ``base_layers`` against a layout that is no longer release 1.1.
+     - medium
+     - The digests of r24's final DEF and of its GDS's geometry stand in
+       ``eco/release_1_1.md5``, and the change stops when the rebuild
+       differs.
+     - ``make wbe-eco-start`` (``flow/gds_digest.py``)
+   * - T6
+     - The change itself: software that swaps buffers polls FRAME_COUNT,
+       holding the APB for up to 24 PCLK cycles a poll.
+     - medium
+     - ``STATUS.frame`` and ``IRQ_ENABLE.frame`` join the core's interrupt
+       level at its register's D input, so the crossing and the constraints
+       are unchanged. Built as a metal-only change of release 1.1.
+     - the patched bench's frame cases on the RTL and the changed netlist,
+       mutants of the patched RTL, and the sign-off of ``wbe_eco``
 
 The first round also recomputed these figures and found them consistent with
 the plan, the macro areas (1.018 mm2), the SRAM read access (6.45, 5.22, 6.31

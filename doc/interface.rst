@@ -136,18 +136,23 @@ STATUS             [0] busy     RO      0            High while any footprint, f
                                                      in flight.
 STATUS             [8]          W1C     0            Set by a beat with an error response.
                    axi_error                         Writing 1 clears it.
+STATUS             [9] frame    W1C     0            Set in the core cycle in which a frame
+                                                     starts, the cycle in which FRAME_COUNT
+                                                     advances. Writing 1 clears it. Release 1.2.
 IRQ_ENABLE         [8]          RW      0            Lets ``STATUS.axi_error`` drive ``irq``.
                    axi_error
+IRQ_ENABLE         [9] frame    RW      0            Lets ``STATUS.frame`` drive ``irq``.
+                                                     Release 1.2.
 FRAME_SIZE         [10:0] W     RW      1024         Frame width, a multiple of 16 from 16 to
-                                                     1024. Taken at each frame start.
+                                                     1024. Written only while stopped.
 FRAME_SIZE         [25:16] H    RW      768          Frame height, a multiple of 16 from 16 to
-                                                     1008. Taken at each frame start.
-GRID_BASE          [31:10]      RW      0            Grid base address, 1 KB aligned. Taken at
-                                                     each frame start.
+                                                     1008. Written only while stopped.
+GRID_BASE          [31:10]      RW      0            Grid base address, 1 KB aligned. Used by
+                                                     every later grid-row read.
 FACE_SIZE          [3:0] n      RW      9            Faces are ``2^n`` texels square, n from 3
-                                                     to 9. Taken at each frame start.
+                                                     to 9. Written only while stopped.
 FACE_BASE0-5       [31:8]       RW      0            Base address of each face, 256-byte
-                                                     aligned. Taken at each frame start.
+                                                     aligned. Used by every later tile fill.
 BAND_CYCLES        [23:0]       RO      0            Band figure of the last completed band, as
                                                      defined in the specification's Throughput
                                                      budgets.
@@ -205,11 +210,18 @@ resynchronisation.
 Interrupt
 ~~~~~~~~~
 
-``irq`` is high while ``STATUS.axi_error`` with ``IRQ_ENABLE.axi_error``, or
-``VID_STATUS.underflow`` with ``VID_IRQ_ENABLE.underflow``, is set. It is
-brought into PCLK through a synchronizer, so it follows a change of either
-term up to three PCLK cycles and the crossing bound later. It is low during
+``irq`` is high while ``STATUS.axi_error`` with ``IRQ_ENABLE.axi_error``,
+``STATUS.frame`` with ``IRQ_ENABLE.frame`` (release 1.2), or
+``VID_STATUS.underflow`` with ``VID_IRQ_ENABLE.underflow``, is set. The two
+core-domain terms are combined in one core register, one core cycle after
+the bits change. That level and the pixel-domain one are each brought into
+PCLK through a synchronizer, so ``irq`` follows a change of any term up to
+three PCLK cycles and the crossing bound later. It is low during
 ``PRESETn``.
+
+In release 1.1 bit 9 of STATUS and IRQ_ENABLE reads 0, and a write to it
+has no effect, so software that finds bit 9 of IRQ_ENABLE still 0 after
+writing 1 polls FRAME_COUNT instead.
 
 Video output
 ------------
@@ -250,22 +262,34 @@ Frames and configuration
 ------------------------
 
 A frame starts in the core cycle in which the core takes a frame token while
-``CTRL.enable`` is set. At that cycle the core abandons any frame in progress,
-increments FRAME_COUNT and takes FRAME_SIZE, GRID_BASE, FACE_SIZE and
-FACE_BASE0-5 for the whole new frame. It then waits for outstanding fills,
-clears every valid bit in the tile cache, reads the first grid rows and makes
-its first probe.
+``CTRL.enable`` is set. At that cycle the core abandons any frame in progress
+and increments FRAME_COUNT. It then waits for outstanding fills, clears every
+valid bit in the tile cache, reads the first grid rows and makes its first
+probe.
 
-Because the cache is cleared at every frame start, texels and base addresses
-may change between frames:
+The configuration registers are not held per frame. The engine reads them as
+they stand:
 
-- A write to FRAME_SIZE, GRID_BASE, FACE_SIZE or FACE_BASE takes effect at the
-  next frame start.
+- FRAME_SIZE and FACE_SIZE set the walk and the texel addressing of every
+  cycle, so they are written only while ``CTRL.enable`` is clear and
+  ``STATUS.busy`` reads 0. A change while running gives a malformed frame.
+- GRID_BASE is read at every grid-row request, and FACE_BASE0-5 at every tile
+  fill. A write takes effect at the next such request, so the frame in
+  progress can take its later rows or tiles from the new base. The cache is
+  cleared at every frame start, so the next frame uses the new base
+  throughout.
 - Texel and grid data in memory may change once the engine no longer reads
   them. With two buffers, software writes the new base and may reuse the old
-  buffer once FRAME_COUNT has advanced twice after that write, because the
-  first advance starts the frame that takes the new base and the old frame's
-  last fills finish before that frame's first probe.
+  buffer once FRAME_COUNT has advanced twice after that write. No request to
+  the old buffer is issued after the write, and the fills in flight at the
+  first advance finish before that frame's first probe.
+- From release 1.2 the swap needs no polling. Software writes the new base,
+  then clears ``STATUS.frame`` (writes 1 to bit 9) with
+  ``IRQ_ENABLE.frame`` set, and waits for two frame interrupts, clearing
+  ``STATUS.frame`` after the first. A frame start that falls between the base
+  write and the clear is lost to the count, which can only delay the reuse
+  by one frame, never advance it, because the bit is cleared after the base
+  is written.
 - Texels or grid nodes changed in place while a frame reads them give a frame
   that mixes old and new data. The next frame uses the new data throughout.
 - The colour matrices take effect at once (see below), and the curves can be
@@ -293,6 +317,12 @@ Resets section. At the ports this is seen as follows:
   accesses and ``pix_rst_n``.
 - A curve write cut by ``core_rst_n`` leaves that entry undefined, while the
   registers are reset anyway. Software rewrites the entry.
+- ``core_rst_n`` clears ``STATUS.frame`` and ``IRQ_ENABLE.frame`` with the
+  other core registers, and the core's interrupt level falls with them, so
+  ``irq`` falls within the crossing's latency unless the pixel term holds it.
+  ``pix_rst_n`` and ``PRESETn`` leave both bits as they are. A core-domain
+  access in the first cycles after ``core_rst_n`` ends is answered as the
+  bullet above gives, and then reads both bits as 0.
 - After ``core_rst_n`` the pixel side shows black and resynchronises, and the
   core starts no frame until ``CTRL.enable`` is set and a token arrives.
 - After ``pix_rst_n`` the display is off and the core waits for the next
@@ -321,8 +351,10 @@ follows, or the order is free as stated.
      - ``PSLVERR`` and no effect. To write curves, software clears
        ``CTRL.enable`` and waits for ``STATUS.busy`` to read 0.
    * - Register write in the cycle of a frame start
-     - The frame takes the value from before the write, and the write
-       takes effect at the following frame start.
+     - The write is taken at the end of that cycle. A clear of
+       ``CTRL.enable`` in that cycle still starts the frame, which FRAME_COUNT
+       and ``STATUS.frame`` count, and abandons it in the next cycle. A base
+       written in that cycle is used by the new frame's first requests.
    * - COLOR write while running
      - Each pixel uses, for each entry, either its old or its new value,
        depending on whether the write lands before that pixel's matrix
@@ -333,8 +365,14 @@ follows, or the order is free as stated.
      - The frame is abandoned as at a new frame token. The display then
        underflows and resynchronises.
    * - W1C write racing a new event (``STATUS.axi_error``,
-       ``VID_STATUS.underflow``)
-     - The event wins and the bit stays set, and so does ``irq``.
+       ``STATUS.frame``, ``VID_STATUS.underflow``)
+     - The event wins and the bit stays set, and so does ``irq``. For
+       ``STATUS.frame`` the event is a frame start in the core cycle in
+       which the write is taken.
+   * - Read of ``STATUS`` while ``STATUS.frame`` is set
+     - The read returns the bit as it was in the core cycle in which the
+       request was taken, 0 or 1. A frame start after that cycle is seen by
+       the next read.
    * - Clearing write racing an update (FILL_COUNT, BAND_CYCLES_MAX,
        FIFO_LOW_WATER)
      - The order is free. The register holds the cleared value, or the

@@ -404,8 +404,8 @@ Core domain
 address        name             type  reset        fields
 =============  ===============  ====  ===========  =========================================
 0x0000         CTRL             RW    0            [0] enable
-0x0004         STATUS           RO    0            [0] busy, [8] axi_error (write 1 to clear)
-0x0008         IRQ_ENABLE       RW    0            [8] axi_error
+0x0004         STATUS           RO    0            [0] busy, [8] axi_error, [9] frame (write 1 to clear)
+0x0008         IRQ_ENABLE       RW    0            [8] axi_error, [9] frame
 0x000C         FRAME_SIZE       RW    0x0300_0400  [10:0] width W, [25:16] height H (multiples of 16)
 0x0010         GRID_BASE        RW    0            [31:10] base, [9:0] read as 0
 0x0014         FACE_SIZE        RW    9            [3:0] n, faces are 2^n texels (3 to 9)
@@ -419,6 +419,8 @@ address        name             type  reset        fields
 0x1800-0x1FFC  CURVE_G          RW    none         as above
 0x2000-0x27FC  CURVE_B          RW    none         as above
 =============  ===============  ====  ===========  =========================================
+
+``STATUS.frame`` and ``IRQ_ENABLE.frame`` are added by release 1.2. In release 1.1 bit 9 of both reads 0.
 
 COLOR entry ``k`` of zone ``z``: ``k = 3 i + j`` (0 to 8) is ``M[z][i][j]``,
 ``k = 9 + i`` is ``OFF[z][i]``, bits [11:0] signed; ``k`` 12 to 15 is unmapped.
@@ -1270,6 +1272,72 @@ would grow before anything else, down to 60 groups (``SPARE_GROUPS_MIN``).
 A metal-only fix cuts a spare's tie wire, and wires its inputs and output to the nets of the fix on Metal1 to
 Metal5, with every cell left in place. It is signed off with the frozen check keeping ``base_layers``, ``pins``,
 ``pin_order`` and ``outline`` against the release-1.1 layout.
+
+Frame interrupt (release 1.2)
+-----------------------------
+
+Release 1.2 adds ``STATUS.frame`` and ``IRQ_ENABLE.frame`` (see the register
+map) as a metal-only change of release 1.1. Every cell keeps its master, place
+and orientation, and only wiring changes. The RTL change is the patch
+``eco/frame_irq_rtl.patch`` to ``wbe_regs``, applied by make to a copy:
+
+- ``frame_flag`` is set in the cycle of ``frame_start`` and cleared by a store
+  to STATUS with bit 9 set, the set winning. ``frame_start`` requires
+  ``cfg_enable`` and the first cycle of an enable write has ``cfg_enable``
+  clear, so the flag is set in exactly the cycles in which FRAME_COUNT
+  advances.
+- ``irq_enable_frame`` is loaded from bit 9 with ``irq_enable``.
+- The interrupt register's next value gains the term
+  ``frame_flag & irq_enable_frame``. The register, its crossing and the
+  constraints are those of release 1.1.
+- Read data bit 9 returns the two bits for STATUS and IRQ_ENABLE of the low
+  page and is unchanged elsewhere, the COLOR page included.
+
+No tool computes a functional patch, and the patched RTL's own cones would
+not fit the spares (the cone of one read-data bit has about 40 inputs). The
+layout therefore carries only the increment, built on release-1.1 nets:
+
+- ``flow/eco_nets.py`` finds the nets that compute each needed decode or
+  strobe as a function of named registers, by a bit-parallel truth table over
+  those registers (``eco/frame_irq_taps.json``): the core's accepted request
+  and store, the address decodes of the low page's lower half, of word 1 and
+  of IRQ_ENABLE, the inverted IRQ_ENABLE write strobe, and the frame start.
+  The STATUS write strobe exists in release 1.1 only merged with bit 8, so it
+  is decoded from the store and the two address decodes.
+- ``flow/eco_connect.tcl`` builds each part in one spare group, the free
+  clk_core group nearest the register that it serves, and takes each tapped
+  net from its copy nearest that group with a load to spare under the
+  Liberty fanout limit of 8.
+
+=================  ==========  ===================================================================
+part               group       spare cells and function
+=================  ==========  ===================================================================
+read data bit 9    spare_24    NAND2 (STATUS select), INV and NOR2 (flag read), A21OI (enable read
+                               and flag read), INV and NAND2 (read accept), NOR2 (read term), MUX2
+                               (old D or the term)
+STATUS.frame       spare_10    flop, NAND2 (STATUS select), NAND2 (store with bit 9), NOR2 and INV
+                               (clear), A21OI and INV (set wins)
+IRQ_ENABLE.frame   spare_9     flop, MUX2 (load bit 9 on the write strobe)
+interrupt level    spare_9     A21OI and INV (old D or flag and enable)
+=================  ==========  ===================================================================
+
+That is 19 spare cells of 3 groups, within the budget of six, and 57 pin
+connections (``build/wbe_eco/connect/connections.tsv``). The two flops keep
+their clock, scan input and scan enable, so the chains are those of release
+1.1. Their reset pins leave the tie for the reset net of ``u_regs.irq``, which
+then drives 8 pins. The dont_touch mark is cleared only on the cells used.
+Hold at the fast corner was above 0.25 ns on every new endpoint before
+routing, so no spare delay cell was needed.
+
+The changed nets are routed in a scratch session from the connected DEF, in
+which every other net is held as special wiring of the same shapes
+(``flow/eco_route.tcl``). Routing is tried on Metal2 and Metal3 first, and
+antennas are mended by layer changes only, since a diode is a new cell. An
+open spare output that the router cannot reach under held Metal1 or Metal2
+wiring frees the held nets over it, which are routed again too. The changed
+nets' wiring is then spliced into the connected DEF (``flow/eco_splice.py``),
+so every other net keeps release 1.1's wiring byte for byte. The result is
+proved equal to the patched RTL by the equivalence check.
 
 Area budget
 -----------

@@ -242,9 +242,9 @@ standard-cell area without macros.
    * - r24 release 1.1: r22 with spare cells, clock tree trials and port buffers at the pins
      - 88ea930
      - eco, GDS, views, full sign-off
-     - +0.159 flow, SETUP_SO sign-off
+     - +0.159 flow, +0.159 sign-off
      - 0
-     - HOLD_SO (fast)
+     - +0.041 (fast)
      - 1,315 edges
      - 0
      - 122,485 placed
