@@ -294,7 +294,8 @@ full-drc-run:
 	rm -rf $(BUILD)/drc && mkdir -p $(BUILD)/drc
 	$(PYTHON_EXE) $(KIT_DRC) --path=$(abspath $(BUILD)/final/$(DESIGN).gds) --topcell=$(DESIGN) \
 	  --run_dir=$(abspath $(BUILD)/drc) --mp=$(TOOL_THREADS) > $(BUILD)/drc/drc.log 2>&1; status=$$?; \
-	  grep -E "Violated rules|DRC Check|Total DRC Run time" $(BUILD)/drc/drc.log; exit $$status
+	  grep -E "Violated rules|DRC Check|Total DRC Run time" $(BUILD)/drc/drc.log; \
+	  python3 flow/drc_summary.py $(BUILD)/drc | tee $(BUILD)/drc/summary.txt; exit $$status
 
 # RELEASE 1.2: FRAME INTERRUPT AS A METAL-ONLY CHANGE
 # The change starts from release 1.1's routed layout as the stages above build it, held to the digests of run r24
@@ -411,8 +412,10 @@ report-scripts:
 view-checks:
 	$(CHECK_VIEWS)
 
+# The scan chains are release 1.1's, which the integration tables read from the change's folder too
 wbe-eco-reports: wbe-eco-route
-	mkdir -p $(ECO_BUILD)/reports
+	mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/place
+	cp $(BUILD)/place/scan_chains.tsv $(BUILD)/place/scan_flops.tsv $(ECO_BUILD)/place/
 	$(MAKE) report-scripts BUILD=$(ECO_BUILD)
 
 ECO_RELEASE_TABLES = $(ECO_BUILD)/reports/release_1_1

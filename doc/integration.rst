@@ -495,6 +495,52 @@ and 0.040 ns on hold (clk_core's inputs) where optimistic, both at the slow
 corner. Views written from one nominal extraction for every corner were up to
 0.59 ns optimistic on r12, and the check fails on them.
 
+Changes from release 1.1
+------------------------
+
+Release 1.2 is release 1.1's layout (run r24) with the frame interrupt built
+from its spare cells in the metal layers alone (*Sabine-WBE specification*,
+Frame interrupt). Every cell keeps its master, place and orientation, and the
+sign-off's frozen check holds the base layers, pins, pin order and outline to
+release 1.1's routed layout. ``make wbe-eco-check-views`` compares release
+1.2's views with release 1.1's, tabled from release 1.1's views at the same
+transition and load, and writes ``build/wbe_eco/reports/release_compare.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - what moved
+     - by how much
+     - why
+   * - registers
+     - STATUS[9] and IRQ_ENABLE[9]
+     - new read-write and write-1-to-clear bits
+     - The frame interrupt. Both read 0 in release 1.1.
+   * - ``irq``
+     - also raised by ``STATUS.frame`` with ``IRQ_ENABLE.frame``
+     - same crossing and latency
+     - The new term enters the core's interrupt register.
+   * - pins, outline, supply pins, LEF
+     - nothing
+     - none
+     - Metal-only change inside the core.
+   * - masks
+     - Metal2, Via1, Via2 and Metal3 carry the new wiring. Metal4, Via3,
+       Via4 and Metal5 lose the old wiring of six rerouted nets.
+     - see the run record
+     - Metal1 and every layer below it, TopMetal1 and the pins are
+       unchanged.
+   * - port arcs, port capacitances
+     - nothing over 0.1 ns or 1 fF at any corner
+     - none
+     - The change taps only register-to-register paths inside the core
+       domain, and no port's path or load.
+
+The comparison on run r25 found no pin or outline change, no arc added or
+removed, no capacitance change over 1 fF, and no arc that moved by more than
+0.1 ns at 0.05 ns transition and 20 fF load.
+
 Changes from release 1.0
 ------------------------
 

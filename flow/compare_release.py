@@ -165,7 +165,7 @@ def compare(options):
         old = [tuple(row.values()) for row in old_lef if row["item"] == item]
         new = [tuple(row.values()) for row in new_lef if row["item"] == item]
         if old != new:
-            pin_changes.append(f"LEF {item}: release 1.0 {' '.join(filter(None, old[0][1:])) if old else 'none'}, "
+            pin_changes.append(f"LEF {item}: reference {' '.join(filter(None, old[0][1:])) if old else 'none'}, "
                                f"now {' '.join(filter(None, new[0][1:])) if new else 'none'}")
     old_pins = {}
     new_pins = {}
@@ -181,10 +181,10 @@ def compare(options):
         elif old_pins[name] != new_pins[name]:
             gone = sorted(old_pins[name] - new_pins[name])
             added = sorted(new_pins[name] - old_pins[name])
-            pin_changes.append(f"LEF pin {name}: release 1.0 {'; '.join(' '.join(shape) for shape in gone)}, now "
+            pin_changes.append(f"LEF pin {name}: reference {'; '.join(' '.join(shape) for shape in gone)}, now "
                                f"{'; '.join(' '.join(shape) for shape in added)}")
     lef_outline = {row["item"]: row for row in new_lef if row["item"] in ("size", "origin")}
-    lines.append(f"LEF: {len(old_pins)} pins of release 1.0, {len(new_pins)} now, "
+    lines.append(f"LEF: {len(old_pins)} pins in the reference, {len(new_pins)} now, "
                  f"{sum(len(shapes) for shapes in new_pins.values())} rectangles; size "
                  f"{lef_outline['size']['x1']} x {lef_outline['size']['y1']} um at origin "
                  f"{lef_outline['origin']['x1']} {lef_outline['origin']['y1']}; "
@@ -209,7 +209,7 @@ def compare(options):
         for port in sorted(set(old_by_port) | set(new_by_port)):
             old, new = old_by_port.get(port), new_by_port.get(port)
             if old is None or new is None or old["direction"] != new["direction"]:
-                pin_changes.append(f"Liberty {corner} port {port}: release 1.0 "
+                pin_changes.append(f"Liberty {corner} port {port}: reference "
                                    f"{old['direction'] if old else 'none'}, now {new['direction'] if new else 'none'}")
                 continue
             for column in ("capacitance", "rise_capacitance", "fall_capacitance", "max_capacitance"):
@@ -233,7 +233,7 @@ def compare(options):
                     moves.append((corner, key[1], key[2], f"{key[3]} {key[4]}", figure, float(old[figure]),
                                   float(new[figure])))
         lines.append(f"Liberty {corner}: {len(new_by_port)} ports and {len(new_by_arc)} arcs now, "
-                     f"{len(old_by_port)} and {len(old_by_arc)} in release 1.0")
+                     f"{len(old_by_port)} and {len(old_by_arc)} in the reference")
 
     # REPORT
     lines.append("")
@@ -252,7 +252,7 @@ def compare(options):
                          f"{new - old:+8.3f}")
     lines.append("")
     lef = options.lef or os.path.join(options.views, f"{options.design}.lef")
-    lines.append(f"{lef} and the Liberty views in {options.views} against release 1.0's figures in "
+    lines.append(f"{lef} and the Liberty views in {options.views} against the reference figures in "
                  f"{options.reference}_*.csv. Arcs are read at {slew:g} ns transition and {load:g} pF load. A pin or "
                  f"outline change fails. Moved arcs are listed for the integration notes, with the reason to fill.")
     verdict = "FAIL" if pin_changes else "pass"
@@ -262,7 +262,7 @@ def compare(options):
         handle.write("\n".join(lines) + "\n")
     sys.stdout.write("\n".join(lines) + "\n")
     if pin_changes:
-        fail(f"{len(pin_changes)} pin or outline changes against release 1.0")
+        fail(f"{len(pin_changes)} pin or outline changes against the reference")
 
 
 def main():
