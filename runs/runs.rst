@@ -250,8 +250,20 @@ standard-cell area without macros.
      - 122,485 placed
      - 1.909
 
+   * - r25 release 1.2: frame interrupt from spare cells on r24, metal only
+     - eco/ patches on 45cd0b9
+     - change routed, GDS, views, full sign-off of ``wbe_eco``
+     - +0.159 flow, +0.159 sign-off
+     - 0
+     - +0.041 (fast)
+     - not run (43 nets routed alone)
+     - 0
+     - 122,485 placed, 19 spares used
+     - 1.909
+
 Records: ``r01_first_synthesis.rst``, ``r02_r03_placement.rst``,
 ``r04_r09_clock_tree_and_route.rst``, ``r10_utilization.rst``,
 ``r11_r12_memory_registers_and_eco.rst``, ``r13_signoff_parasitics.rst``,
 ``r13_clock_trees.rst``, ``r13_tie_cells.rst``, ``r14_r19_congestion.rst``,
-``r21_release.rst``, ``r23_spare_cells.rst``, ``r24_release_1_1.rst``.
+``r21_release.rst``, ``r23_spare_cells.rst``, ``r24_release_1_1.rst``,
+``r24_congestion.rst``, ``r25_release_1_2.rst``.
