@@ -251,7 +251,7 @@ standard-cell area without macros.
      - 1.909
 
    * - r25 release 1.2: frame interrupt from spare cells on r24, metal only
-     - eco/ patches on 45cd0b9
+     - 8fd6326 with the eco/ patches
      - change routed, GDS, views, full sign-off of ``wbe_eco``
      - +0.159 flow, +0.159 sign-off
      - 0
