@@ -490,9 +490,14 @@ writes its reports into ``build/reports/`` and fails on any difference below.
 
 .. include:: tables/liberty_check.rst
 
-On r21 the views are within 0.070 ns of sign-off on setup (the video outputs)
-and 0.040 ns on hold (clk_core's inputs) where optimistic, both at the slow
-corner. Views written from one nominal extraction for every corner were up to
+The check drives each port of the view as the sign-off drives it (its driving
+cell's transition, and the delay that the port's own load adds), because the
+sign-off's arrivals include that cell and the view, which starts at the pin,
+does not. On r25 the views are within 0.034 ns of sign-off on setup (the
+video outputs) and 0.026 ns on hold (clk_core's inputs) where optimistic,
+both at the slow corner. About 0.019 ns of the hold figure is the sign-off's
+timer counting the slow edge on the case-held select of clk_core's clock mux
+into the late clock arrivals. Views written from one nominal extraction for every corner were up to
 0.59 ns optimistic on r12, and the check fails on them.
 
 Changes from release 1.1
