@@ -153,7 +153,9 @@ mutants, all / control                   100% / 80%           100% / 85%
 router violations, DRC                   0, 0                 0, 0
 =======================================  ===================  ===================
 
-Every slack goal of ``signoff/wbe_eco.toml`` (r24's worst slack in each mode
+A second run with ``--release`` on the same layout ended SIGNOFF PASS with 31
+checks, the record's comparison among them. Every slack goal of
+``signoff/wbe_eco.toml`` (r24's worst slack in each mode
 and corner within 10 ps) passed, and so did the goals on cells and rerouted
 nets. The clock report and the hold table
 of ``make wbe-eco-reports`` equal r24's to the last digit but one PCLK mean
@@ -221,9 +223,6 @@ Not run or not met
 ------------------
 
 - Metal4, Via3, Via4 and Metal5 change (see Routing and masks).
-- The sign-off's ``--release`` run of ``wbe_eco`` had not finished. It had
-  passed 28 of the 28 checks that had run, with ``rtl``, the goals and the
-  record's comparison still running, when this record was written.
 - ``make signoff`` from a clean checkout was not run in one piece. The CI dry
   run on a clean clone rebuilt r24's and r25's DEF byte for byte, and
   ``wbe_eco``'s sign-off and scripts ran on that layout. The CI run took 41
