@@ -282,10 +282,7 @@ congestion-map: $(CONGESTION_STAGE)
 PYTHON_EXE ?= python3
 KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 
-.PHONY: full-drc wbe-eco-full-drc
-wbe-eco-full-drc: wbe-eco-final
-	$(MAKE) full-drc-run BUILD=$(ECO_BUILD)
-
+.PHONY: full-drc
 full-drc: final
 	$(MAKE) full-drc-run
 
@@ -296,168 +293,6 @@ full-drc-run:
 	  --run_dir=$(abspath $(BUILD)/drc) --mp=$(TOOL_THREADS) > $(BUILD)/drc/drc.log 2>&1; status=$$?; \
 	  grep -E "Violated rules|DRC Check|Total DRC Run time" $(BUILD)/drc/drc.log; \
 	  python3 flow/drc_summary.py $(BUILD)/drc | tee $(BUILD)/drc/summary.txt; exit $$status
-
-# RELEASE 1.2: FRAME INTERRUPT AS A METAL-ONLY CHANGE
-# The change starts from release 1.1's routed layout as the stages above build it, held to the digests of run r24
-# in eco/release_1_1.md5. The RTL and bench patches apply to a copy in ECO_BUILD, whose stages mirror the main
-# ones: synthesis of the patched RTL, spare-cell connections on the routed database, routing of the changed nets
-# alone, extraction, GDS and views. Nothing of release 1.1's build is written.
-ECO_BUILD = $(BUILD)/wbe_eco
-ECO_SOURCE = $(ECO_BUILD)/src
-ECO_DESIGN_JSON = $(ECO_SOURCE)/design.json
-ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-ECO_SIGNOFF_OUT ?= $(ECO_BUILD)/signoff/wbe_eco
-
-.PHONY: wbe-eco-src wbe-eco-synth wbe-eco-start wbe-eco-connect wbe-eco-route wbe-eco-final wbe-eco-views \
-        wbe-eco-bench wbe-eco-layout
-
-wbe-eco-src:
-	$(STAMP) $(ECO_BUILD)/src.stamp --log $(ECO_BUILD)/src.log \
-	  --inputs design.json $(RTL_FILES) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
-	  $(ECO_PATCHES) flow/eco_source.py \
-	  --env ECO_PATCHES \
-	  --outputs $(ECO_DESIGN_JSON) \
-	  -- python3 flow/eco_source.py --patches $(ECO_PATCHES) --out $(ECO_SOURCE)
-
-wbe-eco-bench: wbe-eco-src
-	$(MAKE) bench DESIGN_JSON=$(ECO_DESIGN_JSON) BENCH_DIR=$(ECO_BUILD)/bench
-
-wbe-eco-synth: wbe-eco-src
-	$(STAMP) $(ECO_BUILD)/synth/stamp --log $(ECO_BUILD)/synth/synth.log \
-	  --inputs $(ECO_RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_FILES) $(SLOW_LIBS) \
-	  --env DESIGN SLOW_LIBS SYNTH_DONT_USE TOOL_THREADS \
-	  --outputs $(ECO_BUILD)/synth/$(DESIGN).v \
-	  -- "BUILD=$(ECO_BUILD) RTL_FILES='$(ECO_RTL_FILES)' $(SYNTH_RUN)"
-
-# The start: release 1.1's final DEF and the GDS's geometry, without its write dates
-wbe-eco-start: final
-	python3 flow/gds_digest.py --check eco/release_1_1.md5 $(BUILD)/eco/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds
-
-# Spare cells joined to the nets that eco/frame_irq_taps.json finds by function
-ECO_TAPS = $(ECO_BUILD)/connect/taps.tsv
-
-wbe-eco-connect: wbe-eco-start
-	$(STAMP) $(ECO_BUILD)/connect/stamp --log $(ECO_BUILD)/connect/connect.log \
-	  --inputs $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).v $(call corner_spefs,eco) \
-	  $(BUILD)/place/spare_groups.tsv $(ECO_TAPS_QUERIES) flow/eco_nets.py flow/eco_connect.tcl \
-	  $(SCENE_FILES) $(PNR_TOOL_FILES) \
-	  --env DESIGN SLOW_LIBS TYP_LIBS FAST_LIBS MODES CORNERS ECO_SPARE_GROUPS_MAX ECO_HOLD_MARGIN ECO_MAX_FANOUT \
-	  --outputs $(ECO_TAPS) $(ECO_BUILD)/connect/$(DESIGN).def $(ECO_BUILD)/connect/nets.txt \
-	  $(ECO_BUILD)/connect/connections.tsv $(ECO_BUILD)/connect/$(DESIGN).v $(ECO_BUILD)/connect/dont_touch.txt \
-	  $(ECO_BUILD)/connect/pins.txt \
-	  -- "mkdir -p $(ECO_BUILD)/connect && python3 flow/eco_nets.py --netlist $(BUILD)/eco/$(DESIGN).v \
-	  --liberty $(firstword $(SLOW_LIBS)) --queries $(ECO_TAPS_QUERIES) --out $(ECO_TAPS) \
-	  && BUILD=$(ECO_BUILD) RELEASE_BUILD=$(BUILD) ECO_TAPS=$(ECO_TAPS) $(PNR_RUN) flow/eco_connect.tcl"
-
-# Only the changed nets are routed, in a session where every other net is held as special wiring, and their
-# wiring is spliced into the connected DEF. The result is extracted and reported like release 1.1's ECO stage.
-ECO_ROUTE_FILES = flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl $(EXTRACT_FILES) $(SCENE_FILES)
-
-wbe-eco-route: wbe-eco-connect
-	$(STAMP) $(ECO_BUILD)/eco/stamp --log $(ECO_BUILD)/eco/eco.log \
-	  --inputs $(ECO_BUILD)/connect/$(DESIGN).def $(ECO_BUILD)/connect/nets.txt $(ECO_BUILD)/connect/dont_touch.txt \
-	  $(ECO_BUILD)/connect/pins.txt $(call hooks,eco_route) \
-	  $(foreach stage,cts route eco,$(BUILD)/$(stage)/hold_cells.txt) \
-	  $(ECO_ROUTE_FILES) $(PNR_TOOL_FILES) \
-	  --env $(ROUTE_ENV) ECO_ROUTE_TOP_LAYERS ECO_ROUTE_ACCESS_MARGIN \
-	  --outputs $(ECO_BUILD)/eco/$(DESIGN).def $(ECO_BUILD)/eco/$(DESIGN).odb $(ECO_BUILD)/eco/$(DESIGN).v \
-	  $(ECO_BUILD)/eco/$(DESIGN).spef $(foreach corner,$(CORNERS),$(ECO_BUILD)/eco/$(DESIGN)_$(corner).spef) \
-	  -- "mkdir -p $(ECO_BUILD)/cts $(ECO_BUILD)/route $(ECO_BUILD)/eco \
-	  && $(foreach stage,cts route eco,cp $(BUILD)/$(stage)/hold_cells.txt $(ECO_BUILD)/$(stage)/ &&) \
-	  ECO_ROUTE_DEF=$(ECO_BUILD)/connect/$(DESIGN).def ECO_ROUTE_NETS=$(ECO_BUILD)/connect/nets.txt \
-	  ECO_ROUTE_OUT=$(ECO_BUILD)/route/$(DESIGN).def ECO_ROUTE_PINS=$(ECO_BUILD)/connect/pins.txt \
-	  $(PNR_RUN) flow/eco_route.tcl \
-	  && python3 flow/eco_splice.py --patched $(ECO_BUILD)/connect/$(DESIGN).def \
-	  --scratch $(ECO_BUILD)/route/$(DESIGN).def --nets $(ECO_BUILD)/route/routed_nets.txt --out $(ECO_BUILD)/eco/$(DESIGN).def \
-	  && BUILD=$(ECO_BUILD) $(PNR_RUN) flow/eco_finish.tcl \
-	  && BUILD=$(ECO_BUILD) EXTRACT_STAGE=eco $(EXTRACT_RUN) flow/extract.tcl \
-	  && python3 flow/spef_corners.py $(ECO_BUILD)/eco/$(DESIGN).spef --scale $(EXTRACTION_SCALE) \
-	  --out $(ECO_BUILD)/eco/$(DESIGN)_{corner}.spef && BUILD=$(ECO_BUILD) REPORT_STAGE=eco $(PNR_RUN) flow/stage_report.tcl"
-
-wbe-eco-final: wbe-eco-route
-	$(STAMP) $(ECO_BUILD)/final/stamp --log $(ECO_BUILD)/final/final.log \
-	  --inputs $(ECO_BUILD)/eco/$(DESIGN).def flow/gds_merge.py flow/picture.tcl \
-	  --env DESIGN TECH_LEF CELL_LEF MACRO_LEFS \
-	  --outputs $(ECO_BUILD)/final/$(DESIGN).gds $(ECO_BUILD)/final/$(DESIGN).png \
-	  -- "python3 flow/gds_merge.py --def $(ECO_BUILD)/eco/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEF) \
-	  $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) --map $(LAYER_MAP) --top $(DESIGN) --out $(ECO_BUILD)/final/$(DESIGN).gds \
-	  && BUILD=$(ECO_BUILD) PICTURE_STAGE=eco PICTURE_OUT=$(ECO_BUILD)/final/$(DESIGN).png $(PICTURE_RUN) flow/picture.tcl"
-
-# The masks that the change alters, against release 1.1's GDS
-wbe-eco-masks: wbe-eco-final
-	mkdir -p $(ECO_BUILD)/reports
-	$(PYTHON_EXE) flow/mask_compare.py --before $(BUILD)/final/$(DESIGN).gds --after $(ECO_BUILD)/final/$(DESIGN).gds \
-	  --map $(LAYER_MAP) --threads $(TOOL_THREADS) --out $(ECO_BUILD)/reports/masks.txt
-
-wbe-eco-views: wbe-eco-final
-	$(STAMP) $(ECO_BUILD)/views/stamp --log $(ECO_BUILD)/views/views.log \
-	  --inputs $(ECO_BUILD)/eco/$(DESIGN).odb $(foreach corner,$(CORNERS),$(ECO_BUILD)/eco/$(DESIGN)_$(corner).spef) \
-	  $(VIEW_FILES) $(PNR_TOOL_FILES) \
-	  --env DESIGN SLOW_LIBS TYP_LIBS FAST_LIBS MODES CORNERS FILL_CELLS \
-	  --outputs $(ECO_BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).v $(ECO_BUILD)/views/$(DESIGN)_power.v \
-	  $(foreach mode,$(MODES),$(ECO_BUILD)/views/$(DESIGN)_$(mode).sdc) \
-	  $(foreach corner,$(CORNERS),$(ECO_BUILD)/views/$(DESIGN)_$(corner).lib $(ECO_BUILD)/views/$(DESIGN)_$(corner).spef) \
-	  -- "export BUILD=$(ECO_BUILD) && $(VIEW_RUNS)"
-
-wbe-eco-layout: wbe-eco-synth wbe-eco-views wbe-eco-masks
-
-# The project's own checks on the changed layout, run by a make of their own with BUILD set to the change's
-# folder. The view comparison takes release 1.1's views, tabled at the same slew and load, as its reference.
-.PHONY: report-scripts view-checks wbe-eco-reports wbe-eco-check-views wbe-eco-ci-check wbe-eco-netlist-checks \
-        wbe-eco-signoff
-
-report-scripts:
-	$(REPORTS)
-
-view-checks:
-	$(CHECK_VIEWS)
-
-# The scan chains are release 1.1's, which the integration tables read from the change's folder too
-wbe-eco-reports: wbe-eco-route
-	mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/place
-	cp $(BUILD)/place/scan_chains.tsv $(BUILD)/place/scan_flops.tsv $(ECO_BUILD)/place/
-	$(MAKE) report-scripts BUILD=$(ECO_BUILD)
-
-ECO_RELEASE_TABLES = $(ECO_BUILD)/reports/release_1_1
-
-wbe-eco-check-views: wbe-eco-views views
-	mkdir -p $(ECO_BUILD)/reports
-	python3 flow/compare_release.py table --views $(BUILD)/views --design $(DESIGN) --corners $(CORNERS) \
-	  --slew $(VIEW_SLEW) --load $(VIEW_LOAD) --source "release 1.1 (layout run r24), built by make from this commit" \
-	  --out $(ECO_RELEASE_TABLES)
-	$(MAKE) view-checks BUILD=$(ECO_BUILD) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) RELEASE_TABLES=$(ECO_RELEASE_TABLES)
-
-wbe-eco-ci-check: wbe-eco-route
-	python3 flow/ci_check.py --design $(DESIGN) --stage $(ECO_BUILD)/eco \
-	  --logs $(ECO_BUILD)/connect/connect.log $(ECO_BUILD)/eco/eco.log \
-	  --drc $(ECO_BUILD)/route/drc.rpt --lef $(CELL_LEF) $(MACRO_LEFS) --orientations $(MACRO_ORIENTATIONS) \
-	  --modes $(MODES) --messages tools/messages.txt --pending signoff/pending
-
-# Scan shift through the unchanged chains, unknown control outputs after reset, and equivalence with the patched RTL
-ECO_NETLIST = $(ECO_BUILD)/eco/$(DESIGN).v
-
-wbe-eco-netlist-checks: wbe-eco-route wbe-eco-synth
-	status=0; \
-	$(MAKE) scan-sim NETLIST=$(ECO_NETLIST) SCAN_CHAIN_LIST=$(BUILD)/place/scan_chains.tsv NETVER=$(ECO_BUILD)/netver \
-	  || status=1; \
-	$(MAKE) xcheck NETLIST=$(ECO_NETLIST) NETVER=$(ECO_BUILD)/netver || status=1; \
-	$(MAKE) wbe-eco-equivalence || status=1; \
-	exit $$status
-
-.PHONY: wbe-eco-equivalence
-wbe-eco-equivalence: wbe-eco-route wbe-eco-synth
-	$(MAKE) eqcheck BUILD=$(ECO_BUILD) NETLIST=$(ECO_NETLIST) RTL_FILES="$(ECO_RTL_FILES)" EQUIV_THREADS=12 \
-	  EQUIV_WALL_S=5400
-
-wbe-eco-signoff: wbe-eco-layout
-	status=0; \
-	signoff run signoff/wbe_eco.toml -j $(TOOL_THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) wbe-eco-reports || status=1; \
-	$(MAKE) worst-paths BUILD=$(ECO_BUILD) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) wbe-eco-check-views || status=1; \
-	$(MAKE) wbe-eco-masks || status=1; \
-	$(MAKE) wbe-eco-netlist-checks || status=1; \
-	exit $$status
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
@@ -550,7 +385,6 @@ FORCE:
 # floorplan and scan rules, the hand-off views, scan shift, unknown control
 # outputs after reset, and equivalence with the RTL. The proof takes the CI's
 # 12 threads: with 4 it took 44 minutes on the release layout, and 12 took 2.
-# Release 1.2's change is then built on this layout and signed off the same way.
 SIGNOFF_OUT ?= $(BUILD)/signoff/wbe
 # --release for a release run, --record to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -567,5 +401,4 @@ signoff: final views
 	$(MAKE) scan-sim NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) xcheck NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) equivalence NETLIST=$(FINAL_NETLIST) EQUIV_THREADS=12 EQUIV_WALL_S=5400 || status=1; \
-	$(MAKE) wbe-eco-signoff || status=1; \
 	exit $$status

@@ -180,15 +180,3 @@ export CLOCK_SKEW_MAX = 0.6
 export HOLD_BUFFER_SHARE_MAX = 2
 # Endpoints of each mode, corner and check in the comparison of the flow's timing with the sign-off's
 export CORRELATION_ENDPOINTS = 20
-
-# RELEASE 1.2 METAL-ONLY CHANGE
-# The frame interrupt is built from spare cells on release 1.1's routed layout, within six spare groups
-export ECO_PATCHES = eco/frame_irq_rtl.patch eco/frame_irq_bench.patch
-export ECO_TAPS_QUERIES = eco/frame_irq_taps.json
-export ECO_SPARE_GROUPS_MAX = 6
-# The changed nets are routed below Metal4 first, so that the upper masks stay as they are. Held Metal1 and
-# Metal2 wiring over a spare gate's output is routed again only if the router finds no way onto that pin.
-export ECO_ROUTE_TOP_LAYERS = Metal3 Metal5
-export ECO_ROUTE_ACCESS_MARGIN = 0
-# Liberty's default fanout limit, which a tapped net must keep
-export ECO_MAX_FANOUT = 8

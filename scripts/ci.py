@@ -5,7 +5,6 @@ import sys
 import time
 
 CONFIG = "signoff/wbe.toml"
-ECO_CONFIG = "signoff/wbe_eco.toml"
 
 STEPS = [
     ("lock, design, bench, coverage and mutants",
@@ -18,12 +17,6 @@ STEPS = [
       "--out", "build/signoff/ci_early"]),
     ("equivalence of the routed netlist with the RTL",
      ["make", "equivalence", "NETLIST=build/eco/wbe.v", "EQUIV_THREADS=12", "EQUIV_WALL_S=5400"]),
-    ("release 1.2: the patched RTL and bench", ["make", "wbe-eco-src"]),
-    ("release 1.2: lock, design, bench, coverage and mutants",
-     ["signoff", "run", ECO_CONFIG, "--only", "lock,design,bench,coverage,mutants",
-      "--out", "build/signoff/ci_eco_function"]),
-    ("release 1.2: spare-cell change on the routed layout and the layout check", ["make", "wbe-eco-ci-check"]),
-    ("release 1.2: equivalence of the changed netlist with the patched RTL", ["make", "wbe-eco-equivalence"]),
 ]
 
 
