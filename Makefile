@@ -167,19 +167,21 @@ check-lef: views
 	mkdir -p $(BUILD)/reports
 	$(CHECK_LEF)
 
-# RELEASE 1.0
-# Release 1.0's pins, outline, port capacitances and arcs stand in doc/tables/release_1_0_*.csv, generated from the
-# views of a build of its commit, 0066b4b (layout run r21), given as RELEASE_VIEWS. The comparison fails on a pin
-# or outline change, and so on a LEF with one pin moved given as VIEW_LEF. It lists every arc that moved by more
-# than RELEASE_ARC_TOLERANCE at the ports' transition and load, with its figure, and does not fail on them.
-RELEASE_TABLES = doc/tables/release_1_0
+# RELEASE 1.2
+# Release 1.2's pins, outline, port capacitances and arcs stand in doc/tables/release_1_2_*.csv, generated from the
+# views of a build of its commit, 7a8f5c4 (layout run r25), given as RELEASE_VIEWS. Release 2.0 has a new outline,
+# so the comparison lists the outline and every pin place, and fails on a signal pin that changes edge, layer,
+# size or its order along the edge, or that is added or removed (and so on a LEF with two pins swapped given as
+# VIEW_LEF). It lists every arc that moved by more than RELEASE_ARC_TOLERANCE at the ports' transition and load,
+# with its figure, and does not fail on them.
+RELEASE_TABLES = doc/tables/release_1_2
 RELEASE_ARC_TOLERANCE = 0.1
 RELEASE_CAPACITANCE_TOLERANCE = 0.001
 VIEW_LOAD = 0.020
 
 COMPARE_RELEASE = python3 flow/compare_release.py compare --views $(BUILD)/views --lef $(VIEW_LEF) \
 	  --design $(DESIGN) --corners $(CORNERS) --reference $(RELEASE_TABLES) --threshold $(RELEASE_ARC_TOLERANCE) \
-	  --capacitance $(RELEASE_CAPACITANCE_TOLERANCE) --out $(BUILD)/reports/release_compare.txt
+	  --capacitance $(RELEASE_CAPACITANCE_TOLERANCE) --pins-may-move --out $(BUILD)/reports/release_compare.txt
 
 .PHONY: compare-release release-reference
 
@@ -188,10 +190,10 @@ compare-release: views
 	$(COMPARE_RELEASE)
 
 release-reference:
-	@test -n "$(RELEASE_VIEWS)" || { echo "release-reference: give RELEASE_VIEWS, the views of commit 0066b4b"; exit 1; }
+	@test -n "$(RELEASE_VIEWS)" || { echo "release-reference: give RELEASE_VIEWS, the views of commit 7a8f5c4"; exit 1; }
 	python3 flow/compare_release.py table --views $(RELEASE_VIEWS) --design $(DESIGN) --corners $(CORNERS) \
 	  --slew $(VIEW_SLEW) --load $(VIEW_LOAD) \
-	  --source "release 1.0, commit 0066b4b (layout run r21), built again from that commit" --out $(RELEASE_TABLES)
+	  --source "release 1.2, commit 7a8f5c4 (layout run r25), built again from that commit" --out $(RELEASE_TABLES)
 
 # RELEASE 1.0 OUTLINE
 # The pin table and the frozen check's start DEF are generated from the final DEF of a build of release 1.0

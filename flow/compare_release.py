@@ -112,6 +112,63 @@ def lef_rows(path):
     return [{column: row.get(column, "") for column in LEF_COLUMNS} for row in rows]
 
 
+def edge_of(rect, width, height):
+    """The outline edge that a pin rectangle touches, with its place along that edge."""
+    _, x1, y1, x2, y2 = rect
+    touching = [("west", x1 <= 1e-3, (y1 + y2) / 2), ("east", abs(x2 - width) <= 1e-3, (y1 + y2) / 2),
+                ("south", y1 <= 1e-3, (x1 + x2) / 2), ("north", abs(y2 - height) <= 1e-3, (x1 + x2) / 2)]
+    found = [(side, place) for side, touches, place in touching if touches]
+    return found[0] if len(found) == 1 else (None, None)
+
+
+def pin_moves(old_lef, new_lef, old_pins, new_pins, uses, new_uses, pin_changes):
+    """Signal pins that keep edge, layer, size and order along their edge, and the places that changed."""
+    sizes = []
+    for table in (old_lef, new_lef):
+        row = next(row for row in table if row["item"] == "size")
+        sizes.append((float(row["x1"]), float(row["y1"])))
+    moved = []
+    orders = []
+    for pins, (width, height), use_of in ((old_pins, sizes[0], uses), (new_pins, sizes[1], new_uses)):
+        order = {}
+        for name, shapes in pins.items():
+            if use_of[name][1] in ("POWER", "GROUND"):
+                continue
+            if len(shapes) != 1:
+                pin_changes.append(f"LEF pin {name}: {len(shapes)} rectangles, the comparison takes one")
+                continue
+            _, _, layer, *corners = next(iter(shapes))
+            rect = (layer, *map(float, corners))
+            side, place = edge_of(rect, width, height)
+            if side is None:
+                pin_changes.append(f"LEF pin {name}: not on exactly one edge of the outline")
+                continue
+            order.setdefault(side, []).append((place, name, layer, round(rect[3] - rect[1], 3),
+                                               round(rect[4] - rect[2], 3)))
+        orders.append(order)
+    old_order, new_order = orders
+    for side in sorted(set(old_order) | set(new_order)):
+        before = sorted(old_order.get(side, []))
+        after = sorted(new_order.get(side, []))
+        if [item[1:] for item in before] != [item[1:] for item in after]:
+            changed = [f"{a[1]}" for a, b in zip(before, after) if a[1:] != b[1:]]
+            pin_changes.append(f"LEF {side} edge: pins, layers, sizes or order differ from the reference "
+                               f"({len(before)} pins then, {len(after)} now; first difference at "
+                               f"{changed[0] if changed else 'the end'})")
+            continue
+        shifts = [b[0] - a[0] for a, b in zip(before, after)]
+        if max(abs(shift) for shift in shifts) < 1e-3:
+            continue
+        moved.append(f"{side} edge: {len(after)} signal pins in the reference's order, each moved along the edge "
+                     f"by {min(shifts):+.2f} to {max(shifts):+.2f} um")
+    for name in sorted(set(old_pins) & set(new_pins)):
+        if uses[name] != new_uses[name]:
+            pin_changes.append(f"LEF pin {name}: direction and use {uses[name]} then, {new_uses[name]} now")
+        elif uses[name][1] in ("POWER", "GROUND") and old_pins[name] != new_pins[name]:
+            moved.append(f"supply pin {name}: {len(old_pins[name])} rectangles then, {len(new_pins[name])} now")
+    return moved
+
+
 # REFERENCE TABLES
 def write_table(path, header, columns, rows):
     with open(path, "w", newline="") as handle:
@@ -156,6 +213,7 @@ def reference(options):
 def compare(options):
     lines = []
     pin_changes = []
+    moved = []
     moves = []
 
     # Outline and pins of the LEF
@@ -165,19 +223,26 @@ def compare(options):
         old = [tuple(row.values()) for row in old_lef if row["item"] == item]
         new = [tuple(row.values()) for row in new_lef if row["item"] == item]
         if old != new:
-            pin_changes.append(f"LEF {item}: reference {' '.join(filter(None, old[0][1:])) if old else 'none'}, "
-                               f"now {' '.join(filter(None, new[0][1:])) if new else 'none'}")
+            text = (f"LEF {item}: reference {' '.join(filter(None, old[0][1:])) if old else 'none'}, "
+                    f"now {' '.join(filter(None, new[0][1:])) if new else 'none'}")
+            (moved if options.pins_may_move and item in ("size", "foreign") else pin_changes).append(text)
     old_pins = {}
     new_pins = {}
     for table, pins in ((old_lef, old_pins), (new_lef, new_pins)):
         for row in table:
             if row["item"] == "pin":
                 pins.setdefault(row["name"], set()).add(tuple(row[column] for column in LEF_COLUMNS[2:]))
+    uses = {row["name"]: (row["direction"], row["use"]) for row in old_lef if row["item"] == "pin"}
+    new_uses = {row["name"]: (row["direction"], row["use"]) for row in new_lef if row["item"] == "pin"}
+    if options.pins_may_move:
+        moved += pin_moves(old_lef, new_lef, old_pins, new_pins, uses, new_uses, pin_changes)
     for name in sorted(set(old_pins) | set(new_pins)):
         if name not in new_pins:
             pin_changes.append(f"LEF pin {name}: removed")
         elif name not in old_pins:
             pin_changes.append(f"LEF pin {name}: added")
+        elif options.pins_may_move:
+            continue
         elif old_pins[name] != new_pins[name]:
             gone = sorted(old_pins[name] - new_pins[name])
             added = sorted(new_pins[name] - old_pins[name])
@@ -239,13 +304,16 @@ def compare(options):
     lines.append("")
     lines.append(f"Pin and outline changes: {len(pin_changes) or 'none'}")
     lines += [f"  {text}" for text in pin_changes]
+    if options.pins_may_move:
+        lines.append(f"Outline and pin places changed, with edge, layer, size and order kept: {len(moved) or 'none'}")
+        lines += [f"  {text}" for text in moved]
     lines.append(f"Arcs added or removed: {len(arc_changes) or 'none'}")
     lines += [f"  {text}" for text in arc_changes]
     lines.append(f"Capacitance changes over {options.capacitance:g} pF: {len(capacitance_changes) or 'none'}")
     lines += [f"  {text}" for text in capacitance_changes]
     lines.append(f"Arcs that moved by more than {options.threshold:g} ns: {len(moves) or 'none'}")
     if moves:
-        lines.append(f"  {'corner':6s} {'port':20s} {'related':9s} {'arc':22s} {'figure':16s} {'1.0 (ns)':>9s} "
+        lines.append(f"  {'corner':6s} {'port':20s} {'related':9s} {'arc':22s} {'figure':16s} {'then (ns)':>9s} "
                      f"{'now (ns)':>9s} {'change':>8s}  reason")
         for corner, port, related, arc, figure, old, new in moves:
             lines.append(f"  {corner:6s} {port:20s} {related:9s} {arc:22s} {figure:16s} {old:9.3f} {new:9.3f} "
@@ -253,8 +321,11 @@ def compare(options):
     lines.append("")
     lef = options.lef or os.path.join(options.views, f"{options.design}.lef")
     lines.append(f"{lef} and the Liberty views in {options.views} against the reference figures in "
-                 f"{options.reference}_*.csv. Arcs are read at {slew:g} ns transition and {load:g} pF load. A pin or "
-                 f"outline change fails. Moved arcs are listed for the integration notes, with the reason to fill.")
+                 f"{options.reference}_*.csv. Arcs are read at {slew:g} ns transition and {load:g} pF load. " +
+                 ("A signal pin that changes edge, layer, size, direction or its order along the edge fails, and so "
+                  "does a pin added or removed; new places, the outline and the supply pins are listed. "
+                  if options.pins_may_move else "A pin or outline change fails. ") +
+                 "Moved arcs are listed for the integration notes, with the reason to fill.")
     verdict = "FAIL" if pin_changes else "pass"
     lines.append(f"release comparison: {verdict}, {len(pin_changes)} pin or outline changes, {len(moves)} moved arcs")
     os.makedirs(os.path.dirname(options.out) or ".", exist_ok=True)
@@ -284,6 +355,8 @@ def main():
     check.add_argument("--reference", required=True, help="path and prefix of the tables")
     check.add_argument("--threshold", type=float, required=True, help="largest arc change not listed, ns")
     check.add_argument("--capacitance", type=float, required=True, help="largest capacitance change not listed, pF")
+    check.add_argument("--pins-may-move", action="store_true",
+                       help="a new outline: list pin places and the outline, fail on edge, layer, size or order")
     check.add_argument("--out", required=True)
     options = parser.parse_args()
     if options.command == "table":
