@@ -6,6 +6,7 @@ module wbe_tex_cache (
     /* verilator lint_off SYNCASYNCNET */
     input  wire          rst_n,              // also disables the assertions
     /* verilator lint_on SYNCASYNCNET */
+    input  wire          scan_en,
 
     // FOOTPRINTS
     input  wire          fp_valid,
@@ -216,47 +217,59 @@ module wbe_tex_cache (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (accept) begin
-            probe_face              <= fp_face;
-            probe_need              <= fp_tile_need;
-            probe_set[0]            <= set_index(tile_x0[3:0], tile_y0[3:0]);
-            probe_set[1]            <= set_index(tile_x1[3:0], tile_y0[3:0]);
-            probe_set[2]            <= set_index(tile_x0[3:0], tile_y1[3:0]);
-            probe_set[3]            <= set_index(tile_x1[3:0], tile_y1[3:0]);
-            probe_key[0]            <= {tile_x0[6:4], tile_y0};
-            probe_key[1]            <= {tile_x1[6:4], tile_y0};
-            probe_key[2]            <= {tile_x0[6:4], tile_y1};
-            probe_key[3]            <= {tile_x1[6:4], tile_y1};
-            probe_src_face          <= fp_src_face;
-            probe_src_tx            <= fp_src_tx;
-            probe_src_ty            <= fp_src_ty;
-            probe_src_code          <= fp_src_code;
-            probe_pixel.x0          <= fp_x0[3:0];
-            probe_pixel.y0          <= fp_y0[3:0];
-            probe_pixel.phx         <= fp_phx;
-            probe_pixel.phy         <= fp_phy;
-            probe_pixel.weight      <= fp_weight;
-            probe_pixel.zone        <= fp_zone;
-            probe_pixel.sof         <= fp_sof;
-            probe_pixel.sol         <= fp_sol;
-            probe_pixel.sob         <= fp_sob;
-            probe_pixel.eob         <= fp_eob;
-            probe_pixel.corner_mask <= fp_corner_mask;
-            probe_pixel.corner_own  <= fp_corner_own;
-            probe_pixel.corner_a    <= fp_corner_a;
-            probe_pixel.corner_b    <= fp_corner_b;
-        end
+    logic probe_clk;
+
+    // Probe gate. The probe fields have no reset and must not load in one, so
+    // the gate has no reset term. Its enable comes from reset flops and is
+    // known during a reset.
+    wbe_clock_gate u_probe_gate (
+        .clk         (clk),
+        .enable      (accept),
+        .test_enable (scan_en),
+        .gated_clk   (probe_clk)
+    );
+
+    always_ff @(posedge probe_clk) begin
+        probe_face              <= fp_face;
+        probe_need              <= fp_tile_need;
+        probe_set[0]            <= set_index(tile_x0[3:0], tile_y0[3:0]);
+        probe_set[1]            <= set_index(tile_x1[3:0], tile_y0[3:0]);
+        probe_set[2]            <= set_index(tile_x0[3:0], tile_y1[3:0]);
+        probe_set[3]            <= set_index(tile_x1[3:0], tile_y1[3:0]);
+        probe_key[0]            <= {tile_x0[6:4], tile_y0};
+        probe_key[1]            <= {tile_x1[6:4], tile_y0};
+        probe_key[2]            <= {tile_x0[6:4], tile_y1};
+        probe_key[3]            <= {tile_x1[6:4], tile_y1};
+        probe_src_face          <= fp_src_face;
+        probe_src_tx            <= fp_src_tx;
+        probe_src_ty            <= fp_src_ty;
+        probe_src_code          <= fp_src_code;
+        probe_pixel.x0          <= fp_x0[3:0];
+        probe_pixel.y0          <= fp_y0[3:0];
+        probe_pixel.phx         <= fp_phx;
+        probe_pixel.phy         <= fp_phy;
+        probe_pixel.weight      <= fp_weight;
+        probe_pixel.zone        <= fp_zone;
+        probe_pixel.sof         <= fp_sof;
+        probe_pixel.sol         <= fp_sol;
+        probe_pixel.sob         <= fp_sob;
+        probe_pixel.eob         <= fp_eob;
+        probe_pixel.corner_mask <= fp_corner_mask;
+        probe_pixel.corner_own  <= fp_corner_own;
+        probe_pixel.corner_a    <= fp_corner_a;
+        probe_pixel.corner_b    <= fp_corner_b;
     end
 
     // LINE STATE
     // Line {set, way}. The tag leaves out ex[3:0], which the set and ey fix.
     logic [63:0]       line_valid;
     logic [63:0]       line_present;
-    logic [63:0][12:0] line_tag;
+    /* verilator lint_off MULTIDRIVEN */
+    logic [63:0][12:0] line_tag;             // a clock for each set
     logic [63:0][5:0]  line_pins;
-    logic [63:0]       line_pinned;
     logic [15:0][5:0]  set_order;
+    /* verilator lint_on MULTIDRIVEN */
+    logic [63:0]       line_pinned;
 
     always_comb
         for (int line = 0; line < 64; line++)
@@ -347,6 +360,20 @@ module wbe_tex_cache (
                          && (tile_miss == 4'd0 || miss_room)
                          && (!probe_pixel.sof || queue_empty);
 
+    // COMMIT GATE TERMS
+    // The commit settles after the tag compare, too late for a gate enable.
+    // Gates of the groups that it loads open on a probe with queue room
+    // instead, and those of a set only when the probe covers that set.
+    logic        commit_possible;
+    logic [15:0] set_probed;
+
+    assign commit_possible = probe_valid && !queue_full;
+
+    always_comb
+        for (int set = 0; set < 16; set++)
+            set_probed[set] = probe_set[0] == 4'(set) || probe_set[1] == 4'(set)
+                              || probe_set[2] == 4'(set) || probe_set[3] == 4'(set);
+
     // ISSUE HEAD
     logic [4:0]      head;
     logic [3:0]      head_need;
@@ -361,9 +388,11 @@ module wbe_tex_cache (
     logic [1:0]      gather_row;
     logic [5:0]      fill_line;
 
-    pixel_t          queue_pixel [QUEUE_DEPTH];
+    /* verilator lint_off MULTIDRIVEN */
+    pixel_t          queue_pixel [QUEUE_DEPTH];   // a clock for each entry
     logic [3:0][5:0] queue_line  [QUEUE_DEPTH];
     logic [3:0]      queue_need  [QUEUE_DEPTH];
+    /* verilator lint_on MULTIDRIVEN */
 
     assign head       = queue_read;
     assign head_need  = queue_need[head];
@@ -398,35 +427,79 @@ module wbe_tex_cache (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic line_flag_clk;
+
+    // line flag gate
+    wbe_clock_gate u_line_flag_gate (
+        .clk         (clk),
+        .enable      (!rst_n || commit_possible || fill_complete),
+        .test_enable (scan_en),
+        .gated_clk   (line_flag_clk)
+    );
+
+    always_ff @(posedge line_flag_clk or negedge rst_n) begin
         if (!rst_n) begin
             line_valid   <= '0;
             line_present <= '0;
-            line_pins    <= '0;
         end else begin
             for (int line = 0; line < 64; line++) begin
                 line_valid[line]   <= (line_valid[line] && !(commit && probe_pixel.sof)) || line_alloc[line];
                 line_present[line] <= (line_present[line] && !line_alloc[line])
                                       || (fill_complete && fill_line == 6'(line));
-                line_pins[line]    <= line_pins[line] + {5'd0, line_pin_add[line]} - {5'd0, line_pin_drop[line]};
             end
         end
     end
 
-    always_ff @(posedge clk)
-        for (int tile = 0; tile < 4; tile++)
-            if (commit && tile_miss[tile])
-                line_tag[tile_line[tile]] <= {probe_face, probe_key[tile]};
-
-    // RECENCY
+    // SET STATE
     // Way 0 starts as the oldest. Hits and new lines become the most recent.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            set_order <= '1;
-        end else begin
+    // A pin is dropped at the head's second read, from a queue entry that is
+    // too deep for a gate, so the pin counts open on every second read.
+    for (genvar set = 0; set < 16; set++) begin : g_set
+        logic set_clk;
+        logic pin_clk;
+
+        // tag and recency gate
+        wbe_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (!rst_n || (commit_possible && set_probed[set])),
+            .test_enable (scan_en),
+            .gated_clk   (set_clk)
+        );
+
+        // pin count gate
+        wbe_clock_gate u_pin_gate (
+            .clk         (clk),
+            .enable      (!rst_n || issue_first || (commit_possible && set_probed[set])),
+            .test_enable (scan_en),
+            .gated_clk   (pin_clk)
+        );
+
+        always_ff @(posedge set_clk)
             for (int tile = 0; tile < 4; tile++)
-                if (commit && probe_need[tile])
-                    set_order[probe_set[tile]] <= touch(set_order[probe_set[tile]], tile_line[tile][1:0]);
+                for (int way = 0; way < 4; way++)
+                    if (commit && tile_miss[tile] && tile_line[tile] == {4'(set), 2'(way)})
+                        line_tag[{4'(set), 2'(way)}] <= {probe_face, probe_key[tile]};
+
+        always_ff @(posedge set_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                set_order[set] <= '1;
+            end else begin
+                for (int tile = 0; tile < 4; tile++)
+                    if (commit && probe_need[tile] && probe_set[tile] == 4'(set))
+                        set_order[set] <= touch(set_order[set], tile_line[tile][1:0]);
+            end
+        end
+
+        always_ff @(posedge pin_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                for (int way = 0; way < 4; way++)
+                    line_pins[{4'(set), 2'(way)}] <= '0;
+            end else begin
+                for (int way = 0; way < 4; way++)
+                    line_pins[{4'(set), 2'(way)}] <= line_pins[{4'(set), 2'(way)}]
+                                                     + {5'd0, line_pin_add[{4'(set), 2'(way)}]}
+                                                     - {5'd0, line_pin_drop[{4'(set), 2'(way)}]};
+            end
         end
     end
 
@@ -449,11 +522,25 @@ module wbe_tex_cache (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (commit) begin
-            queue_pixel[queue_write] <= probe_pixel;
-            queue_line[queue_write]  <= tile_line;
-            queue_need[queue_write]  <= probe_need;
+    // A queue entry opens on the write pointer while a probe is in the stage,
+    // and the commit stays in its hold logic.
+    for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue_entry
+        logic entry_clk;
+
+        // entry gate
+        wbe_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (!rst_n || (probe_valid && queue_write == 5'(entry))),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            if (commit && queue_write == 5'(entry)) begin
+                queue_pixel[entry] <= probe_pixel;
+                queue_line[entry]  <= tile_line;
+                queue_need[entry]  <= probe_need;
+            end
         end
     end
 
@@ -493,7 +580,19 @@ module wbe_tex_cache (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The entries share one gate and keep the exact write in their hold
+    // logic, so the fill requests keep their cycles.
+    logic miss_clk;
+
+    // miss queue gate
+    wbe_clock_gate u_miss_gate (
+        .clk         (clk),
+        .enable      (!rst_n || commit_possible),
+        .test_enable (scan_en),
+        .gated_clk   (miss_clk)
+    );
+
+    always_ff @(posedge miss_clk) begin
         for (int tile = 0; tile < 4; tile++) begin
             if (commit && tile_miss[tile]) begin
                 miss_line[miss_slot[tile][2:0]] <= tile_line[tile];
@@ -522,8 +621,18 @@ module wbe_tex_cache (
     assign tile_beat_ready = !gather_full;
     assign beat_take       = tile_beat_valid && !gather_full;
 
+    logic gather_clk;
+
+    // gather gate
+    wbe_clock_gate u_gather_gate (
+        .clk         (clk),
+        .enable      (!rst_n || beat_take),
+        .test_enable (scan_en),
+        .gated_clk   (gather_clk)
+    );
+
     /* verilator lint_off UNUSEDSIGNAL */
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gather_clk) begin
         if (beat_take) begin
             for (int slot = 0; slot < 16; slot++) begin
                 logic [5:0] source;
@@ -581,22 +690,46 @@ module wbe_tex_cache (
     end
 
     // BANK ADDRESSES
+    // A read starts only with FIFO credit, and the head's readiness is too deep
+    // for a gate, so the address gate opens on the credit and keeps the exact
+    // choice in the hold logic.
     logic [7:0][29:0] write_texel;
+    logic             address_clk;
+    logic             write_clk;
+
+    // address gate
+    wbe_clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (!rst_n || issue_first || gather_full || fifo_credit),
+        .test_enable (scan_en),
+        .gated_clk   (address_clk)
+    );
+
+    // write data gate, with no reset term, since the write data has none
+    wbe_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (start_write),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
 
     /* verilator lint_off UNUSEDSIGNAL */
-    always_ff @(posedge clk) begin
+    always_ff @(posedge address_clk) begin
         for (int bank = 0; bank < 8; bank++) begin
             if (start_write) begin
                 logic [5:0] place;
                 place = fill_place(write_second, 3'(bank), gather_row, fill_code);
                 bank_addr[9*bank +: 9] <= {fill_line, place[5:4], place[2]};
-                write_texel[bank]      <= gather[{write_second, 3'(bank)}];
             end else if (issue_first || start_read) begin
                 bank_addr[9*bank +: 9] <= read_word(3'(bank), issue_first, head_pixel.x0, head_pixel.y0, head_line);
             end
         end
     end
     /* verilator lint_on UNUSEDSIGNAL */
+
+    always_ff @(posedge write_clk)
+        for (int bank = 0; bank < 8; bank++)
+            write_texel[bank] <= gather[{write_second, 3'(bank)}];
 
     always_comb
         for (int bank = 0; bank < 8; bank++)
