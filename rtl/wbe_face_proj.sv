@@ -4,6 +4,7 @@
 module wbe_face_proj (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        hold,
   input  wire [3:0]  cfg_face_size,
 
@@ -110,7 +111,19 @@ module wbe_face_proj (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Axis gate
+  // Every gate opens on its stage's input valid. The stall stays in front of
+  // the registers because it reaches them through a long buffer tree.
+  logic axis_clk;
+
+  wbe_clock_gate u_axis_gate (
+    .clk         (clk),
+    .enable      (gi_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (axis_clk)
+  );
+
+  always_ff @(posedge axis_clk) begin
     if (!hold) begin
       axis_major <= major;
       axis_s     <= face_s;
@@ -156,6 +169,7 @@ module wbe_face_proj (
   logic [24:0]          divide_out_q   [0:DIVIDE_STAGES-1];
   logic                 divide_load    [0:DIVIDE_STAGES-1];
   logic [24:0]          divide_in_q    [0:DIVIDE_STAGES-1];
+  logic                 divide_fed     [0:DIVIDE_STAGES-1];
 
   assign divide_in_q[0] = {24'd0, power_of_two};
 
@@ -167,11 +181,13 @@ module wbe_face_proj (
     logic [24:0]        second;
 
     if (k == 0) begin : from_norm
-      assign divide_load[k] = axis_valid && !hold;
+      assign divide_fed[k] = axis_valid;
     end else begin : from_stage
-      assign divide_load[k] = divide_valid[k-1] && divide_second[k-1] && !hold;
+      assign divide_fed[k]  = divide_valid[k-1] && divide_second[k-1];
       assign divide_in_q[k] = divide_out_q[k-1];
     end
+
+    assign divide_load[k] = divide_fed[k] && !hold;
 
     assign first  = divide_step(divide_rem[k], divide_divisor[k]);
     assign second = divide_step(first[23:0], divide_divisor[k]);
@@ -189,28 +205,51 @@ module wbe_face_proj (
       end
     end
 
+    // Operand gate
+    // The operands load once a pixel. The remainder and quotient step in
+    // both of its cycles and stay on the free clock, because a stage holds
+    // a pixel in one of the two through every stall.
+    logic load_clk;
+
+    wbe_clock_gate u_load_gate (
+      .clk         (clk),
+      .enable      (divide_fed[k] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (load_clk)
+    );
+
     if (k == 0) begin : load_norm
-      always_ff @(posedge clk) begin
+      always_ff @(posedge load_clk) begin
         if (divide_load[k]) begin
           divide_divisor[k] <= divisor_norm;
-          divide_rem[k]     <= power_of_two ? 24'd0 : 24'h80_0000;
           divide_s[k]       <= s_norm;
           divide_t[k]       <= t_norm;
           divide_side[k]    <= axis_side;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (divide_load[k]) begin
+          divide_rem[k] <= power_of_two ? 24'd0 : 24'h80_0000;
         end else if (!hold && divide_valid[k] && !divide_second[k]) begin
-          divide_rem[k]     <= second[23:0];
+          divide_rem[k] <= second[23:0];
         end
       end
     end else begin : load_stage
-      always_ff @(posedge clk) begin
+      always_ff @(posedge load_clk) begin
         if (divide_load[k]) begin
           divide_divisor[k] <= divide_divisor[k-1];
-          divide_rem[k]     <= divide_out_rem[k-1];
           divide_s[k]       <= divide_s[k-1];
           divide_t[k]       <= divide_t[k-1];
           divide_side[k]    <= divide_side[k-1];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (divide_load[k]) begin
+          divide_rem[k] <= divide_out_rem[k-1];
         end else if (!hold && divide_valid[k] && !divide_second[k]) begin
-          divide_rem[k]     <= second[23:0];
+          divide_rem[k] <= second[23:0];
         end
       end
     end
@@ -241,11 +280,13 @@ module wbe_face_proj (
   logic signed [37:0]   product_s_sum;
   logic signed [37:0]   product_t_sum;
   logic [SIDE_BITS-1:0] product_side;
+  logic                 product_fed;
   logic                 product_load;
   logic                 product_first;
   logic                 product_done;
 
-  assign product_load  = divide_valid[DIVIDE_STAGES-1] && divide_second[DIVIDE_STAGES-1] && !hold;
+  assign product_fed   = divide_valid[DIVIDE_STAGES-1] && divide_second[DIVIDE_STAGES-1];
+  assign product_load  = product_fed && !hold;
   assign product_first = product_valid && !product_second && !hold;
   assign product_done  = product_valid && product_second && !hold;
 
@@ -268,15 +309,32 @@ module wbe_face_proj (
   assign s_product = product_s * $signed({1'b0, product_r}) + (49'(product_s_sum) <<< 12);
   assign t_product = product_t * $signed({1'b0, product_r}) + (49'(product_t_sum) <<< 12);
 
-  always_ff @(posedge clk) begin
+  // Operand gate
+  // As in the divider, the sums and the multiplier input stay on the free
+  // clock.
+  logic product_load_clk;
+
+  wbe_clock_gate u_product_load_gate (
+    .clk         (clk),
+    .enable      (product_fed || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (product_load_clk)
+  );
+
+  always_ff @(posedge product_load_clk) begin
     if (product_load) begin
-      product_r     <= divide_out_q[DIVIDE_STAGES-1][24:12];
       product_r_low <= divide_out_q[DIVIDE_STAGES-1][11:0];
       product_s     <= divide_s[DIVIDE_STAGES-1];
       product_t     <= divide_t[DIVIDE_STAGES-1];
+      product_side  <= divide_side[DIVIDE_STAGES-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_load) begin
+      product_r     <= divide_out_q[DIVIDE_STAGES-1][24:12];
       product_s_sum <= 38'sd1 <<< 23;
       product_t_sum <= 38'sd1 <<< 23;
-      product_side  <= divide_side[DIVIDE_STAGES-1];
     end else if (product_first) begin
       product_r     <= {1'b0, product_r_low};
       product_s_sum <= s_product[37:0];
@@ -300,7 +358,17 @@ module wbe_face_proj (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Coordinate gate
+  logic biased_clk;
+
+  wbe_clock_gate u_biased_gate (
+    .clk         (clk),
+    .enable      ((product_valid && product_second) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (biased_clk)
+  );
+
+  always_ff @(posedge biased_clk) begin
     if (product_done) begin
       s_biased    <= s_product[48:33];
       t_biased    <= t_product[48:33];
@@ -331,7 +399,17 @@ module wbe_face_proj (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Output gate
+  logic out_clk;
+
+  wbe_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (biased_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (!hold && biased_valid) begin
       out_u64  <= u64;
       out_v64  <= v64;

@@ -4,6 +4,7 @@
 module wbe_footprint (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        hold,
   input  wire [3:0]  cfg_face_size,
 
@@ -120,7 +121,19 @@ module wbe_footprint (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Tap gate
+  // Each gate opens on its stage's input valid. The stall stays in front of
+  // the registers because it reaches them through a long buffer tree.
+  logic tap_clk;
+
+  wbe_clock_gate u_tap_gate (
+    .clk         (clk),
+    .enable      (pj_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk) begin
     if (!hold && pj_valid) begin
       tap_face <= pj_face;
       tap_x0   <= {{2{x_offset[15]}}, x_offset[14:6]};
@@ -257,7 +270,17 @@ module wbe_footprint (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Output gate
+  logic out_clk;
+
+  wbe_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (tap_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (!hold && tap_valid) begin
       out_face        <= tap_face;
       out_x0          <= tap_x0;

@@ -4,6 +4,7 @@
 module wbe_grid_interp (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        hold,
 
   input  wire        sq_valid,
@@ -93,21 +94,54 @@ module wbe_grid_interp (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Stage gates
+  // A stage is clocked only while its input holds a pixel. The stall stays in
+  // front of the registers and off the gate enables, because it reaches
+  // every stage through a long buffer tree.
+  logic stage_fed [0:LAST-1];
+  logic stage_clk [0:LAST-1];
+
+  always_comb begin
+    stage_fed[0] = sq_valid;
+    for (int k = 1; k < LAST; k++) begin
+      stage_fed[k] = stage_valid[k-1];
+    end
+  end
+
+  for (genvar k = 0; k < LAST; k++) begin : g_stage_gate
+    wbe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_fed[k] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[k])
+    );
+  end
+
+  always_ff @(posedge stage_clk[0]) begin
     if (!hold) begin
       stage_fx[0]    <= sq_fx;
       stage_flags[0] <= {sq_sof, sq_sol, sq_sob, sq_eob};
       stage_cx[0]    <= sq_cx;
       stage_fy[0]    <= sq_fy;
       stage_slot[0]  <= sq_slot;
-      for (int k = 2; k <= LAST; k++) begin
-        stage_fx[k-1]    <= stage_fx[k-2];
-        stage_flags[k-1] <= stage_flags[k-2];
+    end
+  end
+
+  for (genvar k = 1; k < LAST; k++) begin : g_stage
+    always_ff @(posedge stage_clk[k]) begin
+      if (!hold) begin
+        stage_fx[k]    <= stage_fx[k-1];
+        stage_flags[k] <= stage_flags[k-1];
       end
-      for (int k = 2; k <= 3; k++) begin
-        stage_cx[k-1]   <= stage_cx[k-2];
-        stage_fy[k-1]   <= stage_fy[k-2];
-        stage_slot[k-1] <= stage_slot[k-2];
+    end
+
+    if (k < 3) begin : g_cell
+      always_ff @(posedge stage_clk[k]) begin
+        if (!hold) begin
+          stage_cx[k]   <= stage_cx[k-1];
+          stage_fy[k]   <= stage_fy[k-1];
+          stage_slot[k] <= stage_slot[k-1];
+        end
       end
     end
   end
@@ -198,16 +232,42 @@ module wbe_grid_interp (
 
   assign landed_column = mix_rows(top_node, node_rdata, track_fy[2]);
 
-  always_ff @(posedge clk) begin
-    if (track_valid[2] && !track_kind[2][0]) begin
-      top_node <= node_rdata;
-    end
-    if (track_valid[2] && track_kind[2] == 2'b01) begin
-      right_landed <= landed_column;
-    end
-    if (track_valid[2] && track_kind[2] == 2'b11) begin
-      left_landed <= landed_column;
-    end
+  // Landing gates
+  logic top_clk;
+  logic right_clk;
+  logic left_clk;
+
+  wbe_clock_gate u_top_gate (
+    .clk         (clk),
+    .enable      ((track_valid[2] && !track_kind[2][0]) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (top_clk)
+  );
+
+  wbe_clock_gate u_right_gate (
+    .clk         (clk),
+    .enable      ((track_valid[2] && track_kind[2] == 2'b01) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (right_clk)
+  );
+
+  wbe_clock_gate u_left_gate (
+    .clk         (clk),
+    .enable      ((track_valid[2] && track_kind[2] == 2'b11) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (left_clk)
+  );
+
+  always_ff @(posedge top_clk) begin
+    top_node <= node_rdata;
+  end
+
+  always_ff @(posedge right_clk) begin
+    right_landed <= landed_column;
+  end
+
+  always_ff @(posedge left_clk) begin
+    left_landed <= landed_column;
   end
 
   // CELL COLUMNS
@@ -233,7 +293,21 @@ module wbe_grid_interp (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Column gate
+  // The columns change only at the first pixel of a cell, and a line starts
+  // at fx = 0. The gate opens for the first four pixels of a cell to keep its
+  // enable within two levels of logic, and the column select holds the
+  // columns on the other three.
+  logic column_clk;
+
+  wbe_clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      ((stage_valid[LAST-1] && stage_fx[LAST-1][3:2] == 2'd0) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
     if (!hold && stage_valid[LAST-1]) begin
       left_column  <= left_now;
       right_column <= right_now;
@@ -266,7 +340,17 @@ module wbe_grid_interp (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Output gate
+  logic out_clk;
+
+  wbe_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (stage_valid[LAST-1] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (!hold) begin
       out_dx     <= mix_column(left_now[19:0],  right_now[19:0],  fx);
       out_dy     <= mix_column(left_now[39:20], right_now[39:20], fx);

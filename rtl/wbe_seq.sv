@@ -4,6 +4,7 @@
 module wbe_seq (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   input  wire        cfg_enable,
   input  wire [10:0] cfg_frame_w,
@@ -91,7 +92,20 @@ module wbe_seq (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Position gate
+  // The position steps only with a pixel or at a frame start. The stall
+  // stays in front of the counters because it comes through a long buffer
+  // tree.
+  logic position_clk;
+
+  wbe_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (pixel_valid || token_pending || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel_x <= '0;
       pixel_y <= '0;
