@@ -6,6 +6,7 @@ module wbe_bicubic #(
 ) (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   // phases at n+2
   input  wire         ph_valid,
@@ -63,32 +64,45 @@ module wbe_bicubic #(
     end
   end
 
+  // PHASE CLOCKS
+  // Clock k loads the registers of cycle k + 1, when a phase is in cycle k.
+  logic [5:2] phase_clk;
+  wire  [5:2] phase_load = {phase_valid, ph_valid};
+
+  for (genvar cycle = 2; cycle <= 5; cycle++) begin : g_phase_gate
+    wbe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (phase_load[cycle]),
+      .test_enable (scan_en),
+      .gated_clk   (phase_clk[cycle])
+    );
+  end
+
   // PHASE DELAY
   // The phases wait one cycle, because the filter takes its first operands
   // at n+5, a cycle after the taps arrive.
   logic [5:0] phase [1:0];            // x, y
 
-  always_ff @(posedge clk) begin
-    if (ph_valid) begin
-      phase[0] <= ph_x;
-      phase[1] <= ph_y;
-    end
+  always_ff @(posedge phase_clk[2]) begin
+    phase[0] <= ph_x;
+    phase[1] <= ph_y;
   end
 
   // PHASE POWERS
   // The vertical weights are needed a cycle after the horizontal ones, so
-  // the y axis runs a cycle later and its weights still hold at n+7.
+  // the y axis runs a cycle later and its weights still hold at n+7. Each
+  // axis has a clock of its own, so these arrays have two driving blocks.
+  /* verilator lint_off MULTIDRIVEN */
   logic [5:0]  linear [1:0];
   logic [11:0] square [1:0];
   logic [17:0] cube   [1:0];
+  /* verilator lint_on MULTIDRIVEN */
 
-  always_ff @(posedge clk) begin
-    for (int axis = 0; axis < 2; axis++) begin
-      if (phase_valid[3 + axis]) begin
-        linear[axis] <= phase[axis];
-        square[axis] <= phase[axis] * phase[axis];
-        cube[axis]   <= phase[axis] * phase[axis] * phase[axis];
-      end
+  for (genvar axis = 0; axis < 2; axis++) begin : g_power
+    always_ff @(posedge phase_clk[3 + axis]) begin
+      linear[axis] <= phase[axis];
+      square[axis] <= phase[axis] * phase[axis];
+      cube[axis]   <= phase[axis] * phase[axis] * phase[axis];
     end
   end
 
@@ -114,19 +128,19 @@ module wbe_bicubic #(
     end
   end
 
+  /* verilator lint_off MULTIDRIVEN */
   logic [6:0]  w0 [1:0];              // -w0
   logic [10:0] w1 [1:0];
   logic [10:0] w2 [1:0];
   logic [6:0]  w3 [1:0];              // -w3
+  /* verilator lint_on MULTIDRIVEN */
 
-  always_ff @(posedge clk) begin
-    for (int axis = 0; axis < 2; axis++) begin
-      if (phase_valid[4 + axis]) begin
-        w0[axis] <= next_w0[axis];
-        w1[axis] <= 11'd1024 + 11'(next_w0[axis]) - next_w2[axis] + 11'(next_w3[axis]);
-        w2[axis] <= next_w2[axis];
-        w3[axis] <= next_w3[axis];
-      end
+  for (genvar axis = 0; axis < 2; axis++) begin : g_weight
+    always_ff @(posedge phase_clk[4 + axis]) begin
+      w0[axis] <= next_w0[axis];
+      w1[axis] <= 11'd1024 + 11'(next_w0[axis]) - next_w2[axis] + 11'(next_w3[axis]);
+      w2[axis] <= next_w2[axis];
+      w3[axis] <= next_w3[axis];
     end
   end
 
@@ -141,22 +155,51 @@ module wbe_bicubic #(
   pixel_tag_t           tag_middle;
   pixel_tag_t           tag_late;
 
-  always_ff @(posedge clk) begin
+  // tap arrival
+  logic tap_clk;
+
+  wbe_clock_gate u_tap_gate (
+    .clk         (clk),
+    .enable      (tp_valid),
+    .test_enable (scan_en),
+    .gated_clk   (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk) begin
+    far_rows  <= tp_taps[2 * PAIR_BITS - 1:PAIR_BITS];
+    tag_early <= '{weight: tp_weight, zone: tp_zone, sof: tp_sof, sol: tp_sol, eob: tp_eob};
+  end
+
+  // both row pairs
+  logic pair_clk;
+
+  wbe_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (tp_valid | valid[5]),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
     if (tp_valid) begin
-      far_rows  <= tp_taps[2 * PAIR_BITS - 1:PAIR_BITS];
-      row_pair  <= tp_taps[PAIR_BITS - 1:0];
-      tag_early <= '{weight: tp_weight, zone: tp_zone, sof: tp_sof, sol: tp_sol, eob: tp_eob};
-    end else if (valid[5]) begin
+      row_pair <= tp_taps[PAIR_BITS - 1:0];
+    end else begin
       row_pair <= {far_rows[ROW_BITS - 1:0], far_rows[PAIR_BITS - 1:ROW_BITS]};
     end
+  end
 
-    if (valid[6]) begin
-      tag_middle <= tag_early;
-    end
+  // middle tag
+  logic middle_clk;
 
-    if (valid[8]) begin
-      tag_late <= tag_middle;
-    end
+  wbe_clock_gate u_middle_gate (
+    .clk         (clk),
+    .enable      (valid[6]),
+    .test_enable (scan_en),
+    .gated_clk   (middle_clk)
+  );
+
+  always_ff @(posedge middle_clk) begin
+    tag_middle <= tag_early;
   end
 
   // HORIZONTAL PRODUCTS
@@ -186,28 +229,43 @@ module wbe_bicubic #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid[5] || valid[6]) begin
-      for (int slot = 0; slot < 2; slot++) begin
-        for (int channel = 0; channel < 3; channel++) begin
-          outer_high[slot][channel] <= outer_sum[slot][channel][16:7];
-          inner_high[slot][channel] <= inner_sum[slot][channel][20:7];
-          borrow[slot][channel]     <= inner_sum[slot][channel][6:0] < outer_sum[slot][channel][6:0];
-        end
+  // first step of both rows
+  logic product_clk;
+
+  wbe_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (valid[5] | valid[6]),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int channel = 0; channel < 3; channel++) begin
+        outer_high[slot][channel] <= outer_sum[slot][channel][16:7];
+        inner_high[slot][channel] <= inner_sum[slot][channel][20:7];
+        borrow[slot][channel]     <= inner_sum[slot][channel][6:0] < outer_sum[slot][channel][6:0];
       end
     end
   end
 
   // HORIZONTAL SUMS
+  // The sums and the vertical weights share one clock.
+  logic               sum_clk;
   logic signed [14:0] row_sum [1:0][2:0];  // slot, channel
 
-  always_ff @(posedge clk) begin
-    if (valid[6] || valid[7]) begin
-      for (int slot = 0; slot < 2; slot++) begin
-        for (int channel = 0; channel < 3; channel++) begin
-          row_sum[slot][channel] <= $signed(15'(inner_high[slot][channel]) - 15'(outer_high[slot][channel])
-                                            - 15'(borrow[slot][channel]));
-        end
+  wbe_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (valid[6] | valid[7]),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int channel = 0; channel < 3; channel++) begin
+        row_sum[slot][channel] <= $signed(15'(inner_high[slot][channel]) - 15'(outer_high[slot][channel])
+                                          - 15'(borrow[slot][channel]));
       end
     end
   end
@@ -217,11 +275,11 @@ module wbe_bicubic #(
   logic [6:0]  outer_weight;        // magnitude
   logic [10:0] inner_weight;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     if (valid[6]) begin
       outer_weight <= w0[1];
       inner_weight <= w1[1];
-    end else if (valid[7]) begin
+    end else begin
       outer_weight <= w3[1];
       inner_weight <= w2[1];
     end
@@ -250,16 +308,35 @@ module wbe_bicubic #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid[7]) begin
-      partial <= column_total;
-    end
+  // first pair
+  logic partial_clk;
 
-    if (valid[8]) begin
-      for (int channel = 0; channel < 3; channel++) begin
-        cubic_rgb[10 * channel +: 10] <= clamped[channel];
-      end
+  wbe_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (valid[7]),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    partial <= column_total;
+  end
+
+  // result and its tag
+  logic output_clk;
+
+  wbe_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (valid[8]),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    for (int channel = 0; channel < 3; channel++) begin
+      cubic_rgb[10 * channel +: 10] <= clamped[channel];
     end
+    tag_late <= tag_middle;
   end
 
   // OUTPUT

@@ -4,6 +4,7 @@
 module wbe_blend (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   // filtered pixel at n+9
   input  wire         cubic_valid,
@@ -38,15 +39,23 @@ module wbe_blend (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cubic_valid) begin
-      for (int channel = 0; channel < 3; channel++) begin
-        blend_rgb[10 * channel +: 10] <= scaled[channel][21:12];
-      end
-      blend_sof <= cubic_sof;
-      blend_sol <= cubic_sol;
-      blend_eob <= cubic_eob;
+  // result registers
+  logic result_clk;
+
+  wbe_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (cubic_valid),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    for (int channel = 0; channel < 3; channel++) begin
+      blend_rgb[10 * channel +: 10] <= scaled[channel][21:12];
     end
+    blend_sof <= cubic_sof;
+    blend_sol <= cubic_sol;
+    blend_eob <= cubic_eob;
   end
 
 endmodule

@@ -82,13 +82,21 @@ module wbe_color (
   // ZONE SELECT
   // The zone is known a cycle before its pixel, so the 16-way select runs
   // beside the blend and stays out of the multiplier cycle. Pixels come at
-  // least two cycles apart, so the offsets still hold at n+11.
+  // least two cycles apart, so the offsets still hold at n+11. The pipeline
+  // gates stay shut in reset, unlike the zone gates, because their registers
+  // have no reset and keep their values through it.
+  logic                     select_clk;
   logic [ENTRIES-1:0][11:0] selected;
 
-  always_ff @(posedge clk) begin
-    if (cubic_valid) begin
-      selected <= bank[cubic_zone][ENTRIES-1:0];
-    end
+  wbe_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (cubic_valid),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    selected <= bank[cubic_zone][ENTRIES-1:0];
   end
 
   // MATRIX PRODUCTS
@@ -105,19 +113,26 @@ module wbe_color (
     end
   end
 
+  // sums and tags
+  logic mix_clk;
   logic tag_sof;
   logic tag_sol;
   logic tag_eob;
 
-  always_ff @(posedge clk) begin
-    if (blend_valid) begin
-      for (int row = 0; row < 3; row++) begin
-        mixed[row] <= 16'(product_sum[row] >>> 8);
-      end
-      tag_sof <= blend_sof;
-      tag_sol <= blend_sol;
-      tag_eob <= blend_eob;
+  wbe_clock_gate u_mix_gate (
+    .clk         (clk),
+    .enable      (blend_valid),
+    .test_enable (scan_en),
+    .gated_clk   (mix_clk)
+  );
+
+  always_ff @(posedge mix_clk) begin
+    for (int row = 0; row < 3; row++) begin
+      mixed[row] <= 16'(product_sum[row] >>> 8);
     end
+    tag_sof <= blend_sof;
+    tag_sol <= blend_sol;
+    tag_eob <= blend_eob;
   end
 
   // OFFSET AND CLAMP
@@ -129,16 +144,24 @@ module wbe_color (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid[11]) begin
-      for (int row = 0; row < 3; row++) begin
-        if (shifted[row] < 0) begin
-          color_index[12 * row +: 12] <= 12'd0;
-        end else if (shifted[row] > 17'sd4095) begin
-          color_index[12 * row +: 12] <= 12'd4095;
-        end else begin
-          color_index[12 * row +: 12] <= 12'(shifted[row]);
-        end
+  // curve index
+  logic index_clk;
+
+  wbe_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (valid[11]),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    for (int row = 0; row < 3; row++) begin
+      if (shifted[row] < 0) begin
+        color_index[12 * row +: 12] <= 12'd0;
+      end else if (shifted[row] > 17'sd4095) begin
+        color_index[12 * row +: 12] <= 12'd4095;
+      end else begin
+        color_index[12 * row +: 12] <= 12'(shifted[row]);
       end
     end
   end

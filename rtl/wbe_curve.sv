@@ -4,6 +4,8 @@
 module wbe_curve (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
+  input  wire         cfg_enable,
 
   // curve index at n+12
   input  wire         color_valid,
@@ -68,9 +70,29 @@ module wbe_curve (
     end
   end
 
+  // ADDRESS AND WRITE DATA
+  // The access registers keep their crv_req condition and are clocked while
+  // the engine is stopped, because crv_req passes through the register
+  // decode and the engine's busy flag, too deep for a gate enable.
+  logic        address_clk;
+  logic        access_clk;
   logic [15:0] write_data;
 
-  always_ff @(posedge clk) begin
+  wbe_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (color_valid | valid[13] | !cfg_enable),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  wbe_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (!cfg_enable),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     for (int channel = 0; channel < 3; channel++) begin
       if (color_valid) begin
         curve_addr[9 * channel +: 9] <= color_index[12 * channel + 3 +: 9];
@@ -82,7 +104,9 @@ module wbe_curve (
         curve_addr[9 * channel +: 9] <= crv_addr;
       end
     end
+  end
 
+  always_ff @(posedge access_clk) begin
     if (crv_req) begin
       write_data <= crv_wdata;
     end
@@ -93,7 +117,7 @@ module wbe_curve (
   // REGISTER READ DATA
   logic [1:0] access_sel;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (crv_req) begin
       access_sel <= crv_sel;
     end
@@ -113,32 +137,55 @@ module wbe_curve (
   logic [2:0] tag_early;            // sof, sol, eob
   logic [2:0] tag_late;
 
-  always_ff @(posedge clk) begin
-    if (color_valid) begin
-      for (int channel = 0; channel < 3; channel++) begin
-        fraction_early[channel] <= color_index[12 * channel +: 3];
-      end
-      tag_early <= {color_sof, color_sol, color_eob};
-    end
+  // early and late clocks
+  logic early_clk;
+  logic late_clk;
 
-    if (valid[14]) begin
-      fraction_late <= fraction_early;
-      tag_late      <= tag_early;
+  wbe_clock_gate u_early_gate (
+    .clk         (clk),
+    .enable      (color_valid),
+    .test_enable (scan_en),
+    .gated_clk   (early_clk)
+  );
+
+  wbe_clock_gate u_late_gate (
+    .clk         (clk),
+    .enable      (valid[14]),
+    .test_enable (scan_en),
+    .gated_clk   (late_clk)
+  );
+
+  always_ff @(posedge early_clk) begin
+    for (int channel = 0; channel < 3; channel++) begin
+      fraction_early[channel] <= color_index[12 * channel +: 3];
     end
+    tag_early <= {color_sof, color_sol, color_eob};
+  end
+
+  always_ff @(posedge late_clk) begin
+    fraction_late <= fraction_early;
+    tag_late      <= tag_early;
   end
 
   // INTERPOLATION
   // Both rounding steps fold into one constant: ((s + 4) >> 3 + 32) >> 6
   // equals (s + 260) >> 9 for every s.
+  logic        left_clk;
   logic [19:0] left_part [3];
   logic [19:0] total     [3];
   logic [9:0]  level     [3];
 
-  always_ff @(posedge clk) begin
-    if (valid[15]) begin
-      for (int channel = 0; channel < 3; channel++) begin
-        left_part[channel] <= 20'(curve_rdata[16 * channel +: 16]) * (20'd8 - 20'(fraction_late[channel])) + 20'd260;
-      end
+  // left term
+  wbe_clock_gate u_left_gate (
+    .clk         (clk),
+    .enable      (valid[15]),
+    .test_enable (scan_en),
+    .gated_clk   (left_clk)
+  );
+
+  always_ff @(posedge left_clk) begin
+    for (int channel = 0; channel < 3; channel++) begin
+      left_part[channel] <= 20'(curve_rdata[16 * channel +: 16]) * (20'd8 - 20'(fraction_late[channel])) + 20'd260;
     end
   end
 
@@ -154,13 +201,25 @@ module wbe_curve (
     px_eob <= valid[16] && tag_late[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (valid[16]) begin
-      px_word <= {tag_late[2], tag_late[1], level[2], level[1], level[0]};
-    end
+  // FIFO word
+  logic word_clk;
+
+  wbe_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (valid[16]),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    px_word <= {tag_late[2], tag_late[1], level[2], level[1], level[0]};
   end
 
   assign px_valid = valid[17];
+
+  // ASSERTIONS
+  // register access only while the engine is stopped, which the access gate relies on
+  assert property (@(posedge clk) disable iff (!rst_n) !(crv_req && cfg_enable));
 
 endmodule
 

@@ -4,6 +4,7 @@
 module wbe_tap_align (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          scan_en,
 
     // ISSUE
     input  wire          issue_first,
@@ -118,7 +119,24 @@ module wbe_tap_align (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // STAGE CLOCKS
+    // The registers of cycle n+k load only when a footprint enters that
+    // cycle, so each cycle's clock is gated by the valid of the one before.
+    // Between footprints they hold, where they used to follow the issue
+    // stage, and nothing reads them then.
+    logic [4:1] cycle_clk;
+    wire  [4:1] cycle_load = {valid_3, ph_valid, valid_1, issue_first};
+
+    for (genvar cycle = 1; cycle <= 4; cycle++) begin : g_cycle_gate
+        wbe_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (cycle_load[cycle]),
+            .test_enable (scan_en),
+            .gated_clk   (cycle_clk[cycle])
+        );
+    end
+
+    always_ff @(posedge cycle_clk[1]) begin
         x0_1       <= issue_x0;
         y0_1       <= issue_y0;
         phx_1      <= issue_phx;
@@ -130,7 +148,9 @@ module wbe_tap_align (
         own_1      <= issue_corner_own;
         a_1        <= issue_corner_a;
         b_1        <= issue_corner_b;
+    end
 
+    always_ff @(posedge cycle_clk[2]) begin
         x0_2       <= x0_1;
         y0_2       <= y0_1;
         ph_x       <= phx_1;
@@ -142,7 +162,9 @@ module wbe_tap_align (
         own_2      <= own_1;
         a_2        <= a_1;
         b_2        <= b_1;
+    end
 
+    always_ff @(posedge cycle_clk[3]) begin
         x0_3       <= x0_2;
         y0_3       <= y0_2;
         phx_3      <= ph_x;
@@ -154,7 +176,9 @@ module wbe_tap_align (
         own_select <= source_select(own_2, x0_2, y0_2);
         a_select   <= source_select(a_2, x0_2, y0_2);
         b_select   <= source_select(b_2, x0_2, y0_2);
+    end
 
+    always_ff @(posedge cycle_clk[4]) begin
         tp_phx     <= phx_3;
         tp_phy     <= phy_3;
         tp_weight  <= weight_3;
@@ -166,7 +190,7 @@ module wbe_tap_align (
     // rows y0 and y0+1 in the bank output registers at n+2
     logic [7:0][29:0] upper;
 
-    always_ff @(posedge clk)
+    always_ff @(posedge cycle_clk[3])
         for (int tap = 0; tap < 8; tap++)
             upper[tap] <= bank_rdata[32*tap_bank(2'(tap % 4), 2'(tap / 4), x0_2, y0_2) +: 30];
 
@@ -212,7 +236,7 @@ module wbe_tap_align (
     logic [35:0]  corner_sum;
     logic [15:0]  mask_4;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge cycle_clk[4]) begin
         for (int tap = 0; tap < 8; tap++) begin
             raw_taps[30*tap +: 30]       <= upper[tap];
             raw_taps[30*(tap + 8) +: 30] <= lower[tap];
