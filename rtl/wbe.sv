@@ -157,6 +157,7 @@ module wbe #(
     .rst_n      (apb_rst_sync_n),
     .core_up    (core_up_apb),
     .pix_up     (pix_up_apb),
+    .scan_en    (scan_en),
     .psel       (PSEL),
     .penable    (PENABLE),
     .pwrite     (PWRITE),
@@ -310,6 +311,7 @@ module wbe #(
   wbe_seq u_seq (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .cfg_enable      (cfg_enable),
     .cfg_frame_w     (cfg_frame_w),
     .cfg_frame_h     (cfg_frame_h),
@@ -354,6 +356,7 @@ module wbe #(
   wbe_grid_fetch u_grid_fetch (
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
+    .scan_en            (scan_en),
     .cfg_frame_w        (cfg_frame_w[10:4]),
     .cfg_frame_h        (cfg_frame_h[9:4]),
     .cfg_grid_base      (cfg_grid_base),
@@ -404,6 +407,7 @@ module wbe #(
   wbe_grid_interp u_grid_interp (
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
+    .scan_en            (scan_en),
     .hold               (hold),
     .sq_valid           (sq_valid),
     .sq_cx              (sq_cx),
@@ -445,6 +449,7 @@ module wbe #(
   wbe_face_proj u_face_proj (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .hold          (hold),
     .cfg_face_size (cfg_face_size),
     .gi_valid      (gi_valid),
@@ -494,6 +499,7 @@ module wbe #(
   wbe_footprint u_footprint (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
     .hold           (hold),
     .cfg_face_size  (cfg_face_size),
     .pj_valid       (pj_valid),
@@ -567,6 +573,7 @@ module wbe #(
   wbe_tex_cache u_tex_cache (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
     .fp_valid          (fp_valid),
     .fp_face           (fp_face),
     .fp_x0             (fp_x0),
@@ -641,6 +648,7 @@ module wbe #(
   wbe_axi_rd u_axi_rd (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
     .cfg_face_base    (cfg_face_base),
     .cfg_face_size    (cfg_face_size),
     .m_axi_arvalid    (m_axi_arvalid),
@@ -692,6 +700,7 @@ module wbe #(
   wbe_tap_align u_tap_align (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
     .issue_first       (issue_first),
     .issue_x0          (issue_x0),
     .issue_y0          (issue_y0),
@@ -737,6 +746,7 @@ module wbe #(
   ) u_bicubic (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .ph_valid     (ph_valid),
     .ph_x         (ph_x),
     .ph_y         (ph_y),
@@ -765,6 +775,7 @@ module wbe #(
   wbe_blend u_blend (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .cubic_valid  (cubic_valid),
     .cubic_rgb    (cubic_rgb),
     .cubic_weight (cubic_weight),
@@ -819,6 +830,8 @@ module wbe #(
   wbe_curve u_curve_interp (
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
+    .cfg_enable  (cfg_enable),
     .color_valid (color_valid),
     .color_index (color_index),
     .color_sof   (color_sof),
@@ -870,6 +883,7 @@ module wbe #(
   wire        display_on;
 
   wbe_out_fifo u_out_fifo (
+    .scan_en      (scan_en),
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_sync_n),
     .pix_up_core  (pix_up_core),

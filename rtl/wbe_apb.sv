@@ -6,6 +6,7 @@ module wbe_apb (
   input  wire         rst_n,
   input  wire         core_up,         // core reset copy, low while seen
   input  wire         pix_up,          // pixel reset copy, low while seen
+  input  wire         scan_en,
 
   // APB
   input  wire         psel,
@@ -112,8 +113,18 @@ module wbe_apb (
   wire [31:0] rdata         = target_pix ? pix_rdata : core_rdata;
   wire        error         = target_pix ? pix_error : core_error;
 
-  // Held request has no reset and loads only with a new transfer
-  always_ff @(posedge clk) begin
+  // Held request has no reset and loads only with a new transfer. Its gate
+  // opens on any select while idle, and the fault decode stays below.
+  logic request_clk;
+
+  wbe_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      ((state == IDLE) & psel),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (state == IDLE && request && !request_fault) begin
       req_addr   <= paddr[14:2];
       req_write  <= pwrite;

@@ -4,6 +4,7 @@
 module wbe_axi_rd (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          scan_en,
 
     // CONFIGURATION
     input  wire  [143:0] cfg_face_base,      // 6 x base[31:8]
@@ -145,12 +146,23 @@ module wbe_axi_rd (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (read_accept) begin
-            skid_data[skid_write] <= m_axi_rdata;
-            skid_err[skid_write]  <= m_axi_rresp != 2'b00;
-            skid_last[skid_write] <= m_axi_rlast;
-            skid_tile[skid_write] <= burst_is_tile;
+    // Skid entry clocks. The entries have no reset, so their gates need no
+    // reset term.
+    for (genvar entry = 0; entry < 2; entry++) begin : g_skid_entry
+        logic entry_clk;
+
+        wbe_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (read_accept && (skid_write == 1'(entry))),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            skid_data[entry] <= m_axi_rdata;
+            skid_err[entry]  <= m_axi_rresp != 2'b00;
+            skid_last[entry] <= m_axi_rlast;
+            skid_tile[entry] <= burst_is_tile;
         end
     end
 

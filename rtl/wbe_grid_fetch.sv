@@ -4,6 +4,7 @@
 module wbe_grid_fetch (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   input  wire [10:4]  cfg_frame_w,          // W / 16
   input  wire [9:4]   cfg_frame_h,          // H / 16
@@ -187,12 +188,20 @@ module wbe_grid_fetch (
     end
   end
 
+  // Beat clock
+  logic beat_clk;
+
+  wbe_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
   // An error beat is stored as a zero node
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      beat_data <= gr_beat_err ? 64'd0 : gr_beat_data;
-      beat_last <= gr_beat_last;
-    end
+  always_ff @(posedge beat_clk) begin
+    beat_data <= gr_beat_err ? 64'd0 : gr_beat_data;
+    beat_last <= gr_beat_last;
   end
 
   // NODE MEMORY PORT
@@ -216,7 +225,18 @@ module wbe_grid_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The write data gate opens while a beat waits, and the drain condition
+  // stays below, because node reads follow the same cycle's stall.
+  logic write_clk;
+
+  wbe_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (beat_full),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (drain) begin
       port_wdata <= beat_data;
     end

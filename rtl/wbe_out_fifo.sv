@@ -2,6 +2,8 @@
 `default_nettype none
 
 module wbe_out_fifo (
+  input  wire        scan_en,
+
   // CORE SIDE
   input  wire        core_clk,
   input  wire        core_rst_n,
@@ -42,12 +44,22 @@ module wbe_out_fifo (
 
   wire [9:0]  write_ptr_next = write_ptr + 10'd1;
 
+  // Write pointer clock, open in reset
+  logic write_clk;
+
+  wbe_clock_gate u_write_gate (
+    .clk         (core_clk),
+    .enable      (px_valid | !write_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
   // Writes in a pixel reset land on a pointer held at zero and are lost
-  always_ff @(posedge core_clk or negedge write_rst_n) begin
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_ptr  <= '0;
       write_gray <= '0;
-    end else if (px_valid) begin
+    end else begin
       write_ptr  <= write_ptr_next;
       write_gray <= write_ptr_next ^ (write_ptr_next >> 1);
     end
@@ -160,9 +172,19 @@ module wbe_out_fifo (
     end
   end
 
-  always_ff @(posedge pix_clk) begin
-    if (read_pending[1]) begin
-      buffer[buffer_tail] <= mem_rdata;
+  // Entry clocks
+  for (genvar entry = 0; entry < 4; entry++) begin : g_buffer_entry
+    logic entry_clk;
+
+    wbe_clock_gate u_gate (
+      .clk         (pix_clk),
+      .enable      (read_pending[1] & (buffer_tail == 2'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      buffer[entry] <= mem_rdata;
     end
   end
 

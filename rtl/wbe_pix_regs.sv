@@ -196,11 +196,18 @@ module wbe_pix_regs (
   // RESPONSE
 
   // Response data has no reset and changes only with a new request
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      rsp_rdata <= (req_write | !mapped) ? '0 : read_value;
-      rsp_error <= !mapped;
-    end
+  logic response_clk;
+
+  wbe_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    rsp_rdata <= (req_write | !mapped) ? '0 : read_value;
+    rsp_error <= !mapped;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -292,12 +292,30 @@ module wbe_regs (
 
   wire band_latch = tail_end | head_end;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The band and fill gates open on any accepted request and on their
+  // registered events, and the exact load conditions stay below. FRAME_COUNT
+  // stays on the free clock because a frame start waits on the stall.
+  logic band_clk;
+  logic fill_clk;
+
+  wbe_clock_gate u_band_gate (
+    .clk         (clk),
+    .enable      (accept | (px_valid & px_eob) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (band_clk)
+  );
+
+  wbe_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (accept | fill_done | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge band_clk or negedge rst_n) begin
     if (!rst_n) begin
       band_cycles     <= '0;
       band_cycles_max <= '0;
-      fill_count      <= '0;
-      frame_count     <= '0;
     end else begin
       if (band_latch) begin
         band_cycles <= band_done;
@@ -308,18 +326,26 @@ module wbe_regs (
       end else if (band_latch & (band_done > band_cycles_max)) begin
         band_cycles_max <= band_done;
       end
+    end
+  end
 
-      if (enable_rise | (store & select_fill_count)) begin
-        fill_count <= '0;
-      end else if (fill_done) begin
-        fill_count <= fill_count + 24'd1;
-      end
+  always_ff @(posedge fill_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_count <= '0;
+    end else if (enable_rise | (store & select_fill_count)) begin
+      fill_count <= '0;
+    end else if (fill_done) begin
+      fill_count <= fill_count + 24'd1;
+    end
+  end
 
-      if (enable_rise) begin
-        frame_count <= '0;
-      end else if (frame_start) begin
-        frame_count <= frame_count + 16'd1;
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_count <= '0;
+    end else if (enable_rise) begin
+      frame_count <= '0;
+    end else if (frame_start) begin
+      frame_count <= frame_count + 16'd1;
     end
   end
 
@@ -371,8 +397,19 @@ module wbe_regs (
 
   // RESPONSE
 
-  // Response data has no reset and changes only with a new request
-  always_ff @(posedge clk) begin
+  // Response data has no reset and changes only with a new request. Its
+  // gate opens for every request and curve access, and the exact
+  // condition stays below, since the curve decode is too deep for a gate.
+  logic response_clk;
+
+  wbe_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (accept | curve_wait),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (accept & !curve_ok) begin
       rsp_rdata <= (req_write | !mapped) ? '0 : read_value;
       rsp_error <= !mapped;
