@@ -7,7 +7,8 @@ from collections import defaultdict
 
 import defread
 from lefinfo import pin_edges, read_macros, read_tech_layers
-from macro_place import BANK
+from macro_place import BANK, least_width
+from pin_table import edge_of, read_tracks
 
 # DEF orientations that are flips of R0: R0, MX, MY, R180
 FLIPS = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
@@ -50,9 +51,10 @@ def main():
 
     settings = read_settings(options.config)
     need = ["UTILIZATION", "UTILIZATION_BAND", "CORE_ASPECT", "ASPECT_TOLERANCE", "DIE_AREA", "CORE_AREA", "MACRO_HALO",
-            "MACRO_HALO_PINS", "MACRO_CHANNEL", "COLUMN_CHANNEL", "MACRO_ORIENTATIONS", "PINS_NORTH", "PINS_EAST", "PINS_WEST",
-            "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "STRAP_LAYER", "MACRO_STRAP_LAYER", "SCAN_CHAINS",
-            "SCAN_CHAIN_MAX", "SCAN_TWINS", "SCAN_LOCKUP", "SYNC_FIRST_STAGE"]
+            "MACRO_HALO_PINS", "MACRO_CHANNEL", "COLUMN_CHANNEL", "ARRAY_COLUMN_GAP", "SITE_WIDTH",
+            "MACRO_ORIENTATIONS", "PINS_NORTH", "PINS_EAST", "PINS_WEST", "PIN_RELEASE_DEF", "MIN_ROUTING_LAYER",
+            "MAX_ROUTING_LAYER", "STRAP_LAYER", "MACRO_STRAP_LAYER", "SCAN_CHAINS", "SCAN_CHAIN_MAX", "SCAN_TWINS",
+            "SCAN_LOCKUP", "SYNC_FIRST_STAGE"]
     missing = [name for name in need if name not in settings]
     if missing:
         sys.exit(f"check_floorplan: settings missing from {options.config}: {' '.join(missing)}")
@@ -116,6 +118,13 @@ def main():
                  f"at most {ceiling:.0f}% once placed")
 
     # MACROS
+    # The plan's least width, from the memories' sizes and the config's halos and channels, below the core's
+    sizes = {name: cell["size"] for name, cell in cells.items() if cell["class"] == "BLOCK"}
+    least = least_width(sizes, float(settings["MACRO_HALO"]), float(settings["MACRO_CHANNEL"]),
+                        float(settings["COLUMN_CHANNEL"]), float(settings["ARRAY_COLUMN_GAP"]),
+                        float(settings["SITE_WIDTH"]))
+    report.check("macro plan width", least < core_width, f"least {least:.2f} um, core {core_width:.2f} um")
+
     allowed = settings["MACRO_ORIENTATIONS"].split()
     halo, halo_pins = float(settings["MACRO_HALO"]), float(settings["MACRO_HALO_PINS"])
     channel = min(float(settings["MACRO_CHANNEL"]), float(settings["COLUMN_CHANNEL"]))
@@ -174,6 +183,41 @@ def main():
             wrong.append(f"{name} on {at or 'no edge'}, wanted {side or 'no side'}")
     report.check("pin sides", not wrong, f"{len(signal_pins) - len(wrong)} of {len(signal_pins)} pins on their "
                  f"edge" + (f", first {wrong[0]}" if wrong else ""))
+
+    # Each edge keeps release 1.0's pins in their order and on their layers
+    _, release_die, _ = defread.header(settings["PIN_RELEASE_DEF"])
+    release_pins = {name: pin for name, pin in defread.pins(settings["PIN_RELEASE_DEF"]).items()
+                    if pin["use"] not in ("POWER", "GROUND")}
+
+    def edge_order(found, die_of):
+        order = defaultdict(list)
+        for name, pin in found.items():
+            if pin["x"] is None:
+                continue
+            edge = edge_of(pin["x"], pin["y"], die_of)
+            order[edge].append((pin["x"] if edge in ("north", "south") else pin["y"], name, pin["layer"]))
+        return {edge: [(name, layer) for _, name, layer in sorted(pins_of)] for edge, pins_of in order.items()}
+
+    now, then = edge_order(signal_pins, die), edge_order(release_pins, release_die)
+    moved = [edge for edge in sorted(set(now) | set(then)) if now.get(edge) != then.get(edge)]
+    report.check("pin order", bool(release_pins) and not moved,
+                 f"{len(release_pins)} pins of {settings['PIN_RELEASE_DEF']}" +
+                 (f"; order or layers differ on the {', '.join(moved)} edge" if moved
+                  else ", same edges, order and layers"))
+
+    # Pin centres on their layer's tracks across the edge
+    tracks = read_tracks(options.def_file)
+    off_track = []
+    for name, pin in signal_pins.items():
+        if pin["x"] is None:
+            continue
+        edge = edge_of(pin["x"], pin["y"], die)
+        axis, position = ("X", pin["x"]) if edge in ("north", "south") else ("Y", pin["y"])
+        offset, step = tracks.get((pin["layer"], axis), (None, None))
+        if step is None or (position - offset) % step:
+            off_track.append(name)
+    report.check("pin tracks", not off_track, f"{len(signal_pins) - len(off_track)} of {len(signal_pins)} pins on "
+                 f"a track" + (f", first off: {off_track[0]}" if off_track else ""))
 
     # ROUTING LAYERS
     low, high = settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]

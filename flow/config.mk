@@ -34,10 +34,13 @@ export SYNTH_DONT_USE = sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold 
                         sg13g2_dlygate* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp
 
 # FLOORPLAN
-# Die and core are release 1.0's and fixed, since the chip's floorplan is built around them. Utilization is a
-# result at this outline, judged on the routed layout against the specification's 62% within a point either way.
+# The core is derived by flow/outline.py (make outline) at the specification's utilization and aspect from the
+# cell area of the first routed layout of the gated RTL, 1.919 mm2 (run r26), with the die margin on the site and
+# row grid, and then fixed for the release. It came out equal to release 1.0's outline. Utilization is judged on
+# the routed layout at this outline, within a point either way.
 export DIE_AREA = 0 0 2772.48 1746.36
 export CORE_AREA = 15.36 15.12 2757.12 1731.24
+export DIE_MARGIN = 15.12
 export UTILIZATION = 62
 export UTILIZATION_BAND = 1
 export CORE_ASPECT = 1.6
@@ -53,10 +56,10 @@ export MACRO_HALO_PINS = 40
 export MACRO_HALO = 20
 # Channels between the banks carry the wires from the tag logic in the north to the spine, and from the colour
 # registers in the south. At 40 um the global route left 1,558 gcell edges over capacity in them (run r13), at
-# 60 um 911 and at 66 um, the widest that the outline allows, 283 (runs r18 and r19).
+# 60 um 911 and at 66 um 283 (runs r18 and r19).
 export MACRO_CHANNEL = 66
-# The curves keep 40 um between them, and the array at least 40 um from the east column, which the macro plan
-# needs to stay within the frozen outline
+# The two upper curves keep 40 um between them, and the array at least 40 um from the east column. The FIFO sets
+# the column's width, since the grid memory stands in the north band.
 export COLUMN_CHANNEL = 40
 export ARRAY_COLUMN_GAP = 40
 export MACRO_ORIENTATIONS = R0 MX MY R180
@@ -65,12 +68,16 @@ export MACRO_ORIENTATIONS = R0 MX MY R180
 # 340 um took the global route's overflow from 527 to 121 gcell edges at 60 um channels on a trial die 1.4%
 # wider, and 380 um crowded the north and south rows until it overflowed by thousands (runs r14, r16 and r17).
 export SPINE_ROOM = 340
-# Rows between the FIFO's halo and the curves' for the FIFO write and video logic
+# Rows between the FIFO's halo and the lower curve's for the FIFO write and video logic
 export COLUMN_GAP = 120
+# Rows between the facing pin edges of the lower curve and the upper two for their registers and interpolation
+export CURVE_GAP = 120
 
 # PINS
-# Places, layers and sizes of the signal pins, generated from release 1.0's final DEF; the sides are checked
+# Places, layers and sizes of the signal pins, generated from release 1.0's pins, each scaled along its edge to
+# this die and snapped to its layer's tracks. Sides, order and tracks are checked against release 1.0's outline.
 export PIN_TABLE = flow/pins.csv
+export PIN_RELEASE_DEF = signoff/release_1_0.def
 export PINS_NORTH = clk_core core_rst_n m_axi_*
 export PINS_EAST = clk_pix pix_rst_n vid_*
 export PINS_WEST = PCLK PRESETn P* irq scan_clk scan_en scan_in* scan_out* test_mode
@@ -92,6 +99,15 @@ export TIE_CELLS = sg13g2_tiehi L_HI sg13g2_tielo L_LO
 export TIE_FANOUT = 8
 export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.66
+# Tap alignment's input registers and the filter's row registers stand in a band of rows along the middle of the
+# spine before global placement, in the order of the bank output bits that feed them, so that the bank data
+# stays between the bank rows (run r24 had them north of the upper bank row)
+export SPINE_REGISTERS = u_tap_align.upper* u_tap_align.raw_taps* u_tap_align.corner_sum* \
+                         u_bicubic.row_pair* u_bicubic.far_rows*
+export SPINE_REGISTER_ROWS = 40
+export SPINE_REGISTER_DENSITY = 0.5
+# Registers that drive these outputs stand by their pins
+export PORT_REGISTERS = m_axi_araddr* m_axi_arlen*
 # Delay cells are kept for hold repair behind the clock tree
 export PNR_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dlygate* \
                       sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
@@ -99,8 +115,10 @@ export PNR_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antenna
 # SPARE CELLS
 # Groups for metal-only fixes, one at each point of a square lattice over the rows outside the memories, the bank
 # channels and the spine. NAND and AND-OR inputs share the flop's high tie, the rest are tied low.
-# 161 um gives 79 groups, about 14,000 um2, within the 20,000 um2 that the area budget allows them
+# 161 um gave 79 groups at release 1.0's outline, about 14,000 um2, within the 20,000 um2 that the area budget
+# allows them. The pitch narrows from there where fewer points clear the macros, until the lattice holds them.
 export SPARE_PITCH = 161
+export SPARE_GROUPS = 79
 export SPARE_GATES = sg13g2_mux2_1:low sg13g2_dlygate4sd3_1:low sg13g2_a21oi_1:high sg13g2_buf_2:low \
                      sg13g2_nand2_1:high sg13g2_nand2_1:high sg13g2_nor2_1:low sg13g2_nor2_1:low \
                      sg13g2_inv_1:low sg13g2_inv_1:low
@@ -111,6 +129,9 @@ export SPARE_GROUPS_MIN = 60
 # SCAN
 export SCAN_CHAINS = 16
 export SCAN_CHAIN_MAX = 1400
+# Chains are cut equally from one walk of all domains, and may differ by this share of the longest
+export SCAN_BALANCE = 0.05
+# A chain passes from one domain to the next through a latch on the launching flop's clock
 export SCAN_LOCKUP = sg13g2_dllrq_1
 export SCAN_TIE_HIGH = sg13g2_tiehi L_HI
 # First stages of the data and reset synchronizers, where no chain may end
@@ -134,6 +155,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETERS = 120 160 200 240 100
 export CLOCK_ARRIVAL_REFERENCE = clk_core 1.898 clk_pix 1.349 PCLK 1.140
 export CLOCK_ARRIVAL_TOLERANCE = 0.05
+export CLOCK_ARRIVAL_MARGIN = 0.10
 export CTS_MAX_SKEW = 0.25
 export CTS_MAX_SLEW = 0.2
 # Memory clock pins arrive this far ahead of their domain's mean register arrival. With 0.3 ns the earliest

@@ -30,7 +30,7 @@ if {[llength $handed_over]} {
 puts "floorplan: [llength $handed_over] synthesis buffers removed"
 
 # AREAS
-# The outline is release 1.0's and fixed, so the utilization that the cells give is only reported here
+# The outline is fixed for the release, so the utilization that the cells give is only reported here
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -59,7 +59,7 @@ close $handle
 set macro_plan [list python3 flow/macro_place.py --lef {*}$::env(MACRO_LEFS) --macros $macro_list \
   --halo $::env(MACRO_HALO) --halo-pins $::env(MACRO_HALO_PINS) --channel $::env(MACRO_CHANNEL) \
   --column-channel $::env(COLUMN_CHANNEL) --column-gap-x $::env(ARRAY_COLUMN_GAP) \
-  --spine $::env(SPINE_ROOM) --column-gap $::env(COLUMN_GAP)]
+  --spine $::env(SPINE_ROOM) --column-gap $::env(COLUMN_GAP) --curve-gap $::env(CURVE_GAP)]
 
 initialize_floorplan -site $::env(SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 
@@ -74,7 +74,7 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 set core [$block getCoreArea]
 set core_box [list [expr {[$core xMin] / double($unit)}] [expr {[$core yMin] / double($unit)}] \
   [expr {[$core xMax] / double($unit)}] [expr {[$core yMax] / double($unit)}]]
-puts [exec {*}$macro_plan --core {*}$core_box --out $build/macros.tcl --anchors $build/anchors.txt]
+puts [exec {*}$macro_plan --core {*}$core_box --out $build/macros.tcl]
 source $build/macros.tcl
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -86,7 +86,8 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO_PINS)
 
 # PINS
-# Every signal pin takes the place, layer and size that the pin table gives, from release 1.0
+# Every signal pin takes the place, layer and size that the pin table gives. A pin that does not touch the die's
+# edge stops the floorplan, because the table was then made for another outline.
 set pin_table [open $::env(PIN_TABLE)]
 set placed 0
 while {[gets $pin_table line] >= 0} {
@@ -94,6 +95,11 @@ while {[gets $pin_table line] >= 0} {
     continue
   }
   lassign [split $line ,] name edge layer x y width height
+  set reach [dict create west [expr {$x - $width / 2 - $die_lx}] east [expr {$die_ux - $x - $width / 2}] \
+    south [expr {$y - $height / 2 - $die_ly}] north [expr {$die_uy - $y - $height / 2}]]
+  if {![dict exists $reach $edge] || abs([dict get $reach $edge]) > 0.001} {
+    error "floorplan: pin $name at ($x, $y) is not on the $edge edge of the die $::env(DIE_AREA)"
+  }
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
   incr placed
 }

@@ -12,10 +12,11 @@ synth = "build/synth/wbe.v"
 def = "build/eco/wbe.def"
 gds = "build/final/wbe.gds"
 
-# The die, core rows and pins of release 1.0, which the chip's floorplan is built around
+# Release 1.0's outline and pins. The outline and the pin places follow the core derived for this release,
+# and every signal pin keeps its edge and its order along it.
 [frozen]
 start = "signoff/release_1_0.def"
-keep = ["pins", "pin_order", "outline"]
+keep = ["pin_order"]
 
 [[mode]]
 name = "func"
@@ -36,6 +37,11 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next, inserted with the chains"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
