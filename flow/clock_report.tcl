@@ -4,10 +4,17 @@ set reports $::env(BUILD)/reports
 file mkdir $reports
 
 # DESIGN
+# A routed stage is timed on its extraction, the tree stage on placement estimates
 set ::clock_tree_built 1
 read_db $stage/$design.odb
-set parasitics $stage
+if {$::env(LAYOUT_STAGE) ne "cts"} {
+  set parasitics $stage
+}
 source flow/scenes.tcl
+if {![info exists parasitics]} {
+  source $::env(RC_SETUP)
+  estimate_parasitics -placement
+}
 
 # Late and midway arrival of a rising edge of the clock at a pin, in the scene given
 proc rising_arrival {pin clock scene} {
@@ -50,6 +57,23 @@ foreach {clock insertion_max} $::env(CLOCK_INSERTION_MAX) {
   dict set sinks $clock $pins
 }
 
+# Integrated clock gates of each tree, found by the clock that reaches their clock pin
+set gates [dict create]
+foreach {clock insertion_max} $::env(CLOCK_INSERTION_MAX) {
+  dict set gates $clock {}
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [get_pins "[$inst getName]/CLK"]
+  foreach {clock insertion_max} $::env(CLOCK_INSERTION_MAX) {
+    if {[llength [rising_arrival $pin $clock ${mode}_[lindex $::env(CORNERS) 0]]]} {
+      dict lappend gates $clock [$pin instance]
+    }
+  }
+}
+
 # INSERTION AND SKEW
 # Insertion is the latest late arrival, derated as the constraints derate the clock paths. Skew is the spread of
 # the midway arrivals over all sinks of a tree, memories included. In shift mode the scan clock reaches each tree
@@ -60,6 +84,8 @@ set line [format "%-6s %-9s %-9s %-6s %6s %10s %9s %9s %9s %9s %9s  %s" mode tre
 puts $handle $line
 puts $line
 set failures 0
+set midway [dict create]
+set means [dict create]
 foreach mode $::env(MODES) {
   set_mode $mode
   foreach {tree insertion_max} $::env(CLOCK_INSERTION_MAX) {
@@ -86,6 +112,7 @@ foreach mode $::env(MODES) {
           error "clock report: no arrival of a clock at [get_full_name $pin] in $scene"
         }
         lassign $arrival late middle
+        dict set midway $scene [get_full_name $pin] $middle
         set latest [expr {max($latest, $late)}]
         set first [expr {min($first, $middle)}]
         set last [expr {max($last, $middle)}]
@@ -99,6 +126,7 @@ foreach mode $::env(MODES) {
       }
       set skew [expr {$last - $first}]
       set mean [expr {$total / $count}]
+      dict set means $scene $tree $mean
       # The insertion limits are those of the functional clocks, which the neighbours' trees must match
       set limit [expr {$clock eq $tree ? $insertion_max : "-"}]
       set result pass
@@ -116,17 +144,192 @@ foreach mode $::env(MODES) {
   }
 }
 
+# MEAN ARRIVAL
+# The chip's timing of the ports rests on release 1.0's mean register arrivals in the functional mode at the slow
+# corner, so each tree keeps its mean within the margin of those
+set scene [lindex $::env(MODES) 0]_[lindex $::env(CORNERS) 0]
+puts $handle ""
+foreach {tree reference} $::env(CLOCK_ARRIVAL_REFERENCE) {
+  set mean [dict get $means $scene $tree]
+  set result pass
+  if {abs($mean - $reference) > $::env(CLOCK_ARRIVAL_MARGIN)} {
+    set result FAIL
+    incr failures
+  }
+  set line [format "mean arrival %-9s %s %.3f ns, release 1.0 %.3f ns, difference %+.3f ns (limit %s)  %s" $tree \
+    $scene $mean $reference [expr {$mean - $reference}] $::env(CLOCK_ARRIVAL_MARGIN) $result]
+  puts $handle $line
+  puts $line
+}
+
 # Spare flops are registers of their domain's tree and count in its insertion, skew and mean
 set spares [join [lmap {tree insertion_max} $::env(CLOCK_INSERTION_MAX) {
   format "%s %d" $tree [llength [lsearch -all -glob [lmap pin [dict get $sinks $tree] { get_full_name $pin }] spare_*]]
 }] ", "]
 puts $handle "\nSpare flops among the sinks: $spares"
 puts "spare flops among the sinks: $spares"
+
+# CLOCK GATES
+# A gate's clock pin sits above its registers in the tree, so its enable has less time than their D pins. Each
+# gate's own setup and hold checks, on the enable and the test enable, are reported at every corner of both modes.
+proc gate_registers {inst registers} {
+  set found {}
+  set nets {}
+  foreach term [[sta::sta_to_db_inst $inst] getITerms] {
+    if {[$term getIoType] eq "OUTPUT" && [$term getNet] ne "NULL"} {
+      lappend nets [$term getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach term [$net getITerms] {
+      if {[$term getIoType] ne "INPUT"} {
+        continue
+      }
+      set load [$term getInst]
+      if {[regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]} {
+        foreach output [$load getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        # The database escapes the brackets of a name, and the timer's full names do not
+        set name [string map {\\ {}} "[$load getName]/[[$term getMTerm] getName]"]
+        if {[dict exists $registers $name]} {
+          lappend found $name
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc gate_slack {inst scene side} {
+  set ends {}
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    if {![sta::is_clock $pin]} {
+      lappend ends $pin
+    }
+  }
+  set path [lindex [find_timing_paths -to $ends -scenes $scene -path_delay $side -group_path_count 1] 0]
+  if {$path eq ""} {
+    return {}
+  }
+  sta::time_sta_ui [$path slack]
+}
+
+set gate_handle [open $reports/clock_gates.txt w]
+set header [format "%-44s %-9s %9s %9s %9s" gate tree registers "clock pin" registers]
+foreach corner $::env(CORNERS) {
+  append header [format " %9s" "setup $corner"]
+}
+foreach corner $::env(CORNERS) {
+  append header [format " %9s" "hold $corner"]
+}
+puts $gate_handle $header
+set worst [dict create]
+set untimed 0
+foreach {tree insertion_max} $::env(CLOCK_INSERTION_MAX) {
+  set registers [dict create]
+  foreach pin [dict get $sinks $tree] {
+    dict set registers [get_full_name $pin] 1
+  }
+  foreach inst [dict get $gates $tree] {
+    set name [get_full_name $inst]
+    set below [gate_registers $inst $registers]
+    set slow [lindex $::env(MODES) 0]_[lindex $::env(CORNERS) 0]
+    set clock_pin [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[sta::is_clock $pin]} {
+        set clock_pin $pin
+      }
+    }
+    set_mode [lindex $::env(MODES) 0]
+    set pin_arrival [lindex [rising_arrival $clock_pin $tree $slow] 1]
+    set total 0.0
+    foreach register $below {
+      set total [expr {$total + [dict get $midway $slow $register]}]
+    }
+    set line [format "%-44s %-9s %9d %9s %9s" $name $tree [llength $below] \
+      [expr {$pin_arrival eq "" ? "-" : [format %.3f $pin_arrival]}] \
+      [expr {[llength $below] ? [format %.3f [expr {$total / [llength $below]}]] : "-"}]]
+    set cells(setup) {}
+    set cells(hold) {}
+    foreach mode $::env(MODES) {
+      set_mode $mode
+      foreach corner $::env(CORNERS) {
+        set scene ${mode}_$corner
+        foreach {check side} {setup max hold min} {
+          set slack [gate_slack $inst $scene $side]
+          # An enable that no path reaches is untimed, which only the test enable may be in the functional mode
+          if {$slack eq ""} {
+            if {$mode eq [lindex $::env(MODES) 0]} {
+              incr untimed
+              lappend cells($check) untimed
+            }
+            continue
+          }
+          if {$mode eq [lindex $::env(MODES) 0]} {
+            lappend cells($check) [format %.3f $slack]
+          }
+          set key [list $mode $tree $corner $check]
+          if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+            dict set worst $key [list $slack $name]
+          }
+        }
+      }
+    }
+    foreach value [concat $cells(setup) $cells(hold)] {
+      append line [format " %9s" $value]
+    }
+    puts $gate_handle $line
+  }
+}
+puts $gate_handle "\nTimes in ns. Clock pin: the gate's midway clock arrival, registers: the mean midway arrival of the\
+registers below it, both in [lindex $::env(MODES) 0] mode at the [lindex $::env(CORNERS) 0] corner. Slack: the\
+worst of the gate's enable and test enable checks in [lindex $::env(MODES) 0] mode."
+close $gate_handle
+
+puts $handle "\nClock gates, worst enable slack of each tree (each gate in clock_gates.txt):"
+set line [format "%-6s %-9s %-6s %6s %9s %-44s %9s %-44s %s" mode tree corner gates setup "(gate)" hold "(gate)" \
+  result]
+puts $handle $line
+puts $line
+foreach mode $::env(MODES) {
+  foreach {tree insertion_max} $::env(CLOCK_INSERTION_MAX) {
+    foreach corner $::env(CORNERS) {
+      set row [list $mode $tree $corner [llength [dict get $gates $tree]]]
+      set result pass
+      foreach check {setup hold} {
+        set key [list $mode $tree $corner $check]
+        if {[dict exists $worst $key]} {
+          lassign [dict get $worst $key] slack name
+          lappend row [format %.3f $slack] $name
+          if {$slack < 0} {
+            set result FAIL
+            incr failures
+          }
+        } else {
+          lappend row - -
+        }
+      }
+      set line [format "%-6s %-9s %-6s %6d %9s %-44s %9s %-44s %s" {*}$row $result]
+      puts $handle $line
+      puts $line
+    }
+  }
+}
+if {$untimed} {
+  puts $handle "$untimed functional checks of a gate have no path to their enable"
+  incr failures
+}
+
 puts $handle "\nTimes in ns from the clock port, with the constraints' late derate on the clock path. A tree is the set of\
 sinks that its functional clock reaches in the functional mode. Memories: earliest and latest memory clock pin\
 against the mean register arrival. Skew is judged at every corner in both modes, and insertion at every corner\
 for the functional clocks, whose trees the neighbours' must match. The scan clock has no insertion limit."
 close $handle
 if {$failures} {
-  error "clock report: $failures tree, mode and corner sets over their limits"
+  error "clock report: $failures limits missed"
 }

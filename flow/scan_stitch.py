@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
 import argparse
 import csv
-import math
 import sys
 
-# Chains are numbered by domain in this order, and where domains must share a chain the core's come last
+# Domains follow each other along the chains in this order, the core's last
 DOMAIN_ORDER = ["PCLK", "clk_pix", "clk_core"]
 
 
@@ -16,11 +15,26 @@ def serpentine(flops, band):
     return sorted(flops, key=key)
 
 
+def distance(first, second):
+    return abs(first["x"] - second["x"]) + abs(first["y"] - second["y"])
+
+
+def segments(chain):
+    """Start and end of each run of one domain in a chain."""
+    start = 0
+    for index in range(1, len(chain) + 1):
+        if index == len(chain) or chain[index]["domain"] != chain[start]["domain"]:
+            yield start, index
+            start = index
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flops", required=True, help="name, x, y, domain, first stage")
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--max-length", type=int, required=True)
+    parser.add_argument("--balance", type=float, required=True,
+                        help="largest spread of chain lengths, as a share of the longest")
     parser.add_argument("--band", type=float, default=50.0)
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
@@ -31,43 +45,42 @@ def main():
     unknown = sorted({flop["domain"] for flop in flops} - set(DOMAIN_ORDER))
     if unknown:
         sys.exit(f"scan_stitch: flops on clocks outside the known domains: {', '.join(unknown)}")
-
-    domains = [domain for domain in DOMAIN_ORDER if any(flop["domain"] == domain for flop in flops)]
-    counts = {domain: sum(flop["domain"] == domain for flop in flops) for domain in domains}
     if len(flops) < 2 * options.chains:
         sys.exit(f"scan_stitch: {len(flops)} flops are too few for {options.chains} chains")
 
-    # Each domain gets chains of its own in proportion to its flops, so that no chain changes clock
-    shares = {domain: max(1, round(options.chains * counts[domain] / len(flops))) for domain in domains}
-    largest = max(domains, key=lambda domain: counts[domain])
-    shares[largest] += options.chains - sum(shares.values())
-    pure = shares[largest] >= 1 and all(
-        math.ceil(counts[domain] / shares[domain]) <= options.max_length for domain in domains)
+    # ORDER
+    # Each domain is walked by location, and starts from the end nearer to where the last one stopped, so that a
+    # chain crosses the die once at a domain change
+    order = []
+    for domain in DOMAIN_ORDER:
+        walk = serpentine([flop for flop in flops if flop["domain"] == domain], options.band)
+        if order and walk and distance(order[-1], walk[-1]) < distance(order[-1], walk[0]):
+            walk.reverse()
+        order += walk
 
-    chains = []
-    if pure:
-        for domain in domains:
-            order = serpentine([flop for flop in flops if flop["domain"] == domain], options.band)
-            cuts = [number * len(order) // shares[domain] for number in range(shares[domain] + 1)]
-            chains += [order[cuts[number]:cuts[number + 1]] for number in range(shares[domain])]
-    else:
-        # Otherwise the domains follow each other along the chains, with a lockup latch at each change
-        order = []
-        for domain in domains:
-            order += serpentine([flop for flop in flops if flop["domain"] == domain], options.band)
-        cuts = [number * len(order) // options.chains for number in range(options.chains + 1)]
-        chains = [order[cuts[number]:cuts[number + 1]] for number in range(options.chains)]
-    longest = max(len(chain) for chain in chains)
-    if longest > options.max_length:
-        sys.exit(f"scan_stitch: {len(flops)} flops need a chain of {longest}, over {options.max_length}")
+    # CHAINS
+    # Equal cuts of the whole order, so that the chains differ by one flop at most. The small domains share the
+    # first chain with the core, through a lockup latch at each change.
+    cuts = [number * len(order) // options.chains for number in range(options.chains + 1)]
+    chains = [order[cuts[number]:cuts[number + 1]] for number in range(options.chains)]
+    sizes = [len(chain) for chain in chains]
+    if max(sizes) > options.max_length:
+        sys.exit(f"scan_stitch: {len(flops)} flops need a chain of {max(sizes)}, over {options.max_length}")
+    if max(sizes) - min(sizes) > options.balance * max(sizes):
+        sys.exit(f"scan_stitch: chains of {min(sizes)} to {max(sizes)}, over a spread of {options.balance:.1%}")
 
-    for chain in chains:
-        # A chain must not end on a synchronizer's first stage: the nearest other flop of its domain goes last
-        if chain[-1]["first"]:
-            domain = chain[-1]["domain"]
-            spare = next(index for index in range(len(chain) - 2, -1, -1)
-                         if not chain[index]["first"] and chain[index]["domain"] == domain)
-            chain.append(chain.pop(spare))
+    # SYNCHRONIZERS
+    # A synchronizer's first stage may feed only its second stage and scan inputs behind a scan mux. It therefore
+    # never ends a run of its domain, where a lockup latch or scan_out would read it: the nearest other flop of
+    # the run goes last instead.
+    for number, chain in enumerate(chains):
+        for start, end in list(segments(chain)):
+            if not chain[end - 1]["first"]:
+                continue
+            other = next((index for index in range(end - 2, start - 1, -1) if not chain[index]["first"]), None)
+            if other is None:
+                sys.exit(f"scan_stitch: chain {number} has a run of synchronizer first stages alone")
+            chain.insert(end - 1, chain.pop(other))
 
     lockups = 0
     with open(options.out, "w") as handle:
@@ -79,7 +92,6 @@ def main():
                     lockups += 1
                 handle.write(f"{number}\tflop\t{flop['name']}\n")
                 previous = flop
-    sizes = [len(chain) for chain in chains]
     print(f"scan stitch: {len(flops)} flops in {len(chains)} chains of {min(sizes)} to {max(sizes)}, "
           f"{lockups} lockup latches")
     return 0

@@ -128,32 +128,54 @@ proc group_fits {x y} {
   return 1
 }
 
-set columns [expr {int(($core_x2 - $core_x1) / $pitch)}]
-set lattice_rows [expr {int(($core_y2 - $core_y1) / $pitch)}]
-set origin_x [expr {$core_x1 + ($core_x2 - $core_x1 - $columns * $pitch) / 2 + $pitch / 2.0}]
-set origin_y [expr {$core_y1 + ($core_y2 - $core_y1 - $lattice_rows * $pitch) / 2 + $pitch / 2.0}]
-set reach [expr {$pitch / 4.0}]
-set moves {}
-for {set dx [expr {-$reach}]} {$dx <= $reach} {set dx [expr {$dx + 5.0}]} {
-  for {set dy [expr {-$reach}]} {$dy <= $reach} {set dy [expr {$dy + $row_height}]} {
-    lappend moves [list [expr {abs($dx) + abs($dy)}] $dx $dy]
+proc lattice_sites {pitch} {
+  global core_x1 core_y1 core_x2 core_y2 row_height
+  set columns [expr {int(($core_x2 - $core_x1) / $pitch)}]
+  set lattice_rows [expr {int(($core_y2 - $core_y1) / $pitch)}]
+  set origin_x [expr {$core_x1 + ($core_x2 - $core_x1 - $columns * $pitch) / 2 + $pitch / 2.0}]
+  set origin_y [expr {$core_y1 + ($core_y2 - $core_y1 - $lattice_rows * $pitch) / 2 + $pitch / 2.0}]
+  set reach [expr {$pitch / 4.0}]
+  set moves {}
+  for {set dx [expr {-$reach}]} {$dx <= $reach} {set dx [expr {$dx + 5.0}]} {
+    for {set dy [expr {-$reach}]} {$dy <= $reach} {set dy [expr {$dy + $row_height}]} {
+      lappend moves [list [expr {abs($dx) + abs($dy)}] $dx $dy]
+    }
   }
-}
-set moves [lsort -real -index 0 $moves]
-set sites {}
-for {set row 0} {$row < $lattice_rows} {incr row} {
-  for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {$origin_x + $column * $pitch}]
-    set y [expr {$origin_y + $row * $pitch}]
-    foreach move $moves {
-      lassign $move distance dx dy
-      if {[group_fits [expr {$x + $dx}] [expr {$y + $dy}]]} {
-        lappend sites [list [expr {$x + $dx}] [expr {$y + $dy}]]
-        break
+  set moves [lsort -real -index 0 $moves]
+  set sites {}
+  for {set row 0} {$row < $lattice_rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {$origin_x + $column * $pitch}]
+      set y [expr {$origin_y + $row * $pitch}]
+      foreach move $moves {
+        lassign $move distance dx dy
+        if {[group_fits [expr {$x + $dx}] [expr {$y + $dy}]]} {
+          lappend sites [list [expr {$x + $dx}] [expr {$y + $dy}]]
+          break
+        }
       }
     }
   }
+  return $sites
 }
+
+# The pitch narrows from its setting in steps of a micron until the lattice holds the groups wanted, since a
+# smaller core or another macro plan leaves fewer points clear. Any points over that count nearest the core's
+# edge are left out, where a group has the fewest cells around it.
+set wanted $::env(SPARE_GROUPS)
+while {[llength [set sites [lattice_sites $pitch]]] < $wanted} {
+  set pitch [expr {$pitch - 1}]
+  if {$pitch < $::env(SPARE_PITCH) / 2} {
+    error "spare cells: no lattice down to $pitch um holds $wanted groups"
+  }
+}
+set clear [llength $sites]
+set index -1
+set ranked [lsort -real -decreasing -index 0 [lmap site $sites {
+  lassign $site x y
+  list [expr {min($x - $core_x1, $core_x2 - $x, $y - $core_y1, $core_y2 - $y)}] [incr index] $x $y
+}]]
+set sites [lmap site [lsort -integer -index 1 [lrange $ranked 0 [expr {$wanted - 1}]]] { lrange $site 2 3 }]
 
 # FLOP DOMAINS
 # A spare flop takes the domain of most of the eight nearest registers, one leaf cluster of the tree. The APB and
@@ -309,7 +331,8 @@ close $handle
 # BUDGET
 set by_domain [join [lmap port $::env(CLOCK_ROOT_PORTS) {
   format "%s %d" $port [llength [lsearch -all $domains $port]] }] ", "]
-puts [format "spare cells: %d groups at a %.0f um pitch, %.0f um2; flops %s" $index $pitch $area $by_domain]
+puts [format "spare cells: %d groups at a %.0f um pitch, of %d clear lattice points, %.0f um2; flops %s" $index \
+  $pitch $clear $area $by_domain]
 if {$index < $::env(SPARE_GROUPS_MIN)} {
   error "spare cells: $index groups, at least $::env(SPARE_GROUPS_MIN) wanted"
 }
