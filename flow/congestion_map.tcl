@@ -90,7 +90,7 @@ if {[info exists ::env(CONGESTION_IMAGE)]} {
     lappend options -display_option [list $control $value]
   }
   save_image -width 1000 {*}$options $::env(CONGESTION_IMAGE)
-  return
+  exit
 }
 
 # DESIGN
@@ -144,7 +144,8 @@ lappend xs [[$block getDieArea] xMax]
 lappend ys [[$block getDieArea] yMax]
 
 # REGIONS
-# The banks' signal pins lie on the bottom edge of their LEF view, so a mirrored bank faces up
+# The banks' signal pins lie on the bottom edge of their LEF view, so a mirrored bank faces up. The east column
+# starts at the curves and the FIFO, since the grid memory stands in the north band.
 set banks {}
 set column_x [[$block getDieArea] xMax]
 foreach inst [$block getInsts] {
@@ -155,7 +156,7 @@ foreach inst [$block getInsts] {
   if {[string match u_bank* [$inst getName]]} {
     set pins_below [expr {[$inst getOrient] in {R0 MY}}]
     lappend banks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $pins_below]
-  } else {
+  } elseif {![string match u_grid_mem* [$inst getName]]} {
     set column_x [expr {min($column_x, [$box xMin])}]
   }
 }

@@ -95,3 +95,32 @@ scheme = "other"
 modes = ["shift"]
 from = ["core_rst_n", "pix_rst_n", "PRESETn"]
 reason = "test_mode bypasses the reset synchronizers in shift, where the tester holds every reset inactive"
+
+# RELEASE 2.0 TARGETS
+# Clock gating is to cut the workload's power from release 1.1's 88.9 mW, with release 1.1's setup slack, the
+# band figure of release 1.2 and the outline at the specification's utilization and aspect
+
+[[goal]]
+figure = "power_mw"
+max = 72
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.159
+
+[[goal]]
+figure = "utilisation_pct"
+min = 61
+max = 63
+
+[[goal]]
+figure = "core_aspect"
+value = "core_width_um / core_height_um"
+min = 1.59
+max = 1.61
+
+[[goal]]
+figure = "band_cycles_against_release_1_2"
+value = "bench_band_cycles / 34013"
+min = 0.99
+max = 1.01
