@@ -118,7 +118,7 @@ module wbe_axi_rd (
     logic        skid_write;
     logic        skid_read;
     logic        skid_pop;
-    logic [63:0] skid_data  [2];
+    logic [1:0][63:0] skid_data;
     logic [1:0]  skid_err;
     logic [1:0]  skid_last;
     logic [1:0]  skid_tile;

@@ -93,9 +93,9 @@ module wbe_bicubic #(
   // the y axis runs a cycle later and its weights still hold at n+7. Each
   // axis has a clock of its own, so these arrays have two driving blocks.
   /* verilator lint_off MULTIDRIVEN */
-  logic [5:0]  linear [1:0];
-  logic [11:0] square [1:0];
-  logic [17:0] cube   [1:0];
+  logic [1:0][5:0]  linear;
+  logic [1:0][11:0] square;
+  logic [1:0][17:0] cube;
   /* verilator lint_on MULTIDRIVEN */
 
   for (genvar axis = 0; axis < 2; axis++) begin : g_power
@@ -129,10 +129,10 @@ module wbe_bicubic #(
   end
 
   /* verilator lint_off MULTIDRIVEN */
-  logic [6:0]  w0 [1:0];              // -w0
-  logic [10:0] w1 [1:0];
-  logic [10:0] w2 [1:0];
-  logic [6:0]  w3 [1:0];              // -w3
+  logic [1:0][6:0]  w0;              // -w0
+  logic [1:0][10:0] w1;
+  logic [1:0][10:0] w2;
+  logic [1:0][6:0]  w3;              // -w3
   /* verilator lint_on MULTIDRIVEN */
 
   for (genvar axis = 0; axis < 2; axis++) begin : g_weight

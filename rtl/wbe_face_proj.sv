@@ -160,11 +160,11 @@ module wbe_face_proj (
   // set only for mn = 2^23, and the remainder then starts at 2^23 or 0.
   logic                 divide_valid   [0:DIVIDE_STAGES-1];
   logic                 divide_second  [0:DIVIDE_STAGES-1];
-  logic [22:0]          divide_divisor [0:DIVIDE_STAGES-1];
+  logic [DIVIDE_STAGES-1:0][22:0]          divide_divisor;
   logic [23:0]          divide_rem     [0:DIVIDE_STAGES-1];
-  logic [24:0]          divide_s       [0:DIVIDE_STAGES-1];
-  logic [24:0]          divide_t       [0:DIVIDE_STAGES-1];
-  logic [SIDE_BITS-1:0] divide_side    [0:DIVIDE_STAGES-1];
+  logic [DIVIDE_STAGES-1:0][24:0]          divide_s;
+  logic [DIVIDE_STAGES-1:0][24:0]          divide_t;
+  logic [DIVIDE_STAGES-1:0][SIDE_BITS-1:0] divide_side;
   logic [23:0]          divide_out_rem [0:DIVIDE_STAGES-1];
   logic [24:0]          divide_out_q   [0:DIVIDE_STAGES-1];
   logic                 divide_load    [0:DIVIDE_STAGES-1];

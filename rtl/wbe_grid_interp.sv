@@ -75,11 +75,11 @@ module wbe_grid_interp (
   // one from its far end and would pair each valid flop with the wrong flop
   // of the netlist.
   logic       stage_valid [LAST-1:0];
-  logic [3:0] stage_fx    [0:LAST-1];
-  logic [3:0] stage_flags [0:LAST-1];     // {sof, sol, sob, eob}
-  logic [5:0] stage_cx    [0:2];
-  logic [3:0] stage_fy    [0:2];
-  logic [1:0] stage_slot  [0:2];
+  logic [LAST-1:0][3:0] stage_fx;
+  logic [LAST-1:0][3:0] stage_flags;     // {sof, sol, sob, eob}
+  logic [2:0][5:0] stage_cx;
+  logic [2:0][3:0] stage_fy;
+  logic [2:0][1:0] stage_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

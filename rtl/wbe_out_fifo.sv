@@ -115,7 +115,7 @@ module wbe_out_fifo (
   logic [9:0]  write_gray_pix;
   logic [9:0]  write_ptr_pix;
   logic [1:0]  read_pending;            // reads two and one cycles from the buffer
-  logic [31:0] buffer [4];
+  logic [3:0][31:0] buffer;
   logic [1:0]  buffer_head;
   logic [1:0]  buffer_tail;
   logic [2:0]  buffer_count;

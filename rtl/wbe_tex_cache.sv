@@ -389,9 +389,9 @@ module wbe_tex_cache (
     logic [5:0]      fill_line;
 
     /* verilator lint_off MULTIDRIVEN */
-    pixel_t          queue_pixel [QUEUE_DEPTH];   // a clock for each entry
-    logic [3:0][5:0] queue_line  [QUEUE_DEPTH];
-    logic [3:0]      queue_need  [QUEUE_DEPTH];
+    pixel_t [QUEUE_DEPTH-1:0] queue_pixel;   // a clock for each entry
+    logic [QUEUE_DEPTH-1:0][3:0][5:0] queue_line;
+    logic [QUEUE_DEPTH-1:0][3:0] queue_need;
     /* verilator lint_on MULTIDRIVEN */
 
     assign head       = queue_read;
