@@ -11,7 +11,7 @@ KINDS = ("registers", "clock gates", "clock tree", "memories", "other logic")
 def kind_of(instance, cell):
     if cell.startswith("RM_IHPSG13"):
         return "memories"
-    if re.match(r"sg13g2_(s?df|dl)", cell):
+    if re.match(r"sg13g2_(s?df|dl[lh])", cell):
         return "registers"
     if re.match(r"sg13g2_s?lgcp", cell):
         return "clock gates"
