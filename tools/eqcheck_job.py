@@ -49,6 +49,11 @@ def main():
     parser.add_argument("--constants", nargs="*", default=[], help="NAME=VALUE")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, required=True, help="budget in seconds")
+    parser.add_argument("--clock-gates", choices=("as_cells", "as_enables"), help="how library clock gates are read")
+    parser.add_argument("--race", choices=("free", "hold"), help="whether an edge counts as its clear ends")
+    parser.add_argument("--max-differences", type=int, help="differences reported at most")
+    parser.add_argument("--reset", nargs="*", default=[], help="NAME=VALUE, inputs held so at the start")
+    parser.add_argument("--reset-cycles", type=int, help="clocks for which the reset is held")
     options = parser.parse_args()
 
     # The checker refuses a path through a symbolic link and inputs in its own folder
@@ -122,6 +127,22 @@ def main():
         lines.append("control_rule: off")
     if constants:
         lines.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}")
+    resets = {}
+    for item in options.reset:
+        name, _, value = item.partition("=")
+        if value not in ("0", "1"):
+            fail(f"reset {item} is not NAME=0 or NAME=1")
+        resets[name] = value
+    if resets:
+        lines.append("reset: {" + ", ".join(f"{name}: {value}" for name, value in resets.items()) + "}")
+    if options.reset_cycles:
+        lines.append(f"reset_cycles: {options.reset_cycles}")
+    if options.clock_gates:
+        lines.append(f"clock_gates: {options.clock_gates}")
+    if options.race:
+        lines.append(f"race: {options.race}")
+    if options.max_differences:
+        lines.append(f"max_reported_differences: {options.max_differences}")
     with open(os.path.join(folder, "job.yaml"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"eqcheck_job: {options.netlist} against the RTL, clocks {' '.join(clocks)}, job in {folder}")

@@ -26,3 +26,13 @@ BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON
 bench_sim = $(SIM) sim --timescale 1ns/1ps --top $(BENCH_TOP) --seed 1 --threads 1 --build-threads 1 -nospecify \
             $(NETLIST_MODELS) $(BENCH_SOURCES) $(1) +period_ns=8
 bench_random_start = --two-state=random:$(1) --two-state-module $(DESIGN)
+
+# ACTIVITY RUN
+# The bench on the elaborated RTL that carries the activity counters
+ACTIVITY_SIM = $(SIM) sim --timescale 1ns/1ps --top $(BENCH_TOP) --seed 1 --threads 1 --build-threads 4 -nospecify \
+               $(NETLIST_MODELS) +period_ns=8
+
+# LOCK-STEP COMPARISON
+# Both copies' hierarchy at time 0, with every word of the memories, for the copy of a random start
+lockstep_probe = $(SIM) sim --timescale 1ns/1ps --top $(1) --seed 1 --threads 1 --build-threads 1 -nospecify \
+                 $(NETLIST_MODELS) $(2) -vcd $(3) +vcd_arrays
