@@ -24,7 +24,7 @@ FLOORPLAN_FILES = flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl flow/
 FLOORPLAN_ENV = DESIGN SLOW_LIBS TECH_LEF CELL_LEF MACRO_LEFS SITE SITE_WIDTH ROW_HEIGHT DIE_AREA CORE_AREA PIN_TABLE \
                 SCAN_TWINS MACRO_HALO_PINS MACRO_HALO MACRO_CHANNEL COLUMN_CHANNEL ARRAY_COLUMN_GAP \
                 RAIL_WIDTH STRAP_LAYER STRAP_WIDTH STRAP_PITCH \
-                STRAP_OFFSET MACRO_STRAP_LAYER MACRO_STRAP_WIDTH MACRO_STRAP_PITCH SPINE_ROOM COLUMN_GAP
+                STRAP_OFFSET MACRO_STRAP_LAYER MACRO_STRAP_WIDTH MACRO_STRAP_PITCH SPINE_ROOM COLUMN_GAP CURVE_GAP
 
 floorplan: synth
 	$(STAMP) $(BUILD)/floorplan/stamp --log $(BUILD)/floorplan/floorplan.log \
@@ -39,7 +39,8 @@ PLACE_FILES = flow/place.tcl flow/libraries.tcl flow/hooks.tcl flow/memory_regis
               $(FUNC_SDC)
 PLACE_ENV = DESIGN SLOW_LIBS RC_SETUP MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PNR_DONT_USE MACRO_HALO_PINS \
             SCAN_CHAINS SCAN_CHAIN_MAX SCAN_LOCKUP SCAN_TIE_HIGH SYNC_FIRST_STAGE SCAN_TWINS STALL_NET TIE_CELLS TIE_FANOUT \
-            CLOCK_ROOT_PORTS MACRO_HALO SPARE_PITCH SPARE_GATES SPARE_FLOP SPARE_AREA_MAX SPARE_GROUPS_MIN
+            CLOCK_ROOT_PORTS MACRO_HALO SPARE_PITCH SPARE_GATES SPARE_FLOP SPARE_AREA_MAX SPARE_GROUPS_MIN SPARE_GROUPS SCAN_BALANCE \
+            ROUTING_ADJUSTMENTS SPINE_REGISTERS SPINE_REGISTER_ROWS SPINE_REGISTER_DENSITY PORT_REGISTERS
 
 place: floorplan
 	$(STAMP) $(BUILD)/place/stamp --log $(BUILD)/place/place.log \
@@ -195,6 +196,26 @@ release-reference:
 	  --slew $(VIEW_SLEW) --load $(VIEW_LOAD) \
 	  --source "release 1.2, commit 7a8f5c4 (layout run r25), built again from that commit" --out $(RELEASE_TABLES)
 
+# OUTLINE
+# The core at the specification's utilization and aspect, derived from the cell area of the routed layout in
+# OUTLINE_DEF, printed and written to $(BUILD)/outline/outline.txt. Its figures are copied into DIE_AREA and
+# CORE_AREA by hand, and the pin table is then made again for that die with make pins. check-outline fails when
+# the layout is outside the utilization or aspect band at the fixed outline, or the macro plan does not fit it.
+OUTLINE_DEF ?= $(BUILD)/eco/$(DESIGN).def
+OUTLINE = python3 flow/outline.py --config flow/config.mk --def $(OUTLINE_DEF) --lef $(CELL_LEF) $(MACRO_LEFS) \
+	  --limits signoff/wbe.limits.toml
+
+.PHONY: outline check-outline pins
+outline:
+	$(OUTLINE) --out $(BUILD)/outline/outline.txt
+
+check-outline:
+	$(OUTLINE) --check --out $(BUILD)/outline/check.txt
+
+pins:
+	python3 flow/pin_table.py --def $(PIN_RELEASE_DEF) --source "$(RELEASE_SOURCE)" --die $(DIE_AREA) \
+	  --out $(PIN_TABLE)
+
 # RELEASE 1.0 OUTLINE
 # The pin table and the frozen check's start DEF are generated from the final DEF of a build of release 1.0
 # (commit 0066b4b), named by RELEASE_DEF
@@ -203,7 +224,7 @@ RELEASE_SOURCE = release 1.0 (commit 0066b4b, layout run r21, rebuilt from that 
 .PHONY: release-outline
 release-outline:
 	@test -f "$(RELEASE_DEF)" || { echo "release-outline: name release 1.0's final DEF, RELEASE_DEF=FILE"; exit 1; }
-	python3 flow/pin_table.py --def $(RELEASE_DEF) --source "$(RELEASE_SOURCE)" --out $(PIN_TABLE)
+	python3 flow/pin_table.py --def $(RELEASE_DEF) --source "$(RELEASE_SOURCE)" --die $(DIE_AREA) --out $(PIN_TABLE)
 	python3 flow/outline_def.py --def $(RELEASE_DEF) --source "$(RELEASE_SOURCE)" --macros $(MACROS) \
 	  --out signoff/release_1_0.def
 
@@ -404,3 +425,74 @@ signoff: final views
 	$(MAKE) xcheck NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) equivalence NETLIST=$(FINAL_NETLIST) EQUIV_THREADS=12 EQUIV_WALL_S=5400 || status=1; \
 	exit $$status
+
+# REGISTER ACTIVITY
+# Load and change shares of every register group under the workload run. The
+# committed table is release 1.2's. ACTIVITY_SOURCE="--rtl rtl" measures the
+# working tree, where each clock gate's open share is reported as well.
+ACTIVITY_DIR ?= $(BUILD)/activity
+ACTIVITY_SOURCE ?= --revision 3e019a7
+ACTIVITY_TABLE ?= doc/tables/register_loads.csv
+ACTIVITY_VALIDS ?= doc/tables/stage_valids.csv
+
+.PHONY: activity
+activity:
+	python3 scripts/activity.py $(ACTIVITY_SOURCE) --design $(DESIGN_JSON) --build $(ACTIVITY_DIR) \
+	  --models $(NETLIST_MODELS) --simulator "$(ACTIVITY_SIM)" \
+	  --out $(ACTIVITY_TABLE) --watch-out $(ACTIVITY_VALIDS) --command "make activity"
+
+# LOCK-STEP COMPARISON WITH RELEASE 1.2
+# Release 1.2's RTL runs beside the working RTL under every bench run, and every output port is compared before
+# each edge of every clock. A run from a random start gives release 1.2 the working copy's start. The target
+# fails on a port difference, a failed bench run or a run that did not finish, and lists each difference by
+# run, port, first cycle and number of samples. lockstep-negative plants LOCKSTEP_PLANT (FILE:OLD:NEW, OLD a
+# regular expression) into the working copy and must find a difference in LOCKSTEP_NEGATIVE_TESTS, where the
+# bench itself passes: the address register then also loads while no address is presented.
+RELEASE_1_2 = 3e019a7
+LOCKSTEP_DIR ?= $(BUILD)/lockstep
+LOCKSTEP_SOURCE = $(LOCKSTEP_DIR)/src
+LOCKSTEP_RUNS = $(LOCKSTEP_DIR)/runs
+LOCKSTEP_TESTS ?= $(BENCH_TESTS:%=%.log) $(BENCH_RANDOM_SEEDS:%=reset_all-random%.log)
+LOCKSTEP_LOGS = $(addprefix $(LOCKSTEP_RUNS)/,$(LOCKSTEP_TESTS))
+LOCKSTEP_MEMORY_MODELS = $(filter $(MEMORY_VERILOG)/%,$(NETLIST_MODELS))
+LOCKSTEP_PLANT ?=
+# the working RTL and design file are read below LOCKSTEP_ROOT
+LOCKSTEP_ROOT ?= .
+LOCKSTEP_NEGATIVE_PLANT = rtl/wbe_axi_rd.sv:if \(load_grid\) begin:if (load_grid || !m_axi_arvalid && !load_tile) begin
+LOCKSTEP_NEGATIVE_TESTS = apb.log reset_all-random1.log
+
+.PHONY: lockstep lockstep-source lockstep-negative
+
+lockstep-source:
+	rm -rf $(LOCKSTEP_SOURCE) && mkdir -p $(LOCKSTEP_SOURCE)
+	python3 scripts/lockstep.py generate --reference $(RELEASE_1_2) --root $(LOCKSTEP_ROOT) --out $(LOCKSTEP_SOURCE) \
+	  $(if $(LOCKSTEP_PLANT),--plant '$(LOCKSTEP_PLANT)')
+	$(call lockstep_probe,wbe_lockstep_probe,$$(cat $(LOCKSTEP_SOURCE)/sources.txt),$(LOCKSTEP_SOURCE)/probe.vcd) \
+	  > $(LOCKSTEP_SOURCE)/probe.log 2>&1 || { tail -n 20 $(LOCKSTEP_SOURCE)/probe.log; exit 1; }
+	python3 scripts/lockstep.py start --vcd $(LOCKSTEP_SOURCE)/probe.vcd --out $(LOCKSTEP_SOURCE)/start_state.svh \
+	  --models $(LOCKSTEP_MEMORY_MODELS) -- $(LOCKSTEP_SOURCE)/design/*.sv $(LOCKSTEP_SOURCE)/release/*.sv
+
+lockstep: lockstep-source
+	rm -rf $(LOCKSTEP_RUNS)
+	-$(MAKE) --no-print-directory $(LOCKSTEP_LOGS) DESIGN_JSON=$(LOCKSTEP_SOURCE)/design.json BENCH_DIR=$(LOCKSTEP_RUNS)
+	python3 scripts/lockstep.py report $(if $(LOCKSTEP_PLANT),--expect-difference) $(LOCKSTEP_LOGS) \
+	  > $(LOCKSTEP_DIR)/report.txt; status=$$?; cat $(LOCKSTEP_DIR)/report.txt; exit $$status
+
+lockstep-negative:
+	$(MAKE) --no-print-directory lockstep LOCKSTEP_DIR=$(LOCKSTEP_DIR)-negative \
+	  LOCKSTEP_PLANT='$(LOCKSTEP_NEGATIVE_PLANT)' LOCKSTEP_TESTS='$(LOCKSTEP_NEGATIVE_TESTS)'
+
+# CLOCK GATE MUTANTS
+# Each clock gate of the working RTL, once with its enable held high and once held low, under the bench runs
+# in order of their length until one fails, GATE_MUTANT_JOBS at a time. The unchanged design must pass every
+# run first. A mutant that does not build fails the target, and survivors are listed in the table. With
+# GATE_MUTANT_LOCKSTEP=1 the lock-step comparison runs on the unchanged design and on every survivor.
+GATE_MUTANT_JOBS = 6
+GATE_MUTANT_ROOT ?= .
+GATE_MUTANT_DIR ?= $(BUILD)/gate_mutants
+
+.PHONY: gate-mutants
+gate-mutants:
+	python3 scripts/gate_mutants.py --root $(GATE_MUTANT_ROOT) --out $(GATE_MUTANT_DIR) --make "$(MAKE)" \
+	  --jobs $(GATE_MUTANT_JOBS) --runs $(BENCH_TESTS) $(BENCH_RANDOM_SEEDS:%=reset_all-random%) \
+	  $(if $(GATE_MUTANT_LOCKSTEP),--lockstep) $(if $(GATE_MUTANT_ONLY),--only '$(GATE_MUTANT_ONLY)')
