@@ -14,7 +14,10 @@ N1 to N4 for its RTL changes and S1 to S8 from a round on its plan and its
 first layouts. N1 to N4 are the cases behind the RTL
 changes of release 1.1, each shown on release 1.0's layout or checks.
 Release 1.2 (a frame interrupt built as a metal-only change of release 1.1)
-added T1 to T5 from a round on its plan, and T6 for the change itself.
+added T1 to T5 from a round on its plan, and T6 for the change itself. The
+files and make targets that rows T1 to T6 name stand in release 1.2's commit,
+7a8f5c4. Release 2.0 (clock gating and the outline derived again) added U1
+to U5 from a round on its plan.
 
 Severity is high where the case breaks the function, a limit or sign-off, and
 medium where it breaks a budget or an estimate that later work would have
@@ -412,6 +415,66 @@ found. Runs named in the last column are runs of the testbench described in
        are unchanged. Built as a metal-only change of release 1.1.
      - the patched bench's frame cases on the RTL and the changed netlist,
        mutants of the patched RTL, and the sign-off of ``wbe_eco``
+   * - U1
+     - At the estimated 1.81 mm2 of cells the derived core is about 2,701 x
+       1,688 um, but the bank array with 66 um channels and three curves side
+       by side need 2,738.8 um, so the macro plan stops 37 um short. Narrower
+       channels failed before (911 overflow edges at 60 um).
+     - high
+     - The east column is planned again: the curves two over one, the FIFO
+       at the south by the video pins, and the grid memory in the north band
+       beside the grid fetch and the AXI pins, 2,633.9 um in all. The macro
+       plan's least width is a checked step below the derived core width.
+     - ``make outline`` and ``make check-floorplan`` (least width); the
+       global route's overflow on the release-2.0 layout
+   * - U2
+     - A gate over the engine opened by its busy flag is closed during an
+       APB curve access, which is granted only while the engine is stopped,
+       so the shared curve address and data registers keep stale values and
+       the write lands at the last pixel's address. It is also closed for the
+       first 190 cycles of a frame, while the AXI read buffer and the grid
+       beat path load rows 0 and 1.
+     - high
+     - No gate over the engine. The curve address and access registers keep
+       their exact hold logic under a gate that opens on the pixel valids or
+       while the engine is stopped, and an assertion checks that no curve
+       access is granted while the engine runs. The AXI skid buffer and the
+       grid beat register are gated on an accepted beat.
+     - the locked APB, colour and reset runs on the RTL and the netlists;
+       the lock-step comparison with release 1.2 (``make lockstep``)
+   * - U3
+     - The plan locks release 1.2's bench, but the lock still held release
+       1.1's bench and ``wbe_eco.limits.toml``, so taking the patch into
+       ``tb/`` and dropping ``wbe_eco`` would fail the lock check on every
+       landing.
+     - high
+     - The lock holds release 1.2's bench and no longer the change's limits,
+       and the first landing of release 2.0 carries both.
+     - the lock check in CI
+   * - U4
+     - The engine's busy flags stay high through blanking, where the engine
+       waits for FIFO credit with a full queue, so a gate on them would close
+       for about 1,600 of a frame's 2,083,000 core cycles and the saving
+       would not come.
+     - medium
+     - Each pipeline stage is gated by its registered input valid, with the
+       stall kept in the hold logic. The stopped share is reported by unit
+       over the bands and over the whole run.
+     - ``make activity`` on the gated RTL; the sign-off's power
+   * - U5
+     - The pixel queue, the tags and the miss queue load on ``commit``, from
+       the same cycle's tag compare (+0.290 ns at the D pins). On a gate
+       enable about 1 ns earlier it fails, and a registered copy moves the
+       writes a cycle later. The locked bench compares no port cycle by
+       cycle, so a moved miss queue would shift ARVALID unseen.
+     - medium
+     - Every group that loads on ``commit`` keeps its exact hold logic, under
+       a gate that opens on registered terms that cover each load, so every
+       register keeps its timing, and the miss queue's AXI requests with it.
+       Release 1.2's RTL and release 2.0's are compared register by register
+       by the equivalence tool, and at every output port in every cycle of
+       every bench run by simulation.
+     - ``make equivalence-release`` and ``make lockstep``
 
 The first round also recomputed these figures and found them consistent with
 the plan, the macro areas (1.018 mm2), the SRAM read access (6.45, 5.22, 6.31

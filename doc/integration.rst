@@ -300,8 +300,10 @@ passing a lockup latch where it does. Only shift is timed, and capture runs
 from ``scan_clk`` without a timing guarantee. The SRAMs are not on the chains,
 and their BIST inputs are tied inactive inside the block.
 
-The chains were stitched by location inside each clock domain, so none
-changes domain and none needs a lockup latch.
+The chains are cut into 16 equal parts from one walk by location over the
+PCLK, clk_pix and clk_core flops in turn, so their lengths differ by at most
+one flop. Chain 0 holds the PCLK and clk_pix flops and passes a lockup latch
+at each change of domain, two in all.
 
 .. include:: tables/scan_chains.rst
 

@@ -714,18 +714,80 @@ Clock gating
 ~~~~~~~~~~~~
 
 Gates are ``wbe_clock_gate`` cells around the kit's ``sg13g2_slgcp_1``, with
-the test enable on ``scan_en`` so that every gated flop shifts. We gate three
-groups:
+the test enable on ``scan_en`` so that every gated flop shifts. Each gate takes
+its domain's clock after the clock mux, so no gate drives another. A group of
+at least 8 registers that loads in under half of the core cycles of the
+workload run has a gate (``doc/tables/register_loads.csv``, written by ``make
+activity`` from release 1.2's RTL, gives each group's load share). Its enable
+is the OR of every condition that loads the group, and is taken from
+registers through at most two levels of logic, with the exceptions listed
+below. Where a group loads on a condition from the same cycle's tag compare
+(``commit``) or on the stall, the gate opens on a registered condition that
+covers every load, and the exact condition stays in the hold logic in front
+of the registers, so the registers keep their timing. There is no gate over
+the whole engine, because the engine stays busy through blanking while it
+waits for FIFO credit.
 
-- the core's register banks (colour matrices and configuration) by their
-  write strobes,
-- the engine's pipeline while nothing is in flight,
-- the video timing, the output path and the FIFO read port while the display
-  is off.
+==============  =====  ======  =================================================================
+unit            gates  bits    enables
+==============  =====  ======  =================================================================
+texel cache     70     5,699   probe register on ``accept``; pixel queue entry ``e`` on
+                               ``probe_valid & queue_write == e``; tags, set order and pin counts
+                               of set ``s`` on ``commit_possible & set_probed[s]`` (pin counts
+                               also on ``issue_first``); line flags on ``commit_possible |
+                               fill_complete``; miss queue on ``commit_possible``; gather buffer on
+                               an accepted beat; fill write buffer on ``start_write``; bank
+                               addresses on ``issue_first | gather_full | fifo_credit``
+sequencer       1      20      pixel position on ``pixel_valid | token_pending``
+grid interp.    12     568     each stage on its input valid; landing registers on their
+                               tracked read; columns on the first four pixels of a cell
+face proj.      10     866     axis on ``gi_valid``; each divider and product load on the
+                               previous stage's valid and second cycle; output on ``biased_valid``
+footprint       2      218     tap stage on ``pj_valid``, output on ``tap_valid``
+tap alignment   4      1,007   each cycle stage on its input valid (``issue_first`` first)
+filter          11     1,056   phase, row, product, sum, partial and output stages on their
+                               valids (two valids where a register group spans two stages)
+blend, colour   4      264     on ``cubic_valid``, ``blend_valid`` and the colour's own valid
+curves          6      161     pipeline on its valids; the curve address on the pixel valids or
+                               while the engine is stopped; APB access data while stopped
+AXI read        2      134     skid entry ``e`` on an accepted beat written to ``e``
+grid fetch      2      129     beat register on an accepted beat, write data on a full beat
+output FIFO     5      148     write pointer on a pixel written; read buffer entry ``e`` (clk_pix)
+                               on a word read into ``e``
+registers       4      138     band and fill counters, the responses of both register files
+APB bridge      1      47      the held request, on a request taken in IDLE
+==============  =====  ======  =================================================================
 
-The pixel registers, the handshake receivers, the synchronizers and the FIFO
-read pointer run on the free clk_pix. A write can then turn the display on,
-and a core reset is seen while the display is off.
+The table counts the gates added in release 2.0 (134) and the register bits
+of the RTL behind them. The gates of release 1.1 (29) stay: the colour matrices by zone, the
+configuration registers by their write strobes, the pixel timing registers,
+and the video timing, output path and FIFO read port while the display is
+off. The pixel registers, the handshake receivers, the synchronizers and the
+FIFO read pointer run on the free clk_pix. A write can then turn the display
+on, and a core reset is seen while the display is off.
+
+Not gated: the miss queue's write pointer and the queue pointers (they load
+on ``commit`` and are under 8 bits), the AXI address registers (their load
+condition passes the miss queue compare, about five levels), FRAME_COUNT (it
+loads on the frame start, which carries the stall), the divider's remainder
+and quotient (open in every cycle of a pixel), the bank and curve memory
+enables (computed in every cycle), and groups under 8 bits.
+
+Some enables are deeper than two levels of logic. The cache's set, pin count,
+line flag and miss queue gates take ``commit_possible = probe_valid &
+!queue_full`` and the decode of the probe's four sets, six to seven levels,
+because a registered decode would need an invariant that the register-by-
+register proof of the tags cannot see. Their enables arrive at about 2.1 ns
+of 7.55 ns at the slow corner before the tree. The queue entry gates are
+three to four levels.
+
+Gated registers hold where release 1.2's loaded a value that nothing reads:
+the grid interpolation's stage and output registers and the face
+projection's axis registers while their valid is low, and tap alignment's
+stage registers between footprints. The grid landing registers may load
+while ``core_rst_n`` is low. Every reader takes these registers only with
+their valid, and the differences are listed by the equivalence of the two
+releases' RTL (``tests/cases/release_1_2_differences.txt``).
 
 Resets
 ------
@@ -979,8 +1041,10 @@ cells, 11,362 um2 less than release 1.0. Its flops add 10,776 um2 and its
 gates 9,322, while its buffers take 31,460 less, and its worst slack before
 layout (ideal clocks) moves from -2.10 to -1.23 ns. As scan twins the added
 flops take about 3,200 um2 more than in this netlist. With the 79
-spare flops the routed layout's flops make 16 chains of 105 (PCLK), 429
-(clk_pix) and 986 or 987 (clk_core) (run r24).
+spare flops the routed layout's flops made 16 chains of 105 (PCLK), 429
+(clk_pix) and 986 or 987 (clk_core) (run r24). Release 2.0 cuts one walk over
+all domains into 16 chains of 896 or 897 flops (run r27), with a lockup latch
+at each of the two changes of domain.
 
 Throughput budgets
 ------------------
