@@ -118,10 +118,10 @@ module wbe_axi_rd (
     logic        skid_write;
     logic        skid_read;
     logic        skid_pop;
-    logic [1:0][63:0] skid_data;
-    logic [1:0]  skid_err;
-    logic [1:0]  skid_last;
-    logic [1:0]  skid_tile;
+    logic [63:0] skid_data [2];
+    logic        skid_err  [2];
+    logic        skid_last [2];
+    logic        skid_tile [2];
 
     assign read_accept     = m_axi_rvalid && m_axi_rready;
     assign burst_done      = read_accept && m_axi_rlast;
@@ -158,12 +158,22 @@ module wbe_axi_rd (
             .gated_clk   (entry_clk)
         );
 
+        logic [63:0] data;
+        logic        err;
+        logic        last;
+        logic        tile;
+
         always_ff @(posedge entry_clk) begin
-            skid_data[entry] <= m_axi_rdata;
-            skid_err[entry]  <= m_axi_rresp != 2'b00;
-            skid_last[entry] <= m_axi_rlast;
-            skid_tile[entry] <= burst_is_tile;
+            data <= m_axi_rdata;
+            err  <= m_axi_rresp != 2'b00;
+            last <= m_axi_rlast;
+            tile <= burst_is_tile;
         end
+
+        assign skid_data[entry] = data;
+        assign skid_err[entry]  = err;
+        assign skid_last[entry] = last;
+        assign skid_tile[entry] = tile;
     end
 
     // BEAT ROUTING

@@ -91,19 +91,26 @@ module wbe_bicubic #(
   // PHASE POWERS
   // The vertical weights are needed a cycle after the horizontal ones, so
   // the y axis runs a cycle later and its weights still hold at n+7. Each
-  // axis has a clock of its own, so these arrays have two driving blocks.
-  /* verilator lint_off MULTIDRIVEN */
-  logic [1:0][5:0]  linear;
-  logic [1:0][11:0] square;
-  logic [1:0][17:0] cube;
-  /* verilator lint_on MULTIDRIVEN */
+  // axis has a clock of its own, so each axis keeps its registers in its own
+  // block.
+  logic [5:0]  linear [1:0];
+  logic [11:0] square [1:0];
+  logic [17:0] cube   [1:0];
 
   for (genvar axis = 0; axis < 2; axis++) begin : g_power
+    logic [5:0]  linear_q;
+    logic [11:0] square_q;
+    logic [17:0] cube_q;
+
     always_ff @(posedge phase_clk[3 + axis]) begin
-      linear[axis] <= phase[axis];
-      square[axis] <= phase[axis] * phase[axis];
-      cube[axis]   <= phase[axis] * phase[axis] * phase[axis];
+      linear_q <= phase[axis];
+      square_q <= phase[axis] * phase[axis];
+      cube_q   <= phase[axis] * phase[axis] * phase[axis];
     end
+
+    assign linear[axis] = linear_q;
+    assign square[axis] = square_q;
+    assign cube[axis]   = cube_q;
   end
 
   // CATMULL-ROM WEIGHTS
@@ -128,20 +135,28 @@ module wbe_bicubic #(
     end
   end
 
-  /* verilator lint_off MULTIDRIVEN */
-  logic [1:0][6:0]  w0;              // -w0
-  logic [1:0][10:0] w1;
-  logic [1:0][10:0] w2;
-  logic [1:0][6:0]  w3;              // -w3
-  /* verilator lint_on MULTIDRIVEN */
+  logic [6:0]  w0 [1:0];              // -w0
+  logic [10:0] w1 [1:0];
+  logic [10:0] w2 [1:0];
+  logic [6:0]  w3 [1:0];              // -w3
 
   for (genvar axis = 0; axis < 2; axis++) begin : g_weight
+    logic [6:0]  w0_q;
+    logic [10:0] w1_q;
+    logic [10:0] w2_q;
+    logic [6:0]  w3_q;
+
     always_ff @(posedge phase_clk[4 + axis]) begin
-      w0[axis] <= next_w0[axis];
-      w1[axis] <= 11'd1024 + 11'(next_w0[axis]) - next_w2[axis] + 11'(next_w3[axis]);
-      w2[axis] <= next_w2[axis];
-      w3[axis] <= next_w3[axis];
+      w0_q <= next_w0[axis];
+      w1_q <= 11'd1024 + 11'(next_w0[axis]) - next_w2[axis] + 11'(next_w3[axis]);
+      w2_q <= next_w2[axis];
+      w3_q <= next_w3[axis];
     end
+
+    assign w0[axis] = w0_q;
+    assign w1[axis] = w1_q;
+    assign w2[axis] = w2_q;
+    assign w3[axis] = w3_q;
   end
 
   // ROW PAIRS

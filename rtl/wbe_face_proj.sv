@@ -160,11 +160,11 @@ module wbe_face_proj (
   // set only for mn = 2^23, and the remainder then starts at 2^23 or 0.
   logic                 divide_valid   [0:DIVIDE_STAGES-1];
   logic                 divide_second  [0:DIVIDE_STAGES-1];
-  logic [DIVIDE_STAGES-1:0][22:0]          divide_divisor;
+  logic [22:0]          divide_divisor [0:DIVIDE_STAGES-1];
   logic [23:0]          divide_rem     [0:DIVIDE_STAGES-1];
-  logic [DIVIDE_STAGES-1:0][24:0]          divide_s;
-  logic [DIVIDE_STAGES-1:0][24:0]          divide_t;
-  logic [DIVIDE_STAGES-1:0][SIDE_BITS-1:0] divide_side;
+  logic [24:0]          divide_s       [0:DIVIDE_STAGES-1];
+  logic [24:0]          divide_t       [0:DIVIDE_STAGES-1];
+  logic [SIDE_BITS-1:0] divide_side    [0:DIVIDE_STAGES-1];
   logic [23:0]          divide_out_rem [0:DIVIDE_STAGES-1];
   logic [24:0]          divide_out_q   [0:DIVIDE_STAGES-1];
   logic                 divide_load    [0:DIVIDE_STAGES-1];
@@ -176,9 +176,18 @@ module wbe_face_proj (
   for (genvar k = 0; k < DIVIDE_STAGES; k++) begin : divide
     localparam int IN_BITS = 4 * k + 1;
 
-    logic [IN_BITS+1:0] quotient;
-    logic [24:0]        first;
-    logic [24:0]        second;
+    logic [IN_BITS+1:0]   quotient;
+    logic [24:0]          first;
+    logic [24:0]          second;
+    logic [22:0]          divisor_q;
+    logic [24:0]          s_q;
+    logic [24:0]          t_q;
+    logic [SIDE_BITS-1:0] side_q;
+
+    assign divide_divisor[k] = divisor_q;
+    assign divide_s[k]       = s_q;
+    assign divide_t[k]       = t_q;
+    assign divide_side[k]    = side_q;
 
     if (k == 0) begin : from_norm
       assign divide_fed[k] = axis_valid;
@@ -221,10 +230,10 @@ module wbe_face_proj (
     if (k == 0) begin : load_norm
       always_ff @(posedge load_clk) begin
         if (divide_load[k]) begin
-          divide_divisor[k] <= divisor_norm;
-          divide_s[k]       <= s_norm;
-          divide_t[k]       <= t_norm;
-          divide_side[k]    <= axis_side;
+          divisor_q <= divisor_norm;
+          s_q       <= s_norm;
+          t_q       <= t_norm;
+          side_q    <= axis_side;
         end
       end
 
@@ -238,10 +247,10 @@ module wbe_face_proj (
     end else begin : load_stage
       always_ff @(posedge load_clk) begin
         if (divide_load[k]) begin
-          divide_divisor[k] <= divide_divisor[k-1];
-          divide_s[k]       <= divide_s[k-1];
-          divide_t[k]       <= divide_t[k-1];
-          divide_side[k]    <= divide_side[k-1];
+          divisor_q <= divide_divisor[k-1];
+          s_q       <= divide_s[k-1];
+          t_q       <= divide_t[k-1];
+          side_q    <= divide_side[k-1];
         end
       end
 

@@ -75,11 +75,11 @@ module wbe_grid_interp (
   // one from its far end and would pair each valid flop with the wrong flop
   // of the netlist.
   logic       stage_valid [LAST-1:0];
-  logic [LAST-1:0][3:0] stage_fx;
-  logic [LAST-1:0][3:0] stage_flags;     // {sof, sol, sob, eob}
-  logic [2:0][5:0] stage_cx;
-  logic [2:0][3:0] stage_fy;
-  logic [2:0][1:0] stage_slot;
+  logic [3:0] stage_fx    [0:LAST-1];
+  logic [3:0] stage_flags [0:LAST-1];     // {sof, sol, sob, eob}
+  logic [5:0] stage_cx    [0:2];
+  logic [3:0] stage_fy    [0:2];
+  logic [1:0] stage_slot  [0:2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -117,32 +117,61 @@ module wbe_grid_interp (
     );
   end
 
-  always_ff @(posedge stage_clk[0]) begin
-    if (!hold) begin
-      stage_fx[0]    <= sq_fx;
-      stage_flags[0] <= {sq_sof, sq_sol, sq_sob, sq_eob};
-      stage_cx[0]    <= sq_cx;
-      stage_fy[0]    <= sq_fy;
-      stage_slot[0]  <= sq_slot;
-    end
-  end
+  // Each stage keeps its registers in its own block, since each has a clock
+  // of its own
+  for (genvar k = 0; k < LAST; k++) begin : g_stage
+    logic [3:0] fx_in;
+    logic [3:0] flags_in;
+    logic [3:0] fx_q;
+    logic [3:0] flags_q;
 
-  for (genvar k = 1; k < LAST; k++) begin : g_stage
+    if (k == 0) begin : g_first
+      assign fx_in    = sq_fx;
+      assign flags_in = {sq_sof, sq_sol, sq_sob, sq_eob};
+    end else begin : g_next
+      assign fx_in    = stage_fx[k-1];
+      assign flags_in = stage_flags[k-1];
+    end
+
     always_ff @(posedge stage_clk[k]) begin
       if (!hold) begin
-        stage_fx[k]    <= stage_fx[k-1];
-        stage_flags[k] <= stage_flags[k-1];
+        fx_q    <= fx_in;
+        flags_q <= flags_in;
       end
     end
 
+    assign stage_fx[k]    = fx_q;
+    assign stage_flags[k] = flags_q;
+
     if (k < 3) begin : g_cell
+      logic [5:0] cx_in;
+      logic [3:0] fy_in;
+      logic [1:0] slot_in;
+      logic [5:0] cx_q;
+      logic [3:0] fy_q;
+      logic [1:0] slot_q;
+
+      if (k == 0) begin : g_first
+        assign cx_in   = sq_cx;
+        assign fy_in   = sq_fy;
+        assign slot_in = sq_slot;
+      end else begin : g_next
+        assign cx_in   = stage_cx[k-1];
+        assign fy_in   = stage_fy[k-1];
+        assign slot_in = stage_slot[k-1];
+      end
+
       always_ff @(posedge stage_clk[k]) begin
         if (!hold) begin
-          stage_cx[k]   <= stage_cx[k-1];
-          stage_fy[k]   <= stage_fy[k-1];
-          stage_slot[k] <= stage_slot[k-1];
+          cx_q   <= cx_in;
+          fy_q   <= fy_in;
+          slot_q <= slot_in;
         end
       end
+
+      assign stage_cx[k]   = cx_q;
+      assign stage_fy[k]   = fy_q;
+      assign stage_slot[k] = slot_q;
     end
   end
 

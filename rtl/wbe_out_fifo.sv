@@ -115,7 +115,7 @@ module wbe_out_fifo (
   logic [9:0]  write_gray_pix;
   logic [9:0]  write_ptr_pix;
   logic [1:0]  read_pending;            // reads two and one cycles from the buffer
-  logic [3:0][31:0] buffer;
+  logic [31:0] buffer [4];
   logic [1:0]  buffer_head;
   logic [1:0]  buffer_tail;
   logic [2:0]  buffer_count;
@@ -183,9 +183,13 @@ module wbe_out_fifo (
       .gated_clk   (entry_clk)
     );
 
+    logic [31:0] word;
+
     always_ff @(posedge entry_clk) begin
-      buffer[entry] <= mem_rdata;
+      word <= mem_rdata;
     end
+
+    assign buffer[entry] = word;
   end
 
   assign head_valid = buffer_count != 3'd0;

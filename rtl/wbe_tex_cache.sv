@@ -388,11 +388,9 @@ module wbe_tex_cache (
     logic [1:0]      gather_row;
     logic [5:0]      fill_line;
 
-    /* verilator lint_off MULTIDRIVEN */
-    pixel_t [QUEUE_DEPTH-1:0] queue_pixel;   // a clock for each entry
-    logic [QUEUE_DEPTH-1:0][3:0][5:0] queue_line;
-    logic [QUEUE_DEPTH-1:0][3:0] queue_need;
-    /* verilator lint_on MULTIDRIVEN */
+    pixel_t          queue_pixel [QUEUE_DEPTH];   // from each entry's own registers
+    logic [3:0][5:0] queue_line  [QUEUE_DEPTH];
+    logic [3:0]      queue_need  [QUEUE_DEPTH];
 
     assign head       = queue_read;
     assign head_need  = queue_need[head];
@@ -535,13 +533,21 @@ module wbe_tex_cache (
             .gated_clk   (entry_clk)
         );
 
+        pixel_t          pixel;
+        logic [3:0][5:0] line;
+        logic [3:0]      need;
+
         always_ff @(posedge entry_clk) begin
             if (commit && queue_write == 5'(entry)) begin
-                queue_pixel[entry] <= probe_pixel;
-                queue_line[entry]  <= tile_line;
-                queue_need[entry]  <= probe_need;
+                pixel <= probe_pixel;
+                line  <= tile_line;
+                need  <= probe_need;
             end
         end
+
+        assign queue_pixel[entry] = pixel;
+        assign queue_line[entry]  = line;
+        assign queue_need[entry]  = need;
     end
 
     // MISS QUEUE
