@@ -76,9 +76,12 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Where a chain passes from one domain to the next, its lockup latch on the launching clock drives the scan input
 # of a flop on another clock. scan_en = 0 shuts that input in this mode, but the flop's setup check on it stands,
-# so the path gets the bound of every crossing. The latches exist once the chains are stitched after placement.
-set_max_delay -ignore_clock_latency 8.000 -from [get_cells -quiet scan_lockup_*]
-set_false_path -hold -from [get_cells -quiet scan_lockup_*]
+# so the path gets the bound of every crossing. The latches exist once the chains are stitched after placement,
+# and the constraints are set only where they do.
+if {[llength [get_cells -quiet scan_lockup_*]]} {
+  set_max_delay -ignore_clock_latency 8.000 -from [get_cells scan_lockup_*]
+  set_false_path -hold -from [get_cells scan_lockup_*]
+}
 
 # CROSSINGS
 # Every crossing keeps a bound of the faster period without the trees' latency, and no hold check, because it ends
