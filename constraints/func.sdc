@@ -74,15 +74,6 @@ set_false_path -hold -from [get_ports {scan_in[*]}]
 set_max_delay 16.000 -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
-# Where a chain passes from one domain to the next, its lockup latch on the launching clock drives the scan input
-# of a flop on another clock. scan_en = 0 shuts that input in this mode, but the flop's setup check on it stands,
-# so the path gets the bound of every crossing. The latches exist once the chains are stitched after placement,
-# and the constraints are set only where they do.
-if {[llength [get_cells -quiet scan_lockup_*]]} {
-  set_max_delay -ignore_clock_latency 8.000 -from [get_cells scan_lockup_*]
-  set_false_path -hold -from [get_cells scan_lockup_*]
-}
-
 # CROSSINGS
 # Every crossing keeps a bound of the faster period without the trees' latency, and no hold check, because it ends
 # in a synchronizer or in data held steady while a synchronized request or acknowledge travels
@@ -118,3 +109,14 @@ set_max_delay -ignore_clock_latency 15.384 -from [get_cells {u_apb.req_*}] -to [
 set_false_path -hold -from [get_cells {u_apb.req_*}] -to [get_clocks clk_pix]
 set_max_delay -ignore_clock_latency 15.384 -from [get_cells {u_pix_regs.rsp_*}] -to [get_clocks PCLK]
 set_false_path -hold -from [get_cells {u_pix_regs.rsp_*}] -to [get_clocks PCLK]
+
+# SCAN LOCKUP LATCHES
+# Where a chain passes from one domain to the next, its lockup latch on the launching clock drives the scan input
+# of a flop on another clock. scan_en = 0 shuts that input in this mode, but the flop's setup check on it stands,
+# so the path gets the bound of every crossing. The latches exist once the chains are stitched after placement,
+# and the constraints are set only where they do. They stand last, because the sign-off counts the lines of the
+# commands after a block as if the block were one line.
+if {[llength [get_cells -quiet scan_lockup_*]]} {
+  set_max_delay -ignore_clock_latency 8.000 -from [get_cells scan_lockup_*]
+  set_false_path -hold -from [get_cells scan_lockup_*]
+}
