@@ -254,6 +254,33 @@ def vcd_variables(path, scope):
     fail(f"no end of definitions in {path}")
 
 
+def renamed(design, release, common):
+    """Pairs of an array word of release 1.2 and the register of one generate entry that took its place.
+
+    The word X[k] of scope S pairs with S.G[k]...Y where exactly one such register of the same width is left,
+    after those whose name (less a _q) is not the end of X are set aside whenever that leaves one.
+    """
+    pairs = []
+    taken = set()
+    design_alone = [key for key in design if key not in common]
+    for path, name in sorted(key for key in release if key not in common):
+        word = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+        if not word:
+            continue
+        base, index = word.groups()
+        candidates = [key for key in design_alone if key not in taken and "[" not in key[1]
+                      and len(key[0]) > len(path) and key[0][:len(path)] == path
+                      and re.fullmatch(r"\w+\[" + index + r"\]", key[0][len(path)])
+                      and design[key][0] == release[(path, name)][0]]
+        named = [key for key in candidates if base == re.sub(r"_q$", "", key[1])
+                 or base.endswith("_" + re.sub(r"_q$", "", key[1]))]
+        chosen = named if len(named) == 1 else candidates
+        if len(chosen) == 1:
+            taken.add(chosen[0])
+            pairs.append((chosen[0], (path, name)))
+    return pairs
+
+
 def start(options):
     modules = modules_of(options.sources)
     models = set(modules_of(options.models))
@@ -294,7 +321,9 @@ def start(options):
         fail(f"no registers of both copies in {options.vcd}")
     common = sorted(key for key in design if release.get(key) == design[key])
     words = [key for key in common if design[key][1] and "[" in key[1]]
-    registers = [key for key in common if key not in set(words)]
+    registers = [(key, key) for key in common if key not in set(words)]
+    moved = renamed(design, release, set(common))
+    registers += moved
 
     def reference(instance, key):
         path, name = key
@@ -312,10 +341,10 @@ def start(options):
              "// copies are first driven to ones and to zeros, so that a copied value makes the same edges in",
              "// both copies (an asynchronous reset from a reset synchronizer above all).",
              ""]
-    for index, key in enumerate(registers):
+    for index, (key, _) in enumerate(registers):
         lines.append(f"logic [{design[key][0] - 1}:0] start_{index};")
     lines += ["", "initial begin : copy_start", "  bit unknown;", "  unknown = 1'b0;"]
-    for index, key in enumerate(registers):
+    for index, (key, _) in enumerate(registers):
         lines.append(f"  start_{index} = {reference(DESIGN_INSTANCE, key)};")
         lines.append(f"  unknown |= $isunknown(start_{index});")
     lines += ["  // A four-state start is the same in both copies and is left as it is",
@@ -332,18 +361,24 @@ def start(options):
         lines.append(f"    {RELEASE_INSTANCE}.{scope}.{name}[word] = {DESIGN_INSTANCE}.{scope}.{name}[word];")
     for step, value in (("ones", "'1"), ("zeros", "'0"), ("the design copy's start", None)):
         lines.append(f"  // {step}")
-        for index, key in enumerate(registers):
-            for instance in (DESIGN_INSTANCE, RELEASE_INSTANCE):
+        for index, keys in enumerate(registers):
+            for instance, key in zip((DESIGN_INSTANCE, RELEASE_INSTANCE), keys):
                 lines.append(f"  {reference(instance, key)} = {value or f'start_{index}'};")
         if value:
             lines.append("  #0.001;")
     lines.append("end")
     with open(options.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    bits = sum(design[key][0] for key in common)
-    print(f"lockstep: start state of {len(registers)} registers and {len(words)} memory words ({bits} bits) "
-          f"copied; {len(design) - len(common)} only in the design copy, {len(release) - len(common)} only in "
-          f"the release copy")
+    bits = sum(design[key][0] for key in common) + sum(design[key][0] for key, _ in moved)
+    alone = len(design) - len(common) - len(moved)
+    print(f"lockstep: start state of {len(registers)} registers ({len(moved)} of them under new names) and "
+          f"{len(words)} memory words ({bits} bits) copied; {alone} only in the design copy, "
+          f"{len(release) - len(common) - len(moved)} only in the release copy")
+    if alone:
+        print("lockstep: started apart: " + " ".join(sorted({re.sub(r"\[\d+\]", "[*]", ".".join(path + (name,)))
+                                                           for path, name in design
+                                                           if (path, name) not in set(common)
+                                                           and (path, name) not in {key for key, _ in moved}})))
 
 
 def generate(options):
