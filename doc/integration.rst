@@ -488,7 +488,7 @@ writes its reports into ``build/reports/`` and fails on any difference below.
   shift mode, the reset and scan ports, which are bounded, pin capacitance,
   limits and power. The view's clock tree paths are listed beside sign-off's
   arrivals.
-- Views against release 1.0 (``release_compare.txt``). See the next section.
+- Views against release 1.2 (``release_compare.txt``). See the next section.
 
 .. include:: tables/liberty_check.rst
 
@@ -502,6 +502,63 @@ timer counting the slow edge on the case-held select of clk_core's clock mux
 into the late clock arrivals. Views written from one nominal extraction for every corner were up to
 0.59 ns optimistic on r12, and the check fails on them.
 
+Changes from release 1.2
+------------------------
+
+Release 2.0 carries release 1.2's function with 134 more clock gates
+(*Sabine-WBE specification*, Clock gating) and a new placement. Its outline
+was derived again at 62% from the gated design's cell area and came out
+equal to release 1.0's, so the die, the core and every pin keep their places.
+Release 1.2's pins, outline, port capacitances and arcs stand in
+``doc/tables/release_1_2_*.csv``, generated from a build of its commit,
+7a8f5c4 (layout run r25), by ``make release-reference``. ``make
+compare-release``, which ``make check-views`` also runs, compares the views
+with them and writes ``build/reports/release_compare.txt``. It lists the
+outline and every pin place, and fails on a signal pin that changes edge,
+layer, size or its order along the edge, or that is added or removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - what moved
+     - by how much
+     - why
+   * - outline, pins, supply pins
+     - nothing
+     - none
+     - The derived outline equals release 1.0's.
+   * - workload power
+     - 88.9 mW to 35.6 mW
+     - see the run record
+     - Registers and the clock tree below the gates stop while their
+       groups hold.
+   * - mean register arrival, slow corner
+     - clk_core, clk_pix, PCLK later
+     - clk_core 2.400 ns, +0.502 against release 1.0, clk_pix 1.869 ns, +0.520 against release 1.0, PCLK 1.331 ns, +0.191 against release 1.0
+     - Most registers sit behind a gate, and the gate and its subtree add
+       to the tree. The chip must time the ports with these arrivals, which
+       the views carry (``signoff/pending``).
+   * - port arcs
+     - 2,670 arcs over 0.1 ns at 0.05 ns transition and 20 fF
+     - see ``release_compare.txt``
+     - The later clock arrival moves setup requirements down and hold
+       requirements and output delays up. The new placement moves the AXI
+       address, APB and video paths.
+   * - scan ports
+     - the clocks of some ``scan_in`` and ``scan_out`` arcs
+     - 30 arcs added or removed
+     - The chains now cross domains, so a chain's first or last flop may
+       sit on another clock than in release 1.2.
+   * - port capacitances
+     - clk_core 18.7 to 38.6 fF and clk_pix 18.6 to 32.4 fF at the slow
+       corner, the other inputs by up to 2 fF; the ``max_capacitance`` of
+       ``vid_de``, ``vid_hs`` and ``vid_vs`` from 0.30 to 0.60 pF
+     - see ``release_compare.txt``
+     - The clock ports drive their root buffers over new wires, and the
+       video control outputs have stronger drivers. Every other input's
+       buffer stands at its pin as before.
+
 Changes from release 1.1
 ------------------------
 
@@ -509,8 +566,8 @@ Release 1.2 is release 1.1's layout (run r24) with the frame interrupt built
 from its spare cells in the metal layers alone (*Sabine-WBE specification*,
 Frame interrupt). Every cell keeps its master, place and orientation, and the
 sign-off's frozen check holds the base layers, pins, pin order and outline to
-release 1.1's routed layout. ``make wbe-eco-check-views`` compares release
-1.2's views with release 1.1's, tabled from release 1.1's views at the same
+release 1.1's routed layout. ``make wbe-eco-check-views`` (in release 1.2's
+commit, 7a8f5c4) compared release 1.2's views with release 1.1's, tabled from release 1.1's views at the same
 transition and load, and writes ``build/wbe_eco/reports/release_compare.txt``.
 
 .. list-table::
@@ -551,17 +608,13 @@ removed, no capacitance change over 1 fF, and no arc that moved by more than
 Changes from release 1.0
 ------------------------
 
-Release 1.0 is commit 0066b4b, whose layout is run r21. Its LEF pins and
-outline, port capacitances and Liberty arcs at each corner are kept in
-``doc/tables/release_1_0_*.csv``, generated from a build of that commit by
-``make release-reference``. ``make compare-release``, which ``make
-check-views`` also runs, compares the views with them and writes
-``build/reports/release_compare.txt``. It fails on any change of a pin (name,
-direction, use, layer or rectangle) or of the outline (size, origin, class).
-It lists, without failing, every arc added or removed, every port arc whose
-delay, check or transition moved by more than 0.1 ns at 0.05 ns transition
-and 20 fF load, and every port capacitance that changed by more than 1 fF.
-Each listed move becomes a row below, with its reason.
+Release 1.0 is commit 0066b4b, whose layout is run r21. Release 1.1 and 1.2
+compared their views with release 1.0's tables (``doc/tables/release_1_0_*.csv``
+in those commits), which failed on any change of a pin or of the outline and
+listed every arc added or removed, every port arc that moved by more than
+0.1 ns at 0.05 ns transition and 20 fF load, and every port capacitance that
+changed by more than 1 fF. Each listed move of release 1.1 is a row below,
+with its reason.
 
 .. list-table::
    :header-rows: 1

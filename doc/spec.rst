@@ -786,8 +786,11 @@ the grid interpolation's stage and output registers and the face
 projection's axis registers while their valid is low, and tap alignment's
 stage registers between footprints. The grid landing registers may load
 while ``core_rst_n`` is low. Every reader takes these registers only with
-their valid, and the differences are listed by the equivalence of the two
-releases' RTL (``tests/cases/release_1_2_differences.txt``).
+their valid. The lock-step comparison with release 1.2 (``make lockstep``)
+finds no difference at any output port in any cycle of the 15 bench runs.
+``make equivalence-release`` compares the two releases' RTL register by
+register and fails on a difference not named in
+``tests/cases/release_1_2_differences.txt``.
 
 Resets
 ------
@@ -1341,7 +1344,9 @@ Frame interrupt (release 1.2)
 -----------------------------
 
 Release 1.2 adds ``STATUS.frame`` and ``IRQ_ENABLE.frame`` (see the register
-map) as a metal-only change of release 1.1. Every cell keeps its master, place
+map) as a metal-only change of release 1.1. From release 2.0 on they stand in
+``wbe_regs`` itself, and the build below, whose patches, scripts and files are
+named as they stand in release 1.2's commit (7a8f5c4), is that release's. Every cell keeps its master, place
 and orientation, and only wiring changes. The RTL change is the patch
 ``eco/frame_irq_rtl.patch`` to ``wbe_regs``, applied by make to a copy:
 

@@ -1,10 +1,10 @@
-r26 to r28: release 2.0, clock gating and the outline derived again
+r26 to r29: release 2.0, clock gating and the outline derived again
 ===================================================================
 
 Release 2.0 carries release 1.2's function with the engine's idle registers
-behind clock gates. Runs r26 to r28 are full layouts of the gated RTL, built
-by ``make eco`` with 8 threads (r26 about 12 minutes, r27 18 minutes). r27
-and r28 were signed off by ``make signoff``.
+behind clock gates. Runs r26 to r29 are full layouts of the gated RTL, built
+by ``make eco`` with 8 threads (12 to 18 minutes each). r27 and r29 were
+signed off by ``make signoff``; r29 is the release layout.
 
 Measurement before the change
 -----------------------------
@@ -133,23 +133,96 @@ Power
 -----
 
 Sign-off power with the workload's activity, ``scripts/power_by_unit.py`` on
-``power/instances.tsv`` (``runs/power_r24.csv`` and ``runs/power_r27.csv``),
-in mW:
+``power/instances.tsv`` (``runs/power_r24.csv``, ``runs/power_r27.csv`` and
+``runs/power_r29.csv``), in mW:
 
-=============  ======  ======
-kind           r24     r27
-=============  ======  ======
-registers      57.04   15.87
-clock tree     19.43   8.77
-other logic    7.72    6.18
-memories       4.69    4.69
-clock gates    0.05    0.50
-total          88.94   36.02
-=============  ======  ======
+=============  ======  ======  ======
+kind           r24     r27     r29
+=============  ======  ======  ======
+registers      57.04   15.87   15.94
+clock tree     19.43   8.77    8.31
+other logic    7.72    6.18    6.20
+memories       4.69    4.69    4.69
+clock gates    0.05    0.50    0.50
+total          88.94   36.02   35.64
+=============  ======  ======  ======
 
-By unit, registers and gates: the cache from 26.96 to 2.15, face projection
-6.03 to 4.41, filter 5.74 to 2.20, tap alignment 5.45 to 1.12, grid
+By unit, registers and gates, r24 to r29: the cache from 26.96 to 2.15, face projection
+6.03 to 4.42, filter 5.74 to 2.22, tap alignment 5.45 to 1.12, grid
 interpolation 2.85 to 0.74. The clock tree, which the sign-off reports at
 the top level, halves because the gated subtrees stop with their registers.
 Face projection keeps the most: its divider's remainder and quotient are not
 gated, and its stages hold a stalled pixel with their valid high.
+
+Packed arrays (r28) and the release layout (r29)
+------------------------------------------------
+
+r28 declared the 21 arrays packed, which the RTL reading keeps as
+registers. The sign-off's bench, which runs in another simulator than the
+project's, then failed every run::
+
+    fail run/test=workload: BENCH FAIL 1721648.2 ns video: 16384 wrong pixels
+        in frame 1 (mode EXACT, expected frame 0), after: video: frame 1 line 0
+        pixel 8: pixel differs, expected 347aad6d seen 2a7aa177
+
+A packed variable written from blocks on different clocks is one signal to
+that simulator, so one block's write undid the other's. r29 keeps each
+entry's registers in its own generate block and drives the unpacked array by
+assignment, as the colour banks always did. The bench passes in both
+simulators, and the RTL reading finds no memory.
+
+r29's sign-off ended SIGNOFF FAIL with 29 checks passed and one failed::
+
+    FAIL  exceptions   2 of 3 items passed, 2234 s
+        fail reasons: 3 of 33 exceptions have no reason (a comment of three
+        words or more right above or after it, or -comment): set_max_delay at
+        constraints/func.sdc:90, set_max_delay at constraints/func.sdc:98,
+        set_max_delay at constraints/func.sdc:110
+
+The three lines it names are comment lines, three above the crossings'
+bounds. The lockup latches' bounds had moved into a conditional block (so
+that placement, which reads the constraints before the chains exist, does
+not warn of an empty list), and the check counts the lines after that block
+three short. The block now stands at the end of the file. On r29's layout
+with that file, ``signoff run --only exceptions,sdc,constrained`` passed
+(3, 19 and 23 items). The rebuilt layout with it was not signed off again.
+
+=====================================  ==========  ==========  ==========
+figure (sign-off)                      r24         r27         r29
+=====================================  ==========  ==========  ==========
+power (mW)                             88.94       36.02       35.64
+setup, slow (ns)                       +0.159      +0.606      +0.466
+hold, slow / typ / fast (ns)           +0.189 /    +0.266 /    +0.268 /
+                                       +0.103 /    +0.131 /    +0.138 /
+                                       +0.041      +0.048      +0.061
+cell area (mm2)                        1.909       1.896       1.898
+utilization (%)                        62.19       61.92       61.96
+mean arrival clk_core (ns)             1.876       2.356       2.400
+mean arrival clk_pix (ns)              1.339       1.459       1.869
+mean arrival PCLK (ns)                 1.137       1.280       1.331
+IR drop (mV)                           1.28        1.07        0.52
+mutants caught, all / control (%)      100 / 80    86.7 / 85   96.7 / 85
+=====================================  ==========  ==========  ==========
+
+The mean arrivals miss release 1.0's by more than 0.10 ns on every tree
+(``signoff/pending``). The tree trials choose one cluster diameter for all
+trees by the worst tree, clk_core, and in r29 that was 160 um, which left
+clk_pix 0.52 ns late; its trial at that diameter had read 1.39 ns. The gates
+on clk_core add a gate and one or two levels to most registers.
+
+Verification of the gated RTL
+-----------------------------
+
+- Locked bench 15 of 15 runs in the project's simulator and 18 of 18 items
+  in the sign-off's, ``band_cycles`` 34,013.
+- ``make lockstep``: release 1.2's RTL beside 2.0's under all 15 bench runs,
+  every output compared before every edge of every clock: 0 differences.
+  A planted widening of the AXI address register's enable, which the bench
+  passes, is caught (``make lockstep-negative``).
+- ``make equivalence-release``: EQUIVALENT for release 1.2 against itself
+  (5.8 minutes), no answer for the gated RTL in 3,600 and 7,200 s.
+- ``make gate-mutants``: 326 mutants, 200 caught, 126 survive (121 enables
+  held high, which change no port, and the pin-count gates of sets 8, 10,
+  11, 12 and 14 held low). The lock-step passes on every survivor.
+- Scan shift, the four-state check and the equivalence of the routed netlist
+  ran in ``make signoff`` on r29's layout; their results are in the README.

@@ -249,7 +249,6 @@ standard-cell area without macros.
      - 0
      - 122,485 placed
      - 1.909
-
    * - r25 release 1.2: frame interrupt from spare cells on r24, metal only
      - 8fd6326 with the eco/ patches
      - change routed, GDS, views, full sign-off of ``wbe_eco``
@@ -261,9 +260,50 @@ standard-cell area without macros.
      - 122,485 placed, 19 spares used
      - 1.909
 
+   * - r26 release 2.0: first gated layout, trial outline from the estimate
+     - RTL of ab78393, floorplan scripts uncommitted
+     - eco; sign-off power only
+     - not kept
+     - not kept
+     - not kept
+     - 17 edges
+     - 0
+     - 1.919 mm2 of cells, outline derived from it
+     - 1.919
+   * - r27 release 2.0: fixed outline, gates at their registers, balanced chains
+     - 311e8e3
+     - eco, GDS, views, full sign-off (rtl and record failed)
+     - +0.604 flow, +0.606 sign-off
+     - 0
+     - +0.048 (fast)
+     - 76 edges
+     - 0
+     - 119,092 placed
+     - 1.896
+   * - r28 release 2.0: arrays declared packed
+     - 41bbc3c
+     - eco, GDS; sign-off bench failed in its simulator
+     - +0.648 flow
+     - 0
+     - +0.060 (fast)
+     - 65 edges
+     - 0
+     - not kept
+     - not kept
+   * - r29 release 2.0: entries' registers in their own blocks
+     - b228d00
+     - eco, GDS, views, full sign-off (exceptions failed, passed alone after the fix)
+     - +0.466 flow, +0.466 sign-off
+     - 0
+     - +0.061 (fast)
+     - 46 edges
+     - 0
+     - 119,527 placed
+     - 1.898
+
 Records: ``r01_first_synthesis.rst``, ``r02_r03_placement.rst``,
 ``r04_r09_clock_tree_and_route.rst``, ``r10_utilization.rst``,
 ``r11_r12_memory_registers_and_eco.rst``, ``r13_signoff_parasitics.rst``,
 ``r13_clock_trees.rst``, ``r13_tie_cells.rst``, ``r14_r19_congestion.rst``,
 ``r21_release.rst``, ``r23_spare_cells.rst``, ``r24_release_1_1.rst``,
-``r24_congestion.rst``, ``r25_release_1_2.rst``.
+``r24_congestion.rst``, ``r25_release_1_2.rst``, ``r26_r29_release_2_0.rst``.
