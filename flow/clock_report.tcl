@@ -145,19 +145,14 @@ foreach mode $::env(MODES) {
 }
 
 # MEAN ARRIVAL
-# The chip's timing of the ports rests on release 1.0's mean register arrivals in the functional mode at the slow
-# corner, so each tree keeps its mean within the margin of those
+# Each tree's mean register arrival in the functional mode at the slow corner, and its change from release 1.0, for
+# the integration notes. It has no limit, since the chip takes this release's arrivals from its timing views.
 set scene [lindex $::env(MODES) 0]_[lindex $::env(CORNERS) 0]
 puts $handle ""
 foreach {tree reference} $::env(CLOCK_ARRIVAL_REFERENCE) {
   set mean [dict get $means $scene $tree]
-  set result pass
-  if {abs($mean - $reference) > $::env(CLOCK_ARRIVAL_MARGIN)} {
-    set result FAIL
-    incr failures
-  }
-  set line [format "mean arrival %-9s %s %.3f ns, release 1.0 %.3f ns, difference %+.3f ns (limit %s)  %s" $tree \
-    $scene $mean $reference [expr {$mean - $reference}] $::env(CLOCK_ARRIVAL_MARGIN) $result]
+  set line [format "mean arrival %-9s %s %.3f ns, release 1.0 %.3f ns, change %+.3f ns" $tree \
+    $scene $mean $reference [expr {$mean - $reference}]]
   puts $handle $line
   puts $line
 }

@@ -150,12 +150,13 @@ export CTS_ROOT_BUFFER = sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
 # Leaf clusters of 60 um held 4.4 registers on average and took a level more than 120 um (0.7 ns at the slow corner).
 # The trees are built at these diameters in turn until every functional clock's mean register arrival at the slow
-# corner, estimated after the tree, lies within CLOCK_ARRIVAL_TOLERANCE of release 1.0's sign-off figure. Routing
-# moved the means by up to 0.04 ns from that estimate, and the chip allows 0.10.
+# corner, estimated after the tree, lies within CLOCK_ARRIVAL_TOLERANCE of release 1.0's sign-off figure, else at
+# the diameter that came closest. This is only the trials' order of preference, kept so that the release layout
+# rebuilds as signed off. The mean arrivals have no limit, and the clock report prints them with their change from
+# release 1.0.
 export CTS_CLUSTER_DIAMETERS = 120 160 200 240 100
 export CLOCK_ARRIVAL_REFERENCE = clk_core 1.898 clk_pix 1.349 PCLK 1.140
 export CLOCK_ARRIVAL_TOLERANCE = 0.05
-export CLOCK_ARRIVAL_MARGIN = 0.10
 export CTS_MAX_SKEW = 0.25
 export CTS_MAX_SLEW = 0.2
 # Memory clock pins arrive this far ahead of their domain's mean register arrival. With 0.3 ns the earliest
