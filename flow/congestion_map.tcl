@@ -114,15 +114,18 @@ for {set level $lowest} {$level <= $highest} {incr level} {
 # Each global route leaves its capacity and usage by layer in the gcell grid, and detailed routing clears them.
 # A database without them gets a new global route of its placement, with the wires taken off in this session
 # only, and the tables then describe that route rather than the stage's own.
+# A placed database has no gcell grid until its first global route.
 set grid [$block getGCellGrid]
-set xs [$grid getGridX]
-set ys [$grid getGridY]
 set stored 0
-for {set i 0} {$i < [llength $xs] && !$stored} {incr i} {
-  for {set j 0} {$j < [llength $ys]} {incr j} {
-    if {[$grid getUsage [lindex $layers 0] $i $j] > 0} {
-      set stored 1
-      break
+if {$grid ne "NULL"} {
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  for {set i 0} {$i < [llength $xs] && !$stored} {incr i} {
+    for {set j 0} {$j < [llength $ys]} {incr j} {
+      if {[$grid getUsage [lindex $layers 0] $i $j] > 0} {
+        set stored 1
+        break
+      }
     }
   }
 }
