@@ -301,21 +301,42 @@ congestion-map: $(CONGESTION_STAGE)
 
 # KIT DRC WITH ITS EXTRA RULES
 # The kit's whole deck on the final GDS, run outside CI and the sign-off, which leave the extra rules out at this
-# size. It takes hours, and its log and result database stay in build/drc.
+# size. It takes hours. full-drc-run runs the rule tables and the density rules through the kit's runner, on
+# TOOL_THREADS parts; full-drc-maximal runs the kit's maximal rule deck (the runner's extra rules) on its own, with
+# the switches that the runner gives it, the deck's thread setting at DRC_THREADS and KLayout's verbosity at 11, so
+# that its log (build/drc-maximal/maximal.log, each line led by the seconds since the start) shows the deck line
+# that it has reached. Both write their result databases and a summary by rule.
 PYTHON_EXE ?= python3
-KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+KIT_DRC_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+KIT_DRC = $(KIT_DRC_DIR)/run_drc.py
+KIT_DRC_MAXIMAL = $(KIT_DRC_DIR)/rule_decks/sg13g2_maximal.drc
+DRC_THREADS ?= $(TOOL_THREADS)
+DRC_GDS ?= $(abspath $(BUILD)/final/$(DESIGN).gds)
 
 .PHONY: full-drc
 full-drc: final
-	$(MAKE) full-drc-run
+	$(MAKE) full-drc-run full-drc-maximal
 
 .PHONY: full-drc-run
 full-drc-run:
 	rm -rf $(BUILD)/drc && mkdir -p $(BUILD)/drc
-	$(PYTHON_EXE) $(KIT_DRC) --path=$(abspath $(BUILD)/final/$(DESIGN).gds) --topcell=$(DESIGN) \
+	md5sum $(DRC_GDS) > $(BUILD)/drc/gds.md5
+	$(PYTHON_EXE) $(KIT_DRC) --path=$(DRC_GDS) --topcell=$(DESIGN) --disable_extra_rules \
 	  --run_dir=$(abspath $(BUILD)/drc) --mp=$(TOOL_THREADS) > $(BUILD)/drc/drc.log 2>&1; status=$$?; \
 	  grep -E "Violated rules|DRC Check|Total DRC Run time" $(BUILD)/drc/drc.log; \
 	  python3 flow/drc_summary.py $(BUILD)/drc | tee $(BUILD)/drc/summary.txt; exit $$status
+
+.PHONY: full-drc-maximal
+full-drc-maximal:
+	rm -rf $(BUILD)/drc-maximal && mkdir -p $(BUILD)/drc-maximal
+	md5sum $(DRC_GDS) > $(BUILD)/drc-maximal/gds.md5
+	test -f $(KIT_DRC_MAXIMAL)
+	python3 flow/timed_log.py $(BUILD)/drc-maximal/maximal.log -- klayout -b -d 11 -r $(KIT_DRC_MAXIMAL) \
+	  -rd input=$(DRC_GDS) -rd topcell=$(DESIGN) -rd threads=$(DRC_THREADS) -rd run_mode=deep \
+	  -rd no_recommended=false -rd report=$(abspath $(BUILD)/drc-maximal)/$(DESIGN)_$(DESIGN)_sg13g2_maximal.lyrdb \
+	  -rd log=$(abspath $(BUILD)/drc-maximal)/$(DESIGN)_$(DESIGN)_sg13g2_maximal.log
+	grep -E "^ *[0-9]+s (Rule |Number of DRC errors)|completed in" $(BUILD)/drc-maximal/maximal.log | tail -3
+	python3 flow/drc_summary.py $(BUILD)/drc-maximal | tee $(BUILD)/drc-maximal/summary.txt
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
