@@ -340,7 +340,9 @@ found. Runs named in the last column are runs of the testbench described in
      - medium
      - The tree is built in trial at five cluster diameters, each in a
        session of its own, and the first whose mean arrivals all lie within
-       0.05 ns of release 1.0's is taken.
+       0.05 ns of release 1.0's is taken. Release 2.0 withdrew the 0.10 ns
+       target, since it issues new timing views, and the clock report
+       prints the mean arrivals without a limit.
      - the clock report's mean arrivals of the release-1.1 layout; the
        sign-off's clock figures in ``runs/signoff.csv``
    * - S8

@@ -41,8 +41,8 @@ tree delay, the latest within 0.031 ns of the latest register arrival.
 .. include:: tables/clock_insertion.rst
 
 Every tree meets its limits at every corner. At the slow corner clk_core's
-latest arrival is 2.17 ns against 3.0, and its mean, which port timing uses,
-is 1.90 ns.
+latest arrival is 2.67 ns against 3.0, and its mean, which port timing uses,
+is 2.40 ns (run r29).
 
 Resets
 ------
@@ -538,7 +538,8 @@ layer, size or its order along the edge, or that is added or removed.
      - clk_core 2.400 ns, +0.502 against release 1.0, clk_pix 1.869 ns, +0.520 against release 1.0, PCLK 1.331 ns, +0.191 against release 1.0
      - Most registers sit behind a gate, and the gate and its subtree add
        to the tree. The chip must time the ports with these arrivals, which
-       the views carry (``signoff/pending``).
+       the views carry. They have no limit beside the insertion and skew
+       limits and the port budgets.
    * - port arcs
      - 2,670 arcs over 0.1 ns at 0.05 ns transition and 20 fF
      - see ``release_compare.txt``

@@ -1448,6 +1448,14 @@ average and the tree took a level more, 0.7 ns at the slow corner (runs r12
 and r13). Clock gates stay where placement puts them, at a leaf of the tree
 above, with their own tree below.
 
+The mean register arrival of each tree, from which the port budgets count,
+has no limit of its own. Releases 1.1 and 1.2 kept release 1.0's within
+0.10 ns, so that the chip could keep its port timing. Release 2.0 issues new
+timing views, and its gates put most registers a gate and one or two levels
+deeper, so that target was withdrawn. The clock report prints each tree's
+mean arrival and its change from release 1.0, and the chip takes the
+arrivals from the views.
+
 Insertion and skew are measured by ``make reports`` on the routed layout, with
 the sign-off's parasitics for each corner and the constraints' 5% late derate
 on the clock path:

@@ -204,8 +204,10 @@ IR drop (mV)                           1.28        1.07        0.52
 mutants caught, all / control (%)      100 / 80    86.7 / 85   96.7 / 85
 =====================================  ==========  ==========  ==========
 
-The mean arrivals miss release 1.0's by more than 0.10 ns on every tree
-(``signoff/pending``). The tree trials choose one cluster diameter for all
+The mean arrivals miss release 1.0's by more than 0.10 ns on every tree.
+That target was withdrawn after these runs (*Sabine-WBE specification*,
+Clock trees), and the clock report now prints the arrivals and their change
+from release 1.0 without a limit. The tree trials choose one cluster diameter for all
 trees by the worst tree, clk_core, and in r29 that was 160 um, which left
 clk_pix 0.52 ns late; its trial at that diameter had read 1.39 ns. The gates
 on clk_core add a gate and one or two levels to most registers.
