@@ -124,3 +124,9 @@ figure = "band_cycles_against_release_1_2"
 value = "bench_band_cycles / 34013"
 min = 0.99
 max = 1.01
+
+[[extra_bench]]
+top = "wbe_tb_survivors"
+files = ["tb/wbe_tb_pkg.sv", "tb/wbe_tb_apb_requester.sv", "tb/wbe_tb_axi_memory.sv", "tb/wbe_tb_video_checker.sv", "tb/wbe_tb_survivors.sv"]
+plusargs = ["+test=miss_room", "+test=abandoned_frame"]
+timescale = "1ns/1ps"
