@@ -29,7 +29,9 @@ def strip_ports(text, ports):
         text, count = declaration.subn(lambda match: f"{match.group(1)}wire{match.group(2) or ''} {port};", text)
         if count != 1:
             fail(f"{count} output declarations of {port} in the netlist")
+    # An escaped name ends at white space, so it keeps a blank before the comma
     start, end = header.span(1)
+    names = [name + " " if name.startswith("\\") else name for name in names]
     return text[:start] + ",\n    ".join(names) + text[end:]
 
 
@@ -42,7 +44,8 @@ def main():
     parser.add_argument("--folder", required=True, help="working folder; the reference is already in its in/")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--design", required=True, help="design.json, whose clocks are listed")
+    parser.add_argument("--design", help="design.json, whose clocks are listed")
+    parser.add_argument("--clocks", nargs="+", help="the clocks, where no design.json names them")
     parser.add_argument("--stages", required=True, help="the synthesis stages, as hints")
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--remove-ports", nargs="*", default=[])
@@ -54,13 +57,19 @@ def main():
     parser.add_argument("--max-differences", type=int, help="differences reported at most")
     parser.add_argument("--reset", nargs="*", default=[], help="NAME=VALUE, inputs held so at the start")
     parser.add_argument("--reset-cycles", type=int, help="clocks for which the reset is held")
+    parser.add_argument("--trace", action="store_true", help="waves of a difference into trace.vcd")
+    parser.add_argument("--registers", choices=("paired", "free"), help="registers one to one, or free")
+    parser.add_argument("--control-rule", choices=("on", "off"), help="the pulse rule; off by default with several "
+                                                                       "clocks")
     options = parser.parse_args()
 
     # The checker refuses a path through a symbolic link and inputs in its own folder
     folder = os.path.realpath(options.folder)
     inputs = os.path.join(folder, "in")
     reference = os.path.join(inputs, "ref.v")
-    for path in (reference, reference + ".boxes", options.netlist, options.design):
+    if not options.design and not options.clocks:
+        fail("neither --design nor --clocks")
+    for path in (reference, reference + ".boxes", options.netlist) + ((options.design,) if options.design else ()):
         if not os.path.isfile(path):
             fail(f"missing {path}")
     if not os.path.isdir(options.stages):
@@ -94,8 +103,11 @@ def main():
         shutil.copytree(os.path.realpath(options.stages), hints)
 
     # JOB
-    with open(options.design) as handle:
-        clocks = [clock["port"] for clock in json.load(handle)["clocks"]]
+    if options.clocks:
+        clocks = options.clocks
+    else:
+        with open(options.design) as handle:
+            clocks = [clock["port"] for clock in json.load(handle)["clocks"]]
     if not clocks:
         fail(f"no clocks in {options.design}")
     constants = {}
@@ -114,7 +126,7 @@ def main():
         f"liberty_files: {quoted(os.path.realpath(lib) for lib in options.libs)}",
         "mode: replace",
         "coarse_cells: true",
-        f"golden_x: {'dont_care' if dont_care else 'free'}",
+        f"golden_x: {'dont_care' if dont_care and options.registers != 'paired' else 'free'}",
         f"clock: {quoted(clocks)}",
         "hints: ['in/stages']",
         f"threads: {options.threads}",
@@ -123,7 +135,7 @@ def main():
         "log_file: eqcheck.log",
     ]
     # With several clocks the pulse rule has no single clock to judge by, so crossings and glitches stay unchecked
-    if len(clocks) > 1:
+    if options.control_rule == "off" or len(clocks) > 1 and options.control_rule != "on":
         lines.append("control_rule: off")
     if constants:
         lines.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}")
@@ -143,6 +155,11 @@ def main():
         lines.append(f"race: {options.race}")
     if options.max_differences:
         lines.append(f"max_reported_differences: {options.max_differences}")
+    # Paired registers take no don't-care, so an x of the reference then has to hold for every value
+    if options.registers:
+        lines.append(f"registers: {options.registers}")
+    if options.trace:
+        lines.append("trace_vcd: trace.vcd")
     with open(os.path.join(folder, "job.yaml"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"eqcheck_job: {options.netlist} against the RTL, clocks {' '.join(clocks)}, job in {folder}")

@@ -26,40 +26,45 @@ eqcheck:
 	  grep -h 'Verdict' run.log || tail -n 20 run.log; \
 	  echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s, $(NETLIST)"; exit $$status; }
 
-# RELEASE 1.2 AGAINST THE WORKING RTL
-# eqcheck proves release 1.2's RTL (commit RELEASE_1_2), written as the reference by gatesyn, against the
-# synthesis of the working RTL without scan (mode replace). A library clock gate counts as the enable of its
-# flip-flops. A clear that ends at a clock edge is taken as settled (race: hold), because every reset leaves its
-# synchronizer on a clock edge and reaches its flip-flops one clock-to-output later, and the gates that open in
-# reset would otherwise show a load at that edge that no circuit makes. Both designs start from a reset, so that
-# a register without one cannot differ from a power-up that no run has. Every register or point that differs or
-# has no partner must stand in RELEASE_DIFFERENCES with its cause (* for any text), and an entry that matches
-# nothing fails as stale. Clock gates and registers that nothing reads are shown and not counted.
+# RELEASE 1.2 AGAINST THE WORKING RTL, UNIT BY UNIT
+# Each module that the top level instantiates is checked alone: gatesyn writes release 1.2's copy (commit
+# RELEASE_1_2) as the reference and synthesizes the working copy with every register kept, each in a top of the
+# same ports (a new input is held at its functional value or taken into the unit's environment). eqcheck compares
+# them register by register, a library clock gate taking the place of its flip-flops' enable. The registers that
+# RELEASE_DIFFERENCES names become inputs of both designs, everything else has to be equal, and each entry must
+# be seen to make a difference. Where names do not pair the registers of a unit without entries, its ports are
+# compared from a reset of both designs on. A clear that ends at a clock edge is taken as settled (race: hold),
+# because every reset leaves its synchronizer on a clock edge, and the gates that open in reset would otherwise
+# show a load at that edge that no circuit makes. A unit that is not EQUIVALENT, or has no answer within its
+# limit, fails the target. Jobs run pinned to EQUIV_RELEASE_CPUS, one processor each unless
+# EQUIV_RELEASE_THREADS says, because a job of one thread still runs about two.
 EQUIV_RELEASE_DIR ?= $(BUILD)/eqcheck-release
 RELEASE_DIFFERENCES ?= tests/cases/release_1_2_differences.txt
-# Both designs start from all three resets held together, longer than the specification's longest minimum
-EQUIV_RELEASE_RESETS = core_rst_n=0 pix_rst_n=0 PRESETn=0
-EQUIV_RELEASE_RESET_CYCLES = 8
+EQUIV_RELEASE_CPUS ?= 0 1 2 3
+EQUIV_RELEASE_WALL_S ?= 1800
+EQUIV_RELEASE_LIMITS ?= wbe_tex_cache=3600
+EQUIV_RELEASE_THREADS ?=
+EQUIV_RELEASE_UNITS ?=
+EQUIV_RELEASE_PLANT ?=
+# A gate enable that misses the last pixel of a band, in the unit's copy of the working RTL
+EQUIV_RELEASE_NEGATIVE_PLANT = rtl/wbe_blend.sv:\.enable      \(cubic_valid\):.enable      (cubic_valid & !cubic_eob)
+EQUIV_RELEASE_NEGATIVE_UNIT = wbe_blend
 
-.PHONY: equivalence-release
-equivalence-release: synth
+.PHONY: equivalence-release equivalence-release-negative
+equivalence-release:
 	@test -n "$(RELEASE_1_2)" || { echo "equivalence-release: no RELEASE_1_2 commit"; exit 1; }
 	rm -rf $(EQUIV_RELEASE_DIR)
-	mkdir -p $(EQUIV_RELEASE_DIR)/in $(EQUIV_RELEASE_DIR)/release
-	git archive $(RELEASE_1_2) rtl design.json | tar -x -C $(EQUIV_RELEASE_DIR)/release
-	cd $(EQUIV_RELEASE_DIR)/release && $(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) \
-	  --findings ../in/ref.v.findings -o ../in/ref.v \
-	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	  > ../ref.log 2>&1 || { tail -n 20 ../ref.log; exit 1; }
-	python3 tools/eqcheck_job.py --folder $(EQUIV_RELEASE_DIR) --netlist $(BUILD)/synth/$(DESIGN).v --top $(DESIGN) \
-	  --design design.json --stages $(BUILD)/synth/stages --libs $(SLOW_LIBS) --constants $(EQUIV_CONSTANTS) \
-	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --clock-gates as_enables --race hold --max-differences 4096 \
-	  --reset $(EQUIV_RELEASE_RESETS) --reset-cycles $(EQUIV_RELEASE_RESET_CYCLES)
-	@# Exit 1 (a difference) and 2 (no answer) go to the list, which fails on what it does not explain
-	folder=$$(realpath $(EQUIV_RELEASE_DIR)); start=$$(date +%s); \
-	  ( cd $$folder && $(EQUIV) --config job.yaml > run.log 2>&1 ); status=$$?; \
-	  grep -h 'Verdict' $$folder/run.log || tail -n 20 $$folder/run.log; \
-	  echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s, release $(RELEASE_1_2) against $(BUILD)/synth/$(DESIGN).v"; \
-	  python3 tools/release_differences.py --report $$folder/report.json --reference $$folder/in/ref.v \
-	  --list $(RELEASE_DIFFERENCES) --status $$status > $$folder/differences.txt; result=$$?; \
-	  cat $$folder/differences.txt; exit $$result
+	mkdir -p $(EQUIV_RELEASE_DIR)
+	python3 tools/release_units.py --reference $(RELEASE_1_2) --build $(EQUIV_RELEASE_DIR) --design design.json \
+	  --libs $(SLOW_LIBS) --lefs $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --dont-use $(foreach cell,$(SYNTH_DONT_USE),'$(cell)') \
+	  --list $(RELEASE_DIFFERENCES) --cpus $(EQUIV_RELEASE_CPUS) --wall $(EQUIV_RELEASE_WALL_S) \
+	  --limit $(EQUIV_RELEASE_LIMITS) $(if $(EQUIV_RELEASE_THREADS),--unit-threads $(EQUIV_RELEASE_THREADS)) \
+	  $(if $(EQUIV_RELEASE_UNITS),--only $(EQUIV_RELEASE_UNITS)) $(if $(EQUIV_RELEASE_PLANT),--plant '$(EQUIV_RELEASE_PLANT)') \
+	  --results $(EQUIV_RELEASE_DIR)/results.txt
+
+# The same check on a planted fault must fail, and name the unit NOT-EQUIVALENT
+equivalence-release-negative:
+	if $(MAKE) --no-print-directory equivalence-release EQUIV_RELEASE_DIR=$(EQUIV_RELEASE_DIR)-negative \
+	  EQUIV_RELEASE_UNITS=$(EQUIV_RELEASE_NEGATIVE_UNIT) EQUIV_RELEASE_PLANT='$(EQUIV_RELEASE_NEGATIVE_PLANT)'; then \
+	  echo "equivalence-release-negative: the planted fault passed"; exit 1; fi
+	grep -E '^$(EQUIV_RELEASE_NEGATIVE_UNIT) .* NOT-EQUIVALENT ' $(EQUIV_RELEASE_DIR)-negative/results.txt
