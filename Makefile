@@ -317,14 +317,20 @@ DRC_GDS ?= $(abspath $(BUILD)/final/$(DESIGN).gds)
 full-drc: final
 	$(MAKE) full-drc-run full-drc-maximal
 
+# DRC_TABLES names rule tables to run alone (the runner then leaves density out), into build/drc-TABLE.
+DRC_TABLES ?=
+DRC_DIR = $(BUILD)/drc$(if $(DRC_TABLES),-$(subst $(space),-,$(strip $(DRC_TABLES))))
+space := $(subst ,, )
+
 .PHONY: full-drc-run
 full-drc-run:
-	rm -rf $(BUILD)/drc && mkdir -p $(BUILD)/drc
-	md5sum $(DRC_GDS) > $(BUILD)/drc/gds.md5
+	rm -rf $(DRC_DIR) && mkdir -p $(DRC_DIR)
+	md5sum $(DRC_GDS) > $(DRC_DIR)/gds.md5
 	$(PYTHON_EXE) $(KIT_DRC) --path=$(DRC_GDS) --topcell=$(DESIGN) --disable_extra_rules \
-	  --run_dir=$(abspath $(BUILD)/drc) --mp=$(TOOL_THREADS) > $(BUILD)/drc/drc.log 2>&1; status=$$?; \
-	  grep -E "Violated rules|DRC Check|Total DRC Run time" $(BUILD)/drc/drc.log; \
-	  python3 flow/drc_summary.py $(BUILD)/drc | tee $(BUILD)/drc/summary.txt; exit $$status
+	  $(addprefix --table=,$(DRC_TABLES)) \
+	  --run_dir=$(abspath $(DRC_DIR)) --mp=$(TOOL_THREADS) > $(DRC_DIR)/drc.log 2>&1; status=$$?; \
+	  grep -E "Violated rules|DRC Check|Total DRC Run time" $(DRC_DIR)/drc.log; \
+	  python3 flow/drc_summary.py $(DRC_DIR) | tee $(DRC_DIR)/summary.txt; exit $$status
 
 .PHONY: full-drc-maximal
 full-drc-maximal:
