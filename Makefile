@@ -511,15 +511,29 @@ lockstep-negative:
 
 # CLOCK GATE MUTANTS
 # Each clock gate of the working RTL, once with its enable held high and once held low, under the bench runs
-# in order of their length until one fails, GATE_MUTANT_JOBS at a time. The unchanged design must pass every
-# run first. A mutant that does not build fails the target, and survivors are listed in the table. With
-# GATE_MUTANT_LOCKSTEP=1 the lock-step comparison runs on the unchanged design and on every survivor.
+# in order of their length until one fails, GATE_MUTANT_JOBS at a time. The runs are those of the locked bench
+# and of the pinned-line bench (tb/wbe_tb_pins.sv). A mutant that passes them all makes the workload run once
+# more with every gate counting its open cycles, and is caught when a gate's open share differs from the load
+# table's by more than GATE_OPEN_MARGIN. The unchanged design must pass every run and the open shares first.
+# A mutant that does not build or cannot be judged fails the target, and survivors are listed in the table.
+# With GATE_MUTANT_LOCKSTEP=1 the lock-step comparison runs on the unchanged design and on every survivor.
+# GATE_MUTANT_ONLY (a regular expression on the instance) and GATE_MUTANT_HELD (0 or 1) choose mutants.
 GATE_MUTANT_JOBS = 6
 GATE_MUTANT_ROOT ?= .
 GATE_MUTANT_DIR ?= $(BUILD)/gate_mutants
+GATE_MUTANT_PIN_BENCH = wbe_tb_pins tb/wbe_tb_pkg.sv tb/wbe_tb_apb_requester.sv tb/wbe_tb_axi_memory.sv \
+                        tb/wbe_tb_video_checker.sv tb/wbe_tb_pins.sv
+GATE_MUTANT_PIN_RUNS = pins
+GATE_MUTANT_RUNS ?= $(BENCH_TESTS) $(BENCH_RANDOM_SEEDS:%=reset_all-random%) $(GATE_MUTANT_PIN_RUNS)
+GATE_OPEN_TABLE ?= doc/tables/register_loads_2_0.csv
+# empty for the margin that scripts/gate_open_share.py derives
+GATE_OPEN_MARGIN ?=
 
 .PHONY: gate-mutants
 gate-mutants:
 	python3 scripts/gate_mutants.py --root $(GATE_MUTANT_ROOT) --out $(GATE_MUTANT_DIR) --make "$(MAKE)" \
-	  --jobs $(GATE_MUTANT_JOBS) --runs $(BENCH_TESTS) $(BENCH_RANDOM_SEEDS:%=reset_all-random%) \
-	  $(if $(GATE_MUTANT_LOCKSTEP),--lockstep) $(if $(GATE_MUTANT_ONLY),--only '$(GATE_MUTANT_ONLY)')
+	  --jobs $(GATE_MUTANT_JOBS) --runs $(GATE_MUTANT_RUNS) \
+	  --extra-bench $(GATE_MUTANT_PIN_BENCH) --extra-runs $(GATE_MUTANT_PIN_RUNS) \
+	  --open-table $(GATE_OPEN_TABLE) $(if $(GATE_OPEN_MARGIN),--open-margin $(GATE_OPEN_MARGIN)) \
+	  $(if $(GATE_MUTANT_LOCKSTEP),--lockstep) $(if $(GATE_MUTANT_ONLY),--only '$(GATE_MUTANT_ONLY)') \
+	  $(if $(GATE_MUTANT_HELD),--held $(GATE_MUTANT_HELD))

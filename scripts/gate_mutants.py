@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Mutants of the clock gates: each gate's enable held high and held low, under the bench runs."""
+"""Mutants of the clock gates: each gate's enable held high and held low, under the bench runs and the open shares."""
 import argparse
 import concurrent.futures
 import json
@@ -10,6 +10,8 @@ import signal
 import subprocess
 import sys
 import time
+
+import gate_open_share
 
 GATE = "wbe_clock_gate"
 
@@ -126,8 +128,9 @@ def mutate(text, gate, value):
     return text[:start] + replacement + text[end:]
 
 
-def make_root(folder, snapshot, design, changed=None):
-    """A root with its own design file, whose RTL is the snapshot but for one changed file."""
+def make_root(folder, snapshot, design, options, changed=None):
+    """A root with its own design files, whose RTL is the snapshot but for one changed file: one for the
+    locked bench, one for the extra bench and one whose gate wrapper counts its open cycles."""
     os.makedirs(os.path.join(folder, "rtl"), exist_ok=True)
     files = []
     for path in design["files"]:
@@ -141,14 +144,32 @@ def make_root(folder, snapshot, design, changed=None):
         files.append(os.path.abspath(target))
     copy = dict(design)
     copy["files"] = files
-    with open(os.path.join(folder, "design.json"), "w") as handle:
-        json.dump(copy, handle, indent=2)
+    write_json(os.path.join(folder, "design.json"), copy)
+
+    if options.extra_bench:
+        extra = dict(copy)
+        extra["bench"] = dict(design["bench"], top=options.extra_bench[0], files=options.extra_bench[1:],
+                              plusargs=[f"+test={run}" for run in options.extra_runs])
+        write_json(os.path.join(folder, "design_extra.json"), extra)
+
+    if options.open_table:
+        counting = dict(copy)
+        counting["files"] = [options.counting_gate if os.path.basename(path) == GATE + ".sv" else path
+                             for path in files]
+        write_json(os.path.join(folder, "design_open.json"), counting)
     return os.path.join(folder, "design.json")
 
 
+def write_json(path, content):
+    with open(path, "w") as handle:
+        json.dump(content, handle, indent=2)
+
+
 def run_once(options, design_json, folder, run, timeout):
-    """One bench run through make; its verdict and seconds."""
+    """One bench run through make; its verdict and seconds. Runs of the extra bench take its design file."""
     environment = {key: value for key, value in os.environ.items() if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+    if run in options.extra_runs:
+        design_json = os.path.join(os.path.dirname(design_json), "design_extra.json")
     log = os.path.join(folder, f"{run}.log")
     command = options.make.split() + ["-s", log, f"DESIGN_JSON={design_json}", f"BENCH_DIR={folder}"]
     start = time.time()
@@ -175,6 +196,22 @@ def run_once(options, design_json, folder, run, timeout):
     return ("pass" if passed else "fail"), seconds
 
 
+def open_share(options, folder, timeout):
+    """The workload run with counting gates, against the load table: (verdict, lines, seconds)."""
+    run_folder = os.path.join(folder, "open")
+    os.makedirs(run_folder, exist_ok=True)
+    verdict, seconds = run_once(options, os.path.join(folder, "design_open.json"), run_folder, options.open_run,
+                                timeout)
+    if verdict in ("time-out", "not built"):
+        return verdict, [], seconds
+    try:
+        verdict, lines = gate_open_share.check(options.open_table, os.path.join(run_folder, f"{options.open_run}.log"),
+                                               options.open_margin)
+    except gate_open_share.CheckError as error:
+        return "check error", [str(error)], seconds
+    return verdict, lines, seconds
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", default=".", help="where the working design file and RTL are read")
@@ -184,9 +221,19 @@ def main():
     parser.add_argument("--make", default="make")
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--only", help="a regular expression on the instance names")
+    parser.add_argument("--held", type=int, choices=(0, 1), help="only the mutants that hold the enable at this value")
+    parser.add_argument("--extra-bench", nargs="+", metavar=("TOP", "FILE"),
+                        help="top and files of a second bench of the same design")
+    parser.add_argument("--extra-runs", nargs="*", default=[], help="runs among --runs that the second bench makes")
+    parser.add_argument("--open-table", help="load table whose gate open shares every mutant that passes the runs "
+                                             "is held to under the open run")
+    parser.add_argument("--open-run", default="workload", help="run that measures the open shares")
+    parser.add_argument("--open-margin", type=float, default=gate_open_share.MARGIN)
     parser.add_argument("--lockstep", action="store_true",
                         help="run the lock-step comparison on every survivor and on the unchanged design")
     options = parser.parse_args()
+    if options.extra_runs and not options.extra_bench:
+        fail("--extra-runs needs --extra-bench")
 
     with open(os.path.join(options.root, options.design)) as handle:
         design = json.load(handle)
@@ -201,15 +248,36 @@ def main():
         gates = [gate for gate in gates if re.search(options.only, gate["instance"])]
     if not gates:
         fail("no clock gate found")
-    print(f"gate_mutants: {len(gates)} gates, {2 * len(gates)} mutants, runs {' '.join(options.runs)}", flush=True)
+    values = (1, 0) if options.held is None else (options.held,)
+    print(f"gate_mutants: {len(gates)} gates, {len(values) * len(gates)} mutants, runs {' '.join(options.runs)}"
+          + (f", then open shares under {options.open_run} against {options.open_table} within "
+             f"{options.open_margin}" if options.open_table else ""), flush=True)
+
+    # COUNTING GATE WRAPPER
+    if options.open_table:
+        wrapper = [path for path in design["files"] if os.path.basename(path) == GATE + ".sv"]
+        if len(wrapper) != 1:
+            fail(f"no single {GATE}.sv among the design files")
+        options.counting_gate = os.path.join(out, "open", GATE + ".sv")
+        os.makedirs(os.path.dirname(options.counting_gate), exist_ok=True)
+        try:
+            with open(os.path.join(snapshot, wrapper[0])) as handle:
+                counting = gate_open_share.instrument(handle.read())
+            blind = gate_open_share.blind(gate_open_share.read_table(options.open_table), options.open_margin)
+        except gate_open_share.CheckError as error:
+            fail(str(error))
+        with open(options.counting_gate, "w") as handle:
+            handle.write(counting)
 
     # UNCHANGED DESIGN
     # Every run must pass first; its times order the runs and bound a mutant's run
     base = os.path.join(out, "unchanged")
-    base_json = make_root(base, snapshot, design)
+    base_json = make_root(base, snapshot, design, options)
     with concurrent.futures.ThreadPoolExecutor(options.jobs) as pool:
+        base_open = pool.submit(open_share, options, base, 3600) if options.open_table else None
         results = dict(zip(options.runs, pool.map(lambda run: run_once(options, base_json, base, run, 3600),
                                                   options.runs)))
+        base_open = base_open.result() if base_open else None
     bad = [f"{run} ({verdict})" for run, (verdict, _) in results.items() if verdict != "pass"]
     if bad:
         fail(f"the unchanged design fails {', '.join(bad)}; logs in {base}")
@@ -217,6 +285,14 @@ def main():
     timeout = {run: max(300.0, 10 * results[run][1]) for run in order}
     print("gate_mutants: unchanged design passes every run (" +
           ", ".join(f"{run} {results[run][1]:.0f} s" for run in order) + ")", flush=True)
+    if base_open:
+        verdict, lines, seconds = base_open
+        if verdict != "within":
+            fail(f"open shares of the unchanged design: {verdict}; " + "; ".join(line.strip() for line in lines))
+        open_timeout = max(300.0, 10 * seconds)
+        print(f"gate_mutants: unchanged design within the open-share margin ({lines[0]}, {seconds:.0f} s)", flush=True)
+        for name in blind:
+            print(f"gate_mutants: an enable held high is unseen by the open shares at {name}", flush=True)
 
     # MUTANTS
     texts = {}
@@ -224,25 +300,33 @@ def main():
         with open(os.path.join(snapshot, path)) as handle:
             texts[path] = handle.read()
 
+    # A mutant that passes every run is held to the load table's open shares
     def mutant(item):
         number, gate, value = item
         folder = os.path.join(out, f"mutant{number:03d}")
-        design_json = make_root(folder, snapshot, design, (gate["file"], mutate(texts[gate["file"]], gate, value)))
+        design_json = make_root(folder, snapshot, design, options,
+                                (gate["file"], mutate(texts[gate["file"]], gate, value)))
         start = time.time()
         for run in order:
             verdict, _ = run_once(options, design_json, folder, run, timeout[run])
             if verdict != "pass":
                 return number, gate, value, verdict, run, time.time() - start
+        if options.open_table:
+            verdict, lines, _ = open_share(options, folder, open_timeout)
+            if verdict != "within":
+                detail = " ".join((lines[1] if verdict == "outside" and len(lines) > 1 else "; ".join(lines)).split())
+                verdict = {"outside": "open", "failed run": "fail"}.get(verdict, verdict)
+                return number, gate, value, verdict, f"open share: {detail}", time.time() - start
         return number, gate, value, "survived", "", time.time() - start
 
     items = [(2 * index + value_index, gate, value)
-             for index, gate in enumerate(gates) for value_index, value in enumerate((1, 0))]
+             for index, gate in enumerate(gates) for value_index, value in enumerate((1, 0)) if value in values]
     rows = []
     with concurrent.futures.ThreadPoolExecutor(options.jobs) as pool:
         for row in pool.map(mutant, items):
             rows.append(row)
             number, gate, value, verdict, run, seconds = row
-            outcome = f"caught by {run}" if verdict in ("fail", "time-out") else verdict.upper()
+            outcome = f"caught by {run}" if verdict in ("fail", "time-out", "open") else verdict.upper()
             print(f"  {number:3d} {gate['instance']:44} enable={value}  {outcome} ({seconds:.0f} s)", flush=True)
 
     # LOCK-STEP ON THE SURVIVORS
@@ -263,13 +347,20 @@ def main():
              ("  lock-step" if lockstep else "")]
     for number, gate, value, verdict, run, seconds in sorted(rows, key=lambda row: row[0]):
         outcome = {"fail": f"caught by {run}", "time-out": f"caught by {run} (time-out)",
-                   "survived": "SURVIVED", "not built": f"NOT BUILT ({run})"}[verdict]
+                   "open": f"caught by {run}", "survived": "SURVIVED", "not built": f"NOT BUILT ({run})",
+                   "check error": f"CHECK ERROR ({run})"}[verdict]
         extra = f"  {lockstep.get(number, '')}" if lockstep else ""
         lines.append(f"{number:6d}  {gate['instance']:44} {gate['file'] + ':' + str(gate['line']):28} "
                      f"{'held ' + str(value):6}  {outcome}{extra}")
-    unbuilt = [row for row in rows if row[3] == "not built"]
+    unbuilt = [row for row in rows if row[3] in ("not built", "check error")]
     lines.append(f"{len(rows)} mutants of {len(gates)} gates: {len(rows) - len(survivors) - len(unbuilt)} caught, "
-                 f"{len(survivors)} survived, {len(unbuilt)} not built")
+                 f"{len(survivors)} survived, {len(unbuilt)} not built or not judged")
+    for value in values:
+        kind = [row for row in rows if row[2] == value]
+        by_run = sum(1 for row in kind if row[3] in ("fail", "time-out"))
+        by_open = sum(1 for row in kind if row[3] == "open")
+        lines.append(f"held {value}: {len(kind)} mutants, {by_run} caught by a run, {by_open} by the open shares, "
+                     f"{sum(1 for row in kind if row[3] == 'survived')} survived")
     with open(os.path.join(out, "table.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))

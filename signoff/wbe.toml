@@ -130,3 +130,9 @@ top = "wbe_tb_survivors"
 files = ["tb/wbe_tb_pkg.sv", "tb/wbe_tb_apb_requester.sv", "tb/wbe_tb_axi_memory.sv", "tb/wbe_tb_video_checker.sv", "tb/wbe_tb_survivors.sv"]
 plusargs = ["+test=miss_room", "+test=abandoned_frame"]
 timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "wbe_tb_pins"
+files = ["tb/wbe_tb_pkg.sv", "tb/wbe_tb_apb_requester.sv", "tb/wbe_tb_axi_memory.sv", "tb/wbe_tb_video_checker.sv", "tb/wbe_tb_pins.sv"]
+plusargs = ["+test=pins"]
+timescale = "1ns/1ps"
