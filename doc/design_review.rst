@@ -17,7 +17,8 @@ Release 1.2 (a frame interrupt built as a metal-only change of release 1.1)
 added T1 to T5 from a round on its plan, and T6 for the change itself. The
 files and make targets that rows T1 to T6 name stand in release 1.2's commit,
 7a8f5c4. Release 2.0 (clock gating and the outline derived again) added U1
-to U5 from a round on its plan.
+to U5 from a round on its plan, and U6 and U7 for what its sign-off left
+open.
 
 Severity is high where the case breaks the function, a limit or sign-off, and
 medium where it breaks a budget or an estimate that later work would have
@@ -476,7 +477,31 @@ found. Runs named in the last column are runs of the testbench described in
        Release 1.2's RTL and release 2.0's are compared register by register
        by the equivalence tool, and at every output port in every cycle of
        every bench run by simulation.
-     - ``make equivalence-release`` and ``make lockstep``
+     - ``make equivalence-release`` (24 units EQUIVALENT; the registers
+       listed as differences are free inputs there, so their enables rest
+       on the lock-step alone) and ``make lockstep`` (0 differences)
+   * - U6
+     - The kit's whole DRC with its extra rules had not finished on any
+       release: the maximal deck was stopped twice after two and a half
+       hours, with no trace of how far it had got.
+     - medium
+     - The maximal deck runs in a target of its own with a log of the deck
+       line that it has reached. On r29's GDS it ran all 292 rules with no
+       error in 8,453 s and wrote its report, and KLayout then crashed on
+       exit. The rule tables mark only the density windows of a block
+       without fill, which is left to the chip, and off-grid Metal1 pin
+       shapes inside the kit's SRAM views. Open in ``signoff/pending``.
+     - ``make full-drc-run`` and ``make full-drc-maximal``
+       (``runs/r30_release_2_0_signoff.rst``)
+   * - U7
+     - The unit-by-unit release equivalence takes the registers listed as
+       differences from release 1.2 as free inputs, so a wrong gate enable
+       on one of them is not seen there.
+     - medium
+     - None in the proof. The lock-step comparison compares every output in
+       every cycle of every bench run, and the gate mutants' open-share
+       check catches an enable held open.
+     - ``make lockstep``; ``make gate-mutants``
 
 The first round also recomputed these figures and found them consistent with
 the plan, the macro areas (1.018 mm2), the SRAM read access (6.45, 5.22, 6.31

@@ -788,9 +788,14 @@ stage registers between footprints. The grid landing registers may load
 while ``core_rst_n`` is low. Every reader takes these registers only with
 their valid. The lock-step comparison with release 1.2 (``make lockstep``)
 finds no difference at any output port in any cycle of the 15 bench runs.
-``make equivalence-release`` compares the two releases' RTL register by
-register and fails on a difference not named in
-``tests/cases/release_1_2_differences.txt``.
+``make equivalence-release`` proves the two releases' RTL equal unit by
+unit, register by register where the names pair and at the unit's ports
+from reset where they do not (the colour matrix, both register files, the
+video timing, the output FIFO and the texel cache). It fails on a difference
+not named in ``tests/cases/release_1_2_differences.txt`` and on a listed
+register that does not differ. The listed registers are taken as free
+inputs there, so their enables are checked by the lock-step comparison
+alone.
 
 Resets
 ------

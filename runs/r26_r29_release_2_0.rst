@@ -222,9 +222,12 @@ Verification of the gated RTL
   A planted widening of the AXI address register's enable, which the bench
   passes, is caught (``make lockstep-negative``).
 - ``make equivalence-release``: EQUIVALENT for release 1.2 against itself
-  (5.8 minutes), no answer for the gated RTL in 3,600 and 7,200 s.
+  (5.8 minutes), no answer for the gated RTL in 3,600 and 7,200 s. Proved
+  unit by unit later (``r30_release_2_0_signoff.rst``).
 - ``make gate-mutants``: 326 mutants, 200 caught, 126 survive (121 enables
   held high, which change no port, and the pin-count gates of sets 8, 10,
-  11, 12 and 14 held low). The lock-step passes on every survivor.
+  11, 12 and 14 held low). The lock-step passes on every survivor. A
+  pinned-line bench and an open-share check caught all 126 later
+  (``r30_release_2_0_signoff.rst``).
 - Scan shift, the four-state check and the equivalence of the routed netlist
   ran in ``make signoff`` on r29's layout; their results are in the README.
