@@ -300,10 +300,21 @@ standard-cell area without macros.
      - 0
      - 119,527 placed
      - 1.898
+   * - r30 release sign-off, a clean rebuild of r29
+     - 59b27ea
+     - full sign-off with ``--release`` (SIGNOFF PASS), every project script passed
+     - +0.466 flow, +0.466 sign-off
+     - 0
+     - +0.061 (fast)
+     - 46 edges
+     - 0
+     - 119,527 placed
+     - 1.898
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_placement.rst``,
 ``r04_r09_clock_tree_and_route.rst``, ``r10_utilization.rst``,
 ``r11_r12_memory_registers_and_eco.rst``, ``r13_signoff_parasitics.rst``,
 ``r13_clock_trees.rst``, ``r13_tie_cells.rst``, ``r14_r19_congestion.rst``,
 ``r21_release.rst``, ``r23_spare_cells.rst``, ``r24_release_1_1.rst``,
-``r24_congestion.rst``, ``r25_release_1_2.rst``, ``r26_r29_release_2_0.rst``.
+``r24_congestion.rst``, ``r25_release_1_2.rst``, ``r26_r29_release_2_0.rst``,
+``r30_release_2_0_signoff.rst``.
