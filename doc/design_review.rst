@@ -486,9 +486,10 @@ found. Runs named in the last column are runs of the testbench described in
        hours, with no trace of how far it had got.
      - medium
      - The maximal deck runs in a target of its own with a log of the deck
-       line that it has reached. On r29's GDS it ran all 292 rules with no
-       error in 8,453 s and wrote its report, and KLayout then crashed on
-       exit. The rule tables mark only the density windows of a block
+       line that it has reached. On the release GDS it ran all 292 rules
+       with no error in 7,428 s (a first run on r29's GDS of equal geometry
+       also found none, and KLayout then crashed on exit). The rule tables
+       mark only the density windows of a block
        without fill, which is left to the chip, and off-grid Metal1 pin
        shapes inside the kit's SRAM views. Open in ``signoff/pending``.
      - ``make full-drc-run`` and ``make full-drc-maximal``

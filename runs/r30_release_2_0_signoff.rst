@@ -205,19 +205,23 @@ session. It found 16 gcell edges over their adjusted capacity (19 tracks),
 Kit DRC with its extra rules
 ----------------------------
 
-``make full-drc-run`` and ``make full-drc-maximal`` ran on r29's GDS, whose
-geometry KLayout's layout comparison found equal to r30's, beside other
-jobs. The rule tables ran through the kit's runner on four parts without the
-extra rules, in 53 minutes. Their angle table was stopped at 31 minutes to
-free memory for r30's rehearsal and was run again alone
-(``DRC_TABLES=angle``, 21 minutes, no violation). The maximal deck ran on
-its own with eight threads, mostly on one core, and its log shows the deck
-line that it has reached. Three grow-by-steps shapes of its latch-up rules
-take most of its time (about 29 steps of 33 s on the contacts, then 200
-steps of 7 to 10 s on the well ties). It ran all 292 rules in 8,453 s with no
-error and wrote its report. KLayout 0.30.8 then crashed on exit (signal 11
-while freeing its deep shape store), so the target exits 2. The earlier runs
-on r27's and r28's GDS had been stopped after two and a half hours.
+``make full-drc-run`` and ``make full-drc-maximal`` ran twice. The first
+time they read r29's GDS, whose geometry KLayout's layout comparison found
+equal to r30's, beside r30's first run and other jobs. The rule tables took
+53 minutes on four parts. Their angle table was stopped at 31 minutes to
+free memory and was run again alone (``DRC_TABLES=angle``, 21 minutes, no
+violation). The maximal deck ran all 292 rules with no error in 8,453 s and
+wrote its report, and KLayout 0.30.8 then crashed on exit (signal 11 while
+freeing its deep shape store), so that target exited 2.
+
+The second time they read r30's own GDS (md5 1b459c8c...) on a quieter
+machine. The rule tables took 38 minutes with the same markers. The maximal
+deck ran all 292 rules with no error in 7,428 s and exited 0. It runs with
+eight threads but mostly on one core, and its log shows the deck line that
+it has reached. Three grow-by-steps shapes of its latch-up rules take most
+of its time (29 steps on the contacts, then 200 steps of 7 to 10 s on the
+well ties, then three more of 29 steps). The earlier runs on r27's and r28's
+GDS had been stopped after two and a half hours.
 
 =========================  ==========  ===========================================
 rule                       markers     cause
@@ -237,6 +241,5 @@ every other table rule     0
 
 The off-grid shapes were counted in the kit's SRAM GDS files themselves, so
 no shape of the block's own drawing is off the grid. The full DRC stays open
-in ``signoff/pending``: its density markers wait for the chip's fill, the
-SRAM views are the kit's, and the crash on exit fails the maximal target
-although its report is complete.
+in ``signoff/pending``, because its density markers wait for the chip's fill
+and the SRAM views are the kit's.
