@@ -26,9 +26,9 @@ eqcheck:
 	  grep -h 'Verdict' run.log || tail -n 20 run.log; \
 	  echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s, $(NETLIST)"; exit $$status; }
 
-# RELEASE 1.2 AGAINST THE WORKING RTL, UNIT BY UNIT
-# Each module that the top level instantiates is checked alone: gatesyn writes release 1.2's copy (commit
-# RELEASE_1_2) as the reference and synthesizes the working copy with every register kept, each in a top of the
+# THE REFERENCE RELEASE AGAINST THE WORKING RTL, UNIT BY UNIT
+# Each module that the top level instantiates is checked alone: gatesyn writes the reference release's copy (commit
+# RELEASE_REFERENCE) as the reference and synthesizes the working copy with every register kept, each in a top of the
 # same ports (a new input is held at its functional value or taken into the unit's environment). eqcheck compares
 # them register by register, a library clock gate taking the place of its flip-flops' enable. The registers that
 # RELEASE_DIFFERENCES names become inputs of both designs, everything else has to be equal, and each entry must
@@ -39,7 +39,7 @@ eqcheck:
 # limit, fails the target. Jobs run pinned to EQUIV_RELEASE_CPUS, one processor each unless
 # EQUIV_RELEASE_THREADS says, because a job of one thread still runs about two.
 EQUIV_RELEASE_DIR ?= $(BUILD)/eqcheck-release
-RELEASE_DIFFERENCES ?= tests/cases/release_1_2_differences.txt
+RELEASE_DIFFERENCES ?= tests/cases/release_2_0_differences.txt
 EQUIV_RELEASE_CPUS ?= 0 1 2 3
 EQUIV_RELEASE_WALL_S ?= 1800
 EQUIV_RELEASE_LIMITS ?= wbe_tex_cache=3600
@@ -52,10 +52,10 @@ EQUIV_RELEASE_NEGATIVE_UNIT = wbe_blend
 
 .PHONY: equivalence-release equivalence-release-negative
 equivalence-release:
-	@test -n "$(RELEASE_1_2)" || { echo "equivalence-release: no RELEASE_1_2 commit"; exit 1; }
+	@test -n "$(RELEASE_REFERENCE)" || { echo "equivalence-release: no RELEASE_REFERENCE commit"; exit 1; }
 	rm -rf $(EQUIV_RELEASE_DIR)
 	mkdir -p $(EQUIV_RELEASE_DIR)
-	python3 tools/release_units.py --reference $(RELEASE_1_2) --build $(EQUIV_RELEASE_DIR) --design design.json \
+	python3 tools/release_units.py --reference $(RELEASE_REFERENCE) --build $(EQUIV_RELEASE_DIR) --design design.json \
 	  --libs $(SLOW_LIBS) --lefs $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --dont-use $(foreach cell,$(SYNTH_DONT_USE),'$(cell)') \
 	  --list $(RELEASE_DIFFERENCES) --cpus $(EQUIV_RELEASE_CPUS) --wall $(EQUIV_RELEASE_WALL_S) \
 	  --limit $(EQUIV_RELEASE_LIMITS) $(if $(EQUIV_RELEASE_THREADS),--unit-threads $(EQUIV_RELEASE_THREADS)) \

@@ -23,14 +23,17 @@ XCHECK_RUN = $(call netlist_sim,reset_xcheck_tb)
 BENCH_SOURCES = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"] + d["bench"]["files"]))')
 BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
 
+# As in the sign-off, the first clock's period comes last, after the run's own plusargs, so that a run that
+# names its own period keeps it
+CORE_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 bench_sim = $(SIM) sim --timescale 1ns/1ps --top $(BENCH_TOP) --seed 1 --threads 1 --build-threads 1 -nospecify \
-            $(NETLIST_MODELS) $(BENCH_SOURCES) $(1) +period_ns=8
+            $(NETLIST_MODELS) $(BENCH_SOURCES) $(1) +period_ns=$(CORE_PERIOD_NS)
 bench_random_start = --two-state=random:$(1) --two-state-module $(DESIGN)
 
 # ACTIVITY RUN
 # The bench on the elaborated RTL that carries the activity counters
 ACTIVITY_SIM = $(SIM) sim --timescale 1ns/1ps --top $(BENCH_TOP) --seed 1 --threads 1 --build-threads 4 -nospecify \
-               $(NETLIST_MODELS) +period_ns=8
+               $(NETLIST_MODELS) +period_ns=$(CORE_PERIOD_NS)
 
 # LOCK-STEP COMPARISON
 # Both copies' hierarchy at time 0, with every word of the memories, for the copy of a random start
