@@ -287,6 +287,21 @@ integration-tables:
 	  --signoff $(SIGNOFF_OUT) --chains $(BUILD)/place/scan_chains.tsv --flops $(BUILD)/place/scan_flops.tsv \
 	  --run $(RUN) --out doc/tables
 
+# SETUP ENDPOINTS BY CLASS
+# Every clk_core endpoint under ENDPOINT_SLACK_MAX at the slow corner of a placed or routed stage, grouped by the
+# classes of the timing plan (flow/endpoint_classes.txt), with each class's count, worst slack and depth
+ENDPOINT_STAGE ?= place
+ENDPOINT_SLACK_MAX ?= 0.0
+ENDPOINT_OUT = $(BUILD)/endpoints/$(ENDPOINT_STAGE)
+
+.PHONY: endpoint-classes
+endpoint-classes:
+	mkdir -p $(ENDPOINT_OUT)
+	ENDPOINT_STAGE=$(ENDPOINT_STAGE) ENDPOINT_SLACK_MAX=$(ENDPOINT_SLACK_MAX) \
+	  ENDPOINT_OUT=$(ENDPOINT_OUT)/slacks.txt $(PNR_RUN) flow/endpoint_slacks.tcl
+	python3 flow/endpoint_classes.py $(ENDPOINT_OUT)/slacks.txt --classes flow/endpoint_classes.txt \
+	  --out $(ENDPOINT_OUT)/classes.txt
+
 # GLOBAL ROUTE CONGESTION MAP
 # Edges over capacity by layer and region, and a picture of them, for a routed stage. The router's session
 # reads CONGESTION_DB (the stage's database by default), the drawing session the stage's DEF.
@@ -404,6 +419,9 @@ BENCH_DIR ?= $(BUILD)/bench
 BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(run.split()[0].split("=")[1] for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 BENCH_RANDOM_SEEDS = 1 2 3
 BENCH_LOGS = $(BENCH_TESTS:%=$(BENCH_DIR)/%.log) $(BENCH_RANDOM_SEEDS:%=$(BENCH_DIR)/reset_all-random%.log)
+# A run's plusargs after +test=NAME, for the simulator (a run may name its own core period); the Verilator
+# options among them are the sign-off's, not the simulator's
+bench_run_plusargs = $(shell python3 -c 'import json, sys; runs = [run.split() for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]; print(" ".join(arg for run in runs if run[0] == "+test=$(1)" for arg in run[1:] if not arg.startswith("+verilator+")))')
 
 .PHONY: bench FORCE
 
@@ -425,7 +443,7 @@ $(BENCH_DIR)/reset_all-random%.log: FORCE
 
 $(BENCH_DIR)/%.log: FORCE
 	@mkdir -p $(BENCH_DIR)
-	-$(call bench_sim,+test=$*) > $@ 2>&1; echo $$? > $@.status
+	-$(call bench_sim,+test=$* $(call bench_run_plusargs,$*)) > $@ 2>&1; echo $$? > $@.status
 
 FORCE:
 
@@ -468,14 +486,15 @@ activity:
 	  --models $(NETLIST_MODELS) --simulator "$(ACTIVITY_SIM)" \
 	  --out $(ACTIVITY_TABLE) --watch-out $(ACTIVITY_VALIDS) --command "make activity"
 
-# LOCK-STEP COMPARISON WITH RELEASE 1.2
-# Release 1.2's RTL runs beside the working RTL under every bench run, and every output port is compared before
-# each edge of every clock. A run from a random start gives release 1.2 the working copy's start. The target
+# LOCK-STEP COMPARISON WITH THE REFERENCE RELEASE
+# The reference release's RTL (RELEASE_REFERENCE, release 2.0's signed-off commit) runs beside the working RTL
+# under every bench run, and every output port is compared before each edge of every clock. A run from a random
+# start gives the reference release the working copy's start. The target
 # fails on a port difference, a failed bench run or a run that did not finish, and lists each difference by
 # run, port, first cycle and number of samples. lockstep-negative plants LOCKSTEP_PLANT (FILE:OLD:NEW, OLD a
 # regular expression) into the working copy and must find a difference in LOCKSTEP_NEGATIVE_TESTS, where the
 # bench itself passes: the address register then also loads while no address is presented.
-RELEASE_1_2 = 3e019a7
+RELEASE_REFERENCE = 59b27ea
 LOCKSTEP_DIR ?= $(BUILD)/lockstep
 LOCKSTEP_SOURCE = $(LOCKSTEP_DIR)/src
 LOCKSTEP_RUNS = $(LOCKSTEP_DIR)/runs
@@ -492,7 +511,7 @@ LOCKSTEP_NEGATIVE_TESTS = apb.log reset_all-random1.log
 
 lockstep-source:
 	rm -rf $(LOCKSTEP_SOURCE) && mkdir -p $(LOCKSTEP_SOURCE)
-	python3 scripts/lockstep.py generate --reference $(RELEASE_1_2) --root $(LOCKSTEP_ROOT) --out $(LOCKSTEP_SOURCE) \
+	python3 scripts/lockstep.py generate --reference $(RELEASE_REFERENCE) --root $(LOCKSTEP_ROOT) --out $(LOCKSTEP_SOURCE) \
 	  $(if $(LOCKSTEP_PLANT),--plant '$(LOCKSTEP_PLANT)')
 	$(call lockstep_probe,wbe_lockstep_probe,$$(cat $(LOCKSTEP_SOURCE)/sources.txt),$(LOCKSTEP_SOURCE)/probe.vcd) \
 	  > $(LOCKSTEP_SOURCE)/probe.log 2>&1 || { tail -n 20 $(LOCKSTEP_SOURCE)/probe.log; exit 1; }

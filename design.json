@@ -32,8 +32,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 8.0,
-      "target_ns": 8.0
+      "period_ns": 7.0,
+      "target_ns": 7.0
     },
     {
       "port": "clk_pix",
@@ -87,7 +87,7 @@
       "+test=edges",
       "+test=cache",
       "+test=axi",
-      "+test=apb",
+      "+test=apb +period_ns=8.000",
       "+test=reset_core",
       "+test=reset_pix",
       "+test=reset_apb",

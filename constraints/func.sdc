@@ -1,10 +1,10 @@
 # CLOCKS
 # Clocks stand on the ports only, so that each root mux passes exactly one clock in this mode
-create_clock -name clk_core -period 8.000 [get_ports clk_core]
+create_clock -name clk_core -period 7.000 [get_ports clk_core]
 create_clock -name clk_pix -period 15.384 [get_ports clk_pix]
 create_clock -name PCLK -period 20.000 [get_ports PCLK]
 
-set_clock_uncertainty -setup 0.240 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.210 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.462 [get_clocks clk_pix]
 set_clock_uncertainty -setup 0.600 [get_clocks PCLK]
 set_clock_uncertainty -hold 0.050 [get_clocks {clk_core clk_pix PCLK}]
@@ -59,7 +59,7 @@ set_output_delay {*}$apb_edge -min 0.000 $apb_outputs
 # RESETS
 # Reset ports are asynchronous: they clear the reset synchronizers at once and release through them, so their
 # paths are bounded by the period of the fastest domain that they reach
-set_max_delay 8.000 -from [get_ports {core_rst_n pix_rst_n}]
+set_max_delay 7.000 -from [get_ports {core_rst_n pix_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n pix_rst_n}]
 set_max_delay 20.000 -from [get_ports PRESETn]
 set_false_path -hold -from [get_ports PRESETn]
@@ -81,21 +81,21 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 # clk_core and clk_pix: Gray-coded FIFO pointers and the frame token
 set core_to_pix [get_pins {u_out_fifo.u_write_gray_sync.meta*/D}]
 set pix_to_core [get_pins {u_out_fifo.u_read_gray_sync.meta*/D u_token_sync.meta*/D}]
-set_max_delay -ignore_clock_latency 8.000 -from [get_clocks clk_core] -to $core_to_pix
+set_max_delay -ignore_clock_latency 7.000 -from [get_clocks clk_core] -to $core_to_pix
 set_false_path -hold -from [get_clocks clk_core] -to $core_to_pix
-set_max_delay -ignore_clock_latency 8.000 -from [get_clocks clk_pix] -to $pix_to_core
+set_max_delay -ignore_clock_latency 7.000 -from [get_clocks clk_pix] -to $pix_to_core
 set_false_path -hold -from [get_clocks clk_pix] -to $pix_to_core
 
 # PCLK and clk_core: request and acknowledge levels, the interrupt, and the held request and response
 set apb_to_core [get_pins {u_regs.u_req_sync.meta*/D}]
 set core_to_apb [get_pins {u_apb.u_core_ack_sync.meta*/D u_apb.u_irq_sync.meta*/D}]
-set_max_delay -ignore_clock_latency 8.000 -from [get_clocks PCLK] -to $apb_to_core
+set_max_delay -ignore_clock_latency 7.000 -from [get_clocks PCLK] -to $apb_to_core
 set_false_path -hold -from [get_clocks PCLK] -to $apb_to_core
-set_max_delay -ignore_clock_latency 8.000 -from [get_clocks clk_core] -to $core_to_apb
+set_max_delay -ignore_clock_latency 7.000 -from [get_clocks clk_core] -to $core_to_apb
 set_false_path -hold -from [get_clocks clk_core] -to $core_to_apb
-set_max_delay -ignore_clock_latency 8.000 -from [get_cells {u_apb.req_*}] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency 7.000 -from [get_cells {u_apb.req_*}] -to [get_clocks clk_core]
 set_false_path -hold -from [get_cells {u_apb.req_*}] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 8.000 -from [get_cells {u_regs.rsp_*}] -to [get_clocks PCLK]
+set_max_delay -ignore_clock_latency 7.000 -from [get_cells {u_regs.rsp_*}] -to [get_clocks PCLK]
 set_false_path -hold -from [get_cells {u_regs.rsp_*}] -to [get_clocks PCLK]
 
 # PCLK and clk_pix: the same handshake into the pixel registers
@@ -117,6 +117,6 @@ set_false_path -hold -from [get_cells {u_pix_regs.rsp_*}] -to [get_clocks PCLK]
 # and the constraints are set only where they do. They stand last, because the sign-off counts the lines of the
 # commands after a block as if the block were one line.
 if {[llength [get_cells -quiet scan_lockup_*]]} {
-  set_max_delay -ignore_clock_latency 8.000 -from [get_cells scan_lockup_*]
+  set_max_delay -ignore_clock_latency 7.000 -from [get_cells scan_lockup_*]
   set_false_path -hold -from [get_cells scan_lockup_*]
 }

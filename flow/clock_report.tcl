@@ -157,6 +157,90 @@ foreach {tree reference} $::env(CLOCK_ARRIVAL_REFERENCE) {
   puts $line
 }
 
+# MEMORY LEADS
+# A memory's read data go straight to scan flops at its pins (its DOUT registers), and the read of a bank takes
+# most of the cycle, so each memory clock pin is placed ahead of the registers that take its data. The lead is
+# the DOUT registers' mean midway arrival less the memory clock pin's, in the functional mode at every corner,
+# with the earliest of those registers beside it.
+proc dout_registers {memory tree_midway} {
+  set found {}
+  set nets {}
+  foreach term [[sta::sta_to_db_inst $memory] getITerms] {
+    if {[$term getIoType] eq "OUTPUT" && [$term getNet] ne "NULL"} {
+      lappend nets [$term getNet]
+    }
+  }
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach term [$net getITerms] {
+      if {[$term getIoType] ne "INPUT"} {
+        continue
+      }
+      set load [$term getInst]
+      if {[regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]} {
+        foreach output [$load getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+        continue
+      }
+      set name [string map {\\ {}} "[$load getName]/CLK"]
+      if {[dict exists $tree_midway $name]} {
+        dict set seen $name 1
+      }
+    }
+  }
+  dict keys $seen
+}
+
+puts $handle "\nMemory clock leads over their DOUT registers, [lindex $::env(MODES) 0] mode:"
+set line [format "%-40s %-6s %9s %9s %9s %9s %9s" "memory clock pin" corner arrival registers "earliest" mean lead]
+puts $handle $line
+puts $line
+set mode [lindex $::env(MODES) 0]
+set_mode $mode
+foreach {tree insertion_max} $::env(CLOCK_INSERTION_MAX) {
+  foreach pin [dict get $sinks $tree] {
+    if {![is_memory $pin]} {
+      continue
+    }
+    foreach corner $::env(CORNERS) {
+      set scene ${mode}_$corner
+      set arrival [dict get $midway $scene [get_full_name $pin]]
+      set tree_midway [dict create]
+      foreach sink [dict get $sinks $tree] {
+        set name [get_full_name $sink]
+        dict set tree_midway $name [dict get $midway $scene $name]
+      }
+      set registers [dout_registers [$pin instance] $tree_midway]
+      # The two-port memory's write port reads nothing out
+      if {![llength $registers]} {
+        if {[string match *_1P_* [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]]} {
+          error "clock report: no DOUT register found for [get_full_name $pin]"
+        }
+        set line [format "%-40s %-6s %9.3f %9s" [get_full_name $pin] $corner $arrival "write port"]
+        puts $handle $line
+        puts $line
+        continue
+      }
+      set earliest 1e9
+      set total 0.0
+      foreach register $registers {
+        set value [dict get $midway $scene $register]
+        set earliest [expr {min($earliest, $value)}]
+        set total [expr {$total + $value}]
+      }
+      set mean [expr {$total / [llength $registers]}]
+      set line [format "%-40s %-6s %9.3f %9d %9.3f %9.3f %+9.3f" [get_full_name $pin] $corner $arrival \
+        [llength $registers] $earliest $mean [expr {$mean - $arrival}]]
+      puts $handle $line
+      puts $line
+    }
+  }
+}
+
 # Spare flops are registers of their domain's tree and count in its insertion, skew and mean
 set spares [join [lmap {tree insertion_max} $::env(CLOCK_INSERTION_MAX) {
   format "%s %d" $tree [llength [lsearch -all -glob [lmap pin [dict get $sinks $tree] { get_full_name $pin }] spare_*]]

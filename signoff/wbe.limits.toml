@@ -15,8 +15,8 @@ top_supply_layer = "TopMetal1"      # TopMetal2 belongs to the chip
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 8.0
-uncertainty_ns = [0.05, 0.24]
+period_ns = 7.0                     # the 142.9 MHz speed grade
+uncertainty_ns = [0.05, 0.21]
 
 [[timing.clock]]
 name = "clk_pix"
