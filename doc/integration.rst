@@ -14,9 +14,11 @@ Clocks
 ==========  =========  ==============================  =====================================
 clock       frequency  source                          notes
 ==========  =========  ==============================  =====================================
-clk_core    125 MHz    chip PLL, shared with the       The AXI port is synchronous to it.
-                       frame-buffer controller         Insertion inside the block is at most
-                                                       3.0 ns at the slow corner.
+clk_core    142.9 MHz  chip PLL, shared with the       Period 7.000 ns (8.000 ns up to
+                       frame-buffer controller         release 2.0). The AXI port is
+                                                       synchronous to it. Insertion inside
+                                                       the block is at most 3.0 ns at the
+                                                       slow corner.
 clk_pix     65.0 MHz   this output's display timing    Insertion at most 2.7 ns. The block is
                        generator                       timed at 65.0 MHz, so any mode whose
                                                        pixel clock is at most that is usable.
@@ -62,17 +64,19 @@ governs.
 In shift mode the block holds its resets inactive, so the resets need no
 control from the tester.
 
-The minimum lengths below hold while all three functional clocks run.
+The minimum lengths below hold while all three functional clocks run. A
+reset controller that counts clk_core cycles must count at least the cycles
+in the table.
 
-============  =======  ==============  ==============================================
-reset         minimum  when released   note
-============  =======  ==============  ==============================================
-core_rst_n    60 ns    any order       also ARESETn of the interconnect port, which
-                                       must release it synchronously to clk_core
-pix_rst_n     60 ns    any order
-PRESETn       100 ns   any order       ``PREADY`` stays low until the bridge's own
-                                       synchronizer releases
-============  =======  ==============  ==============================================
+============  =======  ========  ==============  ==============================================
+reset         minimum  clk_core  when released   note
+============  =======  ========  ==============  ==============================================
+core_rst_n    60 ns    9         any order       also ARESETn of the interconnect port, which
+                                                 must release it synchronously to clk_core
+pix_rst_n     60 ns    9         any order
+PRESETn       100 ns   15        any order       ``PREADY`` stays low until the bridge's own
+                                                 synchronizer releases
+============  =======  ========  ==============  ==============================================
 
 A domain whose clock is stopped acts on a reset only when its clock starts, so
 a reset given then must last until that clock has run for the cycles that the
@@ -126,7 +130,7 @@ latency, and only its hold check is removed.
    * - func
      - ``core_rst_n``, ``pix_rst_n``
      - every register they reach
-     - 8.000 ns, no hold
+     - 7.000 ns, no hold
      - asserted asynchronously, released through each domain's synchronizer
      - sign-off crossings (reset), bench runs reset_core, reset_pix, reset_all
    * - func
@@ -150,37 +154,37 @@ latency, and only its hold check is removed.
    * - func
      - clk_core
      - write pointer synchronizers (clk_pix)
-     - 8.000 ns, no hold
+     - 7.000 ns, no hold
      - Gray code, one bit changes a word
      - sign-off crossings (synchroniser), bench runs workload, display, underflow
    * - func
      - clk_pix
      - read pointer and frame token synchronizers (clk_core)
-     - 8.000 ns, no hold
+     - 7.000 ns, no hold
      - Gray code and a toggle
      - as above
    * - func
      - PCLK
      - core request synchronizer
-     - 8.000 ns, no hold
+     - 7.000 ns, no hold
      - four-phase request level
      - sign-off crossings (synchroniser), bench runs apb, reset_apb
    * - func
      - clk_core
      - APB acknowledge and interrupt synchronizers
-     - 8.000 ns, no hold
+     - 7.000 ns, no hold
      - acknowledge and interrupt levels
      - as above
    * - func
      - ``u_apb.req_*`` (PCLK)
      - clk_core registers
-     - 8.000 ns, no hold
+     - 7.000 ns, no hold
      - address, data and direction held until acknowledged
      - sign-off crossings (qualified), reset_apb checks register contents
    * - func
      - ``u_regs.rsp_*`` (clk_core)
      - PCLK registers
-     - 8.000 ns, no hold
+     - 7.000 ns, no hold
      - response held until the next request
      - as above
    * - func
@@ -258,15 +262,18 @@ crosses a 4 KB boundary. Texel faces must be placed at 256-byte aligned
 addresses and the grid at a 1 KB aligned one. A grid row takes 1,024 bytes,
 so the 49 rows of a 1024x768 frame take 49 KB.
 
-A band can take up to 529 tile fills within its budget, 135 KB in the 296 us
-of a band, about 460 MB/s at the peak. The display rate holds only if the
+A band can take up to 529 tile fills within its budget, 135 KB in the 259 us
+of a band, about 520 MB/s at the peak. The display rate holds only if the
 memory returns a fill's first beat soon enough for the footprint queue to
 hide it, as the specification's Throughput budgets derive.
 
-The footprint queue of 32 entries is sized for a read latency, from the AR
-handshake to the first beat, of at most 39 core cycles (312 ns). The bench
-runs its memory at 24 cycles. A band of the workload reads 60 tiles of 256
-bytes at most, about 15 KB in 34,000 cycles, or 57 MB/s at 125 MHz.
+The memory system must return the first beat of a read at most 41 core
+cycles (287 ns) after the AR handshake, counted from the clock edge that
+takes the handshake to the edge that takes the beat. The footprint queue of
+32 entries hides that latency within the per-line budget. The bench's memory
+takes 25 cycles by that count, and one workload run sets it to the limit of
+41 cycles and shows no underflow. A band of the workload reads 60 tiles of
+256 bytes at most, about 15 KB in 34,000 cycles, or 65 MB/s at 142.9 MHz.
 
 APB port and interrupt
 ----------------------
@@ -425,7 +432,7 @@ nothing else.
        data and clock paths
      - its own derate on the clock-to-output arcs and the clock tree paths,
        which carry none, and none on the checks
-   * - setup uncertainty, 3% of the period (0.240, 0.462, 0.600 ns)
+   * - setup uncertainty, 3% of the period (0.210, 0.462, 0.600 ns)
      - only in each clock's minimum_period arc
      - its own setup uncertainty on every path through a port
    * - hold uncertainty, 50 ps
@@ -501,6 +508,43 @@ both at the slow corner. About 0.019 ns of the hold figure is the sign-off's
 timer counting the slow edge on the case-held select of clk_core's clock mux
 into the late clock arrivals. Views written from one nominal extraction for every corner were up to
 0.59 ns optimistic on r12, and the check fails on them.
+
+Changes from release 2.0
+------------------------
+
+Release 3.0 runs ``clk_core`` at 7.000 ns (142.9 MHz) instead of 8.000 ns,
+for the processor's faster part, whose PLL and frame-buffer controller run
+there. The other clocks and every port budget in nanoseconds are those of
+release 2.0. The rows below follow from the faster clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - what moved
+     - by how much
+     - why
+   * - ``clk_core``
+     - period, setup uncertainty and the bounds of its crossings and of
+       ``core_rst_n`` and ``pix_rst_n``
+     - 8.000 to 7.000 ns, 0.240 to 0.210 ns, 8.000 to 7.000 ns
+     - The uncertainty stays 3% of the period, and each crossing keeps the
+       faster period of its pair.
+   * - read latency allowed, AR handshake to first beat
+     - cycles and time
+     - 39 to 41 core cycles, 312 to 287 ns
+     - The per-line budget of lost cycles is 512 at 7.0 ns, and each of up
+       to 30 new tiles in a line loses the latency less 24 cycles. At 45
+       cycles, which are 312 ns, they would lose 630.
+   * - minimum reset lengths counted in clk_core cycles
+     - ``core_rst_n``, ``pix_rst_n``, ``PRESETn``
+     - 8, 8 and 13 to 9, 9 and 15 cycles
+     - The minimums stay 60, 60 and 100 ns, and release 2.0's counts give
+       only 56, 56 and 91 ns at 7.0 ns.
+   * - peak tile bandwidth
+     - 529 fills in a band's 37,000 cycles
+     - about 460 to 520 MB/s
+     - The band budget is counted in core cycles, which are shorter.
 
 Changes from release 1.2
 ------------------------

@@ -19,7 +19,7 @@ the edge at which they are captured, both at the block's pins.
 ============================  ===  =====  ========  ================================================
 port                          dir  width  clock     timing at the pin
 ============================  ===  =====  ========  ================================================
-clk_core                      in   1                125 MHz
+clk_core                      in   1                142.9 MHz (7.000 ns), 125 MHz up to release 2.0
 core_rst_n                    in   1                asynchronous assert, also the interconnect's
                                                     ARESETn
 m_axi_arvalid                 out  1      clk_core  valid 3.6 ns before the capturing edge

@@ -9,9 +9,11 @@ matrix and per-channel output curves. Pixels cross into the pixel clock through
 a two-port FIFO and leave as 30-bit RGB with HS, VS and DE. The processor has
 two engines, one per projector output.
 
-The block is one flat level, ``wbe``, in IHP SG13G2. The core clock runs at
-125 MHz. The sizing parameter ``TAPS_PER_CYCLE`` is 8. The RTL is frozen: from here an RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+The block is one flat level, ``wbe``, in IHP SG13G2. From release 3.0 the
+core clock runs at 142.9 MHz (7.000 ns). Releases 1.0 to 2.0 ran it at
+125 MHz (8.000 ns). The sizing parameter ``TAPS_PER_CYCLE`` is 8. The RTL is
+frozen: from here an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
 Sections marked *contract* are fixed decisions that the RTL, the reference
 model and the testbench follow. What is seen at the ports and registers is
@@ -46,10 +48,12 @@ the curves without a stall and is written into the FIFO 17 cycles after its
 first bank read.
 
 The pixel side reads one word for each active pixel and sends it out with HS,
-VS and DE. During an active line the display takes words faster than the
-engine makes them (65 against 62.5 million a second), so the FIFO drains a
-little over each line and refills in blanking. The margins are derived under
-Throughput budgets.
+VS and DE. During an active line an engine that hits in the cache makes words
+faster than the display takes them (71.4 against 65 million a second), so the
+FIFO stays full and the issue stage waits for credit. Misses draw on the
+FIFO, which refills in blanking. At release 2.0's 125 MHz the engine made
+62.5 million words a second, and the FIFO drained a little over every active
+line. The margins are derived under Throughput budgets.
 
 The special cases depart from this flow as follows:
 
@@ -326,10 +330,11 @@ the interpolator's read tracker and the registers that catch node-memory data.
 
 The queue lets the probe run 64 cycles ahead of the banks. A line that enters
 a new tile row misses on each of up to 30 tiles and loses about
-``L + 44 - 2Q`` cycles on each, with ``Q = 32`` and ``L`` the read latency
-from the address handshake to the first beat. The per-line budget therefore
-holds for a read latency of up to 39 core cycles (312 ns), which the
-integration notes ask of the memory system.
+``L + 40 - 2Q`` cycles on each, with ``Q = 32`` and ``L`` the read latency
+from the address handshake to the first beat (Throughput budgets, Per line).
+The per-line budget therefore holds for a read latency of up to 41 core
+cycles (287 ns at 7.0 ns), which the integration notes ask of the memory
+system. Release 2.0 allowed 39 cycles (312 ns at 8.0 ns).
 
 Latency
 ~~~~~~~
@@ -365,9 +370,9 @@ n+17   FIFO word at the FIFO memory pins (``px_valid``)
 Each row names what registers hold during that cycle. The logic between two
 rows is one cycle of combinational work.
 The limit is 18 cycles. The taps get a cycle of their own into the filter,
-because the row select and a multiply did not fit one 8 ns stage at the slow
-corner (5.75 ns of logic); the vertical products overlap the second
-horizontal pair to win the cycle back.
+because the row select and a multiply did not fit one stage of release 1.0's
+8 ns period at the slow corner (5.75 ns of logic); the vertical products
+overlap the second horizontal pair to win the cycle back.
 
 The horizontal multiply-add of a row takes two cycles. The filter's row
 registers sit in the spine, where the tap bus pulls them, and its sums and
@@ -452,7 +457,7 @@ Ports (contract)
 =====  ================  ===  =====  ========  =========================================
 edge   port              dir  width  clock     note
 =====  ================  ===  =====  ========  =========================================
-north  clk_core          in   1                125 MHz
+north  clk_core          in   1                142.9 MHz (7.000 ns)
 north  core_rst_n        in   1                asynchronous assert, active low; also ARESETn
 north  m_axi_arvalid     out  1      clk_core
 north  m_axi_arready     in   1      clk_core
@@ -663,18 +668,22 @@ Clocks, modes and clock gating
 ------------------------------
 
 The block has three functional clocks, asynchronous to one another, and a scan
-clock. Setup uncertainty is 3% of each period and hold uncertainty 50 ps.
+clock. Setup uncertainty is 3% of each period (0.210 ns on clk_core) and hold
+uncertainty 50 ps.
 
 ==========  =========  =========  ===============================  ================================
 clock       frequency  period     source                           drives
 ==========  =========  =========  ===============================  ================================
-clk_core    125 MHz    8.000 ns   chip PLL, shared with the        engine, core registers, tags,
+clk_core    142.9 MHz  7.000 ns   chip PLL, shared with the        engine, core registers, tags,
                                   frame-buffer controller          AXI manager, FIFO write side
 clk_pix     65.0 MHz   15.384 ns  display timing generator         video timing, pixel registers,
                                                                    FIFO read side
 PCLK        50 MHz     20.000 ns  APB                              APB bridge and ``irq``
 scan_clk    25 MHz     40.000 ns  tester                           every flop, in shift mode
 ==========  =========  =========  ===============================  ================================
+
+Releases 1.0 to 2.0 ran clk_core at 125 MHz (8.000 ns), with 0.240 ns of
+setup uncertainty and 8.000 ns bounds on its crossings.
 
 There are two modes, and ``test_mode`` is held by case analysis in each.
 
@@ -777,9 +786,9 @@ Some enables are deeper than two levels of logic. The cache's set, pin count,
 line flag and miss queue gates take ``commit_possible = probe_valid &
 !queue_full`` and the decode of the probe's four sets, six to seven levels,
 because a registered decode would need an invariant that the register-by-
-register proof of the tags cannot see. Their enables arrive at about 2.1 ns
-of 7.55 ns at the slow corner before the tree. The queue entry gates are
-three to four levels.
+register proof of the tags cannot see. In release 2.0, at 8.0 ns, their
+enables arrived at about 2.1 ns of 7.55 ns at the slow corner before the
+tree. The queue entry gates are three to four levels.
 
 Gated registers hold where release 1.2's loaded a value that nothing reads:
 the grid interpolation's stage and output registers and the face
@@ -950,40 +959,48 @@ A reset must last until every domain that sees it has done what it does in
 response, and until every handshake that it interrupts is back at idle.
 Logic that acts on an asserted copy does so by the second edge of its clock,
 because the copy asserts asynchronously and the first edge can be lost to
-metastability. We write ``Tc`` = 8 ns, ``Tp`` = 15.384 ns and ``Ta`` = 20 ns
-for the periods. The crossing bound is 8 ns on crossings with the core and
+metastability. We write ``Tc`` = 7 ns, ``Tp`` = 15.384 ns and ``Ta`` = 20 ns
+for the periods. The crossing bound is 7 ns on crossings with the core and
 15.384 ns between APB and the pixel side.
 
 - ``core_rst_n``. The pixel side empties its read side and enters
   resynchronisation by its second edge, 2 Tp = 30.8 ns. The bridge's
   request toward the core must be low at the core's synchronizer before that
   leaves reset. The bridge may clear it at once from its copy or at its
-  second edge, so we allow 2 Ta + 8 = 48 ns. The core's own logic clears at
-  once. The bound is 48 ns.
-- ``pix_rst_n``. The core flushes by its second edge, 2 Tc = 16 ns. Its
+  second edge, so we allow 2 Ta + 7 = 47 ns. The core's own logic clears at
+  once. The bound is 47 ns.
+- ``pix_rst_n``. The core flushes by its second edge, 2 Tc = 14 ns. Its
   synchronizers for the read pointer and the token must show the reset values
-  before release, 8 + 3 Tc = 32 ns. The bridge's request to the pixel side
+  before release, 7 + 3 Tc = 28 ns. The bridge's request to the pixel side
   falls as above, 2 Ta + 15.4 = 55.4 ns. The bound is 55.4 ns.
 - ``PRESETn``. Take a request whose first stage caught it just as the reset
   asserted. On the core side the falling request reaches the first stage
-  within 8 ns, the last capture passes the second stage one period later, the
+  within 7 ns, the last capture passes the second stage one period later, the
   access takes up to four periods, the acknowledge falls one period after it
-  rises, and the fall reaches the bridge's synchronizer within 8 ns, which
-  gives 8 + 6 Tc + 8 = 64 ns. On the pixel side, with a two-cycle access and
+  rises, and the fall reaches the bridge's synchronizer within 7 ns, which
+  gives 7 + 6 Tc + 7 = 56 ns. On the pixel side, with a two-cycle access and
   the request's fall seen no later than the acknowledge rises, the sum is
   15.4 + 4 Tp + 15.4 = 92.3 ns. The bound is 92.3 ns.
 
 Each minimum is the bound rounded up to whole periods of PCLK, the slowest
 clock that each reset must clear. A reset generator that counts in another
-clock holds the reset for at least the cycles given for that clock.
+clock holds the reset for at least the cycles given for that clock, which
+are the minimum divided by that clock's period and rounded up.
 
 ============  =======  =======  ============  ===========  ========
 reset         bound    minimum  clk_core      clk_pix      PCLK
 ============  =======  =======  ============  ===========  ========
-core_rst_n    48 ns    60 ns    8 cycles      4 cycles     3 cycles
-pix_rst_n     55.4 ns  60 ns    8 cycles      4 cycles     3 cycles
-PRESETn       92.3 ns  100 ns   13 cycles     7 cycles     5 cycles
+core_rst_n    47 ns    60 ns    9 cycles      4 cycles     3 cycles
+pix_rst_n     55.4 ns  60 ns    9 cycles      4 cycles     3 cycles
+PRESETn       92.3 ns  100 ns   15 cycles     7 cycles     5 cycles
 ============  =======  =======  ============  ===========  ========
+
+Release 2.0 derived the same minimums with ``Tc`` = 8 ns and an 8 ns
+crossing bound (48 ns for ``core_rst_n``) and gave 8, 8 and 13 clk_core
+cycles. Counted at 7.0 ns those hold ``core_rst_n`` and ``pix_rst_n`` for
+56 ns and ``PRESETn`` for 91 ns, which is under the minimums and, for
+``PRESETn``, under its 92.3 ns bound too. A generator that counts clk_core
+must therefore use the table above.
 
 The resets may be asserted together and released in any order, each held for
 at least its own minimum. The lengths assume that all three functional clocks
@@ -996,18 +1013,19 @@ Size
 ``TAPS_PER_CYCLE`` sets the taps that the filter takes in a cycle, so a pixel
 takes ``16 / TAPS_PER_CYCLE`` cycles. A band of 16,384 pixels within 37,000
 cycles, with no miss at all, needs 16 x 16,384 / 37,000 = 7.09 taps a cycle.
-The display's band period of 41,354 cycles needs 6.34. Of the accepted range
-of 4 to 8, only 8 meets both:
+The display's band period of 47,260 cycles at 7.0 ns needs 5.55 (41,354
+cycles and 6.34 at release 2.0's 8.0 ns). Of the accepted range of 4 to 8,
+only 8 meets both:
 
 ==============  ============  ============  ==========================
 TAPS_PER_CYCLE  cycles/pixel  band cycles   result
 ==============  ============  ============  ==========================
 8               2             32,768        meets band and display
 7               2.29          37,449        misses the band limit
-6               2.67          43,691        misses both
+6               2.67          43,691        misses the band limit
 4               4             65,536        misses both, and a line
                                             takes 4,096 cycles against
-                                            the line period of 2,585
+                                            the line period of 2,954
 ==============  ============  ============  ==========================
 
 The design is built and signed off at 8, and its size is never recovered by a
@@ -1077,46 +1095,67 @@ and reaches the FIFO 17 cycles later. The figure must stay at or below 37,000.
 Display
 ~~~~~~~
 
-The display needs a band every 16 x 1,344 pixel clocks, which is 41,354 core
-cycles, and a line every 2,585. The engine's 2,048 cycles a line leave 537 a
-line of slack against the display, more than the 265 a line that the band
-limit allows, so on average the band limit binds.
+The display needs a band every 16 x 1,344 pixel clocks, which is 47,260 core
+cycles at 7.0 ns, and a line every 2,954. The engine's 2,048 cycles a line
+leave 906 a line of slack against the display, more than the 265 a line that
+the band limit allows, so on average the band limit binds.
 
-Within a line it does not. The display drains 1,024 words in 1,969 core
-cycles, while an all-hit engine makes 984.6 in that time. The FIFO is
-therefore full only after blanking, and it loses 39.4 words over each active
-line even without a miss. Each lost cycle costs half a word, so the 512 words
-cover at most (512 - 39.4) x 2 = 945 lost cycles in one active period.
+Within a line the engine is ahead too. The display drains 1,024 words in
+2,250.5 core cycles of an active line, while an all-hit engine makes 1,125.3
+in that time. Without a miss the FIFO therefore stays full through the line,
+and the issue stage waits for credit. Each lost cycle costs half a word, so
+the 512 words cover at most 512 x 2 = 1,024 lost cycles in one active period.
+
+At release 2.0's 8.0 ns the line was 2,585 cycles (41,354 a band) and the
+slack 537 a line. The display drained 1,024 words in 1,969 cycles against
+984.6 made, so the FIFO was full only after blanking, lost 39.4 words over
+every active line, and covered at most (512 - 39.4) x 2 = 945 lost cycles.
 
 Per line
 ~~~~~~~~
 
-We set the budget at 472 lost cycles in any one line period (active and
-blanking), half of the FIFO's cover. Because 472 is below the 537 cycles of
-slack a line, the FIFO is full again at the start of the next active line.
-The level then never falls below 512 - 39.4 - 472 / 2 = 236.6 words, so the
-bench requires ``FIFO_LOW_WATER`` of at least 236 over the workload's lines
-after the first of the frame, together with no underflow in the whole frame.
+We set the budget at 512 lost cycles in any one line period (active and
+blanking), half of the FIFO's cover. Because 512 is below the 906 cycles of
+slack a line, the FIFO is full again at the start of the next active line,
+and the level never falls below 512 - 512 / 2 = 256 words. Release 2.0's
+budget was 472 cycles, half of its 945, with a floor of
+512 - 39.4 - 472 / 2 = 236.6 words. The bench still holds the workload to
+that floor. It requires ``FIFO_LOW_WATER`` of at least 236 over the lines
+after the first of the frame, together with no underflow in the whole frame,
+which is weaker than the 256 words of 7.0 ns.
 
 The first line of a frame is outside this budget. The cache starts empty, so
 that line fetches its whole working set (60 tiles, 1,920 beats of the bus)
 while the display drains the FIFO that vertical blanking filled. For that
 line the bench requires only that the FIFO does not underflow; it clears
 ``FIFO_LOW_WATER`` when the line has been shown and bounds the rest. The
-model's timing estimate puts the frame's lowest level, in that first line, at
-203 words for a read latency of 24 cycles.
+model's timing estimate, made at release 2.0's 8.0 ns, puts the frame's
+lowest level, in that first line, at 203 words for a read latency of 24
+cycles.
 
 The worst line is one whose footprints first reach a new tile row. At the
 edge of the envelope it meets up to 30 new tiles, one every 72 issue cycles
 along the line. A fill is written ``L + 40`` cycles after its miss, where
-``L`` is the memory's latency from the AR handshake to the first beat, 32
-beats follow and the write takes 8 bank cycles. The probe runs ahead of issue
-by the footprint queue, ``2 Q`` cycles for a queue of ``Q`` footprints, so
-each new tile costs ``L + 40 - 2 Q`` cycles when that is positive. Thirty of
-them fit in 472 cycles only if ``2 Q >= L + 25``, and the footprint queue is
-sized by that rule for the latency that the integration notes state. The four
-fills that may be outstanding are enough, since a fill takes far less than
-4 x 72 cycles.
+``L`` is the memory's latency in core cycles from the edge that takes the AR
+handshake to the edge that takes the first beat, 32 beats follow and the
+write takes 8 bank cycles. The probe runs ahead of issue by the footprint
+queue, ``2 Q`` cycles for a queue of ``Q`` footprints, so each new tile costs
+``L + 40 - 2 Q`` cycles when that is positive. Thirty of them fit in 512
+cycles only if ``L + 40 - 2 Q <= 17``, that is ``2 Q >= L + 23``. With
+``Q = 32`` the memory may therefore take up to 41 cycles, 287 ns at 7.0 ns,
+and the integration notes state that limit. At 42 cycles 30 new tiles lose
+540. Release 2.0's 472 cycles gave ``2 Q >= L + 25`` and 39 cycles (312 ns
+at 8.0 ns). Those 312 ns are 45 cycles at 7.0 ns, which would lose
+30 x 21 = 630 cycles in such a line. The four fills that may be outstanding
+are enough, since a fill takes far less than 4 x 72 cycles.
+
+The bench's memory raises ``m_axi_rvalid`` with the first beat
+``+axi_latency`` cycles after the AR handshake (24 by default), so the beat
+is taken one cycle later and ``L`` is ``+axi_latency`` + 1. The workload run
+with ``+axi_latency=40``, that is at the limit of 41 cycles, passes with no
+underflow (table below). With the memory slower still, the workload first
+fails the bench's low-water bound at ``L`` = 68 (225 words) and first
+underflows, in the frame's first line, at ``L`` = 71 (497 ns).
 
 Texel-density envelope
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1133,7 +1172,8 @@ slopes the same density touches more tiles (64 on the diagonal, the whole
 cache) and some sets are asked for up to seven, so the envelope is stated per
 slope. The model's enumeration (``model/analysis.py``, nine slopes at two
 phases each) found both budgets met at 4.5 output pixels per texel along the
-face axes and at 5.5 at every slope.
+face axes and at 5.5 at every slope. It judges a line against release 2.0's
+cover of 945 lost cycles, below the 1,024 of 7.0 ns, so the finding stands.
 
 The budgets above hold inside this envelope:
 
@@ -1154,18 +1194,24 @@ texel along the line. Band 0 covers v from 7.85 down to 1.45 texels and
 starts straddling tile rows 0 and 1, a working set of 60 tiles. Band 1 runs
 from v = 1.45 to 0.3, so it first reaches the extension row of tiles rotated
 in from +Y and then runs along that edge. The model predicts 60 and 30 fills
-and 33,878 and 33,006 cycles (``model/analysis.py``, read latency 24 cycles);
-the bench's memory answers after the same 24 cycles.
+and 33,878 and 33,006 cycles (``model/analysis.py``, read latency 24 cycles).
+The runs below are the workload on release 2.0's RTL, with the bench's memory
+at its default (``L`` = 25) and at the limit (``L`` = 41). Each read 90 tiles
+in its two bands, where the model predicts 60 in the worst band against a
+budget of 529. The RTL does not count lost cycles a line, and the low-water
+mark bounds them instead.
 
-============================  ============  =============
-figure                        budget        workload run
-============================  ============  =============
-band cycles, worst band       37,000        34,012
-fills per band, worst band    529           60 (model), 90 in both bands
-lost cycles, worst line       472           not counted by the RTL
-FIFO low-water mark (words)   at least 236  349 after the first line, 164 in it
-underflows                    0             0
-============================  ============  =============
+==================================  ============  ========  ========  ========
+figure                              budget        7.0 ns    7.0 ns    8.0 ns
+                                                  L = 25    L = 41    L = 25
+==================================  ============  ========  ========  ========
+band cycles, worst band             37,000        34,011    34,423    34,012
+FIFO low water, later lines         at least 256  434       371       349
+FIFO low water, first line          none          272       178       164
+underflows                          0             0         0         0
+==================================  ============  ========  ========  ========
+
+The last column is release 2.0's workload run at 8.0 ns.
 
 Latency budget
 --------------

@@ -136,3 +136,17 @@ top = "wbe_tb_pins"
 files = ["tb/wbe_tb_pkg.sv", "tb/wbe_tb_apb_requester.sv", "tb/wbe_tb_axi_memory.sv", "tb/wbe_tb_video_checker.sv", "tb/wbe_tb_pins.sv"]
 plusargs = ["+test=pins"]
 timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "wbe_tb_frame_race"
+files = ["tb/wbe_tb_pkg.sv", "tb/wbe_tb_apb_requester.sv", "tb/wbe_tb_axi_memory.sv", "tb/wbe_tb_video_checker.sv", "tb/wbe_tb_frame_race.sv"]
+plusargs = ["+test=frame_race"]
+timescale = "1ns/1ps"
+
+# The workload with the memory at the read latency that the integration notes allow at 7.0 ns: 41 core cycles
+# from the address handshake to the first beat, which the bench memory's count of 40 gives
+[[extra_bench]]
+top = "wbe_tb"
+files = ["tb/wbe_tb_pkg.sv", "tb/wbe_tb_apb_requester.sv", "tb/wbe_tb_axi_memory.sv", "tb/wbe_tb_video_checker.sv", "tb/wbe_tb.sv"]
+plusargs = ["+test=workload +axi_latency=40"]
+timescale = "1ns/1ps"
