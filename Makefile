@@ -259,7 +259,10 @@ reports: eco
 .PHONY: worst-paths
 worst-paths:
 	mkdir -p $(BUILD)/reports
-	python3 flow/worst_paths.py --signoff $(SIGNOFF_OUT) --modes $(MODES) --out $(BUILD)/reports/worst_paths.txt
+	python3 flow/worst_paths.py --signoff $(SIGNOFF_OUT) --modes $(MODES) --out $(BUILD)/reports/worst_paths.txt \
+	  --two-cycle 'bank=u_bank*.u_mem.rdata*:u_tap_align.corner_sum*' \
+	  'curve=u_curve*.u_mem.rdata*:u_curve_interp.left_part*,u_curve_interp.px_word*'
+
 
 # The sign-off's worst setup and hold endpoints of each mode and corner against the flow's timing of the same layout
 .PHONY: correlation
