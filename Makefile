@@ -54,7 +54,7 @@ SCENE_FILES = flow/scenes.tcl flow/scene_report.tcl constraints/func.sdc constra
 CTS_FILES = flow/cts.tcl flow/cts_trial.tcl flow/memory_clocks.tcl flow/hold_cells.tcl flow/port_buffers.tcl flow/hooks.tcl $(SCENE_FILES)
 CTS_ENV = DESIGN SLOW_LIBS TYP_LIBS FAST_LIBS RC_SETUP MODES CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PNR_DONT_USE \
           CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETERS CLOCK_ARRIVAL_REFERENCE CLOCK_ARRIVAL_TOLERANCE CTS_MAX_SKEW CTS_MAX_SLEW \
-          MEMORY_CLOCK_ADVANCE SETUP_MARGIN HOLD_MARGIN HOLD_CELLS HOLD_NAME_PATTERN CLOCK_PORTS PORT_BUFFER PORT_BUFFER_REACH ANTENNA_CELL
+          MEMORY_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN HOLD_CELLS HOLD_NAME_PATTERN CLOCK_PORTS PORT_BUFFER PORT_BUFFER_REACH ANTENNA_CELL
 
 cts: place
 	$(STAMP) $(BUILD)/cts/stamp --log $(BUILD)/cts/cts.log \
@@ -304,6 +304,17 @@ endpoint-classes:
 	  ENDPOINT_OUT=$(ENDPOINT_OUT)/slacks.txt $(PNR_RUN) flow/endpoint_slacks.tcl
 	python3 flow/endpoint_classes.py $(ENDPOINT_OUT)/slacks.txt --classes flow/endpoint_classes.txt \
 	  --out $(ENDPOINT_OUT)/classes.txt
+
+# CLOCK GATE ENABLE DEPTH
+# Logic levels from registers, memories, resets and ports to each gate's enable in the synthesized netlist, with
+# GATE_ENABLE_LEVELS as the limit
+GATE_ENABLE_LEVELS ?= 2
+
+.PHONY: gate-enable-depth
+gate-enable-depth: synth
+	mkdir -p $(BUILD)/reports
+	python3 flow/gate_enable_depth.py $(BUILD)/synth/$(DESIGN).v --lef $(CELL_LEF) $(MACRO_LEFS) \
+	  --max-levels $(GATE_ENABLE_LEVELS) --out $(BUILD)/reports/gate_enable_depth.txt
 
 # GLOBAL ROUTE CONGESTION MAP
 # Edges over capacity by layer and region, and a picture of them, for a routed stage. The router's session

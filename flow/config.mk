@@ -159,9 +159,11 @@ export CLOCK_ARRIVAL_REFERENCE = clk_core 1.898 clk_pix 1.349 PCLK 1.140
 export CLOCK_ARRIVAL_TOLERANCE = 0.05
 export CTS_MAX_SKEW = 0.25
 export CTS_MAX_SLEW = 0.2
-# Memory clock pins arrive this far ahead of their domain's mean register arrival. With 0.3 ns the earliest
-# memory and the latest register were 0.86 ns apart at the slow corner, over the 0.6 ns skew limit.
-export MEMORY_CLOCK_ADVANCE = 0.2
+# Single-port memory clock pins are moved up their tree until they arrive this far ahead of the earliest register
+# that takes their read data. With 0.45 ns the worst bank read went from -0.28 to -0.07 ns at 7.0 ns, but the
+# memories that moved two levels came 0.92 ns ahead of the latest registers, over the 0.6 ns skew limit (run r34).
+# At 0 no pin moves, as in release 2.0's trees.
+export MEMORY_CLOCK_LEAD = 0.0
 
 # PORTS
 export CLOCK_PORTS = clk_core clk_pix PCLK scan_clk

@@ -43,7 +43,7 @@ def main():
         if cell in ("module", "input", "output", "wire", "assign"):
             continue
         if cell not in macros:
-            continue
+            fail(f"{cell} ({name}) is in no LEF given")
         count += 1
         kinds[name] = cell
         inputs[name] = {}
