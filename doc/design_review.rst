@@ -18,7 +18,8 @@ added T1 to T5 from a round on its plan, and T6 for the change itself. The
 files and make targets that rows T1 to T6 name stand in release 1.2's commit,
 7a8f5c4. Release 2.0 (clock gating and the outline derived again) added U1
 to U5 from a round on its plan, and U6 and U7 for what its sign-off left
-open.
+open. Release 3.0 (clk_core at 7.0 ns in release 2.0's outline) added V1 to
+V5 from a round on its plan.
 
 Severity is high where the case breaks the function, a limit or sign-off, and
 medium where it breaks a budget or an estimate that later work would have
@@ -503,6 +504,52 @@ found. Runs named in the last column are runs of the testbench described in
        every cycle of every bench run, and the gate mutants' open-share
        check catches an enable held open.
      - ``make lockstep``; ``make gate-mutants``
+   * - V1
+     - The plan let the outline be derived again at 62% if the cells passed
+       63%. 63% of the core less the macros leaves 1,946,750 um2 of cells,
+       about 49,000 um2 over r29, and a larger outline breaks the locked die
+       area.
+     - high
+     - No larger outline: release 2.0's outline and pins stay frozen, and
+       every RTL fix is chosen by area as well as delay. Release 2.0's RTL
+       at 7.0 ns took 1,919,963 um2 (r31), with no RTL stage added.
+     - the frozen check; the cell-area goal in ``signoff/wbe.toml``
+       (``runs/r31_r34_release_3_0.rst``)
+   * - V2
+     - The DOUT registers must not take the memory clocks' lead by moving
+       later, and a lead of 0.3 ns leaves the bank read at about zero.
+     - medium-high
+     - The memory clock pins move earlier (``flow/memory_clocks.tcl``). At a
+       lead of 0.45 ns the worst read went from -0.277 to -0.070 ns, but the
+       window from the earliest memory to the latest register grew to
+       0.924 ns, over 0.6 ns (r34). Open: the flow keeps release 2.0's trees
+       and the read misses by 0.274 ns (sign-off, r31).
+     - the clock report's memory leads; the worst-path report's two-cycle
+       rows; ``signoff/pending``
+   * - V3
+     - The minimum reset lengths were given in clk_core cycles of 8 ns (8, 8
+       and 13), which at 7.0 ns hold 56, 56 and 91 ns.
+     - medium
+     - Derived again with ``Tc`` = 7 ns and the 7 ns crossing bound: 60, 60
+       and 100 ns, or 9, 9 and 15 clk_core cycles (*Sabine-WBE
+       specification*, Resets).
+     - bench runs reset_core, reset_pix, reset_apb and reset_all at 7.0 ns
+   * - V4
+     - The read latency of 39 cycles (312 ns) allowed at 8.0 ns is 45 cycles
+       at 7.0 ns and loses 630 cycles a line with 30 new tiles.
+     - medium
+     - The latency allowed is 41 core cycles (287 ns), counted from the edge
+       that takes the address handshake to the edge that takes the first
+       beat (*Sabine-WBE specification*, Throughput budgets).
+     - extra bench run ``test=workload +axi_latency=40``: no underflow, band
+       34,423; underflow first at 71 cycles
+   * - V5
+     - The locked frame-interrupt race only runs at 8.0 ns.
+     - low
+     - The ``apb`` run keeps ``+period_ns=8.000``, and a bench top of its
+       own repeats the race at 7.0 ns with frames of 875 pixel clocks and
+       leads stepped by 1 ns.
+     - extra bench ``wbe_tb_frame_race`` (fails on four planted faults)
 
 The first round also recomputed these figures and found them consistent with
 the plan, the macro areas (1.018 mm2), the SRAM read access (6.45, 5.22, 6.31

@@ -310,6 +310,46 @@ standard-cell area without macros.
      - 0
      - 119,527 placed
      - 1.898
+   * - r31 release 2.0 at 7.0 ns
+     - 32d3c7f
+     - ECO stage (routed); sign-off slack only
+     - -0.277 flow, -0.274 sign-off (memory DOUT registers only)
+     - -31.9
+     - +0.055 (fast)
+     - 94 edges
+     - 0
+     - not counted
+     - 1.920
+   * - r32 memory clocks and 68 gates moved up the built tree
+     - 32d3c7f and a trial script
+     - ECO stage
+     - -0.341 flow; skew 1.197 ns, insertion 3.008 ns
+     - -10.6
+     - +0.083 (fast)
+     - 75 edges
+     - 0
+     - not counted
+     - 1.933
+   * - r33 memory leads built as skew by the tree builder
+     - 32d3c7f and a trial script
+     - ECO stage
+     - -0.444 flow
+     - -47.1
+     - +0.061 (fast)
+     - 110 edges
+     - 0
+     - not counted
+     - 1.961
+   * - r34 memory clocks alone moved up the tree
+     - 32d3c7f and flow/memory_clocks.tcl at a lead of 0.45 ns
+     - ECO stage
+     - -0.070 flow; skew 0.924 ns
+     - -0.9
+     - +0.075 (fast)
+     - 86 edges
+     - 0
+     - not counted
+     - 1.903
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_placement.rst``,
 ``r04_r09_clock_tree_and_route.rst``, ``r10_utilization.rst``,
@@ -317,4 +357,4 @@ Records: ``r01_first_synthesis.rst``, ``r02_r03_placement.rst``,
 ``r13_clock_trees.rst``, ``r13_tie_cells.rst``, ``r14_r19_congestion.rst``,
 ``r21_release.rst``, ``r23_spare_cells.rst``, ``r24_release_1_1.rst``,
 ``r24_congestion.rst``, ``r25_release_1_2.rst``, ``r26_r29_release_2_0.rst``,
-``r30_release_2_0_signoff.rst``.
+``r30_release_2_0_signoff.rst``, ``r31_r34_release_3_0.rst``.

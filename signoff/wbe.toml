@@ -96,17 +96,21 @@ modes = ["shift"]
 from = ["core_rst_n", "pix_rst_n", "PRESETn"]
 reason = "test_mode bypasses the reset synchronizers in shift, where the tester holds every reset inactive"
 
-# RELEASE 2.0 TARGETS
-# Clock gating is to cut the workload's power from release 1.1's 88.9 mW, with release 1.1's setup slack, the
-# band figure of release 1.2 and the outline at the specification's utilization and aspect
+# RELEASE 3.0 TARGETS
+# clk_core at 7.0 ns in release 2.0's outline: workload power at most 45 mW (release 2.0's 35.6 mW scaled by 8 / 7
+# is 40.7 mW), setup met at the slow corner, and the standard cells within 63% of the core less the macros
 
 [[goal]]
 figure = "power_mw"
-max = 72
+max = 45
 
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
-min = 0.159
+min = 0.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1946750
 
 [[goal]]
 figure = "utilisation_pct"
@@ -120,7 +124,7 @@ min = 1.59
 max = 1.61
 
 [[goal]]
-figure = "band_cycles_against_release_1_2"
+figure = "band_cycles_against_release_2_0"
 value = "bench_band_cycles / 34013"
 min = 0.99
 max = 1.01
