@@ -558,9 +558,17 @@ GATE_MUTANT_PIN_BENCH = wbe_tb_pins tb/wbe_tb_pkg.sv tb/wbe_tb_apb_requester.sv 
                         tb/wbe_tb_video_checker.sv tb/wbe_tb_pins.sv
 GATE_MUTANT_PIN_RUNS = pins
 GATE_MUTANT_RUNS ?= $(BENCH_TESTS) $(BENCH_RANDOM_SEEDS:%=reset_all-random%) $(GATE_MUTANT_PIN_RUNS)
-GATE_OPEN_TABLE ?= doc/tables/register_loads_2_0.csv
+GATE_OPEN_TABLE ?= doc/tables/register_loads_2_0_7ns.csv
 # empty for the margin that scripts/gate_open_share.py derives
 GATE_OPEN_MARGIN ?=
+
+# The open shares that the gates must keep: release 2.0's RTL under the workload run at the working core period,
+# since a gate's open share counts core cycles
+.PHONY: gate-open-reference
+gate-open-reference:
+	$(MAKE) --no-print-directory activity ACTIVITY_SOURCE="--revision $(RELEASE_REFERENCE)" \
+	  ACTIVITY_TABLE=doc/tables/register_loads_2_0_7ns.csv ACTIVITY_DIR=$(BUILD)/activity-reference \
+	  ACTIVITY_VALIDS=$(BUILD)/activity-reference/stage_valids.csv
 
 .PHONY: gate-mutants
 gate-mutants:
