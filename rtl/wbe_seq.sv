@@ -57,13 +57,13 @@ module wbe_seq (
   // FRAME CONTROL
   // The token is a single-cycle pulse, so it is kept while hold is high;
   // the frame itself starts in the first cycle without hold.
+  wire token_next = !(stop || start) && (token_pending || frame_token);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       token_pending <= 1'b0;
-    end else if (stop || start) begin
-      token_pending <= 1'b0;
-    end else if (frame_token) begin
-      token_pending <= 1'b1;
+    end else begin
+      token_pending <= token_next;
     end
   end
 
@@ -82,25 +82,36 @@ module wbe_seq (
   // PIXEL ISSUE
   // A pixel is offered in one cycle and the counters step in the next,
   // so pixels leave at most every second cycle.
+  wire pixel_next = !(start || take) && (pixel_valid || (!hold && frame_active && !stop && rows_present));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel_valid <= 1'b0;
-    end else if (start || take) begin
-      pixel_valid <= 1'b0;
-    end else if (!hold && frame_active && !stop && rows_present) begin
-      pixel_valid <= 1'b1;
+    end else begin
+      pixel_valid <= pixel_next;
     end
   end
 
   // Position gate
   // The position steps only with a pixel or at a frame start. The stall
   // stays in front of the counters because it comes through a long buffer
-  // tree.
+  // tree. The enable is a copy of pixel_valid || token_pending registered
+  // from their next states, so that it is one flop before the reset term.
+  logic position_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position_open <= 1'b0;
+    end else begin
+      position_open <= pixel_next || token_next;
+    end
+  end
+
   logic position_clk;
 
   wbe_clock_gate u_position_gate (
     .clk         (clk),
-    .enable      (pixel_valid || token_pending || !rst_n),
+    .enable      (position_open || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (position_clk)
   );
