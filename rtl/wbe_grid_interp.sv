@@ -324,14 +324,25 @@ module wbe_grid_interp (
 
   // Column gate
   // The columns change only at the first pixel of a cell, and a line starts
-  // at fx = 0. The gate opens for the first four pixels of a cell to keep its
-  // enable within two levels of logic, and the column select holds the
-  // columns on the other three.
+  // at fx = 0. The gate opens for the first four pixels of a cell, and the
+  // column select holds the columns on the other three. The enable is
+  // loaded from the stage before, as the last stage's valid and fx are, so
+  // that it is one flop before the reset term.
+  logic column_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_open <= 1'b0;
+    end else if (!hold) begin
+      column_open <= stage_valid[LAST-2] && stage_fx[LAST-2][3:2] == 2'd0;
+    end
+  end
+
   logic column_clk;
 
   wbe_clock_gate u_column_gate (
     .clk         (clk),
-    .enable      ((stage_valid[LAST-1] && stage_fx[LAST-1][3:2] == 2'd0) || !rst_n),
+    .enable      (column_open || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (column_clk)
   );
