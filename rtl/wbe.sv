@@ -141,6 +141,8 @@ module wbe #(
   wire [14:2] req_addr;
   wire        req_write;
   wire [31:0] req_wdata;
+  wire [23:0] req_core_select;
+  wire [3:0]  req_pix_select;
   wire        core_req;
   wire        core_ack;
   wire [31:0] core_rdata;
@@ -153,33 +155,35 @@ module wbe #(
   wire        pix_irq;
 
   wbe_apb u_apb (
-    .clk        (apb_clk),
-    .rst_n      (apb_rst_sync_n),
-    .core_up    (core_up_apb),
-    .pix_up     (pix_up_apb),
-    .scan_en    (scan_en),
-    .psel       (PSEL),
-    .penable    (PENABLE),
-    .pwrite     (PWRITE),
-    .paddr      (PADDR),
-    .pwdata     (PWDATA),
-    .prdata     (PRDATA),
-    .pready     (PREADY),
-    .pslverr    (PSLVERR),
-    .req_addr   (req_addr),
-    .req_write  (req_write),
-    .req_wdata  (req_wdata),
-    .core_req   (core_req),
-    .core_ack   (core_ack),
-    .core_rdata (core_rdata),
-    .core_error (core_error),
-    .pix_req    (pix_req),
-    .pix_ack    (pix_ack),
-    .pix_rdata  (pix_rdata),
-    .pix_error  (pix_error),
-    .core_irq   (core_irq),
-    .pix_irq    (pix_irq),
-    .irq        (irq)
+    .clk             (apb_clk),
+    .rst_n           (apb_rst_sync_n),
+    .core_up         (core_up_apb),
+    .pix_up          (pix_up_apb),
+    .scan_en         (scan_en),
+    .psel            (PSEL),
+    .penable         (PENABLE),
+    .pwrite          (PWRITE),
+    .paddr           (PADDR),
+    .pwdata          (PWDATA),
+    .prdata          (PRDATA),
+    .pready          (PREADY),
+    .pslverr         (PSLVERR),
+    .req_addr        (req_addr),
+    .req_write       (req_write),
+    .req_wdata       (req_wdata),
+    .req_core_select (req_core_select),
+    .req_pix_select  (req_pix_select),
+    .core_req        (core_req),
+    .core_ack        (core_ack),
+    .core_rdata      (core_rdata),
+    .core_error      (core_error),
+    .pix_req         (pix_req),
+    .pix_ack         (pix_ack),
+    .pix_rdata       (pix_rdata),
+    .pix_error       (pix_error),
+    .core_irq        (core_irq),
+    .pix_irq         (pix_irq),
+    .irq             (irq)
   );
 
   // CORE REGISTERS
@@ -190,8 +194,7 @@ module wbe #(
   wire [31:10] cfg_grid_base;
   wire [3:0]   cfg_face_size;
   wire [143:0] cfg_face_base;
-  wire         col_wr_en;
-  wire [3:0]   col_wr_zone;
+  wire [15:0]  col_wr_zones;
   wire [3:0]   col_wr_entry;
   wire [11:0]  col_wr_data;
   wire [3:0]   col_rd_zone;
@@ -223,6 +226,7 @@ module wbe #(
     .req_addr      (req_addr),
     .req_write     (req_write),
     .req_wdata     (req_wdata),
+    .req_select    (req_core_select),
     .ack           (core_ack),
     .rsp_rdata     (core_rdata),
     .rsp_error     (core_error),
@@ -241,8 +245,7 @@ module wbe #(
     .cfg_grid_base (cfg_grid_base),
     .cfg_face_size (cfg_face_size),
     .cfg_face_base (cfg_face_base),
-    .col_wr_en     (col_wr_en),
-    .col_wr_zone   (col_wr_zone),
+    .col_wr_zones  (col_wr_zones),
     .col_wr_entry  (col_wr_entry),
     .col_wr_data   (col_wr_data),
     .col_rd_zone   (col_rd_zone),
@@ -799,8 +802,7 @@ module wbe #(
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
     .scan_en      (scan_en),
-    .col_wr_en    (col_wr_en),
-    .col_wr_zone  (col_wr_zone),
+    .col_wr_zones (col_wr_zones),
     .col_wr_entry (col_wr_entry),
     .col_wr_data  (col_wr_data),
     .col_rd_zone  (col_rd_zone),
@@ -941,6 +943,7 @@ module wbe #(
     .req_addr     (req_addr),
     .req_write    (req_write),
     .req_wdata    (req_wdata),
+    .req_select   (req_pix_select),
     .ack          (pix_ack),
     .rsp_rdata    (pix_rdata),
     .rsp_error    (pix_error),

@@ -22,6 +22,8 @@ module wbe_apb (
   output logic [14:2] req_addr,
   output logic        req_write,
   output logic [31:0] req_wdata,
+  output logic [23:0] req_core_select,  // writes to colour zone 15-0, face base 5-0, grid base, frame size
+  output logic [3:0]  req_pix_select,   // writes to V_TIMING2, V_TIMING1, H_TIMING2, H_TIMING1
 
   // Core handshake
   output logic        core_req,
@@ -113,6 +115,31 @@ module wbe_apb (
   wire [31:0] rdata         = target_pix ? pix_rdata : core_rdata;
   wire        error         = target_pix ? pix_error : core_error;
 
+  // Write selects of the gated register groups. They are decoded here and
+  // held with the request, so that a gate enable in the receiving domain is
+  // the accept qualifier and one held bit, where the address decode would
+  // be too deep for a gate.
+  function automatic logic [23:0] core_writes(input logic [14:2] address);
+    logic       low_page;
+    logic [4:0] word;
+    logic       color_page;
+    low_page   = address[14:7] == '0;
+    word       = address[6:2];
+    color_page = (address[14:10] == 5'b00001) & (address[5:4] != 2'b11);
+    core_writes[0] = low_page & (word == 5'd3);
+    core_writes[1] = low_page & (word == 5'd4);
+    for (int face = 0; face < 6; face++) begin
+      core_writes[2 + face] = low_page & (word == 5'd8 + 5'(face));
+    end
+    for (int zone = 0; zone < 16; zone++) begin
+      core_writes[8 + zone] = color_page & (address[9:6] == 4'(zone));
+    end
+  endfunction
+
+  function automatic logic [3:0] pix_writes(input logic [14:2] address);
+    return {4{(address[14:5] == '0) & address[4]}} & (4'd1 << address[3:2]);
+  endfunction
+
   // Held request has no reset and loads only with a new transfer. Its gate
   // opens on any select while idle, and the fault decode stays below.
   logic request_clk;
@@ -126,10 +153,12 @@ module wbe_apb (
 
   always_ff @(posedge request_clk) begin
     if (state == IDLE && request && !request_fault) begin
-      req_addr   <= paddr[14:2];
-      req_write  <= pwrite;
-      req_wdata  <= pwdata;
-      target_pix <= paddr[15];
+      req_addr        <= paddr[14:2];
+      req_write       <= pwrite;
+      req_wdata       <= pwdata;
+      req_core_select <= core_writes(paddr[14:2]) & {24{pwrite}};
+      req_pix_select  <= pix_writes(paddr[14:2]) & {4{pwrite}};
+      target_pix      <= paddr[15];
     end
   end
 
@@ -194,6 +223,12 @@ module wbe_apb (
       pix_req <= raise | (pix_req & !drop);
     end
   end
+
+  // The receiving domains read the selects in place of the decode of req_addr
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(core_req | pix_req)
+                   || req_core_select == (core_writes(req_addr) & {24{req_write}})
+                   && req_pix_select == (pix_writes(req_addr) & {4{req_write}}));
 
 endmodule
 

@@ -7,8 +7,7 @@ module wbe_color (
   input  wire         scan_en,
 
   // register access
-  input  wire         col_wr_en,
-  input  wire [3:0]   col_wr_zone,
+  input  wire [15:0]  col_wr_zones,
   input  wire [3:0]   col_wr_entry,
   input  wire [11:0]  col_wr_data,
   input  wire [3:0]   col_rd_zone,
@@ -48,7 +47,7 @@ module wbe_color (
 
     wbe_clock_gate u_gate (
       .clk         (clk),
-      .enable      (!rst_n || (col_wr_en && col_wr_zone == zone)),
+      .enable      (!rst_n || col_wr_zones[zone]),
       .test_enable (scan_en),
       .gated_clk   (zone_clk)
     );

@@ -14,6 +14,7 @@ module wbe_pix_regs (
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire  [31:0] req_wdata,       // fields in [26:16] and [10:0]
   /* verilator lint_on UNUSEDSIGNAL */
+  input  wire  [3:0]  req_select,      // held timing write selects, decoded by the bridge
   output logic        ack,
   output logic [31:0] rsp_rdata,
   output logic        rsp_error,
@@ -62,10 +63,6 @@ module wbe_pix_regs (
   wire select_status     = mapped & (word == 3'd1);
   wire select_irq_enable = mapped & (word == 3'd2);
   wire select_low_water  = mapped & (word == 3'd3);
-  wire select_h_timing1  = mapped & (word == 3'd4);
-  wire select_h_timing2  = mapped & (word == 3'd5);
-  wire select_v_timing1  = mapped & (word == 3'd6);
-  wire select_v_timing2  = mapped & (word == 3'd7);
 
   // CONTROL AND STATUS
 
@@ -123,14 +120,14 @@ module wbe_pix_regs (
 
   // TIMING REGISTERS
 
-  // Gates open in reset, as in the core registers
+  // Gates open in reset, as in the core registers, and take the bridge's
+  // held select as the write strobe
   logic [3:0] timing_clk;
-  wire  [3:0] timing_store = {select_v_timing2, select_v_timing1, select_h_timing2, select_h_timing1} & {4{store}};
 
   for (genvar index = 0; index < 4; index++) begin : g_timing_gate
     wbe_clock_gate u_gate (
       .clk         (clk),
-      .enable      (timing_store[index] | !rst_n),
+      .enable      ((accept & req_select[index]) | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (timing_clk[index])
     );

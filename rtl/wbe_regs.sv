@@ -11,6 +11,7 @@ module wbe_regs (
   input  wire  [14:2] req_addr,
   input  wire         req_write,
   input  wire  [31:0] req_wdata,
+  input  wire  [23:0] req_select,      // held write selects, decoded by the bridge
   output logic        ack,
   output logic [31:0] rsp_rdata,
   output logic        rsp_error,
@@ -35,8 +36,7 @@ module wbe_regs (
   output wire  [143:0] cfg_face_base,
 
   // Colour matrices
-  output wire         col_wr_en,
-  output wire  [3:0]  col_wr_zone,
+  output wire  [15:0] col_wr_zones,    // write strobe of each zone
   output wire  [3:0]  col_wr_entry,
   output wire  [11:0] col_wr_data,
   output wire  [3:0]  col_rd_zone,
@@ -59,6 +59,7 @@ module wbe_regs (
 
   logic req_seen;
   logic curve_wait;
+  logic taken;                          // ack or curve_wait
 
   wbe_sync u_req_sync (
     .clk   (clk),
@@ -67,7 +68,10 @@ module wbe_regs (
     .q     (req_seen)
   );
 
-  wire accept = req_seen & !ack & !curve_wait;
+  // A request is taken when it is acknowledged or its curve access starts.
+  // That flag is a flop of its own, so that accept, which opens several
+  // clock gates, is one gate from registers.
+  wire accept = req_seen & !taken;
   wire store  = accept & req_write;
 
   // DRAIN WINDOW
@@ -147,20 +151,22 @@ module wbe_regs (
 
   // Wide registers on clocks gated by their write strobes. The gates also
   // open in reset, so that a reset held from power-up reaches these flops
-  // in simulators that see no falling edge on it.
+  // in simulators that see no falling edge on it. The strobes take the
+  // bridge's held select in place of the address decode, which is too deep
+  // for a gate enable.
   logic frame_size_clk;
   logic grid_base_clk;
 
   wbe_clock_gate u_frame_size_gate (
     .clk         (clk),
-    .enable      ((store & select_frame_size) | !rst_n),
+    .enable      ((accept & req_select[0]) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (frame_size_clk)
   );
 
   wbe_clock_gate u_grid_base_gate (
     .clk         (clk),
-    .enable      ((store & select_grid_base) | !rst_n),
+    .enable      ((accept & req_select[1]) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (grid_base_clk)
   );
@@ -188,7 +194,7 @@ module wbe_regs (
 
     wbe_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((store & select_face_base & (word[2:0] == 3'(face))) | !rst_n),
+      .enable      ((accept & req_select[2 + face]) | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (face_base_clk)
     );
@@ -382,8 +388,7 @@ module wbe_regs (
 
   // COLOUR AND CURVE PORTS
 
-  assign col_wr_en    = store & color_ok;
-  assign col_wr_zone  = req_addr[9:6];
+  assign col_wr_zones = {16{accept}} & req_select[23:8];
   assign col_wr_entry = req_addr[5:2];
   assign col_wr_data  = req_wdata[11:0];
   assign col_rd_zone  = req_addr[9:6];
@@ -419,22 +424,18 @@ module wbe_regs (
     end
   end
 
+  wire curve_wait_next = crv_req | (curve_wait & !crv_done);
+  wire ack_next        = (accept & !curve_ok) | (curve_wait & crv_done) | (ack & req_seen);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack        <= 1'b0;
       curve_wait <= 1'b0;
+      taken      <= 1'b0;
     end else begin
-      if (crv_req) begin
-        curve_wait <= 1'b1;
-      end else if (crv_done) begin
-        curve_wait <= 1'b0;
-      end
-
-      if ((accept & !curve_ok) | (curve_wait & crv_done)) begin
-        ack <= 1'b1;
-      end else if (!req_seen) begin
-        ack <= 1'b0;
-      end
+      ack        <= ack_next;
+      curve_wait <= curve_wait_next;
+      taken      <= ack_next | curve_wait_next;
     end
   end
 

@@ -76,8 +76,8 @@ reason = "registered interrupt levels and the frame token toggle"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_write"]
-reason = "request held from before req rises until ack is seen; taken only once the synchronized request is seen"
+from = ["u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_write", "u_apb.req_core_select", "u_apb.req_pix_select"]
+reason = "request and its write selects held from before req rises until ack is seen; taken only once the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"
