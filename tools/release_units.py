@@ -20,11 +20,43 @@ RESET_NETS = {"core_rst_n", "pix_rst_n", "PRESETn", "core_rst_sync_n", "pix_rst_
               "token_rst_n", "pix_up_core", "core_up_pix", "core_up_apb", "pix_up_apb"}
 HELD_NETS = {"scan_en": 0, "test_mode": 0}
 
+# The bridge's write selects as a function of the held address and direction. The checking top's vectors count
+# from 0, so bit n of req_addr[14:2] is bit n - 2 there.
+CORE_WRITES = ("{24{req_write}} & {{16{req_addr[12:8] == 5'b00001 && req_addr[3:2] != 2'b11}} & (16'd1 << "
+               "req_addr[7:4]), {8{req_addr[12:5] == 8'd0}} & {req_addr[4:0] == 5'd13, req_addr[4:0] == 5'd12, "
+               "req_addr[4:0] == 5'd11, req_addr[4:0] == 5'd10, req_addr[4:0] == 5'd9, req_addr[4:0] == 5'd8, "
+               "req_addr[4:0] == 5'd4, req_addr[4:0] == 5'd3}}")
+PIX_WRITES = "{4{req_write && req_addr[12:3] == 10'd0 && req_addr[2]}} & (4'd1 << req_addr[1:0])"
+
 # Inputs that both copies of a unit see through the same logic, because the unit relies on the rest of the block
-# for them: the port NAME becomes NAME_in, and the unit takes the expression
+# for them: the port NAME becomes NAME_in, and the unit takes the expression. A new input that is named here takes
+# the expression alone.
 ENVIRONMENT = {
     # The register file's crv_req carries !cfg_enable, so a curve access comes only while the engine is stopped
     "wbe_curve": {"crv_req": "crv_req_in & !cfg_enable"},
+    # The bridge holds each write select with the address and direction that it was decoded from
+    "wbe_regs": {"req_select": CORE_WRITES},
+    "wbe_pix_regs": {"req_select": PIX_WRITES},
+    # The register file's zone strobes are release 2.0's colour write enable sent to the zone of the address
+    "wbe_color": {"col_wr_zones": "{16{col_wr_en}} & (16'd1 << col_wr_zone)"},
+}
+
+# Outputs that a unit gained, each compared with what the reference release's copy gives for it: the release
+# copy's top drives the port from the expression, over that copy's ports. An output that the unit lost is allowed
+# where such an expression reads it.
+RELEASE_OUTPUTS = {
+    # One write strobe a colour zone in place of the write enable and the zone
+    "wbe_regs": {"col_wr_zones": "{16{col_wr_en}} & (16'd1 << col_wr_zone)"},
+}
+
+# Outputs that a unit gained and that no expression of the release copy gives in every state, left open and not
+# compared, each with the check that covers it instead
+OPEN_OUTPUTS = {
+    "wbe_apb": {
+        "req_core_select": "held with req_addr from an unreset start; its assertion in wbe_apb checks it against "
+                           "req_addr while a request is up, in every simulation",
+        "req_pix_select": "as req_core_select",
+    },
 }
 
 # Register cells of the reference and flip-flops of the netlist
@@ -82,16 +114,23 @@ def vector(width):
     return f" [{width - 1}:0]" if width > 1 else ""
 
 
-def wrapper(name, unit, inner_ports, ports, parameters, environment, hidden):
+def wrapper(name, unit, inner_ports, ports, parameters, environment, hidden, derived, replaced):
     """A top with the ports of both releases around one release's copy of the unit. Outputs that the top level
-    leaves open are left open here too."""
+    leaves open are left open here too. A gained output that the copy lacks is driven from its expression, and a
+    lost output is a wire that only such an expression reads."""
     declarations = []
     for port, (direction, width) in ports.items():
-        if port not in hidden:
+        if port not in hidden and port not in replaced:
             declarations.append(f"  {direction} wire{vector(width)} {port + '_in' if port in environment else port}")
     lines = [f"module {name} #(", "  " + parameters, ") (", ",\n".join(declarations), ");"]
     for port, expression in environment.items():
         lines.append(f"  wire{vector(ports[port][1])} {port} = {expression};")
+    for port in replaced:
+        if port in inner_ports:
+            lines.append(f"  wire{vector(ports[port][1])} {port};")
+    for port, expression in derived.items():
+        if port not in inner_ports:
+            lines.append(f"  assign {port} = {expression};")
     for port in hidden:
         if port in inner_ports:
             lines.append(f"  wire{vector(ports[port][1])} {port}_open;")
@@ -413,33 +452,46 @@ class Checker:
             if old[port] != new[port]:
                 return finish("PORTS", f"port {port} is {old[port]} in the release and {new[port]} now")
         removed = sorted(set(old) - set(new))
-        if any(old[port][0] == "output" for port in removed):
-            return finish("PORTS", f"outputs {', '.join(removed)} are gone")
+        derived = RELEASE_OUTPUTS.get(module, {})
+        replaced = [port for port in removed if old[port][0] == "output"]
+        gone = [port for port in replaced
+                if not any(re.search(rf"\b{port}\b", expression) for expression in derived.values())]
+        if gone:
+            return finish("PORTS", f"outputs {', '.join(gone)} are gone")
         ports = dict(new)
         ports.update({port: old[port] for port in removed})
         connections = unit["connections"]
         clocks = [port for port in ports if connections.get(port) in CLOCK_NETS and ports[port][0] == "input"]
         resets = [port for port in ports if connections.get(port) in RESET_NETS and ports[port][0] == "input"]
         held = {port: HELD_NETS[connections[port]] for port in ports if connections.get(port) in HELD_NETS}
-        hidden = [port for port in ports if ports[port][0] == "output" and connections.get(port, "") == ""]
+        opened = OPEN_OUTPUTS.get(module, {})
+        hidden = [port for port in ports if ports[port][0] == "output" and port not in replaced
+                  and (connections.get(port, "") == "" or port in opened)]
         environment = ENVIRONMENT.get(module, {})
         for port in sorted(set(new) - set(old)):
-            taken = any(re.search(rf"\b{port}\b", expression) for expression in environment.values())
+            taken = port in environment or any(re.search(rf"\b{port}\b", expression)
+                                               for expression in environment.values())
             if new[port][0] != "input":
-                return finish("PORTS", f"new output {port}")
+                if port not in derived and port not in opened:
+                    return finish("PORTS", f"new output {port}")
+                continue
             if port not in held and not taken:
                 return finish("PORTS", f"new input {port} is neither held nor taken into the environment")
         if not clocks:
             return finish("PORTS", "no clock input")
         summary["hidden"] = hidden
-        summary["added"] = sorted(set(new) - set(old))
+        summary["added"] = sorted(port for port in set(new) - set(old) if new[port][0] == "input")
+        summary["derived"] = sorted(port for port in set(new) - set(old) if port in derived)
+        summary["opened"] = {port: opened[port] for port in sorted(set(new) - set(old)) if port in opened}
         roles = (clocks, resets, held)
 
         # DESIGNS
         top = f"{module}_release_check"
         why = self.build(base, top,
-                         wrapper(top, unit, list(old), ports, options.top_parameters, environment, hidden),
-                         wrapper(top, unit, list(new), ports, options.top_parameters, environment, hidden))
+                         wrapper(top, unit, list(old), ports, options.top_parameters, environment, hidden, derived,
+                                 replaced),
+                         wrapper(top, unit, list(new), ports, options.top_parameters, environment, hidden, derived,
+                                 replaced))
         if why:
             return finish("ERROR", why)
         reference = os.path.join(base, "release.v")
@@ -646,8 +698,13 @@ def main():
             passed = False
         if result.get("added"):
             notes.append(f"new inputs {', '.join(result['added'])}")
-        if result["hidden"]:
-            notes.append(f"open outputs {', '.join(result['hidden'])}")
+        if result.get("derived"):
+            notes.append(f"new outputs {', '.join(result['derived'])} against the release's expression")
+        shut = [port for port in result["hidden"] if port not in result.get("opened", {})]
+        if shut:
+            notes.append(f"open outputs {', '.join(shut)}")
+        for port, reason in result.get("opened", {}).items():
+            notes.append(f"new output {port} not compared: {reason}")
         if result.get("renamed"):
             notes.append(f"{result['renamed']} words renamed")
         instances = ", ".join(result["instances"])
