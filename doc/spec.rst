@@ -614,13 +614,29 @@ Registers to units
 ``wbe_regs`` drives ``cfg_enable``, ``cfg_frame_w[10:0]``,
 ``cfg_frame_h[9:0]``, ``cfg_grid_base[31:10]``, ``cfg_face_size[3:0]``,
 ``cfg_face_base`` (6x24, bits [31:8]). ``wbe_color`` holds the matrices and is
-written through ``col_wr_en``, ``col_wr_zone[3:0]``, ``col_wr_entry[3:0]``,
-``col_wr_data[11:0]``, read combinationally through ``col_rd_zone``,
-``col_rd_entry`` and ``col_rd_data[11:0]``. ``wbe_curve`` owns the curve
-memories and takes an access with ``crv_req`` (pulse), ``crv_write``,
-``crv_sel[1:0]``, ``crv_addr[8:0]``, ``crv_wdata[15:0]``, answering with
-``crv_done`` (pulse) and ``crv_rdata[15:0]``. It accepts ``crv_req`` only while
-the engine is stopped and idle, which ``wbe_regs`` checks.
+written through ``col_wr_zones[15:0]`` (the write strobe of each zone),
+``col_wr_entry[3:0]`` and ``col_wr_data[11:0]``, read combinationally
+through ``col_rd_zone``, ``col_rd_entry`` and ``col_rd_data[11:0]``.
+``wbe_curve`` owns the curve memories and takes an access with ``crv_req``
+(pulse), ``crv_write``, ``crv_sel[1:0]``, ``crv_addr[8:0]``,
+``crv_wdata[15:0]``, answering with ``crv_done`` (pulse) and
+``crv_rdata[15:0]``. It accepts ``crv_req`` only while the engine is stopped
+and idle, which ``wbe_regs`` checks.
+
+``wbe_apb`` hands both register files the held request: ``req_addr[14:2]``,
+``req_write``, ``req_wdata[31:0]`` and the write selects of the register
+groups behind clock gates. Each select is the decode of the address and
+direction, loaded with them when the bridge takes the request and held as
+they are, so a gate enable needs no address decode.
+
+=========================  ====  ==============================================
+select                     bits  set by a write to
+=========================  ====  ==============================================
+``req_core_select[1:0]``   2     FRAME_SIZE, GRID_BASE
+``req_core_select[7:2]``   6     FACE_BASE0 to FACE_BASE5
+``req_core_select[23:8]``  16    COLOR entries 0 to 11 of zone 0 to 15
+``req_pix_select[3:0]``    4     H_TIMING1, H_TIMING2, V_TIMING1, V_TIMING2
+=========================  ====  ==============================================
 
 SRAM wrappers
 ~~~~~~~~~~~~~
@@ -705,8 +721,8 @@ Crossings
 Every signal that crosses between domains is of one of four kinds:
 
 - APB requests and their responses, as four-phase handshakes. The address,
-  data, direction and response are held while the request or acknowledge is
-  up, and are qualified by it.
+  data, direction, write selects and response are held while the request or
+  acknowledge is up, and are qualified by it.
 - Status levels and the frame token (a toggle), into two-flop synchronizers.
 - The FIFO pointers, in Gray code, into two-flop synchronizers.
 - The reset copies described under Resets.
@@ -747,9 +763,11 @@ texel cache     70     5,699   probe register on ``accept``; pixel queue entry `
                                fill_complete``; miss queue on ``commit_possible``; gather buffer on
                                an accepted beat; fill write buffer on ``start_write``; bank
                                addresses on ``issue_first | gather_full | fifo_credit``
-sequencer       1      20      pixel position on ``pixel_valid | token_pending``
+sequencer       1      20      pixel position on ``position_open``, ``pixel_valid | token_pending``
+                               registered from their next values
 grid interp.    12     568     each stage on its input valid; landing registers on their
-                               tracked read; columns on the first four pixels of a cell
+                               tracked read; columns on ``column_open``, the first four pixels of
+                               a cell, registered from the stage before
 face proj.      10     866     axis on ``gi_valid``; each divider and product load on the
                                previous stage's valid and second cycle; output on ``biased_valid``
 footprint       2      218     tap stage on ``pj_valid``, output on ``tap_valid``
@@ -774,6 +792,32 @@ and the video timing, output path and FIFO read port while the display is
 off. The pixel registers, the handshake receivers, the synchronizers and the
 FIFO read pointer run on the free clk_pix. A write can then turn the display
 on, and a core reset is seen while the display is off.
+
+Release 3.0 brings the enables of the register files, the sequencer and the
+grid interpolator to two levels. The reset term counts as one level, because
+it passes the test mux of the reset synchronizer, so the rest of an enable
+must be one gate from registers:
+
+- A configuration, colour zone or pixel timing gate opens on
+  ``accept & select | !rst_n``, with the select that the bridge holds
+  (Registers to units). ``wbe_regs`` sends the zone strobes
+  ``accept & req_core_select[8 + z]`` to ``wbe_color``.
+- In ``wbe_regs``, ``accept`` is ``req_seen & !taken``, where ``taken`` is a
+  flop loaded with the next value of ``ack | curve_wait``. The band, fill and
+  response gates read the same ``accept``.
+- The position gate and the column gate open on a flop loaded with the next
+  value of their release 2.0 enable (``position_open``, ``column_open``).
+
+Every enable is equal to release 2.0's in every cycle after reset. This adds
+31 flops: 28 selects, ``taken``, ``position_open`` and ``column_open``.
+``make equivalence-release`` feeds each register file the selects as the
+decode of its ``req_addr`` and ``req_write``, and compares the zone strobes
+with release 2.0's ``col_wr_en`` sent to ``col_wr_zone``. The sequencer and
+the grid interpolator are now proved at their ports from reset, like the
+colour matrix and the register files, because their new flops have no
+partner in release 2.0. The proof leaves the bridge's select outputs open, because they start unset
+like the address. An assertion in ``wbe_apb`` checks them against the held
+address and direction whenever a request is up, in every simulation.
 
 Not gated: the miss queue's write pointer and the queue pointers (they load
 on ``commit`` and are under 8 bits), the AXI address registers (their load
@@ -887,8 +931,8 @@ pixel   video timing counters and phases, the       prefetched FIFO words (valid
         pointers and count, the FIFO level,
         pixel registers, frame token toggle,
         acknowledge, ``irq``
-APB     transfer state, ``PREADY``, ``PSLVERR``,    held address, data and direction,
-        the request toward each domain              ``PRDATA``
+APB     transfer state, ``PREADY``, ``PSLVERR``,    held address, data, direction and
+        the request toward each domain              write selects, ``PRDATA``
 ======  ==========================================  ==========================================
 
 Release 1.0 gave these registers a reset that they do not need. Release
@@ -928,10 +972,10 @@ Handshakes across a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Only the request and acknowledge flops of a handshake are reset. The held
-address, data, direction and response have no reset and change only when a
-new request is loaded. A request that a first synchronizer stage caught just
-before a reset is therefore carried out with its true contents and never with
-cleared ones.
+address, data, direction, write selects and response have no reset and
+change only when a new request is loaded. A request that a first
+synchronizer stage caught just before a reset is therefore carried out with
+its true contents and never with cleared ones.
 
 Each side learns that the other is in reset from a copy of the other's reset,
 which asserts at once and releases through a synchronizer of its own clock. It
