@@ -157,13 +157,21 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETERS = 120 160 200 240 100
 export CLOCK_ARRIVAL_REFERENCE = clk_core 1.898 clk_pix 1.349 PCLK 1.140
 export CLOCK_ARRIVAL_TOLERANCE = 0.05
-export CTS_MAX_SKEW = 0.25
+# The builder's skew limit keeps the registers tight about their mean: at 0.25 ns they spread over 0.47 ns of the
+# routed slow corner with a tail of late gated subtrees, at 0.10 ns over 0.35 ns (runs r34 and r35)
+export CTS_MAX_SKEW = 0.10
 export CTS_MAX_SLEW = 0.2
-# Single-port memory clock pins are moved up their tree until they arrive this far ahead of the earliest register
-# that takes their read data. With 0.45 ns the worst bank read went from -0.28 to -0.07 ns at 7.0 ns, but the
-# memories that moved two levels came 0.92 ns ahead of the latest registers, over the 0.6 ns skew limit (run r34).
-# At 0 no pin moves, as in release 2.0's trees.
-export MEMORY_CLOCK_LEAD = 0.0
+# Each single-port memory clock pin gets a buffer of its own on the free clock net that makes it arrive this far
+# ahead of the earliest register that takes its read data, within reach of the pin. A bank read and the DOUT
+# register's setup need about 0.45 ns of that lead at 7.0 ns (runs r37 and r40).
+export MEMORY_CLOCK_LEAD = 0.5
+export MEMORY_LEAD_BUFFER = sg13g2_buf_4
+export MEMORY_TAP_REACH = 600
+# Gated subtrees whose registers end later than this after the earliest memory clock, on global routes, move
+# their gate's clock pin to a free clock net within reach that is up to GATE_TAP_SPAN earlier than needed
+export CLOCK_WINDOW = 0.55
+export GATE_TAP_REACH = 400
+export GATE_TAP_SPAN = 0.1
 
 # PORTS
 export CLOCK_PORTS = clk_core clk_pix PCLK scan_clk

@@ -1,135 +1,22 @@
 set block [ord::get_db_block]
 set scene [lindex $::env(MODES) 0]_[lindex $::env(CORNERS) 0]
 
-# Clock and midway arrival of a rising edge at a pin, in the scene given
-proc rising_arrival {pin scene} {
-  with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
-  if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
-    return {}
-  }
-  list $clock [expr {($early + $late) / 2.0}]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc pin_of {term} {
-  get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
-}
-
-proc buffer_input {inst} {
-  if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-    return NULL
-  }
-  $inst findITerm A
-}
-
-proc is_block {term} {
-  [[$term getInst] getMaster] isBlock
-}
-
-# Clock pins of the registers that take a memory's outputs, through buffers and inverters
-proc dout_clock_pins {inst} {
-  set nets {}
-  foreach term [$inst getITerms] {
-    if {[$term getIoType] eq "OUTPUT" && [$term getNet] ne "NULL"} {
-      lappend nets [$term getNet]
-    }
-  }
-  set found [dict create]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach term [$net getITerms] {
-      if {[$term getIoType] ne "INPUT"} {
-        continue
-      }
-      set load [$term getInst]
-      if {[regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]} {
-        foreach output [$load getITerms] {
-          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-        continue
-      }
-      set clock [$load findITerm CLK]
-      if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
-        dict set found [$load getName] $clock
-      }
-    }
-  }
-  dict values $found
-}
-
-# One level up the tree for a memory clock pin. A leaf that drives only memories moves up as a whole, otherwise
-# the pin alone moves to the net above, while that net stays within the kit's fanout of 8.
-proc step_up {term} {
-  set leaf_output [driver_of [$term getNet]]
-  if {$leaf_output eq "NULL"} {
-    return 0
-  }
-  set leaf_input [buffer_input [$leaf_output getInst]]
-  if {$leaf_input eq "NULL"} {
-    return 0
-  }
-  set upper_net [$leaf_input getNet]
-  set upper_output [driver_of $upper_net]
-  if {$upper_output eq "NULL" || [llength [$upper_net getITerms]] > 8} {
-    return 0
-  }
-  set others 0
-  foreach load [[$term getNet] getITerms] {
-    if {$load ne $leaf_output && ![is_block $load]} {
-      incr others
-    }
-  }
-  if {!$others} {
-    set upper_input [buffer_input [$upper_output getInst]]
-    if {$upper_input eq "NULL" || [llength [[$upper_input getNet] getITerms]] > 8} {
-      return 0
-    }
-    set old_net [$leaf_input getNet]
-    $leaf_input disconnect
-    $leaf_input connect [$upper_input getNet]
-    if {[llength [$old_net getITerms]] == 1} {
-      set orphan [$upper_output getInst]
-      $upper_input disconnect
-      $upper_output disconnect
-      odb::dbNet_destroy $old_net
-      odb::dbInst_destroy $orphan
-    }
-    return 1
-  }
-  if {[llength [$upper_net getITerms]] >= 9} {
-    return 0
-  }
-  set old_net [$term getNet]
-  $term disconnect
-  $term connect $upper_net
-  if {[llength [$old_net getITerms]] == 1} {
-    set orphan [$leaf_output getInst]
-    $leaf_input disconnect
-    $leaf_output disconnect
-    odb::dbNet_destroy $old_net
-    odb::dbInst_destroy $orphan
-  }
-  return 1
-}
+source flow/clock_taps.tcl
 
 # MEMORY CLOCK LEADS
-# Each single-port memory clock pin moves up its tree a level at a time until it arrives the lead ahead of the
-# earliest register that takes its read data. The DOUT registers keep their places.
+# Each single-port memory clock pin is driven by a buffer of its own beside the memory, hung on the free clock net
+# of its domain that brings the pin closest to the lead ahead of the earliest register that takes its read data.
+# The DOUT registers keep their places in the tree. A level up the tree is too coarse a step for that.
 set lead $::env(MEMORY_CLOCK_LEAD)
+set reach [expr {$::env(MEMORY_TAP_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+set taps [free_taps $scene]
+set memories {}
 foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
-    continue
+  if {$lead > 0 && [string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
+    lappend memories $inst
   }
+}
+foreach inst $memories {
   set term [$inst findITerm A_CLK]
   set pin [pin_of $term]
   lassign [rising_arrival $pin $scene] clock arrival
@@ -142,12 +29,77 @@ foreach inst [$block getInsts] {
   }
   set target [expr {$earliest - $lead}]
   set start $arrival
-  set levels 0
-  while {$arrival > $target + 0.05 && [step_up $term]} {
+  if {$arrival <= $target + 0.03} {
+    puts [format "memory clock %s/A_CLK: DOUT registers from %.3f, arrival %.3f ns (target %.3f), kept" \
+      [$inst getName] $earliest $arrival $target]
+    continue
+  }
+
+  # The new buffer stands at the pin; taps within reach are tried from the one whose arrival plus a buffer's
+  # delay comes closest to the target
+  set name [string map {[ _ ] _ . _ \\ {}} [$inst getName]]_lead
+  set old_net [$term getNet]
+  set buffer [insert_buffer -buffer_cell $::env(MEMORY_LEAD_BUFFER) -load_pins [list $pin] -buffer_name $name \
+    -net_name $name]
+  set buffer [[ord::get_db_block] findInst [get_full_name $buffer]]
+  set input [$buffer findITerm A]
+  set box [$term getBBox]
+  set mx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set my [expr {([$box yMin] + [$box yMax]) / 2}]
+  set ranked {}
+  foreach tap $taps {
+    lassign $tap net tap_clock tap_arrival x y
+    if {$tap_clock ne $clock || $net eq $old_net || [llength [$net getITerms]] > 8} {
+      continue
+    }
+    set distance [expr {abs($x - $mx) + abs($y - $my)}]
+    if {$distance > $reach} {
+      continue
+    }
+    lappend ranked [list [expr {abs($tap_arrival + 0.15 - $target)}] $net]
+  }
+  set best {}
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
+    set net [lindex $candidate 1]
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set value [lindex [rising_arrival $pin $scene] 1]
+    if {$best eq "" || abs($value - $target) < abs([lindex $best 0] - $target)} {
+      set best [list $value $net]
+    }
+  }
+  if {$best eq "" || abs([lindex $best 0] - $target) >= abs($start - $target)} {
+    # No tap does better than the memory's own leaf: the buffer goes again
+    set buffer_net [$term getNet]
+    $term disconnect
+    $term connect $old_net
+    $input disconnect
+    [$buffer findITerm X] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
     estimate_parasitics -placement
     set arrival [lindex [rising_arrival $pin $scene] 1]
-    incr levels
+    puts [format "memory clock %s/A_CLK: DOUT registers from %.3f, arrival %.3f -> %.3f ns (target %.3f), no tap within reach" \
+      [$inst getName] $earliest $start $arrival $target]
+    continue
   }
-  puts [format "memory clock %s/A_CLK: DOUT registers from %.3f, arrival %.3f -> %.3f ns (target %.3f), %d levels up" \
-    [$inst getName] $earliest $start $arrival $target $levels]
+  $input disconnect
+  $input connect [lindex $best 1]
+  # The memory's old leaf net goes, and its driver with it where that drove nothing else
+  if {[llength [$old_net getITerms]] == 1} {
+    set orphan [driver_of $old_net]
+    set orphan_input [buffer_input [$orphan getInst]]
+    if {$orphan_input ne "NULL"} {
+      $orphan_input disconnect
+      $orphan disconnect
+      odb::dbInst_destroy [$orphan getInst]
+    }
+    set taps [lsearch -all -inline -not -index 0 -exact $taps $old_net]
+    odb::dbNet_destroy $old_net
+  }
+  estimate_parasitics -placement
+  set arrival [lindex [rising_arrival $pin $scene] 1]
+  puts [format "memory clock %s/A_CLK: DOUT registers from %.3f, arrival %.3f -> %.3f ns (target %.3f), tap %s" \
+    [$inst getName] $earliest $start $arrival $target [[lindex $best 1] getName]]
 }

@@ -26,6 +26,7 @@ estimate_parasitics -global_routing
 # REPAIR ON GLOBAL ROUTES
 source flow/hold_cells.tcl
 global_route -start_incremental
+source flow/gate_pull.tcl
 set repaired [instance_names]
 set repair_design_args {}
 run_hook route_repair
