@@ -826,44 +826,13 @@ loads on the frame start, which carries the stall), the divider's remainder
 and quotient (open in every cycle of a pixel), the bank and curve memory
 enables (computed in every cycle), and groups under 8 bits.
 
-The cache's enables that decode the probe, the footprint queue and the bank
-schedule come from registers of their own, which hold the decoded term of
-the current cycle. Each is loaded from the next state of the registers that
-it decodes, so it equals the decode in every cycle, and every gate opens in
-exactly the cycles in which release 2.0's opened. The commit settles last,
-so each term is formed both for a commit and for none, and the commit only
-selects between the two. The probe's sets change only in a cycle of
-``accept``, when the probe gate opens, so ``set_open`` takes the new
-footprint's sets in that cycle and the held ones otherwise. The terms reset
-with ``core_rst_n`` to their decode of the reset state.
-
-===================  ====  =======================================  ==================================
-register             bits  equals in every cycle                    gates
-===================  ====  =======================================  ==================================
-``commit_possible``  1     ``probe_valid & !queue_full``            miss queue
-``set_open``         16    ``commit_possible & set_probed[s]``      tags and set order of set ``s``
-``pin_open``         16    ``issue_first | set_open[s]``            pin counts of set ``s``
-``entry_open_low``   4     ``probe_valid & queue_write[1:0] == i``  queue entries ``4j + i``
-``entry_open_high``  8     ``queue_write[4:2] == j``                queue entries ``4j`` to ``4j + 3``
-``line_flag_open``   1     ``commit_possible | fill_complete``      line flags
-``address_open``     1     ``issue_first | gather_full``            bank addresses
-===================  ====  =======================================  ==================================
-
-A cache enable is then the reset term and one of these registers in one gate.
-A queue entry's gate takes two of them, and the bank address gate takes
-``address_open`` and ``fifo_credit``, a register of the output FIFO. The reset
-term counts as one level, because ``core_rst_n`` reaches the cache through the
-reset synchronizer's test bypass, so these enables have no room for a term
-that needs logic of its own. The gather gate is the exception at three levels:
-its enable takes ``tile_beat_valid``, which the AXI read manager forms in two
-levels from its read buffer's count and the tile bit of the head entry, and
-the cache has no earlier copy of it.
-
-The unit-by-unit release proof (``make equivalence-release``) gives no answer
-for the texel cache with these registers: neither register by register,
-where they have no partner in release 2.0, nor at its ports from reset
-within 3,600 s. The cache's enables therefore rest on the lock-step
-comparison and the gate mutants, as the other listed registers' do.
+Some enables are deeper than two levels of logic. The cache's set, pin count,
+line flag and miss queue gates take ``commit_possible = probe_valid &
+!queue_full`` and the decode of the probe's four sets, six to seven levels,
+because a registered decode would need an invariant that the register-by-
+register proof of the tags cannot see. In release 2.0, at 8.0 ns, their
+enables arrived at about 2.1 ns of 7.55 ns at the slow corner before the
+tree. The queue entry gates are three to four levels.
 
 Gated registers hold where release 1.2's loaded a value that nothing reads:
 the grid interpolation's stage and output registers and the face
@@ -955,8 +924,7 @@ core    valid bits of every pipeline stage, the     grid nodes, interpolated dir
         write pointer, credit and in-flight         the loaded registers of the table below
         count, ``m_axi_arvalid``, ``m_axi_rready``
         and the read buffer's count, registers
-        with a reset value, acknowledge, ``irq``,
-        the cache's registered gate enable terms
+        with a reset value, acknowledge, ``irq``
 pixel   video timing counters and phases, the       prefetched FIFO words (valid with the
         video outputs, resynchronisation, FIFO      prefetch count), the held response
         read pointer and its Gray copy, prefetch

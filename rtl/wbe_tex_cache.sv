@@ -196,31 +196,23 @@ module wbe_tex_cache (
     logic [11:0]      probe_src_code;
     pixel_t           probe_pixel;
 
-    logic [6:0]       tile_x0;
-    logic [6:0]       tile_x1;
-    logic [6:0]       tile_y0;
-    logic [6:0]       tile_y1;
-    logic [3:0][3:0]  fp_set;
-    logic             probe_valid_next;
+    logic [6:0] tile_x0;
+    logic [6:0] tile_x1;
+    logic [6:0] tile_y0;
+    logic [6:0] tile_y1;
 
-    assign accept    = fp_valid && !hold;
-    assign tile_x0   = fp_x0[9:3];
-    assign tile_y0   = fp_y0[9:3];
-    assign tile_x1   = tile_x0 + 7'd1;
-    assign tile_y1   = tile_y0 + 7'd1;
-    assign fp_set[0] = set_index(tile_x0[3:0], tile_y0[3:0]);
-    assign fp_set[1] = set_index(tile_x1[3:0], tile_y0[3:0]);
-    assign fp_set[2] = set_index(tile_x0[3:0], tile_y1[3:0]);
-    assign fp_set[3] = set_index(tile_x1[3:0], tile_y1[3:0]);
-
-    assign probe_valid_next = accept || (probe_valid && !commit);
+    assign accept  = fp_valid && !hold;
+    assign tile_x0 = fp_x0[9:3];
+    assign tile_y0 = fp_y0[9:3];
+    assign tile_x1 = tile_x0 + 7'd1;
+    assign tile_y1 = tile_y0 + 7'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             probe_valid <= 1'b0;
             hold        <= 1'b0;
         end else begin
-            probe_valid <= probe_valid_next;
+            probe_valid <= accept || (probe_valid && !commit);
             hold        <= probe_valid && !commit;
         end
     end
@@ -240,7 +232,10 @@ module wbe_tex_cache (
     always_ff @(posedge probe_clk) begin
         probe_face              <= fp_face;
         probe_need              <= fp_tile_need;
-        probe_set               <= fp_set;
+        probe_set[0]            <= set_index(tile_x0[3:0], tile_y0[3:0]);
+        probe_set[1]            <= set_index(tile_x1[3:0], tile_y0[3:0]);
+        probe_set[2]            <= set_index(tile_x0[3:0], tile_y1[3:0]);
+        probe_set[3]            <= set_index(tile_x1[3:0], tile_y1[3:0]);
         probe_key[0]            <= {tile_x0[6:4], tile_y0};
         probe_key[1]            <= {tile_x1[6:4], tile_y0};
         probe_key[2]            <= {tile_x0[6:4], tile_y1};
@@ -368,18 +363,11 @@ module wbe_tex_cache (
     // COMMIT GATE TERMS
     // The commit settles after the tag compare, too late for a gate enable.
     // Gates of the groups that it loads open on a probe with queue room
-    // instead, and those of a set only when the probe covers that set. The
-    // terms are registers loaded from the next state of the probe, the queue
-    // and the bank schedule, so that each equals its decode in every cycle
-    // and an enable is one gate from registers.
-    logic        commit_possible;        // probe_valid & !queue_full
+    // instead, and those of a set only when the probe covers that set.
+    logic        commit_possible;
     logic [15:0] set_probed;
-    logic [15:0] set_open;               // commit_possible & set_probed
-    logic [15:0] pin_open;               // issue_first | set_open
-    logic [3:0]  entry_open_low;         // probe_valid & queue_write[1:0] == i
-    logic [7:0]  entry_open_high;        // queue_write[4:2] == j
-    logic        line_flag_open;         // commit_possible | fill_complete
-    logic        address_open;           // issue_first | gather_full
+
+    assign commit_possible = probe_valid && !queue_full;
 
     always_comb
         for (int set = 0; set < 16; set++)
@@ -442,7 +430,7 @@ module wbe_tex_cache (
     // line flag gate
     wbe_clock_gate u_line_flag_gate (
         .clk         (clk),
-        .enable      (!rst_n || line_flag_open),
+        .enable      (!rst_n || commit_possible || fill_complete),
         .test_enable (scan_en),
         .gated_clk   (line_flag_clk)
     );
@@ -471,7 +459,7 @@ module wbe_tex_cache (
         // tag and recency gate
         wbe_clock_gate u_gate (
             .clk         (clk),
-            .enable      (!rst_n || set_open[set]),
+            .enable      (!rst_n || (commit_possible && set_probed[set])),
             .test_enable (scan_en),
             .gated_clk   (set_clk)
         );
@@ -479,7 +467,7 @@ module wbe_tex_cache (
         // pin count gate
         wbe_clock_gate u_pin_gate (
             .clk         (clk),
-            .enable      (!rst_n || pin_open[set]),
+            .enable      (!rst_n || issue_first || (commit_possible && set_probed[set])),
             .test_enable (scan_en),
             .gated_clk   (pin_clk)
         );
@@ -514,26 +502,6 @@ module wbe_tex_cache (
     end
 
     // FOOTPRINT QUEUE
-    logic [4:0] queue_write_next;
-    logic [4:0] queue_read_next;
-    logic       write_lap_next;
-    logic       read_lap_next;
-
-    always_comb begin
-        queue_write_next = queue_write;
-        write_lap_next   = write_lap;
-        queue_read_next  = queue_read;
-        read_lap_next    = read_lap;
-        if (commit) begin
-            queue_write_next = (queue_write == 5'(QUEUE_DEPTH - 1)) ? 5'd0 : queue_write + 5'd1;
-            write_lap_next   = write_lap ^ (queue_write == 5'(QUEUE_DEPTH - 1));
-        end
-        if (issue_first) begin
-            queue_read_next = (queue_read == 5'(QUEUE_DEPTH - 1)) ? 5'd0 : queue_read + 5'd1;
-            read_lap_next   = read_lap ^ (queue_read == 5'(QUEUE_DEPTH - 1));
-        end
-    end
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_write <= '0;
@@ -541,10 +509,14 @@ module wbe_tex_cache (
             write_lap   <= 1'b0;
             read_lap    <= 1'b0;
         end else begin
-            queue_write <= queue_write_next;
-            queue_read  <= queue_read_next;
-            write_lap   <= write_lap_next;
-            read_lap    <= read_lap_next;
+            if (commit) begin
+                queue_write <= (queue_write == 5'(QUEUE_DEPTH - 1)) ? 5'd0 : queue_write + 5'd1;
+                write_lap   <= write_lap ^ (queue_write == 5'(QUEUE_DEPTH - 1));
+            end
+            if (issue_first) begin
+                queue_read <= (queue_read == 5'(QUEUE_DEPTH - 1)) ? 5'd0 : queue_read + 5'd1;
+                read_lap   <= read_lap ^ (queue_read == 5'(QUEUE_DEPTH - 1));
+            end
         end
     end
 
@@ -556,7 +528,7 @@ module wbe_tex_cache (
         // entry gate
         wbe_clock_gate u_gate (
             .clk         (clk),
-            .enable      (!rst_n || (entry_open_low[entry % 4] && entry_open_high[entry / 4])),
+            .enable      (!rst_n || (probe_valid && queue_write == 5'(entry))),
             .test_enable (scan_en),
             .gated_clk   (entry_clk)
         );
@@ -678,25 +650,6 @@ module wbe_tex_cache (
     end
     /* verilator lint_on UNUSEDSIGNAL */
 
-    logic       gather_full_next;
-    logic       write_second_next;
-    logic [1:0] gather_row_next;
-
-    always_comb begin
-        gather_full_next  = gather_full;
-        write_second_next = write_second;
-        gather_row_next   = gather_row;
-        if (beat_take && gather_beat == 3'd7)
-            gather_full_next = 1'b1;
-        if (start_write) begin
-            write_second_next = !write_second;
-            if (write_second) begin
-                gather_full_next = 1'b0;
-                gather_row_next  = gather_row + 2'd1;
-            end
-        end
-    end
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             gather_beat  <= '0;
@@ -704,11 +657,18 @@ module wbe_tex_cache (
             gather_full  <= 1'b0;
             write_second <= 1'b0;
         end else begin
-            if (beat_take)
+            if (beat_take) begin
                 gather_beat <= gather_beat + 3'd1;
-            gather_row   <= gather_row_next;
-            gather_full  <= gather_full_next;
-            write_second <= write_second_next;
+                if (gather_beat == 3'd7)
+                    gather_full <= 1'b1;
+            end
+            if (start_write) begin
+                write_second <= !write_second;
+                if (write_second) begin
+                    gather_full <= 1'b0;
+                    gather_row  <= gather_row + 2'd1;
+                end
+            end
         end
     end
 
@@ -735,60 +695,6 @@ module wbe_tex_cache (
         end
     end
 
-    // GATE ENABLE REGISTERS
-    // Each term is loaded with its value for the next cycle, from the next
-    // state of the registers that it decodes. The commit arrives last, so the
-    // terms are formed for both of its values and it only selects one. The
-    // probe's sets change only with accept, as the probe gate opens.
-    logic [15:0] set_probed_next;
-    logic [4:0]  queue_write_step;
-    logic        write_lap_step;
-    logic        possible_after_commit;
-    logic        possible_after_hold;
-    logic        commit_possible_next;
-    logic        fill_complete_next;
-
-    always_comb
-        for (int set = 0; set < 16; set++)
-            set_probed_next[set] = accept ? (fp_set[0] == 4'(set) || fp_set[1] == 4'(set)
-                                             || fp_set[2] == 4'(set) || fp_set[3] == 4'(set))
-                                          : set_probed[set];
-
-    assign queue_write_step      = (queue_write == 5'(QUEUE_DEPTH - 1)) ? 5'd0 : queue_write + 5'd1;
-    assign write_lap_step        = write_lap ^ (queue_write == 5'(QUEUE_DEPTH - 1));
-    assign possible_after_commit = accept
-                                   && !(queue_write_step == queue_read_next && write_lap_step != read_lap_next);
-    assign possible_after_hold   = (accept || probe_valid)
-                                   && !(queue_write == queue_read_next && write_lap != read_lap_next);
-    assign commit_possible_next  = commit ? possible_after_commit : possible_after_hold;
-    assign fill_complete_next    = !start_read && gather_full_next && write_second_next && gather_row_next == 2'd3;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            commit_possible <= 1'b0;
-            set_open        <= '0;
-            pin_open        <= '0;
-            entry_open_low  <= '0;
-            entry_open_high <= 8'd1;
-            line_flag_open  <= 1'b0;
-            address_open    <= 1'b0;
-        end else begin
-            commit_possible <= commit_possible_next;
-            for (int set = 0; set < 16; set++) begin
-                set_open[set] <= commit ? possible_after_commit && set_probed_next[set]
-                                        : possible_after_hold && set_probed_next[set];
-                pin_open[set] <= start_read || (commit ? possible_after_commit && set_probed_next[set]
-                                                       : possible_after_hold && set_probed_next[set]);
-            end
-            for (int low = 0; low < 4; low++)
-                entry_open_low[low] <= probe_valid_next && queue_write_next[1:0] == 2'(low);
-            for (int high = 0; high < 8; high++)
-                entry_open_high[high] <= queue_write_next[4:2] == 3'(high);
-            line_flag_open  <= commit_possible_next || fill_complete_next;
-            address_open    <= start_read || gather_full_next;
-        end
-    end
-
     // BANK ADDRESSES
     // A read starts only with FIFO credit, and the head's readiness is too deep
     // for a gate, so the address gate opens on the credit and keeps the exact
@@ -800,7 +706,7 @@ module wbe_tex_cache (
     // address gate
     wbe_clock_gate u_address_gate (
         .clk         (clk),
-        .enable      (!rst_n || address_open || fifo_credit),
+        .enable      (!rst_n || issue_first || gather_full || fifo_credit),
         .test_enable (scan_en),
         .gated_clk   (address_clk)
     );
