@@ -75,8 +75,8 @@ extract = EXTRACT_STAGE=$(1) $(EXTRACT_RUN) flow/extract.tcl \
 corner_spefs = $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(DESIGN)_$(corner).spef)
 
 # GLOBAL ROUTE, REPAIR, ANTENNAS, FILL, DETAILED ROUTE AND EXTRACTION
-ROUTE_FILES = flow/route.tcl flow/gate_pull.tcl flow/clock_taps.tcl flow/hold_cells.tcl flow/port_buffers.tcl flow/hooks.tcl $(EXTRACT_FILES) $(SCENE_FILES)
-ROUTE_ENV = CLOCK_WINDOW GATE_TAP_REACH GATE_TAP_SPAN DESIGN SLOW_LIBS TYP_LIBS FAST_LIBS RC_SETUP EXTRACTION_RULES EXTRACTION_SCALE TECH_LEF CELL_LEF MACRO_LEFS \
+ROUTE_FILES = flow/route.tcl flow/hold_cells.tcl flow/port_buffers.tcl flow/hooks.tcl $(EXTRACT_FILES) $(SCENE_FILES)
+ROUTE_ENV = DESIGN SLOW_LIBS TYP_LIBS FAST_LIBS RC_SETUP EXTRACTION_RULES EXTRACTION_SCALE TECH_LEF CELL_LEF MACRO_LEFS \
             MODES CORNERS MIN_ROUTING_LAYER \
             MAX_ROUTING_LAYER PNR_DONT_USE HOLD_CELLS SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENTS ANTENNA_CELL \
             ANTENNA_MARGIN FILL_CELLS HOLD_NAME_PATTERN CLOCK_PORTS PORT_BUFFER PORT_BUFFER_REACH
@@ -169,20 +169,20 @@ check-lef: views
 	$(CHECK_LEF)
 
 # RELEASE 1.2
-# Release 1.2's pins, outline, port capacitances and arcs stand in doc/tables/release_1_2_*.csv, generated from the
-# views of a build of its commit, 7a8f5c4 (layout run r25), given as RELEASE_VIEWS. Release 2.0 has a new outline,
-# so the comparison lists the outline and every pin place, and fails on a signal pin that changes edge, layer,
-# size or its order along the edge, or that is added or removed (and so on a LEF with two pins swapped given as
-# VIEW_LEF). It lists every arc that moved by more than RELEASE_ARC_TOLERANCE at the ports' transition and load,
-# with its figure, and does not fail on them.
-RELEASE_TABLES = doc/tables/release_1_2
+# Release 2.0's pins, outline, port capacitances and arcs stand in doc/tables/release_2_0_*.csv, generated from the
+# views of a build of its commit, 59b27ea (layout run r29, signed off as r30), given as RELEASE_VIEWS. Release 3.0
+# keeps release 2.0's outline and pins, so the comparison fails on any change of outline or of a signal pin's
+# place, edge, layer, size or order, and on a pin added or removed. It lists every arc that moved by more than
+# RELEASE_ARC_TOLERANCE at the ports' transition and load, with its figure, and does not fail on them.
+RELEASE_TABLES = doc/tables/release_2_0
+RELEASE_TABLES_SOURCE = release 2.0, commit 59b27ea (layout run r29), built again from that commit
 RELEASE_ARC_TOLERANCE = 0.1
 RELEASE_CAPACITANCE_TOLERANCE = 0.001
 VIEW_LOAD = 0.020
 
 COMPARE_RELEASE = python3 flow/compare_release.py compare --views $(BUILD)/views --lef $(VIEW_LEF) \
 	  --design $(DESIGN) --corners $(CORNERS) --reference $(RELEASE_TABLES) --threshold $(RELEASE_ARC_TOLERANCE) \
-	  --capacitance $(RELEASE_CAPACITANCE_TOLERANCE) --pins-may-move --out $(BUILD)/reports/release_compare.txt
+	  --capacitance $(RELEASE_CAPACITANCE_TOLERANCE) --out $(BUILD)/reports/release_compare.txt
 
 .PHONY: compare-release release-reference
 
@@ -191,10 +191,10 @@ compare-release: views
 	$(COMPARE_RELEASE)
 
 release-reference:
-	@test -n "$(RELEASE_VIEWS)" || { echo "release-reference: give RELEASE_VIEWS, the views of commit 7a8f5c4"; exit 1; }
+	@test -n "$(RELEASE_VIEWS)" || { echo "release-reference: give RELEASE_VIEWS, the views of the release's commit"; exit 1; }
 	python3 flow/compare_release.py table --views $(RELEASE_VIEWS) --design $(DESIGN) --corners $(CORNERS) \
 	  --slew $(VIEW_SLEW) --load $(VIEW_LOAD) \
-	  --source "release 1.2, commit 7a8f5c4 (layout run r25), built again from that commit" --out $(RELEASE_TABLES)
+	  --source "$(RELEASE_TABLES_SOURCE)" --out $(RELEASE_TABLES)
 
 # OUTLINE
 # The core at the specification's utilization and aspect, derived from the cell area of the routed layout in

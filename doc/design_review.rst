@@ -514,16 +514,17 @@ found. Runs named in the last column are runs of the testbench described in
        every RTL fix is chosen by area as well as delay. Release 2.0's RTL
        at 7.0 ns took 1,919,963 um2 (r31), with no RTL stage added.
      - the frozen check; the cell-area goal in ``signoff/wbe.toml``
-       (``runs/r31_r34_release_3_0.rst``)
+       (``runs/r31_r45_release_3_0.rst``)
    * - V2
      - The DOUT registers must not take the memory clocks' lead by moving
        later, and a lead of 0.3 ns leaves the bank read at about zero.
      - medium-high
-     - The memory clock pins move earlier (``flow/memory_clocks.tcl``). At a
-       lead of 0.45 ns the worst read went from -0.277 to -0.070 ns, but the
-       window from the earliest memory to the latest register grew to
-       0.924 ns, over 0.6 ns (r34). Open: the flow keeps release 2.0's trees
-       and the read misses by 0.274 ns (sign-off, r31).
+     - Each memory clock pin is driven from a free clock net through a
+       buffer of its own, 0.5 ns ahead of its earliest DOUT register, and
+       the DOUT registers keep their places (``flow/memory_clocks.tcl``).
+       Setup went from -0.274 ns (r31, sign-off) to +0.079 ns (r45, flow).
+       Open: with that lead the clk_core window at the slow corner is
+       0.767 ns, over 0.6 ns.
      - the clock report's memory leads; the worst-path report's two-cycle
        rows; ``signoff/pending``
    * - V3

@@ -1543,6 +1543,27 @@ average and the tree took a level more, 0.7 ns at the slow corner (runs r12
 and r13). Clock gates stay where placement puts them, at a leaf of the tree
 above, with their own tree below.
 
+At 7.0 ns a bank read takes 6.45 ns from clock to DOUT at the slow corner
+(6.77 ns with the late derate), and the DOUT register needs 0.32 ns of setup
+and 0.21 ns of uncertainty, so the memory clock must lead the registers that
+take its read data. The tree builder holds its own skew to 0.10 ns. After
+the tree, each single-port memory clock pin gets a buffer of its own beside
+the memory, driven from the free clock net of the same tree (no gate above
+it, under eight loads, within 800 um) that makes the pin arrive 0.5 ns ahead
+of the earliest of its DOUT registers at the slow corner. The DOUT registers
+keep their places in the tree, because the stages that they feed (tap
+alignment's corner sum and the curve interpolation into the FIFO word) lose
+whatever time they give up. The memory read, its DOUT register and the next
+register are budgeted as one two-cycle path, and the worst-path report gives
+both halves. The output FIFO's read port runs on clk_pix and needs no lead.
+
+On global routes the gated subtrees come out later than the tree builder's
+estimate, and at the slow corner the registers spread over about 0.45 ns
+after routing. With the memories' lead the clk_core window from the earliest
+memory clock to the latest register is then 0.77 ns (run r45), over the
+0.6 ns skew limit. The typical and fast corners stay inside it. This is listed as
+open.
+
 The mean register arrival of each tree, from which the port budgets count,
 has no limit of its own. Releases 1.1 and 1.2 kept release 1.0's within
 0.10 ns, so that the chip could keep its port timing. Release 2.0 issues new
@@ -1572,10 +1593,8 @@ command's own clock figures for the same layout beside it.
 Hold buffers may take 2% of the cell area, about 38,000 um2 of the expected
 1.9 mm2, in both modes at all three corners. The main need is about 570 SRAM
 inputs, whose 0.85 ns address hold at the slow corner faces a 0.35 ns
-clock-to-output. One delay cell each would be about 9,200 um2. SRAM clock
-pins are therefore planned 0.2 to 0.4 ns ahead of their domain's mean
-register arrival, inside the 0.6 ns skew window. That cuts the hold need and
-adds the same margin to the DOUT paths. The video outputs, with 0.3 ns hold,
+clock-to-output. One delay cell each would be about 9,200 um2. The memory
+clocks' lead over their DOUT registers also cuts that need. The video outputs, with 0.3 ns hold,
 may need one delay cell each.
 
 Shift paths are stitched by location inside each leaf cluster, and where a

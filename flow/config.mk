@@ -166,12 +166,7 @@ export CTS_MAX_SLEW = 0.2
 # register's setup need about 0.45 ns of that lead at 7.0 ns (runs r37 and r40).
 export MEMORY_CLOCK_LEAD = 0.5
 export MEMORY_LEAD_BUFFER = sg13g2_buf_4
-export MEMORY_TAP_REACH = 600
-# Gated subtrees whose registers end later than this after the earliest memory clock, on global routes, move
-# their gate's clock pin to a free clock net within reach that is up to GATE_TAP_SPAN earlier than needed
-export CLOCK_WINDOW = 0.55
-export GATE_TAP_REACH = 400
-export GATE_TAP_SPAN = 0.1
+export MEMORY_TAP_REACH = 800
 
 # PORTS
 export CLOCK_PORTS = clk_core clk_pix PCLK scan_clk

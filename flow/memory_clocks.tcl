@@ -56,10 +56,10 @@ foreach inst $memories {
     if {$distance > $reach} {
       continue
     }
-    lappend ranked [list [expr {abs($tap_arrival + 0.15 - $target)}] $net]
+    lappend ranked [list [expr {abs($tap_arrival + 0.15 - $target)}] $net $tap_arrival]
   }
   set best {}
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 11] {
     set net [lindex $candidate 1]
     $input disconnect
     $input connect $net
@@ -67,6 +67,9 @@ foreach inst $memories {
     set value [lindex [rising_arrival $pin $scene] 1]
     if {$best eq "" || abs($value - $target) < abs([lindex $best 0] - $target)} {
       set best [list $value $net]
+    }
+    if {abs($value - $target) < 0.03} {
+      break
     }
   }
   if {$best eq "" || abs([lindex $best 0] - $target) >= abs($start - $target)} {
@@ -86,6 +89,43 @@ foreach inst $memories {
   }
   $input disconnect
   $input connect [lindex $best 1]
+  # Where no tap within reach is early enough, an earlier one with a second buffer in front comes closer
+  if {[lindex $best 0] > $target + 0.08} {
+    set second [insert_buffer -buffer_cell $::env(MEMORY_LEAD_BUFFER) -load_pins [list [pin_of $input]] \
+      -buffer_name ${name}_second -net_name ${name}_second]
+    set second [[ord::get_db_block] findInst [get_full_name $second]]
+    set second_input [$second findITerm A]
+    set kept [lindex $best 1]
+    foreach candidate [lsort -real -index 0 [lmap item $ranked {
+        list [expr {abs([lindex $item 2] + 0.3 - $target)}] [lindex $item 1] [lindex $item 2]}]] {
+      set net [lindex $candidate 1]
+      if {[llength [$net getITerms]] > 8} {
+        continue
+      }
+      $second_input disconnect
+      $second_input connect $net
+      estimate_parasitics -placement
+      set value [lindex [rising_arrival $pin $scene] 1]
+      if {abs($value - $target) < abs([lindex $best 0] - $target)} {
+        set best [list $value $net]
+      }
+      if {abs($value - $target) < 0.05} {
+        break
+      }
+    }
+    $second_input disconnect
+    $second_input connect [lindex $best 1]
+    if {[lindex $best 1] eq $kept} {
+      # The second buffer did not help: the first one takes the tap again
+      set second_net [$input getNet]
+      $input disconnect
+      [$second findITerm X] disconnect
+      $second_input disconnect
+      odb::dbInst_destroy $second
+      odb::dbNet_destroy $second_net
+      $input connect $kept
+    }
+  }
   # The memory's old leaf net goes, and its driver with it where that drove nothing else
   if {[llength [$old_net getITerms]] == 1} {
     set orphan [driver_of $old_net]

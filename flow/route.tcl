@@ -26,7 +26,6 @@ estimate_parasitics -global_routing
 # REPAIR ON GLOBAL ROUTES
 source flow/hold_cells.tcl
 global_route -start_incremental
-source flow/gate_pull.tcl
 set repaired [instance_names]
 set repair_design_args {}
 run_hook route_repair

@@ -357,4 +357,4 @@ Records: ``r01_first_synthesis.rst``, ``r02_r03_placement.rst``,
 ``r13_clock_trees.rst``, ``r13_tie_cells.rst``, ``r14_r19_congestion.rst``,
 ``r21_release.rst``, ``r23_spare_cells.rst``, ``r24_release_1_1.rst``,
 ``r24_congestion.rst``, ``r25_release_1_2.rst``, ``r26_r29_release_2_0.rst``,
-``r30_release_2_0_signoff.rst``, ``r31_r34_release_3_0.rst``.
+``r30_release_2_0_signoff.rst``, ``r31_r45_release_3_0.rst``.

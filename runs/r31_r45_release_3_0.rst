@@ -1,4 +1,4 @@
-r31 to r34: release 2.0 at 7.0 ns, and the memory clocks
+r31 to r45: release 3.0 at 7.0 ns, and the memory clocks
 =========================================================
 
 Release 3.0 runs clk_core at 7.0 ns with 0.21 ns of setup uncertainty. r31
@@ -155,6 +155,82 @@ subtrees (2.40 to 2.51 ns, mostly texel cache, filter and grid fetch) were
 not pulled in. The memory step stays in the flow
 (``flow/memory_clocks.tcl``) with ``MEMORY_CLOCK_LEAD = 0``, at which no
 pin moves and the flow builds r31's trees.
+
+r35 to r40: a tighter tree, leads from taps, and gated subtrees pulled in                
+-------------------------------------------------------------------------
+
+r35 builds the tree with a skew limit of 0.10 ns (0.25 before) and the                   
+memory step of r34 at a lead of 0.5 ns. The tree builder's own estimate was
+142 ps of skew, and the routed registers spread over 1.95 to 2.45 ns (mean
+2.164 ns), with a tail of late gated subtrees (texel cache and filter)
+that the estimate does not show: setup -0.246 ns, window 0.781 ns. A trace
+of one tail register shows its gate's output wire and subtree 0.1 to 0.2 ns
+slower on the extracted layout than in the tree builder's estimate. r36
+added the router's own tree repair on global routes, which left the window at
+0.78 ns, since the memories' lead counts as skew to it. Dropped.
+
+r37 gives each single-port memory clock pin a buffer of its own on the free              
+clock net that brings it closest to a 0.45 ns lead over its earliest DOUT
+register, in place of whole levels of the tree. Every memory lands within
+about 0.1 ns of its target. r38 aimed each memory at the slack that its read
+lacked instead. r39 and r40 add, on global routes, a move of each clock gate
+whose registers end after the window to an earlier free clock net (r39
+without a lower bound on the tap, which moved some gates 0.8 ns and made the
+window 1.37 ns). The routed results:
+
+=====  ================================  ===========  =========  ===========  =========  ============
+run    change                            setup (ns)   endpoints  window (ns)  hold (ns)  cells (um2)
+=====  ================================  ===========  =========  ===========  =========  ============
+r35    skew limit 0.10, levels, 0.5 ns   -0.246       48         0.781        +0.054     1,920,246
+r37    taps, lead 0.45 ns                -0.010       10         0.850        +0.065     1,909,326
+r38    taps, lead by missing slack       -0.004       1          0.961        +0.070     1,919,029
+r39    r37 and gates moved, no bound     -0.001       1          1.374        +0.078     1,924,489
+r40    r37 and gates moved within 0.1    +0.014       0          0.835        +0.079     1,911,648
+=====  ================================  ===========  =========  ===========  =========  ============
+
+r41 to r44 are the working flow on the final RTL. r41 and r42 took the
+register-file gates' RTL, with the taps of r37 at a lead of 0.5 ns and the
+gate moves of r40: r41 missed setup by 0.119 ns on bank 6, whose tap search
+(six candidates within 600 um) found nothing early enough, and r42, with
+twelve candidates within 800 um and a second buffer where the tap is still
+late, gave +0.058 ns. r43 added the texel cache's gate enables: the gate
+moves then took 65 gates (18 to 23 before), loaded the free clock nets and
+made the tree 3.57 ns deep with 1.56 ns of skew, and setup fell to -0.996
+ns. The gate moves are dropped, since they had taken only 0.015 ns off the
+window in r40. r44 is the flow without them: setup +0.029 ns, but the cache's
+47 new flops had grown the synthesized netlist by 30,400 um2, and the routed
+cells took 1,953,053 um2, over the 1,946,750 um2 budget, at 63.1%
+utilization. The cache's enables went back to release 2.0's.
+
+r45 is the release 3.0 layout at commit 9d2b52f with the working tree of the
+next commit (the flow without the gate moves): release 2.0's RTL with the
+register-file, colour, pixel timing, sequencer and grid interpolator gates at
+two levels, the tree at a 0.10 ns skew limit and the memory taps at a lead of
+0.5 ns. Routed, with the sign-off's parasitics, at the slow corner of the
+functional mode: setup +0.079 ns with no failing endpoint, hold +0.210 ns
+(+0.113 typical, +0.049 fast), 1,904,331 um2 of cells (42,419 under the
+budget), 62.1% utilization. The clock report::
+
+    mode   tree      clock     corner  sinks  insertion   (limit)      skew   (limit)      mean  memories  result
+    func   clk_core  clk_core  slow    13830      2.561       3.0     0.767       0.6     2.284 -0.612..-0.091  FAIL
+    func   clk_core  clk_core  typ     13830      1.629       3.0     0.482       0.6     1.461 -0.391..-0.068  pass
+    func   clk_core  clk_core  fast    13830      1.091       3.0     0.311       0.6     0.988 -0.260..-0.047  pass
+
+The banks lead the mean of their DOUT registers by 0.52 to 0.57 ns at the
+slow corner (``make reports``, Memory clock leads).
+
+The window is the clk_core skew at the slow corner with the memories
+counted. At the typical and fast corners r40's is 0.532 and 0.343 ns, inside
+0.6 ns. The sign-off's slack check on r37 gave -0.0047 ns (flow -0.010 ns)
+and passed its clocks check (16 of 16).
+
+On r40 the registers alone spread from 1.90 to 2.38 ns at the slow corner,
+and the memories lead their earliest DOUT registers by 0.31 to 0.64 ns. A
+0.6 ns window with a lead of about 0.45 ns would need every register within
+about 0.15 ns of the earliest DOUT register, which neither tree setting nor
+the gate moves reached. The flow keeps the tree setting and the taps of r37
+at a lead of 0.5 ns, so that setup is met with some room, and the
+slow-corner window stays open.
 
 Open
 ----
