@@ -545,6 +545,65 @@ release 2.0. The rows below follow from the faster clock.
      - 529 fills in a band's 37,000 cycles
      - about 460 to 520 MB/s
      - The band budget is counted in core cycles, which are shorter.
+   * - mean register arrival, slow corner
+     - clk_core, clk_pix, PCLK
+     - 2.399 to 2.284 ns, 1.869 to 1.607 ns, 1.332 to 1.465 ns
+     - clk_core's tree is built to a 0.10 ns skew limit; the memory clocks
+       lead their DOUT registers by about 0.5 ns, so clk_core's shortest
+       clock path is 0.39 ns shorter.
+
+The outline, every pin and the pin order are release 2.0's (``make
+compare-release`` against tables of release 2.0's views: 0 pin or outline
+changes). The timing views of run r45 move 1,650 arcs by more than 0.1 ns
+over the three corners. By port group, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arc
+     - change (ns)
+     - cause
+   * - ``m_axi_araddr``, ``m_axi_arlen``
+     - clock to output
+     - -0.21 to +0.25
+     - clk_core tree rebuilt at a tighter skew limit
+   * - ``m_axi_rdata``, ``m_axi_rresp``, ``m_axi_rvalid``, ``m_axi_arready``
+     - setup; hold
+     - -0.47 to -0.10; +0.10 to +0.49
+     - as above
+   * - ``PADDR``, ``PWRITE``, ``PSEL``, ``PENABLE``
+     - setup; hold
+     - +0.52 to +1.76; -0.30 to +0.66
+     - the bridge decodes the write selects of the gated registers when it takes a request
+   * - ``PWDATA``
+     - setup, hold
+     - -1.17 to +1.06
+     - placement of the bridge's registers
+   * - ``PRDATA``, ``PREADY``, ``PSLVERR``, ``irq``
+     - clock to output
+     - -0.44 to +0.51
+     - placement and the PCLK tree
+   * - ``vid_*``
+     - clock to output
+     - -0.63 to -0.16
+     - clk_pix tree
+   * - ``core_rst_n``, ``pix_rst_n``, ``PRESETn``
+     - setup (recovery)
+     - -0.77 to +1.59
+     - the resets' trees and the new flops that they reach
+   * - ``scan_in``, ``scan_out``
+     - setup, clock to output
+     - -1.32 to +2.30
+     - the scan chains, cut again from a new placement
+   * - clocks
+     - clock tree path, period
+     - -0.61 to +0.49
+     - the trees above; clk_core's minimum period is 0.61 ns shorter
+
+Each arc and its figures are in ``build/reports/release_compare.txt`` after
+``make compare-release``. The setup figures on the APB and scan inputs stay
+far inside their 8 ns and 16 ns budgets.
 
 Changes from release 1.2
 ------------------------

@@ -202,8 +202,8 @@ window in r40. r44 is the flow without them: setup +0.029 ns, but the cache's
 cells took 1,953,053 um2, over the 1,946,750 um2 budget, at 63.1%
 utilization. The cache's enables went back to release 2.0's.
 
-r45 is the release 3.0 layout at commit 9d2b52f with the working tree of the
-next commit (the flow without the gate moves): release 2.0's RTL with the
+r45 is the release 3.0 layout, built from the files of commit bb176a0 (the
+flow without the gate moves): release 2.0's RTL with the
 register-file, colour, pixel timing, sequencer and grid interpolator gates at
 two levels, the tree at a 0.10 ns skew limit and the memory taps at a lead of
 0.5 ns. Routed, with the sign-off's parasitics, at the slow corner of the
