@@ -1,20 +1,20 @@
 name,figure,value
-wbe,band_cycles_against_release_1_2,1
-wbe,bench_band_cycles,34013
-wbe,cell_area_um2,1.89779e+06
+wbe,band_cycles_against_release_2_0,0.999941
+wbe,bench_band_cycles,34011
+wbe,cell_area_um2,1.90433e+06
 wbe,core_area_um2,4.70519e+06
 wbe,core_aspect,1.59765
 wbe,die_area_um2,4.84175e+06
-wbe,excepted_endpoints,5908
+wbe,excepted_endpoints,5910
 wbe,exceptions,33
-wbe,hold_slack_ns,0.060919
-wbe,max_delays_ns,59.384
-wbe,period_ns,8
-wbe,power_mw,35.6365
-wbe,setup_slack_ns,0.466312
-wbe,synth_cells,100988
-wbe,timed_endpoints,80831
-wbe,wire_length_um,7.2903e+06
+wbe,hold_slack_ns,0.042449
+wbe,max_delays_ns,58.384
+wbe,period_ns,7
+wbe,power_mw,37.8782
+wbe,setup_slack_ns,0.083012
+wbe,synth_cells,101963
+wbe,timed_endpoints,80992
+wbe,wire_length_um,7.26087e+06
 wbe_eco,bench_band_cycles,34013
 wbe_eco,cell_area_um2,1.90852e+06
 wbe_eco,core_area_um2,4.70519e+06
