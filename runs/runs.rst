@@ -350,6 +350,66 @@ standard-cell area without macros.
      - 0
      - not counted
      - 1.903
+   * - r35 builder skew limit 0.10 ns, memory clocks up the tree
+     - a trial script, not kept
+     - ECO stage
+     - -0.246 flow; window 0.781 ns
+     - -6.1
+     - +0.054 (fast)
+     - not read
+     - 0
+     - not counted
+     - 1.920
+   * - r37 memory clocks on taps, lead 0.45 ns
+     - the tap step in trial form, later 471f464
+     - ECO stage; sign-off slack and clocks
+     - -0.010 flow, -0.005 sign-off; window 0.850 ns
+     - -0.05
+     - +0.065 (fast)
+     - not read
+     - 0
+     - not counted
+     - 1.909
+   * - r40 taps and gated subtrees moved on global routes
+     - 471f464
+     - ECO stage
+     - +0.014 flow; window 0.835 ns
+     - 0
+     - +0.079 (fast)
+     - not read
+     - 0
+     - not counted
+     - 1.912
+   * - r43 with the texel cache's registered enables
+     - f171b50
+     - ECO stage
+     - -0.996 flow; skew 1.56 ns
+     - -
+     - +0.084 (fast)
+     - not read
+     - 0
+     - not counted
+     - 1.975
+   * - r44 gate moves dropped, cache enables kept
+     - f171b50 and the flow of bb176a0
+     - ECO stage, views
+     - +0.029 flow; over the cell budget
+     - 0
+     - +0.082 (fast)
+     - not read
+     - 0
+     - not counted
+     - 1.953
+   * - r45 release 3.0 layout
+     - bb176a0 (clean clone: same DEF)
+     - full sign-off with --record (SIGNOFF PASS)
+     - +0.079 flow, +0.083 sign-off; window 0.767 ns
+     - 0
+     - +0.042 (shift, fast)
+     - 51 edges
+     - 0
+     - 120,944 placed
+     - 1.904
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_placement.rst``,
 ``r04_r09_clock_tree_and_route.rst``, ``r10_utilization.rst``,
