@@ -832,7 +832,13 @@ line flag and miss queue gates take ``commit_possible = probe_valid &
 because a registered decode would need an invariant that the register-by-
 register proof of the tags cannot see. In release 2.0, at 8.0 ns, their
 enables arrived at about 2.1 ns of 7.55 ns at the slow corner before the
-tree. The queue entry gates are three to four levels.
+tree. The queue entry gates are three to four levels. In release 3.0,
+``make gate-enable-depth`` counts 68 gates over two levels in the
+synthesized netlist: 67 of the cache and the grid fetch's beat gate, which
+synthesis maps in two or three levels from one build to the next. Registered
+enable terms for the cache, each loaded from the next state of the registers
+that it decodes, brought all but the gather gate to two levels, but took the
+cells 6,300 um2 over the area budget, so the cache keeps these enables.
 
 Gated registers hold where release 1.2's loaded a value that nothing reads:
 the grid interpolation's stage and output registers and the face
