@@ -512,7 +512,9 @@ found. Runs named in the last column are runs of the testbench described in
      - high
      - No larger outline: release 2.0's outline and pins stay frozen, and
        every RTL fix is chosen by area as well as delay. Release 2.0's RTL
-       at 7.0 ns took 1,919,963 um2 (r31), with no RTL stage added.
+       at 7.0 ns took 1,919,963 um2 (r31), with no RTL stage added, and
+       release 3.0 takes 1,904,331 um2 (r45). The cache's registered gate
+       terms, which took it over the budget (r44), were left out.
      - the frozen check; the cell-area goal in ``signoff/wbe.toml``
        (``runs/r31_r45_release_3_0.rst``)
    * - V2
@@ -522,7 +524,8 @@ found. Runs named in the last column are runs of the testbench described in
      - Each memory clock pin is driven from a free clock net through a
        buffer of its own, 0.5 ns ahead of its earliest DOUT register, and
        the DOUT registers keep their places (``flow/memory_clocks.tcl``).
-       Setup went from -0.274 ns (r31, sign-off) to +0.079 ns (r45, flow).
+       Setup went from -0.274 ns (r31) to +0.083 ns (r45), both by the
+       sign-off.
        Open: with that lead the clk_core window at the slow corner is
        0.767 ns, over 0.6 ns.
      - the clock report's memory leads; the worst-path report's two-cycle

@@ -294,6 +294,23 @@ the clock report failed on the slow corner's window (0.767 ns), and the
 worst paths and the Liberty check had no sign-off output to read, since the
 sign-off command had stopped.
 
+The release run followed in the same clone, at commit f7ce591, which adds
+only the record and documents: ``make signoff SIGNOFF_FLAGS=--release``
+kept every stage (inputs unchanged) and ended ``SIGNOFF PASS wbe: 31
+passed; not applicable: rebuilt, levels, faults``, with goals 11 of 11 and
+the record 18 of 18. Every project script passed (hold, ports, utilization,
+worst paths, floorplan and scan rules, views with the release comparison,
+scan shift 16 of 16, 65,646 samples without an unknown, the routed netlist
+EQUIVALENT in 220 s) except the clock report, which fails on the slow
+corner's window, so make exited 2. The worst-path report's memory reads::
+
+    memory      DOUT    next     sum  DOUT endpoint                                next endpoint
+    bank       0.083   0.571   0.654  u_bank[2].u_mem.rdata[14]$_DFF_P_/D          u_tap_align.corner_sum[10]$_DFF_P_/D
+    curve      0.137   0.802   0.939  u_curve[2].u_mem.rdata[6]$_DFF_P_/D          u_curve_interp.left_part[0][19]$_DFF_P_/D
+
+CI in a clean clone of f7ce591 with an empty home folder: 6 of 6 steps
+passed in 21 minutes, beside the release run.
+
 Function at the final RTL, outside the sign-off:
 
 - ``make bench``: 15 of 15 runs pass at 7.0 ns (``apb`` at 8.0 ns), band
