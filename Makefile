@@ -306,15 +306,14 @@ endpoint-classes:
 	  --out $(ENDPOINT_OUT)/classes.txt
 
 # CLOCK GATE ENABLE DEPTH
-# Logic levels from registers, memories, resets and ports to each gate's enable in the synthesized netlist, with
-# GATE_ENABLE_LEVELS as the limit
-GATE_ENABLE_LEVELS ?= 2
+# Logic levels from registers, memories, resets and ports to each gate's enable in the synthesized netlist, as
+# information: each gate's own enable setup and hold are checked by the clock report
 
 .PHONY: gate-enable-depth
 gate-enable-depth: synth
 	mkdir -p $(BUILD)/reports
 	python3 flow/gate_enable_depth.py $(BUILD)/synth/$(DESIGN).v --lef $(CELL_LEF) $(MACRO_LEFS) \
-	  --max-levels $(GATE_ENABLE_LEVELS) --out $(BUILD)/reports/gate_enable_depth.txt
+	  --out $(BUILD)/reports/gate_enable_depth.txt
 
 # GLOBAL ROUTE CONGESTION MAP
 # Edges over capacity by layer and region, and a picture of them, for a routed stage. The router's session

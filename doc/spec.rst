@@ -744,9 +744,9 @@ its domain's clock after the clock mux, so no gate drives another. A group of
 at least 8 registers that loads in under half of the core cycles of the
 workload run has a gate (``doc/tables/register_loads.csv``, written by ``make
 activity`` from release 1.2's RTL, gives each group's load share). Its enable
-is the OR of every condition that loads the group, and is taken from
-registers through at most two levels of logic, with the exceptions listed
-below. Where a group loads on a condition from the same cycle's tag compare
+is the OR of every condition that loads the group. Each gate's own enable
+setup and hold are met at every corner in both modes, and the clock report
+checks them. Where a group loads on a condition from the same cycle's tag compare
 (``commit``) or on the stall, the gate opens on a registered condition that
 covers every load, and the exact condition stays in the hold logic in front
 of the registers, so the registers keep their timing. There is no gate over
@@ -793,8 +793,11 @@ off. The pixel registers, the handshake receivers, the synchronizers and the
 FIFO read pointer run on the free clk_pix. A write can then turn the display
 on, and a core reset is seen while the display is off.
 
-Release 3.0 brings the enables of the register files, the sequencer and the
-grid interpolator to two levels. The reset term counts as one level, because
+Release 3.0 was first planned with every enable at most two levels of logic
+from registers, as a means to the gates' own setup at 7.0 ns. That rule is
+withdrawn (below); the enables already built at two levels stay. Release 3.0
+brings the enables of the register files, the sequencer and the grid
+interpolator to two levels. The reset term counts as one level, because
 it passes the test mux of the reset synchronizer, so the rest of an enable
 must be one gate from registers:
 
@@ -826,7 +829,7 @@ loads on the frame start, which carries the stall), the divider's remainder
 and quotient (open in every cycle of a pixel), the bank and curve memory
 enables (computed in every cycle), and groups under 8 bits.
 
-Some enables are deeper than two levels of logic. The cache's set, pin count,
+Other enables are deeper than two levels of logic. The cache's set, pin count,
 line flag and miss queue gates take ``commit_possible = probe_valid &
 !queue_full`` and the decode of the probe's four sets, six to seven levels,
 because a registered decode would need an invariant that the register-by-
@@ -838,7 +841,14 @@ synthesized netlist: 67 of the cache and the grid fetch's beat gate, which
 synthesis maps in two or three levels from one build to the next. Registered
 enable terms for the cache, each loaded from the next state of the registers
 that it decodes, brought all but the gather gate to two levels, but took the
-cells 6,300 um2 over the area budget, so the cache keeps these enables.
+cells 6,300 um2 over the area budget (run r44), so the cache keeps these
+enables. The depth rule is therefore withdrawn: on run r45 the gates' worst
+enable setup was +0.485 ns at the slow corner and their worst hold +0.330 ns,
+well above the design's worst path, and registering the cache's terms costs
+area that the budget, derived from the frozen outline, does not have. Each
+gate's own setup and hold at every corner in both modes remain the target.
+``make gate-enable-depth`` stays, as information: it writes each gate's
+levels and a count by level, with no limit.
 
 Gated registers hold where release 1.2's loaded a value that nothing reads:
 the grid interpolation's stage and output registers and the face

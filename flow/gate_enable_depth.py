@@ -27,7 +27,6 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files, for pin directions")
     parser.add_argument("--gate", default="sg13g2_slgcp_1", help="clock gate cell")
     parser.add_argument("--enable", default="GATE", help="the gate's functional enable pin")
-    parser.add_argument("--max-levels", type=int, default=2)
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
@@ -88,19 +87,22 @@ def main():
     gates = sorted(name for name, cell in kinds.items() if cell == options.gate)
     if not gates:
         fail(f"no {options.gate} in {options.netlist}")
-    over = 0
+    # The depth is information, with no limit: each gate's own enable setup and hold are checked at every corner
+    # in both modes by the clock report
+    counts = {}
     with open(options.out, "w") as handle:
-        handle.write(f"# clock gate, logic levels to {options.enable} (limit {options.max_levels})\n")
+        handle.write(f"# clock gate, logic levels to {options.enable} (information, no limit)\n")
         for gate in gates:
             net = inputs[gate].get(options.enable)
             if net is None:
                 fail(f"{gate} has no {options.enable} connection")
             value = levels(net)
-            verdict = "pass" if value <= options.max_levels else "OVER"
-            over += verdict == "OVER"
-            handle.write(f"{gate.lstrip(chr(92))} {value} {verdict}\n")
-    print(f"gate enable depth: {len(gates)} gates, {over} over {options.max_levels} levels ({options.out})")
-    return 1 if over else 0
+            counts[value] = counts.get(value, 0) + 1
+            handle.write(f"{gate.lstrip(chr(92))} {value}\n")
+        summary = ", ".join(f"{counts[value]} at {value}" for value in sorted(counts))
+        handle.write(f"# {len(gates)} gates by levels: {summary}\n")
+    print(f"gate enable depth: {len(gates)} gates by levels: {summary} ({options.out})")
+    return 0
 
 
 if __name__ == "__main__":
