@@ -38,7 +38,7 @@ PLACE_FILES = flow/place.tcl flow/libraries.tcl flow/hooks.tcl flow/memory_regis
               flow/scan_stitch.py flow/tie_cells.tcl flow/clock_roots.tcl flow/timing_report.tcl flow/spare_cells.tcl \
               $(FUNC_SDC)
 PLACE_ENV = DESIGN SLOW_LIBS RC_SETUP MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PNR_DONT_USE MACRO_HALO_PINS \
-            SCAN_CHAINS SCAN_CHAIN_MAX SCAN_LOCKUP SCAN_TIE_HIGH SYNC_FIRST_STAGE SCAN_TWINS STALL_NET TIE_CELLS TIE_FANOUT \
+            SCAN_CHAINS SCAN_CHAIN_MAX SCAN_GROUP SCAN_LOCKUP SCAN_TIE_HIGH SYNC_FIRST_STAGE SCAN_TWINS STALL_NET TIE_CELLS TIE_FANOUT \
             CLOCK_ROOT_PORTS MACRO_HALO SPARE_PITCH SPARE_GATES SPARE_FLOP SPARE_AREA_MAX SPARE_GROUPS_MIN SPARE_GROUPS SCAN_BALANCE \
             ROUTING_ADJUSTMENTS SPINE_REGISTERS SPINE_REGISTER_ROWS SPINE_REGISTER_DENSITY PORT_REGISTERS
 
@@ -54,7 +54,8 @@ SCENE_FILES = flow/scenes.tcl flow/scene_report.tcl constraints/func.sdc constra
 CTS_FILES = flow/cts.tcl flow/cts_trial.tcl flow/memory_clocks.tcl flow/clock_taps.tcl flow/hold_cells.tcl flow/port_buffers.tcl flow/hooks.tcl $(SCENE_FILES)
 CTS_ENV = DESIGN SLOW_LIBS TYP_LIBS FAST_LIBS RC_SETUP MODES CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PNR_DONT_USE \
           CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETERS CLOCK_ARRIVAL_REFERENCE CLOCK_ARRIVAL_TOLERANCE CTS_MAX_SKEW CTS_MAX_SLEW \
-          MEMORY_CLOCK_LEAD MEMORY_LEAD_BUFFER MEMORY_TAP_REACH SETUP_MARGIN HOLD_MARGIN HOLD_CELLS HOLD_NAME_PATTERN CLOCK_PORTS PORT_BUFFER PORT_BUFFER_REACH ANTENNA_CELL
+          MEMORY_LEAD_MACROS MEMORY_READ_SLACK MEMORY_DOUT_LATE MEMORY_STAGES MEMORY_TAP_BUFFER MEMORY_LEAF_BUFFER \
+          MEMORY_FEED_BUFFER MEMORY_DELAY_BUFFER MEMORY_DELAY_SIZES MEMORY_TAP_REACH SETUP_MARGIN HOLD_MARGIN HOLD_CELLS HOLD_NAME_PATTERN CLOCK_PORTS PORT_BUFFER PORT_BUFFER_REACH ANTENNA_CELL
 
 cts: place
 	$(STAMP) $(BUILD)/cts/stamp --log $(BUILD)/cts/cts.log \
@@ -75,11 +76,12 @@ extract = EXTRACT_STAGE=$(1) $(EXTRACT_RUN) flow/extract.tcl \
 corner_spefs = $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(DESIGN)_$(corner).spef)
 
 # GLOBAL ROUTE, REPAIR, ANTENNAS, FILL, DETAILED ROUTE AND EXTRACTION
-ROUTE_FILES = flow/route.tcl flow/hold_cells.tcl flow/port_buffers.tcl flow/hooks.tcl $(EXTRACT_FILES) $(SCENE_FILES)
+ROUTE_FILES = flow/route.tcl flow/memory_align.tcl flow/clock_taps.tcl flow/hold_cells.tcl flow/port_buffers.tcl flow/hooks.tcl $(EXTRACT_FILES) $(SCENE_FILES)
 ROUTE_ENV = DESIGN SLOW_LIBS TYP_LIBS FAST_LIBS RC_SETUP EXTRACTION_RULES EXTRACTION_SCALE TECH_LEF CELL_LEF MACRO_LEFS \
             MODES CORNERS MIN_ROUTING_LAYER \
             MAX_ROUTING_LAYER PNR_DONT_USE HOLD_CELLS SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENTS ANTENNA_CELL \
-            ANTENNA_MARGIN FILL_CELLS HOLD_NAME_PATTERN CLOCK_PORTS PORT_BUFFER PORT_BUFFER_REACH
+            ANTENNA_MARGIN FILL_CELLS HOLD_NAME_PATTERN CLOCK_PORTS PORT_BUFFER PORT_BUFFER_REACH \
+            MEMORY_LEAD_MACROS MEMORY_ALIGN_SIZES MEMORY_ALIGN_SLEW MEMORY_ALIGN_TOLERANCE
 
 route: cts
 	$(STAMP) $(BUILD)/route/stamp --log $(BUILD)/route/route.log \
@@ -91,7 +93,7 @@ route: cts
 	  -- "$(PNR_RUN) flow/route.tcl && $(call extract,route)"
 
 # ECO ON THE ROUTED LAYOUT
-ECO_FILES = flow/eco.tcl flow/hold_cells.tcl flow/port_buffers.tcl flow/hooks.tcl $(EXTRACT_FILES) $(SCENE_FILES)
+ECO_FILES = flow/eco.tcl flow/memory_align.tcl flow/clock_taps.tcl flow/hold_cells.tcl flow/port_buffers.tcl flow/hooks.tcl $(EXTRACT_FILES) $(SCENE_FILES)
 
 eco: route
 	$(STAMP) $(BUILD)/eco/stamp --log $(BUILD)/eco/eco.log \
@@ -100,7 +102,8 @@ eco: route
 	  --env $(ROUTE_ENV) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN \
 	  --outputs $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).def $(BUILD)/eco/$(DESIGN).v \
 	  $(BUILD)/eco/$(DESIGN).spef $(call corner_spefs,eco) $(BUILD)/eco/hold_cells.txt $(BUILD)/eco/drc.rpt \
-	  -- "$(PNR_RUN) flow/eco.tcl && $(call extract,eco)"
+	  -- "ECO_SOURCE=route $(PNR_RUN) flow/eco.tcl && $(call extract,eco) \
+	  && ECO_SOURCE=eco $(PNR_RUN) flow/eco.tcl && $(call extract,eco)"
 
 # GDS AND PICTURE
 # The GDS is merged from the last DEF and the kit's cell and memory layouts

@@ -159,9 +159,9 @@ foreach {tree reference} $::env(CLOCK_ARRIVAL_REFERENCE) {
 
 # MEMORY LEADS
 # A memory's read data go straight to scan flops at its pins (its DOUT registers), and the read of a bank takes
-# most of the cycle, so each memory clock pin is placed ahead of the registers that take its data. The lead is
-# the DOUT registers' mean midway arrival less the memory clock pin's, in the functional mode at every corner,
-# with the earliest of those registers beside it.
+# most of the cycle, so each bank and curve memory clock pin is placed ahead of the registers that take its data.
+# The lead is the earliest DOUT register's midway arrival less the memory clock pin's, in the functional mode at
+# every corner, with the registers' mean and latest beside it.
 proc dout_registers {memory tree_midway} {
   set found {}
   set nets {}
@@ -196,7 +196,8 @@ proc dout_registers {memory tree_midway} {
 }
 
 puts $handle "\nMemory clock leads over their DOUT registers, [lindex $::env(MODES) 0] mode:"
-set line [format "%-40s %-6s %9s %9s %9s %9s %9s" "memory clock pin" corner arrival registers "earliest" mean lead]
+set line [format "%-40s %-6s %9s %9s %9s %9s %9s %9s" "memory clock pin" corner arrival registers "earliest" mean \
+  latest lead]
 puts $handle $line
 puts $line
 set mode [lindex $::env(MODES) 0]
@@ -226,15 +227,17 @@ foreach {tree insertion_max} $::env(CLOCK_INSERTION_MAX) {
         continue
       }
       set earliest 1e9
+      set latest -1e9
       set total 0.0
       foreach register $registers {
         set value [dict get $midway $scene $register]
         set earliest [expr {min($earliest, $value)}]
+        set latest [expr {max($latest, $value)}]
         set total [expr {$total + $value}]
       }
       set mean [expr {$total / [llength $registers]}]
-      set line [format "%-40s %-6s %9.3f %9d %9.3f %9.3f %+9.3f" [get_full_name $pin] $corner $arrival \
-        [llength $registers] $earliest $mean [expr {$mean - $arrival}]]
+      set line [format "%-40s %-6s %9.3f %9d %9.3f %9.3f %9.3f %+9.3f" [get_full_name $pin] $corner $arrival \
+        [llength $registers] $earliest $mean $latest [expr {$earliest - $arrival}]]
       puts $handle $line
       puts $line
     }
@@ -406,8 +409,9 @@ if {$untimed} {
 
 puts $handle "\nTimes in ns from the clock port, with the constraints' late derate on the clock path. A tree is the set of\
 sinks that its functional clock reaches in the functional mode. Memories: earliest and latest memory clock pin\
-against the mean register arrival. Skew is judged at every corner in both modes, and insertion at every corner\
-for the functional clocks, whose trees the neighbours' must match. The scan clock has no insertion limit."
+against the mean register arrival. Skew is the window of all the tree's sinks, memory clock pins counted, and is\
+judged at every corner in both modes; insertion at every corner for the functional clocks, whose trees the\
+neighbours' must match. The scan clock has no insertion limit. A memory's lead is over its earliest DOUT register."
 close $handle
 if {$failures} {
   error "clock report: $failures limits missed"

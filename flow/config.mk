@@ -131,6 +131,9 @@ export SCAN_CHAINS = 16
 export SCAN_CHAIN_MAX = 1400
 # Chains are cut equally from one walk of all domains, and may differ by this share of the longest
 export SCAN_BALANCE = 0.05
+# The DOUT registers of each bank and curve are clocked later than their neighbours (MEMORY_DOUT_LATE below), so
+# each memory's stay together along a chain, where a shift path enters them once
+export SCAN_GROUP = ^(u_(?:bank|curve)\[[0-9]+\]\.u_mem)\.rdata
 # A chain passes from one domain to the next through a latch on the launching flop's clock
 export SCAN_LOCKUP = sg13g2_dllrq_1
 export SCAN_TIE_HIGH = sg13g2_tiehi L_HI
@@ -161,12 +164,37 @@ export CLOCK_ARRIVAL_TOLERANCE = 0.05
 # routed slow corner with a tail of late gated subtrees, at 0.10 ns over 0.35 ns (runs r34 and r35)
 export CTS_MAX_SKEW = 0.10
 export CTS_MAX_SLEW = 0.2
-# Each single-port memory clock pin gets a buffer of its own on the free clock net that makes it arrive this far
-# ahead of the earliest register that takes its read data, within reach of the pin. A bank read and the DOUT
-# register's setup need about 0.45 ns of that lead at 7.0 ns (runs r37 and r40).
-export MEMORY_CLOCK_LEAD = 0.5
-export MEMORY_LEAD_BUFFER = sg13g2_buf_4
+# A bank or curve memory clock pin leads its DOUT registers by what its read needs: it hangs with a delay stage on a
+# tap of its own beside the memory, and the DOUT registers hang below the stage on buffers of MEMORY_LEAF_BUFFER
+# (flow/memory_clocks.tcl). The stage is the shortest of MEMORY_STAGES that gives the reads MEMORY_READ_SLACK on the
+# tree's estimate; the leads grew by about 0.035 ns and the reads' slack by about 0.04 ns from that estimate to
+# the extracted layout (runs r47 and r48). The tap hangs through a feeder on the free clock net within
+# MEMORY_TAP_REACH that brings the DOUT registers closest to MEMORY_DOUT_LATE after the latest other register, with
+# a delay buffer of MEMORY_DELAY_BUFFER before the feeder.
+# The delay buffer's size is chosen from MEMORY_DELAY_SIZES. The tap is strong, so that the stage's delay and the
+# lead do not hang on it, and the delay buffer and feeder keep the middle of their range, so that the alignment on
+# the routes (below) can move each memory either way. The window is then the longest lead
+# and its DOUT registers' spread. The grid memory (its read leaves about 1 ns at 7.0 ns) and the output FIFO keep
+# the tree's places.
+export MEMORY_LEAD_MACROS = u_bank*.u_mem.u_macro u_curve*.u_mem.u_macro
+export MEMORY_READ_SLACK = 0.09
+export MEMORY_DOUT_LATE = 0.04
+export MEMORY_STAGES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 {sg13g2_buf_4 sg13g2_buf_8} sg13g2_buf_2 \
+                       {sg13g2_buf_2 sg13g2_buf_4} {sg13g2_buf_4 sg13g2_buf_4} {sg13g2_buf_1 sg13g2_buf_2} \
+                       {sg13g2_buf_1 sg13g2_buf_1 sg13g2_buf_4}
+export MEMORY_LEAF_BUFFER = sg13g2_buf_8
+export MEMORY_TAP_BUFFER = sg13g2_buf_16
+export MEMORY_FEED_BUFFER = sg13g2_buf_8
+export MEMORY_DELAY_BUFFER = sg13g2_buf_4
+export MEMORY_DELAY_SIZES = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export MEMORY_TAP_REACH = 800
+# On the global routes before repair, and on the extracted wires in each of the ECO stage's two passes, each memory
+# clock that lies more than MEMORY_ALIGN_TOLERANCE from its place is moved back by the sizes of its delay buffer and
+# feeder (flow/memory_align.tcl). Without the alignment on the global routes the window came out 0.011 ns wider
+# (run r53 against r52).
+export MEMORY_ALIGN_SIZES = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export MEMORY_ALIGN_SLEW = 0.35
+export MEMORY_ALIGN_TOLERANCE = 0.01
 
 # PORTS
 export CLOCK_PORTS = clk_core clk_pix PCLK scan_clk
@@ -174,6 +202,9 @@ export PORT_BUFFER = sg13g2_buf_2
 export PORT_BUFFER_REACH = 40
 
 # REPAIR AFTER THE TREE
+# Setup repair after the tree and on the global routes changes only the cells of failing paths (the stages' hooks).
+# A margin of 0.10 ns there and in the ECO took 29,500 um2 more than 0.05 ns and left the same worst slack (runs r52
+# and r53).
 export SETUP_MARGIN = 0.05
 export HOLD_MARGIN = 0.05
 export HOLD_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1

@@ -53,9 +53,10 @@ estimate_parasitics -placement
 source flow/hold_cells.tcl
 set repaired [instance_names]
 set repair_design_args {}
+set repair_timing_args {}
 run_hook cts_repair
 repair_design {*}$repair_design_args
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$repair_timing_args
 
 # HOLD REPAIR
 # Delay cells are allowed from here on

@@ -3,9 +3,15 @@ set build $::env(BUILD)/eco
 file mkdir $build
 
 # DESIGN
+# The ECO runs twice: on the routed stage, and again on its own result, so that a memory clock that the first
+# pass's routes moved is aligned once more on extracted wires. ECO_SOURCE names the stage that it starts from.
+set source $::env(ECO_SOURCE)
 set ::clock_tree_built 1
-read_db $::env(BUILD)/route/$design.odb
-set parasitics $::env(BUILD)/route
+read_db $::env(BUILD)/$source/$design.odb
+set parasitics $::env(BUILD)/$source
+# The hold cells listed so far, kept before the list is written again
+set earlier $build/hold_cells_before.txt
+file copy -force $::env(BUILD)/$source/hold_cells.txt $earlier
 source flow/scenes.tcl
 source flow/hooks.tcl
 source flow/hold_cells.tcl
@@ -31,6 +37,16 @@ foreach check {-max_slew -max_capacitance -max_fanout} {
 puts "eco: $violations violations on the routed layout, setup against a margin of $::env(ECO_SETUP_MARGIN) ns and\
   hold against $::env(ECO_HOLD_MARGIN) ns"
 
+# MEMORY CLOCKS
+# A memory clock that the routes moved out of its place is aligned again on the extracted wires, before repair
+source flow/memory_align.tcl
+set scene [lindex $::env(MODES) 0]_[lindex $::env(CORNERS) 0]
+set align_report [open $build/memory_align.txt [expr {$source eq "eco" ? "a" : "w"}]]
+puts $align_report "ECO from the $source stage:"
+set misplaced [align_memory_clocks $scene 0 $align_report]
+incr violations $misplaced
+puts "eco: $misplaced memory clocks to align"
+
 # REPAIR
 # A clean layout passes unchanged. Otherwise the fill makes way, the cells are repaired on the extracted wires,
 # and only the nets that changed are routed again.
@@ -39,12 +55,15 @@ if {$violations} {
   remove_fillers
   global_route -start_incremental
   set repaired [instance_names]
+  if {$misplaced} {
+    align_memory_clocks $scene 1 $align_report
+  }
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   set before [instance_names]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   # Listed before the fill goes back, which would otherwise count as new cells
-  write_hold_cells $before $::env(BUILD)/route/hold_cells.txt $build/hold_cells.txt $repaired
+  write_hold_cells $before $earlier $build/hold_cells.txt $repaired
   source flow/port_buffers.tcl
   detailed_placement
   global_route -end_incremental
@@ -55,12 +74,14 @@ if {$violations} {
   run_hook route_detail
   detailed_route {*}$route_args
   run_hook route_finish
-} else {
-  file copy -force $::env(BUILD)/route/drc.rpt $build/drc.rpt
+} elseif {$source ne "eco"} {
+  file copy -force $::env(BUILD)/$source/drc.rpt $build/drc.rpt
 }
 if {!$violations} {
-  write_hold_cells $before $::env(BUILD)/route/hold_cells.txt $build/hold_cells.txt
+  write_hold_cells $before $earlier $build/hold_cells.txt
 }
+file delete $earlier
+close $align_report
 check_antennas -report_file $build/antenna.rpt
 
 # SAVE

@@ -27,10 +27,16 @@ estimate_parasitics -global_routing
 source flow/hold_cells.tcl
 global_route -start_incremental
 set repaired [instance_names]
+# The memory clocks are aligned on the global routes before any repair, so that hold repair sees their arrivals
+source flow/memory_align.tcl
+set handle [open $build/memory_align.txt w]
+align_memory_clocks [lindex $::env(MODES) 0]_[lindex $::env(CORNERS) 0] 1 $handle
+close $handle
 set repair_design_args {}
+set repair_timing_args {}
 run_hook route_repair
 repair_design {*}$repair_design_args
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$repair_timing_args
 set before [instance_names]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 write_hold_cells $before $::env(BUILD)/cts/hold_cells.txt $build/hold_cells.txt $repaired

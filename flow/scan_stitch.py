@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import re
 import sys
 
 # Domains follow each other along the chains in this order, the core's last
@@ -13,6 +14,29 @@ def serpentine(flops, band):
         row = int(flop["y"] // band)
         return (row, flop["x"] if row % 2 == 0 else -flop["x"], flop["y"])
     return sorted(flops, key=key)
+
+
+def gather(order, pattern):
+    """Flops whose names match the pattern with the same first group follow each other, in their walk's order, from
+    where the first of them stands."""
+    if not pattern:
+        return order
+    expression = re.compile(pattern)
+    members = {}
+    for flop in order:
+        match = expression.search(flop["name"].replace("\\", ""))
+        if match:
+            members.setdefault(match.group(1), []).append(flop)
+    placed = set()
+    gathered = []
+    for flop in order:
+        match = expression.search(flop["name"].replace("\\", ""))
+        if not match:
+            gathered.append(flop)
+        elif match.group(1) not in placed:
+            placed.add(match.group(1))
+            gathered += members[match.group(1)]
+    return gathered
 
 
 def distance(first, second):
@@ -36,6 +60,8 @@ def main():
     parser.add_argument("--balance", type=float, required=True,
                         help="largest spread of chain lengths, as a share of the longest")
     parser.add_argument("--band", type=float, default=50.0)
+    parser.add_argument("--group", default="",
+                        help="regular expression: flops with the same first group stay together along a chain")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
@@ -53,7 +79,7 @@ def main():
     # chain crosses the die once at a domain change
     order = []
     for domain in DOMAIN_ORDER:
-        walk = serpentine([flop for flop in flops if flop["domain"] == domain], options.band)
+        walk = gather(serpentine([flop for flop in flops if flop["domain"] == domain], options.band), options.group)
         if order and walk and distance(order[-1], walk[-1]) < distance(order[-1], walk[0]):
             walk.reverse()
         order += walk

@@ -58,7 +58,7 @@ close $handle
 # CHAINS
 set chain_list $build/scan_chains.tsv
 puts [exec python3 flow/scan_stitch.py --flops $flop_list --chains $::env(SCAN_CHAINS) \
-  --max-length $::env(SCAN_CHAIN_MAX) --balance $::env(SCAN_BALANCE) --out $chain_list]
+  --max-length $::env(SCAN_CHAIN_MAX) --balance $::env(SCAN_BALANCE) --group $::env(SCAN_GROUP) --out $chain_list]
 
 set lockup_master [$db findMaster $::env(SCAN_LOCKUP)]
 lassign $::env(SCAN_TIE_HIGH) tie_cell tie_pin
