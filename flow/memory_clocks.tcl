@@ -63,12 +63,14 @@ proc remove_empty_leaf {net} {
   return $removed
 }
 
+# A new buffer and the net that it drives; the net takes a name of its own, since a netlist may not give a net and
+# an instance the same name
 proc new_buffer {master name x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   return $inst
