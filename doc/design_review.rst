@@ -19,7 +19,9 @@ files and make targets that rows T1 to T6 name stand in release 1.2's commit,
 7a8f5c4. Release 2.0 (clock gating and the outline derived again) added U1
 to U5 from a round on its plan, and U6 and U7 for what its sign-off left
 open. Release 3.0 (clk_core at 7.0 ns in release 2.0's outline) added V1 to
-V5 from a round on its plan.
+V5 from a round on its plan, V6 and V7 for the two rules of the plan that its
+first layout (run r45) could not meet with the rest, and W1 to W4 from a
+round on the plan's correction.
 
 Severity is high where the case breaks the function, a limit or sign-off, and
 medium where it breaks a budget or an estimate that later work would have
@@ -525,11 +527,13 @@ found. Runs named in the last column are runs of the testbench described in
        buffer of its own, 0.5 ns ahead of its earliest DOUT register, and
        the DOUT registers keep their places (``flow/memory_clocks.tcl``).
        Setup went from -0.274 ns (r31) to +0.083 ns (r45), both by the
-       sign-off.
-       Open: with that lead the clk_core window at the slow corner is
-       0.767 ns, over 0.6 ns.
+       sign-off. With that lead the clk_core window at the slow corner was
+       0.767 ns, over 0.6 ns; the correction (V6) lets the DOUT registers
+       take the late end instead, since placement had closed the stages
+       that they feed (r54: reads +0.146 ns, corner sum +0.396 ns, window
+       0.579 ns).
      - the clock report's memory leads; the worst-path report's two-cycle
-       rows; ``signoff/pending``
+       rows
    * - V3
      - The minimum reset lengths were given in clk_core cycles of 8 ns (8, 8
        and 13), which at 7.0 ns hold 56, 56 and 91 ns.
@@ -554,6 +558,76 @@ found. Runs named in the last column are runs of the testbench described in
        own repeats the race at 7.0 ns with frames of 875 pixel clocks and
        leads stepped by 1 ns.
      - extra bench ``wbe_tb_frame_race`` (fails on four planted faults)
+   * - V6
+     - With the memories 0.5 ns ahead of DOUT registers near the middle of
+       the registers' spread, the clk_core window with the memory clock pins
+       counted was 0.767 ns at the slow corner (r45), over 0.6 ns.
+     - high
+     - The DOUT registers of each bank and curve take the late end of the
+       spread, below a delay stage on a tap of their memory's own, and each
+       memory is aligned again on the routes (*Sabine-WBE specification*,
+       Clock trees). Run r54: 0.579 ns at the slow corner, 0.399 ns
+       typical, 0.292 ns fast, against the aim of 0.50 ns; two banks that no
+       size of their delay buffer and feeder could move later set the early
+       end.
+     - the clock report's window by corner in both modes
+       (``runs/r46_r54_release_3_0_window.rst``)
+   * - V7
+     - The rule that gate enables come from registers through at most two
+       levels of logic could not be met within the area budget: registering
+       the cache's terms (47 flops) grew synthesis by 30,400 um2 and put the
+       routed cells 6,300 um2 over the budget (r44), while the gates' enable
+       setup was +0.485 ns and hold +0.330 ns without it (r45).
+     - medium
+     - The rule is withdrawn; each gate's own setup and hold at every corner
+       in both modes stay the target, and ``make gate-enable-depth`` gives
+       the depths as information (*Sabine-WBE specification*, Clock gating).
+     - the clock report's gate checks (r54: worst enable setup +0.371 ns
+       at the slow corner, hold +0.268 ns at the fast corner)
+   * - W1
+     - The +0.10 ns aim needs more lead over a bank's DOUT registers than the
+       registers' spread, so a memory lands before the early end and the
+       window is the lead plus its DOUT registers' spread, up to about
+       0.69 ns with a tap accuracy of 0.1 ns.
+     - high
+     - The memory clock pin and a delay stage hang on one tap beside the
+       memory, so only the stage is derated; each macro's lead is set from
+       its reads' slack (banks 0.48 to 0.51 ns, curves 0.30 to 0.32 ns after
+       routing, r54), and the DOUT registers under one subtree spread over
+       about 0.005 ns. The memories are aligned on the global routes and on
+       the extracted wires.
+     - the clock report's window by corner and each lead over the earliest
+       DOUT register; the worst-path report's two-cycle rows
+   * - W2
+     - Gates moved earlier take the same time from their enables (r39,
+       r43), and a late clock ECO was left open.
+     - medium
+     - Gates keep the tree builder's places. The alignment on the routes
+       changes only the sizes of each memory's delay buffer and feeder,
+       which lie before its tap, and the clock report checks every gate's
+       enable setup and hold at every corner in both modes.
+     - the clock report's gate checks (r54: all pass; worst setup +0.371 ns,
+       hold +0.268 ns)
+   * - W3
+     - A lead for the grid memory, whose read leaves about 1 ns with none,
+       would cost the row mix into the landed columns, which no two-cycle
+       row covers.
+     - medium
+     - The grid memory gets no lead: only the banks and curves do
+       (``MEMORY_LEAD_MACROS``), and its clock pin and DOUT registers keep
+       the tree's places (+0.03 ns between them in r54). No grid register
+       moved, so the worst-path report has no grid row.
+     - the clock report's leads
+   * - W4
+     - The memory clocks move later than in r45, so hold at their address and
+       data inputs (0.85 and 0.91 ns needed at the slow corner) shrinks.
+     - low
+     - The alignment runs before the route stage's and the ECO's repair, so
+       hold repair sees the memories' final arrivals. The hold table is
+       taken by mode and corner: r54 has 10,774 um2 of hold buffers (0.56%,
+       against r45's 0.16%), and hold +0.220 / +0.158 / +0.073 ns at the
+       slow, typical and fast corners in both modes.
+     - the hold table (``make reports``) and the sign-off's hold checks
 
 The first round also recomputed these figures and found them consistent with
 the plan, the macro areas (1.018 mm2), the SRAM read access (6.45, 5.22, 6.31

@@ -547,14 +547,15 @@ release 2.0. The rows below follow from the faster clock.
      - The band budget is counted in core cycles, which are shorter.
    * - mean register arrival, slow corner
      - clk_core, clk_pix, PCLK
-     - 2.399 to 2.284 ns, 1.869 to 1.607 ns, 1.332 to 1.465 ns
-     - clk_core's tree is built to a 0.10 ns skew limit; the memory clocks
-       lead their DOUT registers by about 0.5 ns, so clk_core's shortest
-       clock path is 0.39 ns shorter.
+     - 2.399 to 2.412 ns, 1.869 to 1.418 ns, 1.332 to 1.363 ns
+     - clk_core's tree is built to a 0.10 ns skew limit, and each bank's and
+       curve's DOUT registers take the late end of its spread with their
+       memory clock pin 0.30 to 0.51 ns ahead of them (run r52); the other
+       trees are built again in the new placement.
 
 The outline, every pin and the pin order are release 2.0's (``make
 compare-release`` against tables of release 2.0's views: 0 pin or outline
-changes). The timing views of run r45 move 1,650 arcs by more than 0.1 ns
+changes). The timing views of run r54 move 1,449 arcs by more than 0.1 ns
 over the three corners. By port group, at the slow corner:
 
 .. list-table::
@@ -566,40 +567,42 @@ over the three corners. By port group, at the slow corner:
      - cause
    * - ``m_axi_araddr``, ``m_axi_arlen``
      - clock to output
-     - -0.21 to +0.25
+     - -0.16 to -0.10
      - clk_core tree rebuilt at a tighter skew limit
-   * - ``m_axi_rdata``, ``m_axi_rresp``, ``m_axi_rvalid``, ``m_axi_arready``
+   * - ``m_axi_rdata``, ``m_axi_rresp``, ``m_axi_rvalid``, ``m_axi_rlast``,
+       ``m_axi_arready``
      - setup; hold
-     - -0.47 to -0.10; +0.10 to +0.49
+     - -0.32 to +0.43; -0.22 to +0.29
      - as above
    * - ``PADDR``, ``PWRITE``, ``PSEL``, ``PENABLE``
      - setup; hold
-     - +0.52 to +1.76; -0.30 to +0.66
+     - +0.33 to +1.52; -0.48 to +0.86
      - the bridge decodes the write selects of the gated registers when it takes a request
    * - ``PWDATA``
-     - setup, hold
-     - -1.17 to +1.06
+     - setup; hold
+     - -1.25 to +0.41; -0.37 to +1.11
      - placement of the bridge's registers
-   * - ``PRDATA``, ``PREADY``, ``PSLVERR``, ``irq``
+   * - ``PRDATA``, ``PSLVERR``, ``irq``
      - clock to output
-     - -0.44 to +0.51
+     - -0.54 to +0.32
      - placement and the PCLK tree
    * - ``vid_*``
      - clock to output
-     - -0.63 to -0.16
+     - -0.78 to -0.27
      - clk_pix tree
    * - ``core_rst_n``, ``pix_rst_n``, ``PRESETn``
      - setup (recovery)
-     - -0.77 to +1.59
+     - -1.26 to +0.86
      - the resets' trees and the new flops that they reach
    * - ``scan_in``, ``scan_out``
      - setup, clock to output
-     - -1.32 to +2.30
-     - the scan chains, cut again from a new placement
+     - -1.24 to +1.16
+     - the scan chains, cut again from a new placement, with each memory's
+       DOUT registers together
    * - clocks
      - clock tree path, period
-     - -0.61 to +0.49
-     - the trees above; clk_core's minimum period is 0.61 ns shorter
+     - -0.59 to +0.19
+     - the trees above; clk_core's minimum period is 0.59 ns shorter
 
 Each arc and its figures are in ``build/reports/release_compare.txt`` after
 ``make compare-release``. The setup figures on the APB and scan inputs stay

@@ -1562,23 +1562,57 @@ above, with their own tree below.
 At 7.0 ns a bank read takes 6.45 ns from clock to DOUT at the slow corner
 (6.77 ns with the late derate), and the DOUT register needs 0.32 ns of setup
 and 0.21 ns of uncertainty, so the memory clock must lead the registers that
-take its read data. The tree builder holds its own skew to 0.10 ns. After
-the tree, each single-port memory clock pin gets a buffer of its own beside
-the memory, driven from the free clock net of the same tree (no gate above
-it, under eight loads, within 800 um) that makes the pin arrive 0.5 ns ahead
-of the earliest of its DOUT registers at the slow corner. The DOUT registers
-keep their places in the tree, because the stages that they feed (tap
-alignment's corner sum and the curve interpolation into the FIFO word) lose
-whatever time they give up. The memory read, its DOUT register and the next
-register are budgeted as one two-cycle path, and the worst-path report gives
-both halves. The output FIFO's read port runs on clk_pix and needs no lead.
+take its read data. A curve read takes 6.31 ns, and the grid memory's 5.15 to
+5.29 ns leave it about 1 ns with no lead. The tree builder holds its own skew
+to 0.10 ns. After the tree (``flow/memory_clocks.tcl``):
 
-On global routes the gated subtrees come out later than the tree builder's
-estimate, and at the slow corner the registers spread over about 0.45 ns
-after routing. With the memories' lead the clk_core window from the earliest
-memory clock to the latest register is then 0.77 ns (run r45), over the
-0.6 ns skew limit. The typical and fast corners stay inside it. This is listed as
-open.
+- Each bank's and curve's DOUT registers leave the tree's leaves and hang, in
+  groups of up to eight along their row, on leaf buffers below one subtree
+  net. A delay stage drives that net from a tap buffer beside the memory,
+  which drives the memory clock pin as well. Only the stage and the subtree
+  lie apart from the memory clock's path, so common-path pessimism removal
+  takes back the derates above the tap.
+- The stage is the shortest that gives the reads 0.09 ns of setup slack on
+  the tree builder's estimate: one buffer for a bank (about 0.44 ns of lead
+  there, 0.48 to 0.51 ns after routing), one for a curve (about 0.29 ns, 0.30
+  to 0.32 ns after routing). Each macro's lead so follows its own access
+  time. The DOUT registers under one subtree spread over about 0.005 ns.
+- The DOUT registers take the late end of the domain's spread: the tap hangs,
+  through a delay buffer and a feeder beside a free clock net of the tree (no
+  gate above it, under eight loads, within 800 um), on the net that brings
+  them closest to 0.04 ns past the latest other register. The feeder carries
+  the long wire to the memory, so that no other sink sees its load. The
+  window is then about the longest lead and its DOUT registers' spread.
+- The routes move each memory by up to about 0.07 ns against the registers
+  (run r47). On the global routes before the route stage's repair, and on the
+  extracted wires in each of the ECO stage's two passes before its repair and
+  hold repair, each memory whose clock lies outside its place is moved back by
+  the sizes of its delay buffer and feeder (``flow/memory_align.tcl``). Its
+  place: its DOUT registers end at the registers' late end, or where the
+  latest memory can end them at the earliest if that is later, and no memory
+  lies earlier than that end less the longest lead. Both cells lie before the
+  tap, so each lead stays as built. Clock gates keep the tree builder's
+  places, and no subtree behind them moves.
+- The grid memory and the output FIFO keep the tree's places. The output
+  FIFO's read port runs on clk_pix and needs no lead.
+- The scan stitch keeps each memory's DOUT registers together along a chain,
+  so that a shift path enters their later clock once a memory.
+
+The stages that the DOUT registers feed (tap alignment's corner sum and the
+curve interpolation into the FIFO word) give up the time by which the DOUT
+registers move later, and keep at least 0.10 ns at the slow corner. The
+memory read, its DOUT register and the next register are budgeted as one
+two-cycle path, and the worst-path report gives both halves. The memories'
+clocks arrive later than in release 3.0's first layout, so their inputs need
+more hold repair (address and data need 0.85 and 0.91 ns of hold at the slow
+corner), which the hold table by mode and corner shows.
+
+In the first release 3.0 layout (run r45) the memories led DOUT registers in
+the middle of the spread by 0.5 ns, and the window from the earliest memory
+clock to the latest register was 0.767 ns at the slow corner. With the DOUT
+registers at the late end it is 0.579 ns (run r54; 0.399 ns typical, 0.292 ns
+fast), inside the 0.6 ns limit, against the aim of 0.50 ns: two banks that no
+size of delay buffer and feeder could move later set its early end.
 
 The mean register arrival of each tree, from which the port budgets count,
 has no limit of its own. Releases 1.1 and 1.2 kept release 1.0's within
@@ -1609,9 +1643,8 @@ command's own clock figures for the same layout beside it.
 Hold buffers may take 2% of the cell area, about 38,000 um2 of the expected
 1.9 mm2, in both modes at all three corners. The main need is about 570 SRAM
 inputs, whose 0.85 ns address hold at the slow corner faces a 0.35 ns
-clock-to-output. One delay cell each would be about 9,200 um2. The memory
-clocks' lead over their DOUT registers also cuts that need. The video outputs, with 0.3 ns hold,
-may need one delay cell each.
+clock-to-output. One delay cell each would be about 9,200 um2. The video outputs, with 0.3 ns
+hold, may need one delay cell each.
 
 Shift paths are stitched by location inside each leaf cluster, and where a
 chain changes domain it passes a lockup latch. A shift path between the core

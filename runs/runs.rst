@@ -410,6 +410,96 @@ standard-cell area without macros.
      - 0
      - 120,944 placed
      - 1.904
+   * - r46 DOUT registers on a tap of their memory's own
+     - trial files before b057fdd (the record says what they did)
+     - clock trees (stopped)
+     - window about 0.65 ns on the tree's estimate
+     - not read
+     - not read
+     - not read
+     - n/a
+     - not counted
+     - not read
+   * - r47 a feeder, DOUT registers at the late end
+     - trial files before b057fdd
+     - ECO stage
+     - +0.139 flow; window 0.616 ns
+     - 0
+     - +0.058 (fast)
+     - 53 edges
+     - 0
+     - not counted
+     - 1.936
+   * - r48 alignment on the routes by feeder and tap
+     - trial files before b057fdd
+     - ECO stage
+     - +0.138 flow; window 0.588 ns
+     - 0
+     - +0.074 (fast)
+     - 75 edges
+     - 0
+     - not counted
+     - 1.936
+   * - r49 middle sizes, shorter lead
+     - trial files before b057fdd
+     - ECO stage
+     - +0.134 flow; window 0.599 ns; over the cell budget
+     - 0
+     - +0.062 (fast)
+     - 33 edges
+     - 0
+     - not counted
+     - 1.952
+   * - r50 strong tap, feeder alone
+     - trial files before b057fdd
+     - ECO stage
+     - +0.133 flow; window 0.604 ns; over the cell budget
+     - 0
+     - +0.058 (fast)
+     - 21 edges
+     - 0
+     - not counted
+     - 1.949
+   * - r51 delay buffer, ECO twice
+     - trial files before b057fdd
+     - ECO stage
+     - +0.134 flow; window 0.567 ns; over the cell budget
+     - 0
+     - +0.061 (fast)
+     - 31 edges
+     - 0
+     - not counted
+     - 1.948
+   * - r52 setup repair on failing paths alone
+     - b057fdd (flow) and d19c598 (router hooks)
+     - GDS; release run stopped (a buffer and its net shared a name)
+     - +0.050 flow; window 0.579 ns
+     - 0
+     - +0.073 (fast)
+     - 42 edges
+     - 0
+     - 122,884 placed
+     - 1.917
+   * - r53 no alignment on global routes, margin 0.10 ns
+     - trial files after b057fdd
+     - ECO stage
+     - +0.049 flow; window 0.590 ns
+     - 0
+     - +0.073 (fast)
+     - 49 edges
+     - 0
+     - not counted
+     - 1.947
+   * - r54 release 3.0 layout (r52 with the nets named apart)
+     - 011fc82
+     - full sign-off with --record (SIGNOFF PASS), release run
+     - +0.050 flow, +0.051 sign-off; window 0.579 ns
+     - 0
+     - +0.073 (fast)
+     - 42 edges
+     - 0
+     - 122,884 placed
+     - 1.917
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_placement.rst``,
 ``r04_r09_clock_tree_and_route.rst``, ``r10_utilization.rst``,
@@ -417,4 +507,5 @@ Records: ``r01_first_synthesis.rst``, ``r02_r03_placement.rst``,
 ``r13_clock_trees.rst``, ``r13_tie_cells.rst``, ``r14_r19_congestion.rst``,
 ``r21_release.rst``, ``r23_spare_cells.rst``, ``r24_release_1_1.rst``,
 ``r24_congestion.rst``, ``r25_release_1_2.rst``, ``r26_r29_release_2_0.rst``,
-``r30_release_2_0_signoff.rst``, ``r31_r45_release_3_0.rst``.
+``r30_release_2_0_signoff.rst``, ``r31_r45_release_3_0.rst``,
+``r46_r54_release_3_0_window.rst``.
