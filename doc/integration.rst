@@ -66,17 +66,18 @@ control from the tester.
 
 The minimum lengths below hold while all three functional clocks run. A
 reset controller that counts clk_core cycles must count at least the cycles
-in the table.
+in the table. At a pixel clock below 65.0 MHz each reset lasts at least the
+longer of its minimum and its clk_pix count.
 
-============  =======  ========  ==============  ==============================================
-reset         minimum  clk_core  when released   note
-============  =======  ========  ==============  ==============================================
-core_rst_n    60 ns    9         any order       also ARESETn of the interconnect port, which
-                                                 must release it synchronously to clk_core
-pix_rst_n     60 ns    9         any order
-PRESETn       100 ns   15        any order       ``PREADY`` stays low until the bridge's own
-                                                 synchronizer releases
-============  =======  ========  ==============  ==============================================
+============  =======  ========  =======  ==============  ==============================================
+reset         minimum  clk_core  clk_pix  when released   note
+============  =======  ========  =======  ==============  ==============================================
+core_rst_n    60 ns    9         4        any order       also ARESETn of the interconnect port, which
+                                                          must release it synchronously to clk_core
+pix_rst_n     60 ns    9         4        any order
+PRESETn       100 ns   15        7        any order       ``PREADY`` stays low until the bridge's own
+                                                          synchronizer releases
+============  =======  ========  =======  ==============  ==============================================
 
 A domain whose clock is stopped acts on a reset only when its clock starts, so
 a reset given then must last until that clock has run for the cycles that the
@@ -324,7 +325,10 @@ step  phase                  test_mode  scan_en  note
 3     shift                  1          1        up to 25 MHz, 16 ns budgets on the ports
 4     capture                1          0        on scan_clk, not timed
 5     leave test             0          0        ``scan_en`` low first, then a reset of
-                                                 each domain before function resumes
+                                                 each domain before function resumes.
+                                                 Test mode can change every memory, the
+                                                 curves included, so software writes the
+                                                 curves again after test.
 ====  =====================  =========  =======  ==========================================
 
 

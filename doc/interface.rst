@@ -131,9 +131,14 @@ CTRL               [0] enable   RW      0            Setting it clears FILL_COUN
                                                      token starts a frame. Clearing it abandons
                                                      the frame in progress. No more pixels are
                                                      issued, those in flight drain, and
-                                                     outstanding fills complete.
+                                                     outstanding fills complete. A write of 1
+                                                     while it is set has no effect.
 STATUS             [0] busy     RO      0            High while any footprint, fill or pixel is
-                                                     in flight.
+                                                     in flight. Grid-row reads are not counted.
+                                                     A row still in flight when the engine
+                                                     stops completes after busy falls and its
+                                                     nodes are not used, so grid memory may
+                                                     change once busy reads 0.
 STATUS             [8]          W1C     0            Set by a beat with an error response.
                    axi_error                         Writing 1 clears it.
 STATUS             [9] frame    W1C     0            Set in the core cycle in which a frame
@@ -159,7 +164,8 @@ BAND_CYCLES        [23:0]       RO      0            Band figure of the last com
 BAND_CYCLES_MAX    [23:0]       RO      0            Largest band figure since enable. Any write
                                                      clears it.
 FILL_COUNT         [23:0]       RO      0            Tile fills since enable, wrapping at 2^24.
-                                                     Any write clears it.
+                                                     Any write clears it. A fill counts when its
+                                                     last texels are written into the banks.
 FRAME_COUNT        [15:0]       RO      0            Frames started since enable, wrapping at
                                                      2^16.
 COLOR z, k         [11:0]       RW      identity     Matrix entry or offset, signed. Takes effect
@@ -181,7 +187,8 @@ VID_CTRL           [0] on       RW      0            Setting it starts the timin
                                                      line of the vertical front porch, sends a
                                                      frame token and enters resynchronisation.
                                                      Clearing it stops the timing and the FIFO
-                                                     read side, with the outputs inactive.
+                                                     read side, with the outputs inactive. A
+                                                     write of 1 while it is set has no effect.
 VID_STATUS         [0]          W1C     0            Set on entry to resynchronisation (see
                    underflow                         Video output). Writing 1 clears it.
 VID_IRQ_ENABLE     [0]          RW      0            Lets ``VID_STATUS.underflow`` drive

@@ -290,7 +290,8 @@ Mapping
   different banks.
 - Replacement: an invalid way first, else the least recently used way whose
   line is not pinned, lowest way number on ties. A line is pinned while any
-  footprint in the queue uses it. A probe that hits updates the recency.
+  footprint in the queue uses it. A probe makes every line that it uses, hit
+  or newly allocated, the most recently used.
 - At each frame start the cache waits for outstanding fills, then clears every
   valid bit before the first probe of the frame.
 
@@ -1043,7 +1044,9 @@ for the periods. The crossing bound is 7 ns on crossings with the core and
   15.4 + 4 Tp + 15.4 = 92.3 ns. The bound is 92.3 ns.
 
 Each minimum is the bound rounded up to whole periods of PCLK, the slowest
-clock that each reset must clear. A reset generator that counts in another
+of the three clocks at the rated 65.0 MHz pixel clock. At a pixel clock below
+65.0 MHz each reset lasts at least the longer of its minimum and its clk_pix
+count. A reset generator that counts in another
 clock holds the reset for at least the cycles given for that clock, which
 are the minimum divided by that clock's period and rounded up.
 
