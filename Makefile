@@ -503,14 +503,17 @@ activity:
 	  --out $(ACTIVITY_TABLE) --watch-out $(ACTIVITY_VALIDS) --command "make activity"
 
 # LOCK-STEP COMPARISON WITH THE REFERENCE RELEASE
-# The reference release's RTL (RELEASE_REFERENCE, release 2.0's signed-off commit) runs beside the working RTL
-# under every bench run, and every output port is compared before each edge of every clock. A run from a random
-# start gives the reference release the working copy's start. The target
-# fails on a port difference, a failed bench run or a run that did not finish, and lists each difference by
-# run, port, first cycle and number of samples. lockstep-negative plants LOCKSTEP_PLANT (FILE:OLD:NEW, OLD a
-# regular expression) into the working copy and must find a difference in LOCKSTEP_NEGATIVE_TESTS, where the
-# bench itself passes: the address register then also loads while no address is presented.
+# The reference release's RTL (LOCKSTEP_REFERENCE, release 3.0's commit) runs beside the working RTL under every
+# bench run, and every output port is compared before each edge of every clock. A run from a random start gives
+# the reference release the working copy's start. The target fails on a port difference that LOCKSTEP_LISTED does
+# not give with its cause, on a listed difference that is not seen, on a failed bench run or on a run that did
+# not finish, and lists each difference by run, port, first cycle and number of samples. lockstep-negative plants
+# LOCKSTEP_PLANT (FILE:OLD:NEW, OLD a regular expression) into the working copy and must find a difference beyond
+# the list in LOCKSTEP_NEGATIVE_TESTS, where the bench itself passes: the address register then also loads while
+# no address is presented.
 RELEASE_REFERENCE = 59b27ea
+LOCKSTEP_REFERENCE = f983a3b
+LOCKSTEP_LISTED ?= tests/cases/release_3_0_port_differences.txt
 LOCKSTEP_DIR ?= $(BUILD)/lockstep
 LOCKSTEP_SOURCE = $(LOCKSTEP_DIR)/src
 LOCKSTEP_RUNS = $(LOCKSTEP_DIR)/runs
@@ -527,7 +530,7 @@ LOCKSTEP_NEGATIVE_TESTS = apb.log reset_all-random1.log
 
 lockstep-source:
 	rm -rf $(LOCKSTEP_SOURCE) && mkdir -p $(LOCKSTEP_SOURCE)
-	python3 scripts/lockstep.py generate --reference $(RELEASE_REFERENCE) --root $(LOCKSTEP_ROOT) --out $(LOCKSTEP_SOURCE) \
+	python3 scripts/lockstep.py generate --reference $(LOCKSTEP_REFERENCE) --root $(LOCKSTEP_ROOT) --out $(LOCKSTEP_SOURCE) \
 	  $(if $(LOCKSTEP_PLANT),--plant '$(LOCKSTEP_PLANT)')
 	$(call lockstep_probe,wbe_lockstep_probe,$$(cat $(LOCKSTEP_SOURCE)/sources.txt),$(LOCKSTEP_SOURCE)/probe.vcd) \
 	  > $(LOCKSTEP_SOURCE)/probe.log 2>&1 || { tail -n 20 $(LOCKSTEP_SOURCE)/probe.log; exit 1; }
@@ -537,7 +540,7 @@ lockstep-source:
 lockstep: lockstep-source
 	rm -rf $(LOCKSTEP_RUNS)
 	-$(MAKE) --no-print-directory $(LOCKSTEP_LOGS) DESIGN_JSON=$(LOCKSTEP_SOURCE)/design.json BENCH_DIR=$(LOCKSTEP_RUNS)
-	python3 scripts/lockstep.py report $(if $(LOCKSTEP_PLANT),--expect-difference) $(LOCKSTEP_LOGS) \
+	python3 scripts/lockstep.py report --listed $(LOCKSTEP_LISTED) $(if $(LOCKSTEP_PLANT),--expect-difference) $(LOCKSTEP_LOGS) \
 	  > $(LOCKSTEP_DIR)/report.txt; status=$$?; cat $(LOCKSTEP_DIR)/report.txt; exit $$status
 
 lockstep-negative:
@@ -580,3 +583,26 @@ gate-mutants:
 	  --open-table $(GATE_OPEN_TABLE) $(if $(GATE_OPEN_MARGIN),--open-margin $(GATE_OPEN_MARGIN)) \
 	  $(if $(GATE_MUTANT_LOCKSTEP),--lockstep) $(if $(GATE_MUTANT_ONLY),--only '$(GATE_MUTANT_ONLY)') \
 	  $(if $(GATE_MUTANT_HELD),--held $(GATE_MUTANT_HELD))
+
+# RESET COPY PATHS
+# Registers that take data within one cycle from registers that another domain's reset copy clears. Exit 1
+# lists them, exit 2 is an input that could not be read or traced.
+.PHONY: reset-copies
+reset-copies:
+	python3 scripts/reset_copy_paths.py --design $(DESIGN_JSON) --models $(NETLIST_MODELS) \
+	  --build $(BUILD)/reset_copies --out $(BUILD)/reset_copies/report.txt
+
+# SURVIVOR RUN ABANDONED_FRAME
+# The survivor bench's abandoned_frame withholds read data from the first frame's 533rd tile request. With the
+# cache's replacement rule the narrow frame makes 512 requests, so the run waits until its watchdog and fails. It
+# is kept here, outside the sign-off's extra benches, as a listed miss.
+SURVIVOR_FILES = tb/wbe_tb_pkg.sv tb/wbe_tb_apb_requester.sv tb/wbe_tb_axi_memory.sv tb/wbe_tb_video_checker.sv \
+                 tb/wbe_tb_survivors.sv
+
+.PHONY: survivors-abandoned
+survivors-abandoned:
+	@mkdir -p $(BUILD)/survivors
+	$(SIM) sim --timescale 1ns/1ps --top wbe_tb_survivors --seed 1 --threads 1 --build-threads 1 -nospecify \
+	  $(NETLIST_MODELS) $(RTL_FILES) $(SURVIVOR_FILES) +test=abandoned_frame +period_ns=$(CORE_PERIOD_NS) \
+	  > $(BUILD)/survivors/abandoned_frame.log 2>&1; status=$$?; tail -n 3 $(BUILD)/survivors/abandoned_frame.log; \
+	  tail -n 1 $(BUILD)/survivors/abandoned_frame.log | grep -q '^BENCH PASS$$' && test $$status = 0

@@ -78,8 +78,8 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 # Every crossing keeps a bound of the faster period without the trees' latency, and no hold check, because it ends
 # in a synchronizer or in data held steady while a synchronized request or acknowledge travels
 
-# clk_core and clk_pix: Gray-coded FIFO pointers and the frame token
-set core_to_pix [get_pins {u_out_fifo.u_write_gray_sync.meta*/D}]
+# clk_core and clk_pix: Gray-coded FIFO pointers, the frame token count and its echo
+set core_to_pix [get_pins {u_out_fifo.u_write_gray_sync.meta*/D u_video.u_echo_sync.meta*/D}]
 set pix_to_core [get_pins {u_out_fifo.u_read_gray_sync.meta*/D u_token_sync.meta*/D}]
 set_max_delay -ignore_clock_latency 7.000 -from [get_clocks clk_core] -to $core_to_pix
 set_false_path -hold -from [get_clocks clk_core] -to $core_to_pix

@@ -21,7 +21,8 @@ to U5 from a round on its plan, and U6 and U7 for what its sign-off left
 open. Release 3.0 (clk_core at 7.0 ns in release 2.0's outline) added V1 to
 V5 from a round on its plan, V6 and V7 for the two rules of the plan that its
 first layout (run r45) could not meet with the rest, and W1 to W4 from a
-round on the plan's correction.
+round on the plan's correction. Release 3.1 (seven defects of release 3.0
+mended in one layout) added X1 to X5 from a round on the plan of its mends.
 
 Severity is high where the case breaks the function, a limit or sign-off, and
 medium where it breaks a budget or an estimate that later work would have
@@ -628,6 +629,61 @@ found. Runs named in the last column are runs of the testbench described in
        against r45's 0.16%), and hold +0.220 / +0.158 / +0.073 ns at the
        slow, typical and fast corners in both modes.
      - the hold table (``make reports``) and the sign-off's hold checks
+   * - X1
+     - With the FIFO and the footprint queue full, the sequencer holds a pixel
+       of the old frame when a token comes. An abandon of one cycle drops the
+       probe, but ``hold`` falls two cycles later, and the held pixel enters
+       the front end in the cycle in which the new frame starts, so a word of
+       the old frame is written after the frame echo has changed. A frame
+       still running at its token also keeps walking while the start waits
+       for the old pixels to drain.
+     - high
+     - The token clears the sequencer's frame and its pixel at once, and
+       the registered abandon blocks the pixel and clears every front-end
+       valid bit, also under ``hold``. The frame starts only after two
+       cycles with no issued pixel in flight, and an assertion holds the new
+       frame's first issue at least 16 cycles after the echo changes.
+     - ``resync_display``, ``resync_late`` and ``abandon_hang``
+       (``wbe_tb_frames``); the RTL assertion ``first_issue_after_echo``
+   * - X2
+     - The echo is cleared only by the core reset and the token count by the
+       pixel reset. After a pixel reset the first token makes the count equal
+       to a stale echo, and the read side keeps a word of the frame before
+       the reset as the new frame's first.
+     - low
+     - The echo clears while the core sees ``pix_rst_n``, so only a frame
+       started after the reset can match the count.
+     - ``abandon_pixreset`` (``wbe_tb_frames``)
+   * - X3
+     - With rows wanted whenever a frame had started since reset, a frame
+       size written while stopped, then ``CTRL.enable`` set with no token,
+       still makes grid reads with no frame running.
+     - medium
+     - Rows are requested only while a frame is in progress and not
+       abandoned, and a request that the read manager has not taken when
+       the frame stops is withdrawn.
+     - ``stopped_grid`` (``wbe_tb_figures``)
+   * - X4
+     - The plan listed the band budget at 41 cycles as a miss with no
+       attempt, on a queue depth of 41 that was over the cell budget. A
+       deeper queue alone misses anyway: a cycle model of the RTL's cache
+       still gives 39,885 cycles at 41 entries.
+     - medium
+     - The cycle model measured queue depths, replacement variants, set
+       indices and a shorter fill path over a population of linear views,
+       and the replacement rule of Tile cache, Mapping (recently used lines
+       kept) meets the budget with about 10,700 um2 of cells.
+     - ``band_latency``, ``band_quarter`` and ``band_steep``
+       (``wbe_tb_figures``); ``model/cache_cycles.py``
+   * - X5
+     - The frame start now waits for the old frame's issued pixels, but the
+       interface still said that a frame starts in the cycle in which the
+       core takes the token, and a clear of ``CTRL.enable`` between the two
+       leaves a token that FRAME_COUNT never counts.
+     - low
+     - The interface states the start as built (at most 20 cycles after the
+       token, counted there, no frame when the enable is cleared first).
+     - *Sabine-WBE interface*, Frames and configuration
 
 The first round also recomputed these figures and found them consistent with
 the plan, the macro areas (1.018 mm2), the SRAM read access (6.45, 5.22, 6.31

@@ -195,8 +195,9 @@ VID_IRQ_ENABLE     [0]          RW      0            Lets ``VID_STATUS.underflow
                    underflow                         ``irq``.
 FIFO_LOW_WATER     [9:0]        RO      512          Lowest FIFO level seen at an active pixel
                                                      outside resynchronisation, before that
-                                                     pixel's word is taken. Any write sets it to
-                                                     512.
+                                                     pixel's word is taken. The pixel that finds
+                                                     the FIFO empty counts, so an underflow
+                                                     leaves 0. Any write sets it to 512.
 H_TIMING1          [10:0]       RW      1024         Active pixels a line.
 H_TIMING1          [26:16]      RW      24           Front porch, in pixel clocks.
 H_TIMING2          [10:0]       RW      136          Sync, in pixel clocks.
@@ -256,9 +257,10 @@ the position, when the display is turned on, and when it sees a core reset.
 An empty FIFO or a mismatched word sets ``VID_STATUS.underflow``; turning
 the display on and a core reset do not. Further empty pixels within
 resynchronisation do not set it again. In resynchronisation the outputs keep
-their timing with ``vid_rgb`` at 0, and the read side discards words, also in
-blanking, until a word with ``sof``. It keeps that word for the first active
-pixel of the next frame and leaves resynchronisation there.
+their timing with ``vid_rgb`` at 0, and the read side discards every word of a
+frame started before the last token, a kept ``sof`` included, one word a pixel
+clock, also in blanking. It leaves resynchronisation at the first active pixel
+with the ``sof`` of the frame that the last token started.
 
 While the display is off, ``vid_de``, ``vid_hs`` and ``vid_vs`` are low and
 ``vid_rgb`` is 0. They reach these values within two ``clk_pix`` cycles of the
@@ -268,11 +270,16 @@ progress. During ``pix_rst_n`` they hold the same values.
 Frames and configuration
 ------------------------
 
-A frame starts in the core cycle in which the core takes a frame token while
-``CTRL.enable`` is set. At that cycle the core abandons any frame in progress
-and increments FRAME_COUNT. It then waits for outstanding fills, clears every
-valid bit in the tile cache, reads the first grid rows and makes its first
-probe.
+The core abandons any frame in progress in the cycle after it sees a frame
+token. No more of that frame's pixels are issued, and those in flight are
+written to the FIFO. A frame starts in the first core cycle, at most 20
+cycles after the token, in which ``CTRL.enable`` is set and no issued pixel
+of an earlier frame is still to be written, and FRAME_COUNT increments there.
+A token that meets ``CTRL.enable`` clear, or that a clear of it meets before
+the frame starts, starts no frame. The core then waits for outstanding
+fills, clears every valid bit in the tile cache, reads the first grid rows
+and makes its first probe. Grid rows are read only while a frame is in
+progress.
 
 The configuration registers are not held per frame. The engine reads them as
 they stand:
@@ -398,11 +405,12 @@ follows, or the order is free as stated.
    * - FIFO full at a frame token
      - The old frame's pixels in flight still reach the FIFO. The new
        frame's first pixel issues when credit is free again. If the read
-       side is in resynchronisation it discards the old words, also in
-       blanking, until the new frame's ``sof``.
+       side is in resynchronisation, it discards the old words as given
+       under Video output.
    * - FIFO empty at a frame token
-     - The new frame starts at once, and its words reach the FIFO before
-       the first active line unless the engine is outside its envelope.
+     - The new frame starts once the old frame's issued pixels are written,
+       and its words reach the FIFO before the first active line unless the
+       engine is outside its envelope.
    * - FIFO write and read on one address
      - They never meet. The read side reads only words whose write has
        passed the pointer synchronizer, and the core writes only words that

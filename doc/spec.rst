@@ -66,7 +66,7 @@ The special cases depart from this flow as follows:
 - When the FIFO is empty at an active pixel, the pixel side sends black, flags
   the underflow and waits for the start of the next frame.
 - A frame token that arrives before the frame is finished abandons it, and the
-  new frame starts at once.
+  new frame starts as soon as the old frame's issued pixels are written.
 - Each reset clears its own domain, and the other domains recover as
   described under Resets.
 
@@ -288,12 +288,20 @@ Mapping
 - Bank of extended texel ``(x, y)``: ``((x + 2 y[1]) mod 4) + 4 y[0]``. Word:
   ``{line[5:0], y[2:1], x[2]}``. A 4x2 block of taps then falls in eight
   different banks.
-- Replacement: an invalid way first, else the least recently used way whose
-  line is not pinned, lowest way number on ties. A line is pinned while any
-  footprint in the queue uses it. A probe makes every line that it uses, hit
-  or newly allocated, the most recently used.
+- Replacement: an invalid way first, lowest way number. In a full set, the
+  least recently used way whose line is not pinned if no footprint has used
+  that line in the current or the previous output line, else the most
+  recently used way whose line is not pinned. A set that every output line
+  asks for more than four tiles then keeps most of them, where least recently
+  used replacement refetches each one every line. A line is pinned while any
+  footprint in the queue uses it, and a probe waits only while all four ways
+  of a needed set are pinned. A probe makes every line that it uses, hit or
+  newly allocated, the most recently used, and marks it used in the current
+  output line.
 - At each frame start the cache waits for outstanding fills, then clears every
-  valid bit before the first probe of the frame.
+  valid bit before the first probe of the frame. An abandon clears every valid
+  bit and pin count at once, and a fill already requested still completes into
+  its line.
 
 Fills
 ~~~~~
@@ -497,21 +505,33 @@ Frames and the display (contract)
 ---------------------------------
 
 - While ``VID_CTRL.on`` is set, the pixel side runs the display timing and
-  sends a frame token (a toggle into the core domain) at the first line of
-  every vertical blanking period. Turning the display on starts the timing at
+  sends a frame token (a step of a 2-bit Gray count into the core domain) at
+  the first line of every vertical blanking period. Turning the display on starts the timing at
   the first line of the vertical front porch, so a token is sent at once.
 - While ``CTRL.enable`` is set, the core starts a frame at each frame token:
   it abandons any frame still in progress (issues no more of its pixels; those
   in flight still drain) and produces the new frame band by band, line by
   line, left to right. Each band of 16 lines needs grid rows ``b`` and
-  ``b + 1``; the grid fetch reads rows one ahead of use.
+  ``b + 1``; the grid fetch reads rows one ahead of use, and only while the
+  engine is enabled and its frame is not abandoned.
+- The core abandons its frame at a token, while ``CTRL.enable`` is clear and
+  while it sees ``pix_rst_n``. The front end drops its pixels, and the cache
+  drops its probe, its queued footprints and the misses not yet requested on
+  the bus, whose lines become invalid. Pixels already issued are written to
+  the FIFO, and fills already requested complete into their lines.
+- The new frame starts once no issued pixel of an earlier frame is still to
+  be written, and the core then returns the token's count to the pixel side
+  (the frame echo). Every word written before the echo changes belongs to an
+  earlier frame, and every later word to the new one.
 - The read side of the FIFO takes one word per active pixel. When the FIFO is
   empty at an active pixel, or a word's ``sol``/``sof`` does not match the
   position, the display outputs black, sets ``VID_STATUS.underflow``, and
   enters resynchronisation. A display turned on, and a core reset seen by the
-  pixel side, enter resynchronisation too, without setting the flag. In resynchronisation the read side outputs black and
-  discards words, also in blanking, until a word with ``sof``, which it keeps
-  for the first active pixel of the next frame.
+  pixel side, enter resynchronisation too, without setting the flag. In
+  resynchronisation the read side outputs black and discards every word of a
+  frame started before the last token, a kept ``sof`` included, one word a
+  pixel clock, also in blanking. It leaves resynchronisation at the first
+  active pixel with the ``sof`` of the frame that the last token started.
 
 Unit interfaces (contract)
 --------------------------
@@ -604,10 +624,23 @@ Issue stage and FIFO credit
 ``wbe_tex_cache`` pulses ``fifo_reserve`` for each pixel it issues and issues
 only while ``fifo_credit`` (registered, from ``wbe_out_fifo``) is high. The FIFO
 raises ``fifo_credit`` when at least two words are free after all
-reservations. ``credit_stall`` is high in a cycle in which the head footprint
-was ready and only the credit held it. ``band_start`` pulses at the first issue
-of a band (a footprint with ``sob``), ``fill_done`` at each tile fill written.
-``engine_busy`` is high while any footprint, fill or pixel is in flight.
+reservations. ``credit_stall`` is high in a cycle in which the head footprint,
+other than a band's first, was ready and only the credit held it.
+``band_start`` pulses at the first issue of a band (a footprint with ``sob``),
+``fill_done`` at each tile fill written. ``engine_busy`` is high while any
+footprint, fill or pixel is in flight, and ``flight_empty`` while no issued
+pixel is still to be written.
+
+``wbe_seq`` drives ``abandon``, a register that is high in the cycle after the
+core sees a frame token and while ``CTRL.enable`` is clear or the core sees
+``pix_rst_n``. It clears the valid bits of the grid interpolator, the face
+projection and the footprint stages, also under ``hold``, and the texel cache
+drops its probe, empties its queue behind a head whose second read is under
+way, clears every pin count and valid bit, drops the misses not yet taken by
+the AXI read manager and starts no read. ``seq_running`` (a frame in progress
+and not abandoned) lets ``wbe_grid_fetch`` request rows, which withdraws a
+request not yet taken when it falls. The sequencer starts a frame only after
+two cycles of ``flight_empty``.
 
 Registers to units
 ~~~~~~~~~~~~~~~~~~
@@ -724,7 +757,8 @@ Every signal that crosses between domains is of one of four kinds:
 - APB requests and their responses, as four-phase handshakes. The address,
   data, direction, write selects and response are held while the request or
   acknowledge is up, and are qualified by it.
-- Status levels and the frame token (a toggle), into two-flop synchronizers.
+- Status levels, the frame token count and its echo (2-bit Gray counts that
+  step once a token), into two-flop synchronizers.
 - The FIFO pointers, in Gray code, into two-flop synchronizers.
 - The reset copies described under Resets.
 
@@ -760,8 +794,10 @@ unit            gates  bits    enables
 texel cache     70     5,699   probe register on ``accept``; pixel queue entry ``e`` on
                                ``probe_valid & queue_write == e``; tags, set order and pin counts
                                of set ``s`` on ``commit_possible & set_probed[s]`` (pin counts
-                               also on ``issue_first``); line flags on ``commit_possible |
-                               fill_complete``; miss queue on ``commit_possible``; gather buffer on
+                               also on ``issue_first`` and ``abandon``); line flags on
+                               ``commit_possible | fill_complete | abandon``; line use of the
+                               line before on ``commit_possible & sol``; miss queue on
+                               ``commit_possible``; gather buffer on
                                an accepted beat; fill write buffer on ``start_write``; bank
                                addresses on ``issue_first | gather_full | fifo_credit``
 sequencer       1      20      pixel position on ``position_open``, ``pixel_valid | token_pending``
@@ -934,19 +970,22 @@ domain  reset                                       no reset
 ======  ==========================================  ==========================================
 core    valid bits of every pipeline stage, the     grid nodes, interpolated directions,
         states and counters of the sequencer and    projection and footprint fields, queue
-        grid fetch, the frame token's reference,    entries, cache tags, taps and the corner
-        tag valid and present bits, pin counts,     sums, filter, blend, matrix and curve
-        replacement order, queue and miss           data, read beats (valid with the
-        pointers, gather and bank enables, FIFO     buffer's count), the held response,
-        write pointer, credit and in-flight         the loaded registers of the table below
+        grid fetch, ``abandon``, the frame token's  entries, cache tags, taps and the corner
+        reference and its echo, tag valid and       sums, filter, blend, matrix and curve
+        present bits, line use flags, pin counts,   data, read beats (valid with the
+        replacement order, queue and miss           buffer's count), the held response,
+        pointers, gather and bank enables, FIFO     the loaded registers of the table below
+        write pointer, the registered pixel reset
+        copy, credit and in-flight
         count, ``m_axi_arvalid``, ``m_axi_rready``
         and the read buffer's count, registers
         with a reset value, acknowledge, ``irq``
 pixel   video timing counters and phases, the       prefetched FIFO words (valid with the
         video outputs, resynchronisation, FIFO      prefetch count), the held response
         read pointer and its Gray copy, prefetch
-        pointers and count, the FIFO level,
-        pixel registers, frame token toggle,
+        pointers and count, the registered core
+        reset copy, the old-word count, pixel
+        registers, frame token count,
         acknowledge, ``irq``
 APB     transfer state, ``PREADY``, ``PSLVERR``,    held address, data, direction and
         the request toward each domain              write selects, ``PRDATA``
@@ -1001,14 +1040,28 @@ the pixel and APB domains, and ``pix_rst_n`` into the core and APB domains.
 The core and pixel sides need no copy of ``PRESETn``, because they complete a
 request that they have taken whatever the bridge does.
 
-Three rules keep any request from being seen twice or out of nothing:
+A domain registers each copy once in its own clock before the copy clears or
+gates anything there: the FIFO write side and the credit in the core, and the
+FIFO read side, resynchronisation, the underflow check and the low-water
+sample in the pixel domain. All that the copy clears then changes at one clock
+edge, and no register that it leaves alone takes a torn value. ``make
+reset-copies`` lists every register that takes data in one cycle from a
+register cleared by an unregistered copy that does not clear it as well, and
+fails on any. The bridge's request flops clear at once with the far domain's
+copy, and its acknowledge synchronizers with ``PRESETn`` alone, because its
+state machine reads them and the synchronized acknowledge already ends an
+access to a domain in reset.
+
+Four rules keep any request from being seen twice or out of nothing:
 
 - The bridge lowers its request toward a domain while that domain's copy is
   asserted, and raises a new request only when its synchronised view of the
   acknowledge is low.
-- The core ignores the frame token while its copy of ``pix_rst_n`` is
-  asserted and after its own reset, and takes the token's level at release
-  as its reference. No token is seen out of a reset.
+- The core ignores the frame token while it sees ``pix_rst_n`` and while
+  ``CTRL.enable`` is clear, as a core reset leaves it. No token is seen out of
+  a reset.
+- The frame echo clears while the core sees ``pix_rst_n``, so that only a frame
+  started after the reset can match the pixel side's count again.
 - A core-domain access raises its acknowledge within four core cycles of its
   request leaving the synchronizer (curve accesses are the longest), and a
   pixel-domain access within two pixel cycles.
@@ -1018,19 +1071,20 @@ Minimum lengths
 
 A reset must last until every domain that sees it has done what it does in
 response, and until every handshake that it interrupts is back at idle.
-Logic that acts on an asserted copy does so by the second edge of its clock,
-because the copy asserts asynchronously and the first edge can be lost to
-metastability. We write ``Tc`` = 7 ns, ``Tp`` = 15.384 ns and ``Ta`` = 20 ns
+Logic that acts on an asserted copy does so by the third edge of its clock.
+The copy asserts asynchronously, so the first edge can be lost to
+metastability, and it is registered once before it clears or gates anything
+(see Handshakes across a reset). We write ``Tc`` = 7 ns, ``Tp`` = 15.384 ns and ``Ta`` = 20 ns
 for the periods. The crossing bound is 7 ns on crossings with the core and
 15.384 ns between APB and the pixel side.
 
 - ``core_rst_n``. The pixel side empties its read side and enters
-  resynchronisation by its second edge, 2 Tp = 30.8 ns. The bridge's
+  resynchronisation by its third edge, 3 Tp = 46.2 ns. The bridge's
   request toward the core must be low at the core's synchronizer before that
   leaves reset. The bridge may clear it at once from its copy or at its
   second edge, so we allow 2 Ta + 7 = 47 ns. The core's own logic clears at
   once. The bound is 47 ns.
-- ``pix_rst_n``. The core flushes by its second edge, 2 Tc = 14 ns. Its
+- ``pix_rst_n``. The core flushes by its third edge, 3 Tc = 21 ns. Its
   synchronizers for the read pointer and the token must show the reset values
   before release, 7 + 3 Tc = 28 ns. The bridge's request to the pixel side
   falls as above, 2 Ta + 15.4 = 55.4 ns. The bound is 55.4 ns.
@@ -1149,8 +1203,8 @@ A tile fill is 32 beats of 64 bits and costs 8 bank cycles, so if fill writes
 were the only loss a band could take 4,232 / 8 = 529 fills.
 
 The band figure counts core cycles from a band's first issued pixel to its
-last FIFO write, less the cycles in which only FIFO credit held the issue
-stage. The core keeps it in ``BAND_CYCLES`` and ``BAND_CYCLES_MAX``, and the
+last FIFO write, less the cycles in which only FIFO credit held one of the
+band's pixels. The core keeps it in ``BAND_CYCLES`` and ``BAND_CYCLES_MAX``, and the
 workload run prints it as ``FIGURE band_cycles``. A band without a lost cycle
 gives 32,783, because its last pixel issues 2 x 16,383 cycles after the first
 and reaches the FIFO 17 cycles later. The figure must stay at or below 37,000.

@@ -72,6 +72,17 @@ def plane(face, size, origin, density, angle, row_spacing=None):
     return direction
 
 
+def linear(face, size, origin, pixel_step, line_step):
+    """Face coordinates that move by pixel_step (texels) from one pixel to the
+    next along a line and by line_step from one line to the next."""
+
+    def direction(px, py):
+        u = origin[0] + px * pixel_step[0] + py * line_step[0]
+        v = origin[1] + px * pixel_step[1] + py * line_step[1]
+        return face_point(face, u, v, size)
+    return direction
+
+
 # CURVES AND COLOUR
 
 def gamma_curves(gammas=(0.8, 1.0, 1.25), gain=1.0):
@@ -316,8 +327,107 @@ def underflow():
     return Case("underflow", 1024, 16, 16, 9, nodes, pattern=8, v_timing=(16, 1, 1, 2))
 
 
+def frames():
+    """Face buffers A: +Y of a 64-texel face at 5 output pixels per texel, with
+    a display line only 16 clocks longer than the frame's width."""
+    view = plane(2, 64, origin=(20.3, 24.6), density=5.0, angle=10)
+
+    def nodes(i, j):
+        return node_word(view(16 * i, 16 * j))
+    return Case("frames", 64, 32, 32, 6, nodes, pattern=9,
+                h_timing=(64, 4, 8, 4), v_timing=(32, 2, 2, 40))
+
+
+def frames_swap():
+    """The frames of case frames from face buffers B, whose texels carry
+    another pattern."""
+    case = frames()
+    case.name = "frames_swap"
+    case.pattern = 10
+    case.face_base = [base + 0x0080_0000 for base in case.face_base]
+    return case
+
+
+def figures_grid():
+    """A 64x16 frame, two grid rows, for a stopped engine that is given a
+    taller frame."""
+    view = plane(2, 64, origin=(12.3, 20.6), density=4.0, angle=5)
+
+    def nodes(i, j):
+        return node_word(view(16 * i, 16 * j))
+    return Case("figures_grid", 64, 16, 16, 6, nodes, pattern=11,
+                h_timing=(64, 8, 8, 96), v_timing=(16, 1, 2, 13))
+
+
+def figures_low():
+    """A 16x16 frame that reaches the FIFO whole in the vertical blanking."""
+    view = plane(4, 32, origin=(8.4, 9.3), density=4.0, angle=20)
+
+    def nodes(i, j):
+        return node_word(view(16 * i, 16 * j))
+    return Case("figures_low", 16, 16, 16, 5, nodes, pattern=12,
+                h_timing=(16, 4, 8, 36), v_timing=(16, 2, 2, 40))
+
+
+def figures_floor():
+    """16x48 on +Y of a 32-texel face, lines at -0.24 rad and 4.6 output
+    pixels a texel, with display lines of 328 clocks, so that FIFO credit
+    holds the issue stage most of each line."""
+    view = plane(2, 32, origin=(21.3, 19.7), density=4.6, angle=math.degrees(-0.24))
+
+    def nodes(i, j):
+        return node_word(view(16 * i, 16 * j))
+    return Case("figures_floor", 16, 48, 48, 5, nodes, pattern=13,
+                h_timing=(16, 4, 8, 300), v_timing=(48, 2, 2, 8))
+
+
+def figures_latency():
+    """1024x64 on +X at 5.5 output pixels a texel along a slope of -1/2,
+    lines half a pixel spacing apart."""
+    view = linear(0, 512, origin=(27.41, 109.83), pixel_step=(0.1626, -0.0813),
+                  line_step=(0.0407, 0.0813))
+
+    def nodes(i, j):
+        return node_word(view(16 * i, 16 * j))
+    return Case("figures_latency", 1024, 64, 64, 9, nodes, pattern=14,
+                v_timing=(64, 3, 6, 29))
+
+
+def figures_quarter():
+    """Lines 272 to 335 of a 1024x768 view of +Z at 6 output pixels a texel,
+    slope 1/4 in both directions from (60.5, 40.5)."""
+    pixel_step = (0.16, 0.04)
+    line_step = (-0.04, 0.16)
+    first_line = 272
+    origin = (60.5 + first_line * line_step[0], 40.5 + first_line * line_step[1])
+    view = linear(4, 512, origin, pixel_step, line_step)
+
+    def nodes(i, j):
+        return node_word(view(16 * i, 16 * j))
+    return Case("figures_quarter", 1024, 64, 64, 9, nodes, pattern=15,
+                v_timing=(64, 3, 6, 29))
+
+
+def figures_steep():
+    """1024x64 on +Z at 5.5 output pixels a texel along a slope of -5/8, the
+    envelope's largest drift, with lines 0.4 texel apart."""
+    along = (8 / math.sqrt(89), -5 / math.sqrt(89))
+    pixel_step = (along[0] / 5.5, along[1] / 5.5)
+    line_step = (-0.4 * along[1], 0.4 * along[0])
+    view = linear(4, 512, (100.5, 303.3), pixel_step, line_step)
+
+    def nodes(i, j):
+        return node_word(view(16 * i, 16 * j))
+    return Case("figures_steep", 1024, 64, 64, 9, nodes, pattern=16,
+                v_timing=(64, 3, 6, 29))
+
+
 CASES = {"small": small, "edges": edges, "workload": workload, "smallface": smallface,
-         "diagonal": diagonal, "evict": evict, "color": color, "underflow": underflow}
+         "diagonal": diagonal, "evict": evict, "color": color, "underflow": underflow,
+         "frames": frames, "frames_swap": frames_swap,
+         "figures_grid": figures_grid, "figures_low": figures_low, "figures_floor": figures_floor,
+         "figures_latency": figures_latency, "figures_quarter": figures_quarter,
+         "figures_steep": figures_steep}
 
 
 def main(names):

@@ -214,6 +214,8 @@ module wbe #(
   wire         credit_stall;
   wire         fill_done;
   wire         frame_start;
+  wire         flight_empty;
+  wire         abandon;
   wire         px_valid;
   wire [31:0]  px_word;
   wire         px_eob;
@@ -263,28 +265,30 @@ module wbe #(
 
   // FRAME TOKEN
 
-  // The toggle and both of its receiving flops clear with either reset
-  wire token_rst_n = core_rst_sync_n & pix_up_core;
-  wire token_toggle;
-  wire token_seen;
-  logic token_last;
+  // The pixel side counts its tokens in a 2-bit Gray count, which its own
+  // reset clears. The receiving flops clear with the core reset alone, and
+  // the sequencer ignores what they see while the synchronized copy of the
+  // pixel reset stops it.
+  wire [1:0]  token_count;
+  wire [1:0]  token_seen;
+  logic [1:0] token_last;
 
-  wbe_sync u_token_sync (
+  wbe_sync #(.WIDTH(2)) u_token_sync (
     .clk   (core_clk),
-    .rst_n (token_rst_n),
-    .d     (token_toggle),
+    .rst_n (core_rst_sync_n),
+    .d     (token_count),
     .q     (token_seen)
   );
 
-  always_ff @(posedge core_clk or negedge token_rst_n) begin
-    if (!token_rst_n) begin
-      token_last <= 1'b0;
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      token_last <= 2'd0;
     end else begin
       token_last <= token_seen;
     end
   end
 
-  wire frame_token = token_seen ^ token_last;
+  wire frame_token = token_seen != token_last;
 
   // A pixel reset abandons the frame
   wire pix_up_seen;
@@ -296,11 +300,28 @@ module wbe #(
     .q     (pix_up_seen)
   );
 
+  // The count for which the core started its frame, returned to the pixel
+  // side. A frame starts only with no earlier word still to be written.
+  // A pixel reset clears the count, so the echo clears while the core sees
+  // that reset, and only a new frame start can match the count again.
+  logic [1:0] frame_echo;
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      frame_echo <= 2'd0;
+    end else if (!pix_up_seen) begin
+      frame_echo <= 2'd0;
+    end else if (frame_start) begin
+      frame_echo <= token_seen;
+    end
+  end
+
   // FRONT END
 
   wire        hold;
   wire [6:0]  grid_rows_ready;
   wire [5:0]  seq_band;
+  wire        seq_running;
   wire        sq_valid;
   wire [5:0]  sq_cx;
   wire [3:0]  sq_fx;
@@ -321,10 +342,13 @@ module wbe #(
     .frame_token     (frame_token),
     .frame_abort     (!pix_up_seen),
     .hold            (hold),
+    .flight_empty    (flight_empty),
     .grid_rows_ready (grid_rows_ready),
     .seq_band        (seq_band),
     .frame_start     (frame_start),
     .seq_busy        (seq_busy),
+    .seq_running     (seq_running),
+    .abandon         (abandon),
     .sq_valid        (sq_valid),
     .sq_cx           (sq_cx),
     .sq_fx           (sq_fx),
@@ -364,6 +388,7 @@ module wbe #(
     .cfg_frame_h        (cfg_frame_h[9:4]),
     .cfg_grid_base      (cfg_grid_base),
     .frame_start        (frame_start),
+    .seq_running        (seq_running),
     .seq_band           (seq_band),
     .grid_rows_ready    (grid_rows_ready),
     .node_rd_req        (node_rd_req),
@@ -412,6 +437,7 @@ module wbe #(
     .rst_n              (core_rst_sync_n),
     .scan_en            (scan_en),
     .hold               (hold),
+    .abandon            (abandon),
     .sq_valid           (sq_valid),
     .sq_cx              (sq_cx),
     .sq_fx              (sq_fx),
@@ -454,6 +480,7 @@ module wbe #(
     .rst_n         (core_rst_sync_n),
     .scan_en       (scan_en),
     .hold          (hold),
+    .abandon       (abandon),
     .cfg_face_size (cfg_face_size),
     .gi_valid      (gi_valid),
     .gi_dx         (gi_dx),
@@ -504,6 +531,7 @@ module wbe #(
     .rst_n          (core_rst_sync_n),
     .scan_en        (scan_en),
     .hold           (hold),
+    .abandon        (abandon),
     .cfg_face_size  (cfg_face_size),
     .pj_valid       (pj_valid),
     .pj_face        (pj_face),
@@ -577,6 +605,7 @@ module wbe #(
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
+    .abandon           (abandon),
     .fp_valid          (fp_valid),
     .fp_face           (fp_face),
     .fp_x0             (fp_x0),
@@ -633,7 +662,8 @@ module wbe #(
     .credit_stall      (credit_stall),
     .band_start        (band_start),
     .fill_done         (fill_done),
-    .engine_busy       (engine_busy)
+    .engine_busy       (engine_busy),
+    .flight_empty      (flight_empty)
   );
 
   for (genvar bank = 0; bank < 8; bank++) begin : u_bank
@@ -882,6 +912,7 @@ module wbe #(
   wire [31:0] head_word;
   wire        head_pop;
   wire [9:0]  fifo_level;
+  wire        core_up_read;
   wire        display_on;
 
   wbe_out_fifo u_out_fifo (
@@ -899,6 +930,7 @@ module wbe #(
     .pix_clk      (pix_clk),
     .pix_rst_n    (pix_rst_sync_n),
     .core_up_pix  (core_up_pix),
+    .core_up_read (core_up_read),
     .read_enable  (display_on),
     .mem_ren      (fifo_ren),
     .mem_raddr    (fifo_raddr),
@@ -931,13 +963,12 @@ module wbe #(
   wire [10:0] v_sync;
   wire [10:0] v_back;
   wire        underflow;
-  wire        blank_token;
   wire        level_sample;
+  wire [9:0]  sample_level;
 
   wbe_pix_regs u_pix_regs (
     .clk          (pix_clk),
     .rst_n        (pix_rst_sync_n),
-    .core_up      (core_up_pix),
     .scan_en      (scan_en),
     .req          (pix_req),
     .req_addr     (req_addr),
@@ -948,9 +979,8 @@ module wbe #(
     .rsp_rdata    (pix_rdata),
     .rsp_error    (pix_error),
     .underflow    (underflow),
-    .frame_token  (blank_token),
     .level_sample (level_sample),
-    .fifo_level   (fifo_level),
+    .fifo_level   (sample_level),
     .display_on   (display_on),
     .h_active     (h_active),
     .h_front      (h_front),
@@ -960,14 +990,13 @@ module wbe #(
     .v_front      (v_front),
     .v_sync       (v_sync),
     .v_back       (v_back),
-    .token_toggle (token_toggle),
     .irq          (pix_irq)
   );
 
   wbe_video u_video (
     .clk          (pix_clk),
     .rst_n        (pix_rst_sync_n),
-    .core_up      (core_up_pix),
+    .core_up      (core_up_read),
     .scan_en      (scan_en),
     .display_on   (display_on),
     .h_active     (h_active),
@@ -981,10 +1010,13 @@ module wbe #(
     .read_clk     (read_clk),
     .head_valid   (head_valid),
     .head_word    (head_word),
+    .fifo_level   (fifo_level),
     .pop          (head_pop),
-    .frame_token  (blank_token),
+    .token_count  (token_count),
+    .frame_echo   (frame_echo),
     .underflow    (underflow),
     .level_sample (level_sample),
+    .sample_level (sample_level),
     .vid_rgb      (vid_rgb),
     .vid_hs       (vid_hs),
     .vid_vs       (vid_vs),
@@ -1012,6 +1044,16 @@ module wbe #(
       && $past(core_rst_sync_n, 13) && $past(core_rst_sync_n, 11) && $past(core_rst_sync_n, 9)
       && $past(core_rst_sync_n, 7) && $past(core_rst_sync_n, 5) && $past(core_rst_sync_n, 3)
       && $past(core_rst_sync_n, 1))
+  );
+
+  // The pixel side reads its synchronized write pointer as the end of the
+  // earlier frames when it sees the echo change, within the crossing bound
+  // and three pixel clocks (53 ns). A first pixel issued 16 cycles after the
+  // change is written 33 cycles (231 ns) after it, so no word of the new
+  // frame falls below that pointer. The echo changes only at a frame start.
+  first_issue_after_echo : assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    !(issue_first && issue_sof) || frame_echo == $past(frame_echo, 16)
   );
   /* verilator lint_on SYNCASYNCNET */
   /* verilator lint_on TICKCOUNT */

@@ -49,7 +49,9 @@ module wbe_apb (
 
   // SYNCHRONIZERS
 
-  // Request and acknowledge flops clear at once with the far side's reset
+  // Request flops clear at once with the far side's reset. The acknowledge
+  // synchronizers keep PRESETn alone, because the state machine reads them
+  // and the synchronized ready already ends an access to a domain in reset.
   wire core_link_rst_n = rst_n & core_up;
   wire pix_link_rst_n  = rst_n & pix_up;
 
@@ -62,14 +64,14 @@ module wbe_apb (
 
   wbe_sync u_core_ack_sync (
     .clk   (clk),
-    .rst_n (core_link_rst_n),
+    .rst_n (rst_n),
     .d     (core_ack),
     .q     (core_ack_seen)
   );
 
   wbe_sync u_pix_ack_sync (
     .clk   (clk),
-    .rst_n (pix_link_rst_n),
+    .rst_n (rst_n),
     .d     (pix_ack),
     .q     (pix_ack_seen)
   );

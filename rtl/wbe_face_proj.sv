@@ -6,6 +6,7 @@ module wbe_face_proj (
   input  wire        rst_n,
   input  wire        scan_en,
   input  wire        hold,
+  input  wire        abandon,
   input  wire [3:0]  cfg_face_size,
 
   input  wire        gi_valid,
@@ -106,6 +107,8 @@ module wbe_face_proj (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axis_valid <= 1'b0;
+    end else if (abandon) begin
+      axis_valid <= 1'b0;
     end else if (!hold) begin
       axis_valid <= gi_valid;
     end
@@ -203,6 +206,9 @@ module wbe_face_proj (
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        divide_valid[k]  <= 1'b0;
+        divide_second[k] <= 1'b0;
+      end else if (abandon) begin
         divide_valid[k]  <= 1'b0;
         divide_second[k] <= 1'b0;
       end else if (divide_load[k]) begin
@@ -303,6 +309,9 @@ module wbe_face_proj (
     if (!rst_n) begin
       product_valid  <= 1'b0;
       product_second <= 1'b0;
+    end else if (abandon) begin
+      product_valid  <= 1'b0;
+      product_second <= 1'b0;
     end else if (product_load) begin
       product_valid  <= 1'b1;
       product_second <= 1'b0;
@@ -362,6 +371,8 @@ module wbe_face_proj (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       biased_valid <= 1'b0;
+    end else if (abandon) begin
+      biased_valid <= 1'b0;
     end else if (!hold) begin
       biased_valid <= product_done;
     end
@@ -402,6 +413,8 @@ module wbe_face_proj (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (abandon) begin
       out_valid <= 1'b0;
     end else if (!hold) begin
       out_valid <= biased_valid;

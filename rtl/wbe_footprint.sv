@@ -6,6 +6,7 @@ module wbe_footprint (
   input  wire        rst_n,
   input  wire        scan_en,
   input  wire        hold,
+  input  wire        abandon,
   input  wire [3:0]  cfg_face_size,
 
   input  wire        pj_valid,
@@ -115,6 +116,8 @@ module wbe_footprint (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      tap_valid <= 1'b0;
+    end else if (abandon) begin
       tap_valid <= 1'b0;
     end else if (!hold) begin
       tap_valid <= pj_valid;
@@ -264,6 +267,8 @@ module wbe_footprint (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (abandon) begin
       out_valid <= 1'b0;
     end else if (!hold) begin
       out_valid <= tap_valid;

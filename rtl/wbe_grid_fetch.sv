@@ -11,6 +11,7 @@ module wbe_grid_fetch (
   input  wire [31:10] cfg_grid_base,
 
   input  wire         frame_start,
+  input  wire         seq_running,          // frame in progress, not abandoned
   input  wire [5:0]   seq_band,
   output wire [6:0]   grid_rows_ready,
 
@@ -51,7 +52,6 @@ module wbe_grid_fetch (
     return (slot == 2'd2) ? 2'd0 : slot + 2'd1;
   endfunction
 
-  logic         fetching;               // a frame has started since reset
   logic [6:0]   next_row;
   logic [1:0]   next_row_slot;
   logic [6:0]   rows_ready;
@@ -73,25 +73,26 @@ module wbe_grid_fetch (
   logic [63:0]  port_wdata;
 
   // ROW REQUESTS
-  // A row may replace the row three below it only once the sequencer has
-  // left that row's last band, and only when no pixel still has node reads
-  // to make, so that pixels of an abandoned frame read their own rows.
+  // Rows are read only for a frame in progress, and a request that the bus
+  // has not taken when the frame stops is withdrawn. A row may replace the
+  // row three below it only once the sequencer has left that row's last
+  // band, and only when no pixel still has node reads to make.
   logic issue;
   logic request_taken;
+  logic request_withdrawn;
   logic row_wanted;
 
-  assign row_wanted    = fetching
-                      && (next_row <= {1'b0, cfg_frame_h})
-                      && (next_row <= {1'b0, seq_band} + 7'd2);
-  assign issue         = !request_valid && !burst_active && row_wanted && !node_reads_pending && !frame_start;
-  assign request_taken = request_valid && gr_req_ready;
+  assign row_wanted        = seq_running
+                          && (next_row <= {1'b0, cfg_frame_h})
+                          && (next_row <= {1'b0, seq_band} + 7'd2);
+  assign issue             = !request_valid && !burst_active && row_wanted && !node_reads_pending && !frame_start;
+  assign request_taken     = request_valid && gr_req_ready;
+  assign request_withdrawn = request_valid && !gr_req_ready && !seq_running;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetching <= 1'b0;
       next_row <= '0;
     end else if (frame_start) begin
-      fetching <= 1'b1;
       next_row <= '0;
     end else if (issue) begin
       next_row <= next_row + 7'd1;
@@ -112,7 +113,7 @@ module wbe_grid_fetch (
       request_valid <= 1'b0;
     end else if (issue) begin
       request_valid <= 1'b1;
-    end else if (request_taken) begin
+    end else if (request_taken || request_withdrawn) begin
       request_valid <= 1'b0;
     end
   end
@@ -135,7 +136,7 @@ module wbe_grid_fetch (
       burst_active <= 1'b0;
     end else if (issue) begin
       burst_active <= 1'b1;
-    end else if (row_done) begin
+    end else if (row_done || request_withdrawn) begin
       burst_active <= 1'b0;
     end
   end

@@ -6,6 +6,7 @@ module wbe_grid_interp (
   input  wire        rst_n,
   input  wire        scan_en,
   input  wire        hold,
+  input  wire        abandon,
 
   input  wire        sq_valid,
   input  wire [5:0]  sq_cx,
@@ -71,9 +72,9 @@ module wbe_grid_interp (
   endfunction
 
   // STAGES
-  // Arrays with a reset count down. The RTL comparison numbers an ascending
-  // one from its far end and would pair each valid flop with the wrong flop
-  // of the netlist.
+  // An abandon drops every pixel, also under hold. Arrays with a reset count
+  // down. The RTL comparison numbers an ascending one from its far end and
+  // would pair each valid flop with the wrong flop of the netlist.
   logic       stage_valid [LAST-1:0];
   logic [3:0] stage_fx    [0:LAST-1];
   logic [3:0] stage_flags [0:LAST-1];     // {sof, sol, sob, eob}
@@ -83,6 +84,10 @@ module wbe_grid_interp (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int k = 1; k <= LAST; k++) begin
+        stage_valid[k-1] <= 1'b0;
+      end
+    end else if (abandon) begin
       for (int k = 1; k <= LAST; k++) begin
         stage_valid[k-1] <= 1'b0;
       end
@@ -374,6 +379,8 @@ module wbe_grid_interp (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (abandon) begin
       out_valid <= 1'b0;
     end else if (!hold) begin
       out_valid <= stage_valid[LAST-1];

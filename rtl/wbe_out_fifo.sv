@@ -20,6 +20,7 @@ module wbe_out_fifo (
   input  wire        pix_clk,
   input  wire        pix_rst_n,
   input  wire        core_up_pix,      // core reset copy, low while seen
+  output logic       core_up_read,     // the copy registered in this clock
   input  wire        read_enable,
   output wire        mem_ren,
   output wire [8:0]  mem_raddr,
@@ -27,7 +28,7 @@ module wbe_out_fifo (
   output wire        head_valid,
   output wire [31:0] head_word,
   input  wire        pop,
-  output logic [9:0] level
+  output wire  [9:0] level
 );
 
   logic [9:0] write_gray;
@@ -35,7 +36,17 @@ module wbe_out_fifo (
 
   // WRITE SIDE
 
-  wire write_rst_n = core_rst_n & pix_up_core;
+  // The pixel reset copy is registered once, so that the write side and the
+  // credit change on a clock edge and the issue stage reads them settled
+  logic pix_up;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pix_up <= 1'b0;
+    end else begin
+      pix_up <= pix_up_core;
+    end
+  end
 
   logic [9:0] write_ptr;
   logic [4:0] in_flight;                // reserved words not yet written
@@ -49,14 +60,17 @@ module wbe_out_fifo (
 
   wbe_clock_gate u_write_gate (
     .clk         (core_clk),
-    .enable      (px_valid | !write_rst_n),
+    .enable      (px_valid | !pix_up),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
 
   // Writes in a pixel reset land on a pointer held at zero and are lost
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
+  always_ff @(posedge write_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_ptr  <= '0;
+      write_gray <= '0;
+    end else if (!pix_up) begin
       write_ptr  <= '0;
       write_gray <= '0;
     end else begin
@@ -78,16 +92,18 @@ module wbe_out_fifo (
     end
   end
 
+  // A pixel reset clears read_gray, which passes the synchronizer before the
+  // copy releases, so the decode needs no clear of its own
   wbe_sync #(.WIDTH(10)) u_read_gray_sync (
     .clk   (core_clk),
-    .rst_n (write_rst_n),
+    .rst_n (core_rst_n),
     .d     (read_gray),
     .q     (read_gray_core)
   );
 
   // Gray decode registered, a stale read pointer only understates the space
-  always_ff @(posedge core_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       read_ptr_core <= '0;
     end else begin
       for (int bit_index = 0; bit_index < 10; bit_index++) begin
@@ -99,17 +115,25 @@ module wbe_out_fifo (
   // Credit
   wire [10:0] committed = {1'b0, write_ptr - read_ptr_core} + {6'd0, in_flight};
 
-  always_ff @(posedge core_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       fifo_credit <= 1'b0;
     end else begin
-      fifo_credit <= (committed <= 11'd510);
+      fifo_credit <= pix_up & (committed <= 11'd510);
     end
   end
 
   // READ SIDE
 
-  wire read_rst_n = pix_rst_n & core_up_pix;
+  // The core reset copy is registered once, so that the read side, the
+  // video's checks and the low-water mark see it on the same clock edge
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      core_up_read <= 1'b0;
+    end else begin
+      core_up_read <= core_up_pix;
+    end
+  end
 
   logic [9:0]  read_ptr;
   logic [9:0]  write_gray_pix;
@@ -120,9 +144,11 @@ module wbe_out_fifo (
   logic [1:0]  buffer_tail;
   logic [2:0]  buffer_count;
 
+  // A core reset clears write_gray, which passes the synchronizer before the
+  // copy releases
   wbe_sync #(.WIDTH(10)) u_write_gray_sync (
     .clk   (pix_clk),
-    .rst_n (read_rst_n),
+    .rst_n (pix_rst_n),
     .d     (write_gray),
     .q     (write_gray_pix)
   );
@@ -135,11 +161,15 @@ module wbe_out_fifo (
 
   // Prefetch, four words cover the read latency at one word a cycle
   wire [2:0] prefetched = buffer_count + {2'd0, read_pending[0]} + {2'd0, read_pending[1]};
-  wire       fetch = read_enable & (read_gray != write_gray_pix) & (prefetched != 3'd4);
+  wire       fetch = core_up_read & read_enable & (read_gray != write_gray_pix) & (prefetched != 3'd4);
   wire [9:0] read_ptr_next = read_ptr + 10'd1;
 
-  always_ff @(posedge pix_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      read_ptr     <= '0;
+      read_gray    <= '0;
+      read_pending <= '0;
+    end else if (!core_up_read) begin
       read_ptr     <= '0;
       read_gray    <= '0;
       read_pending <= '0;
@@ -156,8 +186,12 @@ module wbe_out_fifo (
   assign mem_raddr = read_ptr[8:0];
 
   // Buffer
-  always_ff @(posedge pix_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      buffer_head  <= '0;
+      buffer_tail  <= '0;
+      buffer_count <= '0;
+    end else if (!core_up_read) begin
       buffer_head  <= '0;
       buffer_tail  <= '0;
       buffer_count <= '0;
@@ -195,14 +229,8 @@ module wbe_out_fifo (
   assign head_valid = buffer_count != 3'd0;
   assign head_word  = buffer[buffer_head];
 
-  // Level for the low-water mark
-  always_ff @(posedge pix_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
-      level <= '0;
-    end else begin
-      level <= write_ptr_pix - read_ptr + {7'd0, prefetched};
-    end
-  end
+  // Level before this cycle's word is taken
+  assign level = write_ptr_pix - read_ptr + {7'd0, prefetched};
 
 endmodule
 

@@ -4,7 +4,6 @@
 module wbe_pix_regs (
   input  wire         clk,             // free-running pixel clock
   input  wire         rst_n,
-  input  wire         core_up,         // core reset copy, low while seen
   input  wire         scan_en,
 
   // Request handshake from the APB side
@@ -21,9 +20,8 @@ module wbe_pix_regs (
 
   // Video events
   input  wire         underflow,
-  input  wire         frame_token,
   input  wire         level_sample,
-  input  wire  [9:0]  fifo_level,
+  input  wire  [9:0]  fifo_level,      // level before the sampled pixel's word is taken
 
   // Settings
   output logic        display_on,
@@ -36,7 +34,6 @@ module wbe_pix_regs (
   output logic [10:0] v_sync,
   output logic [10:0] v_back,
 
-  output logic        token_toggle,
   output logic        irq
 );
 
@@ -104,17 +101,6 @@ module wbe_pix_regs (
       irq <= 1'b0;
     end else begin
       irq <= underflow_flag & irq_enable;
-    end
-  end
-
-  // Frame token toggles clear with either reset, so neither side sees a false edge
-  wire token_rst_n = rst_n & core_up;
-
-  always_ff @(posedge clk or negedge token_rst_n) begin
-    if (!token_rst_n) begin
-      token_toggle <= 1'b0;
-    end else if (frame_token) begin
-      token_toggle <= !token_toggle;
     end
   end
 

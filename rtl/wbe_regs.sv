@@ -247,8 +247,9 @@ module wbe_regs (
   // BAND COUNTER
 
   // A band's last writes can follow the next band's first issue, so the
-  // older band finishes in its own counter; a frame abandoned mid-band
-  // leaves that counter running until the new frame's first write.
+  // older band finishes in its own counter, which counts every cycle since
+  // all of its pixels have issued. A frame abandoned mid-band leaves that
+  // counter running until the new frame's first write.
   logic        band_running;
   logic [23:0] band_count;
   logic        tail_running;
@@ -282,9 +283,9 @@ module wbe_regs (
   // The counts are loaded when their band starts and read only while it runs
   always_ff @(posedge clk) begin
     if (band_start & band_running & !head_end) begin
-      tail_count <= band_count + {23'd0, counting};
+      tail_count <= band_count + 24'd1;
     end else if (!(tail_end | (px_valid & px_sof))) begin
-      tail_count <= tail_count + {23'd0, counting};
+      tail_count <= tail_count + 24'd1;
     end
 
     if (band_start) begin

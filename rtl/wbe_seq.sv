@@ -12,11 +12,14 @@ module wbe_seq (
   input  wire        frame_token,
   input  wire        frame_abort,
   input  wire        hold,
+  input  wire        flight_empty,        // no issued pixel still to be written
 
   input  wire [6:0]  grid_rows_ready,
   output wire [5:0]  seq_band,
   output wire        frame_start,
   output wire        seq_busy,
+  output wire        seq_running,
+  output wire        abandon,
 
   output wire        sq_valid,
   output wire [5:0]  sq_cx,
@@ -31,6 +34,8 @@ module wbe_seq (
 
   logic       token_pending;
   logic       frame_active;
+  logic       abandon_flag;
+  logic       drained;
   logic       pixel_valid;
   logic [9:0] pixel_x;
   logic [9:0] pixel_y;
@@ -51,13 +56,33 @@ module wbe_seq (
   assign rows_present      = (grid_rows_ready >= {1'b0, pixel_y[9:4]} + 7'd2);
 
   assign stop  = !cfg_enable || frame_abort;
-  assign start = token_pending && !stop && !hold;
+  assign start = token_pending && !stop && !hold && drained && flight_empty;
   assign take  = pixel_valid && !hold;
 
   // FRAME CONTROL
-  // The token is a single-cycle pulse, so it is kept while hold is high;
-  // the frame itself starts in the first cycle without hold.
+  // The token is a single-cycle pulse, so it is kept until the frame can
+  // start: without hold, and with the earlier frames' issued pixels written.
   wire token_next = !(stop || start) && (token_pending || frame_token);
+
+  // A token or a stop abandons the frame in progress. The front end and the
+  // cache drop its pixels on the registered flag.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abandon_flag <= 1'b1;
+    end else begin
+      abandon_flag <= stop || frame_token;
+    end
+  end
+
+  // A frame starts only after two cycles with no issued pixel in flight, so
+  // the frame echo changes two cycles after the last earlier word's write.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drained <= 1'b0;
+    end else begin
+      drained <= flight_empty;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,7 +99,7 @@ module wbe_seq (
       frame_active <= 1'b0;
     end else if (start) begin
       frame_active <= 1'b1;
-    end else if (take && last_x && last_y) begin
+    end else if (frame_token || (take && last_x && last_y)) begin
       frame_active <= 1'b0;
     end
   end
@@ -82,7 +107,7 @@ module wbe_seq (
   // PIXEL ISSUE
   // A pixel is offered in one cycle and the counters step in the next,
   // so pixels leave at most every second cycle.
-  wire pixel_next = !(start || take) && (pixel_valid || (!hold && frame_active && !stop && rows_present));
+  wire pixel_next = !(start || take || abandon_flag) && (pixel_valid || (!hold && frame_active && !stop && rows_present));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,6 +170,8 @@ module wbe_seq (
   // OUTPUTS
   assign frame_start = start;
   assign seq_busy    = frame_active || pixel_valid;
+  assign seq_running = frame_active && !stop && !frame_token;
+  assign abandon     = abandon_flag;
   assign seq_band    = pixel_y[9:4];
 
   assign sq_valid = pixel_valid;

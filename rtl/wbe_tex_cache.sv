@@ -7,6 +7,7 @@ module wbe_tex_cache (
     input  wire          rst_n,              // also disables the assertions
     /* verilator lint_on SYNCASYNCNET */
     input  wire          scan_en,
+    input  wire          abandon,            // drop the frame's unissued work
 
     // FOOTPRINTS
     input  wire          fp_valid,
@@ -75,7 +76,8 @@ module wbe_tex_cache (
     output logic         credit_stall,
     output logic         band_start,
     output logic         fill_done,
-    output logic         engine_busy
+    output logic         engine_busy,
+    output logic         flight_empty
 );
 
     localparam int QUEUE_DEPTH = 32;       // covers a read latency of 39 cycles
@@ -212,8 +214,8 @@ module wbe_tex_cache (
             probe_valid <= 1'b0;
             hold        <= 1'b0;
         end else begin
-            probe_valid <= accept || (probe_valid && !commit);
-            hold        <= probe_valid && !commit;
+            probe_valid <= !abandon && (accept || (probe_valid && !commit));
+            hold        <= !abandon && probe_valid && !commit;
         end
     end
 
@@ -294,26 +296,45 @@ module wbe_tex_cache (
     end
 
     // REPLACEMENT
-    // The lowest invalid way, else the least recently used way. Pins are
-    // released in the order in which their lines were touched, so the least
-    // recently used way is pinned only when all four are, and the probe then
-    // waits. Invalid lines are never pinned.
+    // The lowest invalid way, else the least recently used unpinned way if
+    // no footprint has used its line in this output line or the one before,
+    // else the most recently used unpinned way. A set that each output line
+    // asks for more than four tiles then keeps most of them, where plain
+    // LRU would refetch every one each line. The choice reads registered
+    // state alone, so it settles beside the tag compare. The probe waits
+    // only while all four ways of a needed set are pinned, and invalid
+    // lines are never pinned.
+    logic [63:0]     line_recent;          // used since the last line start
+    logic [63:0]     line_before;          // used in the line before it
     logic [3:0][1:0] victim_way;
     logic [3:0]      victim_ok;
 
     always_comb begin
         for (int tile = 0; tile < 4; tile++) begin
             logic [3:0] way_valid;
-            logic [3:0] way_oldest;
+            logic [3:0] way_free;
+            logic [3:0] way_stale;
+            logic [3:0] oldest_free;
+            logic [3:0] newest_free;
+            logic [3:0] chosen;
             logic [5:0] order;
             order = set_order[probe_set[tile]];
             for (int way = 0; way < 4; way++) begin
-                way_valid[way]  = line_valid[{probe_set[tile], 2'(way)}] && !probe_pixel.sof;
-                way_oldest[way] = 1'b1;
-                for (int other = 0; other < 4; other++)
-                    if (other != way)
-                        way_oldest[way] = way_oldest[way] && older(order, way, other);
+                way_valid[way] = line_valid[{probe_set[tile], 2'(way)}] && !probe_pixel.sof;
+                way_free[way]  = !line_pinned[{probe_set[tile], 2'(way)}];
+                way_stale[way] = !line_recent[{probe_set[tile], 2'(way)}] && !line_before[{probe_set[tile], 2'(way)}];
             end
+            for (int way = 0; way < 4; way++) begin
+                oldest_free[way] = way_free[way];
+                newest_free[way] = way_free[way];
+                for (int other = 0; other < 4; other++) begin
+                    if (other != way) begin
+                        oldest_free[way] = oldest_free[way] && (!way_free[other] || older(order, way, other));
+                        newest_free[way] = newest_free[way] && (!way_free[other] || older(order, other, way));
+                    end
+                end
+            end
+            chosen = (|(oldest_free & way_stale)) ? oldest_free : newest_free;
             if (!way_valid[0])
                 victim_way[tile] = 2'd0;
             else if (!way_valid[1])
@@ -323,8 +344,8 @@ module wbe_tex_cache (
             else if (!way_valid[3])
                 victim_way[tile] = 2'd3;
             else
-                victim_way[tile] = {way_oldest[3] || way_oldest[2], way_oldest[3] || way_oldest[1]};
-            victim_ok[tile] = !line_pinned[{probe_set[tile], victim_way[tile]}];
+                victim_way[tile] = {chosen[3] || chosen[2], chosen[3] || chosen[1]};
+            victim_ok[tile] = |way_free;
         end
     end
 
@@ -355,10 +376,12 @@ module wbe_tex_cache (
         end
     end
 
+    // A probe with sof commits into an empty queue after the last fill, so
+    // that the valid bits clear with no fill outstanding.
     assign tiles_ready = &(~probe_need | tile_hit | victim_ok);
     assign commit      = probe_valid && tiles_ready && !queue_full
                          && (tile_miss == 4'd0 || miss_room)
-                         && (!probe_pixel.sof || queue_empty);
+                         && (!probe_pixel.sof || (queue_empty && miss_count == 4'd0));
 
     // COMMIT GATE TERMS
     // The commit settles after the tag compare, too late for a gate enable.
@@ -425,12 +448,15 @@ module wbe_tex_cache (
         end
     end
 
+    // An abandon clears every valid bit. Only a probe with sof can follow,
+    // which ignores them anyway, and a fill already requested still
+    // completes into its line.
     logic line_flag_clk;
 
     // line flag gate
     wbe_clock_gate u_line_flag_gate (
         .clk         (clk),
-        .enable      (!rst_n || commit_possible || fill_complete),
+        .enable      (!rst_n || abandon || commit_possible || fill_complete),
         .test_enable (scan_en),
         .gated_clk   (line_flag_clk)
     );
@@ -441,17 +467,49 @@ module wbe_tex_cache (
             line_present <= '0;
         end else begin
             for (int line = 0; line < 64; line++) begin
-                line_valid[line]   <= (line_valid[line] && !(commit && probe_pixel.sof)) || line_alloc[line];
+                line_valid[line]   <= !abandon && ((line_valid[line] && !(commit && probe_pixel.sof)) || line_alloc[line]);
                 line_present[line] <= (line_present[line] && !line_alloc[line])
                                       || (fill_complete && fill_line == 6'(line));
             end
         end
     end
 
+    // LINE USE
+    // A commit marks the lines of its footprint, and a commit with sol first
+    // moves the marks to line_before. No other probe commits while a probe
+    // with sol waits, so line_before can take the marks in each of its
+    // cycles and needs no hold logic. Marks left from an abandoned frame do
+    // no harm, since its lines are invalid and each line of the new frame is
+    // marked when it is allocated.
+    logic line_before_clk;
+
+    // line before gate
+    wbe_clock_gate u_line_before_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (commit_possible && probe_pixel.sol)),
+        .test_enable (scan_en),
+        .gated_clk   (line_before_clk)
+    );
+
+    always_ff @(posedge line_flag_clk or negedge rst_n) begin
+        if (!rst_n)
+            line_recent <= '0;
+        else
+            line_recent <= (line_recent & ~{64{commit && probe_pixel.sol}}) | line_pin_add;
+    end
+
+    always_ff @(posedge line_before_clk or negedge rst_n) begin
+        if (!rst_n)
+            line_before <= '0;
+        else
+            line_before <= line_recent;
+    end
+
     // SET STATE
     // Way 0 starts as the oldest. Hits and new lines become the most recent.
     // A pin is dropped at the head's second read, from a queue entry that is
-    // too deep for a gate, so the pin counts open on every second read.
+    // too deep for a gate, so the pin counts open on every second read. An
+    // abandon empties the queue and clears every pin.
     for (genvar set = 0; set < 16; set++) begin : g_set
         logic set_clk;
         logic pin_clk;
@@ -467,7 +525,7 @@ module wbe_tex_cache (
         // pin count gate
         wbe_clock_gate u_pin_gate (
             .clk         (clk),
-            .enable      (!rst_n || issue_first || (commit_possible && set_probed[set])),
+            .enable      (!rst_n || abandon || issue_first || (commit_possible && set_probed[set])),
             .test_enable (scan_en),
             .gated_clk   (pin_clk)
         );
@@ -492,6 +550,9 @@ module wbe_tex_cache (
             if (!rst_n) begin
                 for (int way = 0; way < 4; way++)
                     line_pins[{4'(set), 2'(way)}] <= '0;
+            end else if (abandon) begin
+                for (int way = 0; way < 4; way++)
+                    line_pins[{4'(set), 2'(way)}] <= '0;
             end else begin
                 for (int way = 0; way < 4; way++)
                     line_pins[{4'(set), 2'(way)}] <= line_pins[{4'(set), 2'(way)}]
@@ -502,6 +563,20 @@ module wbe_tex_cache (
     end
 
     // FOOTPRINT QUEUE
+    // An abandon empties the queue behind a head whose second read is under
+    // way, which leaves in this cycle.
+    logic [4:0] queue_read_next;
+    logic       read_lap_next;
+
+    always_comb begin
+        queue_read_next = queue_read;
+        read_lap_next   = read_lap;
+        if (issue_first) begin
+            queue_read_next = (queue_read == 5'(QUEUE_DEPTH - 1)) ? 5'd0 : queue_read + 5'd1;
+            read_lap_next   = read_lap ^ (queue_read == 5'(QUEUE_DEPTH - 1));
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_write <= '0;
@@ -509,14 +584,15 @@ module wbe_tex_cache (
             write_lap   <= 1'b0;
             read_lap    <= 1'b0;
         end else begin
-            if (commit) begin
+            if (abandon) begin
+                queue_write <= queue_read_next;
+                write_lap   <= read_lap_next;
+            end else if (commit) begin
                 queue_write <= (queue_write == 5'(QUEUE_DEPTH - 1)) ? 5'd0 : queue_write + 5'd1;
                 write_lap   <= write_lap ^ (queue_write == 5'(QUEUE_DEPTH - 1));
             end
-            if (issue_first) begin
-                queue_read <= (queue_read == 5'(QUEUE_DEPTH - 1)) ? 5'd0 : queue_read + 5'd1;
-                read_lap   <= read_lap ^ (queue_read == 5'(QUEUE_DEPTH - 1));
-            end
+            queue_read <= queue_read_next;
+            read_lap   <= read_lap_next;
         end
     end
 
@@ -553,6 +629,7 @@ module wbe_tex_cache (
     // MISS QUEUE
     // Misses enter in tile order. Entries from miss_head up to miss_request
     // are on the bus in that order, the rest wait for the address channel.
+    // An abandon drops those that wait.
     logic [3:0]      miss_request;
     logic [3:0][3:0] miss_slot;
     logic [5:0]      miss_line [MISS_DEPTH];
@@ -577,7 +654,9 @@ module wbe_tex_cache (
             miss_request <= '0;
             miss_head    <= '0;
         end else begin
-            if (commit)
+            if (abandon)
+                miss_write <= miss_request + 4'(tile_req_valid && tile_req_ready);
+            else if (commit)
                 miss_write <= miss_write + 4'(tile_miss[0]) + 4'(tile_miss[1]) + 4'(tile_miss[2]) + 4'(tile_miss[3]);
             if (tile_req_valid && tile_req_ready)
                 miss_request <= miss_request + 4'd1;
@@ -677,9 +756,9 @@ module wbe_tex_cache (
     // BANK SCHEDULE
     // The second read always follows the first. Between footprints a full
     // gather buffer writes first, else the head reads when its tiles are
-    // present and the FIFO has credit.
+    // present and the FIFO has credit, unless its frame is abandoned.
     assign start_write = !issue_first && gather_full;
-    assign start_read  = !issue_first && !gather_full && head_ready && fifo_credit;
+    assign start_read  = !issue_first && !gather_full && head_ready && fifo_credit && !abandon;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -761,7 +840,9 @@ module wbe_tex_cache (
     assign issue_corner_b    = head_pixel.corner_b;
 
     // STATUS
-    // A pixel reaches the FIFO 17 cycles after its first read.
+    // A pixel reaches the FIFO 17 cycles after its first read. A credit wait
+    // of a band's first pixel is no stall of the band before, whose pixels
+    // have all issued, and comes before the band's own figure starts.
     logic [4:0] flight;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -775,13 +856,14 @@ module wbe_tex_cache (
                 flight <= 5'd18;
             else if (flight != 5'd0)
                 flight <= flight - 5'd1;
-            credit_stall <= !issue_first && !gather_full && head_ready && !fifo_credit;
+            credit_stall <= !issue_first && !gather_full && head_ready && !fifo_credit && !head_pixel.sob;
             band_start   <= start_read && head_pixel.sob;
             fill_done    <= fill_complete;
         end
     end
 
-    assign engine_busy = probe_valid || !queue_empty || flight != 5'd0;
+    assign engine_busy  = probe_valid || !queue_empty || miss_count != 4'd0 || flight != 5'd0;
+    assign flight_empty = flight == 5'd0;
 
     // ASSERTIONS
     // footprints at most every second cycle

@@ -4,7 +4,7 @@
 module wbe_video (
   input  wire        clk,              // free-running pixel clock
   input  wire        rst_n,
-  input  wire        core_up,          // core reset copy, low while seen
+  input  wire        core_up,          // core reset copy registered in this clock, low while seen
   input  wire        scan_en,
 
   // Settings
@@ -22,12 +22,17 @@ module wbe_video (
   output wire        read_clk,
   input  wire        head_valid,
   input  wire [31:0] head_word,
+  input  wire [9:0]  fifo_level,       // words up to the synchronized write pointer
   output wire        pop,
 
+  // Frame tokens
+  output logic [1:0] token_count,      // Gray count of the frame tokens sent
+  input  wire  [1:0] frame_echo,       // token count of the core's frame, from clk_core
+
   // Events
-  output logic       frame_token,      // pulse at the first line of vertical blanking
   output logic       underflow,
   output wire        level_sample,
+  output wire  [9:0] sample_level,     // level for the low-water mark
 
   // Display
   output logic [29:0] vid_rgb,
@@ -120,6 +125,35 @@ module wbe_video (
     end
   end
 
+  // FRAME TOKENS
+
+  logic       frame_token;              // pulse at the first line of vertical blanking
+  logic [1:0] echo_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_count <= '0;
+    end else if (frame_token) begin
+      token_count <= {token_count[0], !token_count[1]};
+    end
+  end
+
+  wbe_sync #(.WIDTH(2)) u_echo_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (frame_echo),
+    .q     (echo_seen)
+  );
+
+  // Every word is an earlier frame's while the core's echo lags the count.
+  // The core moves the echo after their last write and well before the new
+  // frame's first, so the level in the first cycle after the lag counts them.
+  logic       echo_lagged;
+  logic [9:0] old_words;
+
+  wire echo_lags = echo_seen != token_count;
+  wire old_head  = echo_lags | echo_lagged | (old_words != '0);
+
   // PIXEL SELECTION
 
   wire active      = live & (h_phase == ACTIVE) & (v_phase == ACTIVE);
@@ -132,24 +166,44 @@ module wbe_video (
 
   logic resync;
 
-  wire show    = active & (resync ? (frame_first & head_valid & head_sof) : expected);
-  wire miss    = active & !resync & !expected;
-  wire discard = live & resync & head_valid & !head_sof;
+  // Nothing is taken or flagged while the core reset is seen
+  wire show    = core_up & active & (resync ? (frame_first & head_valid & head_sof & !old_head) : expected);
+  wire miss    = core_up & active & !resync & !expected;
+  wire discard = core_up & live & resync & head_valid & (old_head | !head_sof);
 
   assign pop          = show | discard;
-  assign level_sample = active & !resync;
+  assign level_sample = core_up & active & !resync;
+
+  // A pixel that finds the head empty counts as an empty FIFO, also with
+  // words still on their way from the memory
+  assign sample_level = head_valid ? fifo_level : '0;
 
   // A core reset empties the FIFO, so resynchronisation is set with it
-  wire video_rst_n = rst_n & core_up;
-
-  always_ff @(posedge video_clk or negedge video_rst_n) begin
-    if (!video_rst_n) begin
+  always_ff @(posedge video_clk or negedge rst_n) begin
+    if (!rst_n) begin
       resync <= 1'b1;
     end else begin
-      if (start | miss) begin
+      if (start | miss | !core_up) begin
         resync <= 1'b1;
       end else if (show) begin
         resync <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge video_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      echo_lagged <= 1'b0;
+      old_words   <= '0;
+    end else if (!core_up) begin
+      echo_lagged <= 1'b0;
+      old_words   <= '0;
+    end else begin
+      echo_lagged <= echo_lags;
+      if (echo_lagged) begin
+        old_words <= fifo_level - {9'd0, pop};
+      end else if (pop & (old_words != '0)) begin
+        old_words <= old_words - 10'd1;
       end
     end
   end

@@ -17,7 +17,7 @@ STEPS = [
       "--out", "build/signoff/ci_early"]),
     ("equivalence of the routed netlist with the RTL",
      ["make", "equivalence", "NETLIST=build/eco/wbe.v", "EQUIV_THREADS=12", "EQUIV_WALL_S=5400"]),
-    ("lock-step comparison with release 2.0 over every bench run", ["make", "-j8", "lockstep"]),
+    ("lock-step comparison with release 3.0 over every bench run", ["make", "-j8", "lockstep"]),
 ]
 
 

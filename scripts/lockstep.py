@@ -469,8 +469,27 @@ def read_run(log):
     return run
 
 
+def read_listed(path):
+    """Listed differences: run and port, then the cause. Blank lines and # comments are skipped."""
+    listed = {}
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        fail(f"no list of differences: {error}")
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = line.split(None, 2)
+        if len(fields) < 3:
+            fail(f"{path}:{number}: run, port and cause expected: {line.strip()}")
+        listed[(fields[0], fields[1])] = fields[2]
+    return listed
+
+
 def report(options):
     runs = [read_run(log) for log in options.logs]
+    listed = read_listed(options.listed) if options.listed else {}
     print(f"{'run':22} {'bench':12} {'exit':>4} {'samples':>9} {'ports differing':>15}  start state")
     for run in runs:
         samples = run["samples"] if run["samples"] is not None else "none"
@@ -479,9 +498,14 @@ def report(options):
     rows = [(run["name"],) + row for run in runs for row in run["differences"]]
     if rows:
         print()
-        print(f"{'run':22} {'port':16} {'first cycle':>12} {'first ns':>14} {'samples differing':>18}")
+        print(f"{'run':22} {'port':16} {'first cycle':>12} {'first ns':>14} {'samples differing':>18}  cause")
         for name, port, cycle, time, count in rows:
-            print(f"{name:22} {port:16} {cycle:12} {time:14.3f} {count:18}")
+            cause = listed.get((name, port), "NOT LISTED")
+            print(f"{name:22} {port:16} {cycle:12} {time:14.3f} {count:18}  {cause}")
+    seen = {(row[0], row[1]) for row in rows}
+    compared = {run["name"] for run in runs}
+    unlisted = [key for key in sorted(seen) if key not in listed]
+    unseen = [key for key in sorted(listed) if key[0] in compared and key not in seen]
     unfinished = [run["name"] for run in runs if not run["samples"]]
     bench = [run["name"] for run in runs if run["samples"] and run["bench"] != "BENCH PASS"]
     # A run whose only fault is a difference exits 1 from the comparison's own error
@@ -493,12 +517,17 @@ def report(options):
         if names:
             print(f"lockstep: {label}: {' '.join(names)}")
     if options.expect_difference:
-        passed = bool(rows) and not unfinished
-        print(f"lockstep: {len(rows)} port differences in {len(runs)} runs, "
+        # a listed difference is the working RTL's own, so the planted change must show beyond the list
+        passed = bool(unlisted) and not unfinished
+        print(f"lockstep: {len(unlisted)} port differences beyond the list in {len(runs)} runs, "
               f"{'found as it must be' if passed else 'NONE FOUND, the comparison missed the planted change'}")
         return 0 if passed else 1
-    passed = not (rows or unfinished or bench or other)
-    print(f"lockstep: {len(runs)} runs, {len(rows)} port differences: {'PASS' if passed else 'FAIL'}")
+    for label, keys in (("differences not listed", unlisted), ("listed differences not seen", unseen)):
+        if keys:
+            print(f"lockstep: {label}: {' '.join(f'{run}:{port}' for run, port in keys)}")
+    passed = not (unlisted or unseen or unfinished or bench or other)
+    print(f"lockstep: {len(runs)} runs, {len(rows)} port differences, {len(rows) - len(unlisted)} of them listed "
+          f"with their cause: {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
 
 
@@ -521,6 +550,7 @@ def main():
     table = commands.add_parser("report", help="differences by run and port from the runs' logs")
     table.add_argument("--expect-difference", action="store_true",
                        help="for a planted change: pass only when a difference is found in runs that finished")
+    table.add_argument("--listed", help="differences that the working RTL must show, with their causes")
     table.add_argument("logs", nargs="+")
     options = parser.parse_args()
     if options.command == "generate":

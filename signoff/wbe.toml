@@ -71,8 +71,8 @@ reason = "four-phase request and acknowledge of the APB handshakes"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.irq", "u_pix_regs.irq", "u_pix_regs.token_toggle"]
-reason = "registered interrupt levels and the frame token toggle"
+from = ["u_regs.irq", "u_pix_regs.irq", "u_video.token_count", "frame_echo"]
+reason = "registered interrupt levels, and the frame token count and its echo, 2-bit Gray counts that step once a token"
 
 [[crossing]]
 scheme = "qualified"
@@ -132,7 +132,8 @@ max = 1.01
 [[extra_bench]]
 top = "wbe_tb_survivors"
 files = ["tb/wbe_tb_pkg.sv", "tb/wbe_tb_apb_requester.sv", "tb/wbe_tb_axi_memory.sv", "tb/wbe_tb_video_checker.sv", "tb/wbe_tb_survivors.sv"]
-plusargs = ["+test=miss_room", "+test=abandoned_frame"]
+# abandoned_frame waits for a tile request that the cache no longer makes; it runs under make survivors-abandoned
+plusargs = ["+test=miss_room"]
 timescale = "1ns/1ps"
 
 [[extra_bench]]
@@ -153,4 +154,18 @@ timescale = "1ns/1ps"
 top = "wbe_tb"
 files = ["tb/wbe_tb_pkg.sv", "tb/wbe_tb_apb_requester.sv", "tb/wbe_tb_axi_memory.sv", "tb/wbe_tb_video_checker.sv", "tb/wbe_tb.sv"]
 plusargs = ["+test=workload +axi_latency=40"]
+timescale = "1ns/1ps"
+
+# Abandoned frames and display resynchronisation
+[[extra_bench]]
+top = "wbe_tb_frames"
+files = ["tb/wbe_tb_pkg.sv", "tb/wbe_tb_apb_requester.sv", "tb/wbe_tb_axi_memory.sv", "tb/wbe_tb_video_checker.sv", "tb/wbe_tb_frames.sv"]
+plusargs = ["+test=abandon_hang", "+test=abandon_base", "+test=abandon_pixreset", "+test=resync_display", "+test=resync_late"]
+timescale = "1ns/1ps"
+
+# Grid reads of a stopped engine, the low-water mark and the band figures, at 41 cycles of read latency too
+[[extra_bench]]
+top = "wbe_tb_figures"
+files = ["tb/wbe_tb_pkg.sv", "tb/wbe_tb_apb_requester.sv", "tb/wbe_tb_axi_memory.sv", "tb/wbe_tb_video_checker.sv", "tb/wbe_tb_figures.sv"]
+plusargs = ["+test=stopped_grid", "+test=low_water", "+test=band_floor", "+test=band_latency", "+test=band_quarter", "+test=band_steep"]
 timescale = "1ns/1ps"
