@@ -159,10 +159,16 @@ latency, and only its hold check is removed.
      - Gray code, one bit changes a word
      - sign-off crossings (synchroniser), bench runs workload, display, underflow
    * - func
+     - clk_core
+     - frame echo synchronizer (clk_pix)
+     - 7.000 ns, no hold
+     - a 2-bit Gray count, one bit changes a frame
+     - sign-off crossings (synchroniser), bench runs of ``wbe_tb_frames``
+   * - func
      - clk_pix
      - read pointer and frame token synchronizers (clk_core)
      - 7.000 ns, no hold
-     - Gray code and a toggle
+     - Gray code, and a 2-bit Gray count that steps once a token
      - as above
    * - func
      - PCLK
