@@ -1288,9 +1288,25 @@ along either face axis at 4.5 output pixels per texel. On lines at other
 slopes the same density touches more tiles (64 on the diagonal, the whole
 cache) and some sets are asked for up to seven, so the envelope is stated per
 slope. The model's enumeration (``model/analysis.py``, nine slopes at two
-phases each) found both budgets met at 4.5 output pixels per texel along the
-face axes and at 5.5 at every slope. It judges a line against release 2.0's
-cover of 945 lost cycles, below the 1,024 of 7.0 ns, so the finding stands.
+phases each, read latency 24 cycles) finds both budgets met from 4.0 to 7.0
+output pixels per texel at each of its slopes with the replacement of Tile
+cache, Mapping: the worst band takes 35,896 cycles and the worst line loses
+317 cycles, both at 4.0. It judges a line against release 2.0's cover of 945
+lost cycles, below the 1,024 of 7.0 ns.
+
+Nine slopes miss the views that break the band budget with least recently
+used replacement, which release 3.0 had. Where every output
+line asks some sets for five or six tiles, least recently used replacement
+refetches each of them every line, and each refetch costs its 8 bank cycles
+and a wait that the footprint queue does not hide. The cycle model of the
+cache and the read manager (``model/cache_cycles.py``), run over 1,344 linear
+views at 5.5 and 6.0 output pixels per texel, slopes k/16 for \|k\| up to 10
+along either face axis and four line spacings (``model/envelope.py``), gives
+a worst band of 44,275 cycles at ``L`` = 41 and 40,255 at ``L`` = 25 with
+that replacement. The rule of Tile cache, Mapping keeps the lines that the
+current or the previous output line used, and the same views then take at
+most 36,745 cycles at ``L`` = 41 and 35,057 at ``L`` = 25. The bench's band
+runs measure three of the defect cases on the RTL (table below).
 
 The budgets above hold inside this envelope:
 
@@ -1312,8 +1328,9 @@ starts straddling tile rows 0 and 1, a working set of 60 tiles. Band 1 runs
 from v = 1.45 to 0.3, so it first reaches the extension row of tiles rotated
 in from +Y and then runs along that edge. The model predicts 60 and 30 fills
 and 33,878 and 33,006 cycles (``model/analysis.py``, read latency 24 cycles).
-The runs below are the workload on release 2.0's RTL, with the bench's memory
-at its default (``L`` = 25) and at the limit (``L`` = 41). Each read 90 tiles
+The runs below are the workload on the RTL of release 3.1, which gives release
+3.0's figures, with the bench's memory at its default (``L`` = 25) and at the
+limit (``L`` = 41). Each read 90 tiles
 in its two bands, where the model predicts 60 in the worst band against a
 budget of 529. The RTL does not count lost cycles a line, and the low-water
 mark bounds them instead.
@@ -1329,6 +1346,23 @@ underflows                          0             0         0         0
 ==================================  ============  ========  ========  ========
 
 The last column is release 2.0's workload run at 8.0 ns.
+
+The band runs of ``wbe_tb_figures`` take views inside the envelope that
+release 3.0 took past the budget, at the limit of 41 cycles. Their figures on
+the RTL of release 3.1 (sign-off bench runs), with release 3.0's beside them:
+
+===============  =============================  ========  =====  ===========
+run              view                           band      fills  release 3.0
+                                                cycles           band, fills
+===============  =============================  ========  =====  ===========
+band_latency     1024 x 64 on +X, 5.5 output    34,147    220    38,597, 669
+                 pixels a texel at slope -1/2
+band_quarter     bands 17 to 20 of a 1024 x     33,869    194    37,023, 530
+                 768 view of +Z, slope 1/4
+band_steep       +Z, slope -5/8, 5.5 output     34,607    266    37,285, 585
+                 pixels a texel, lines 0.4
+                 texel apart
+===============  =============================  ========  =====  ===========
 
 Latency budget
 --------------

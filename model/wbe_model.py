@@ -546,6 +546,8 @@ class CacheTiming:
                 if not free:
                     return None
                 way = min(free, key=lambda w: (recency[s][w], w))
+                if self.recent[s][way] or self.before[s][way]:
+                    way = max(free, key=lambda w: (recency[s][w], w))
             taken.add((s, way))
             plan.append((s, way, True))
         return plan
@@ -558,6 +560,8 @@ class CacheTiming:
         present = [[False] * 4 for _ in range(16)]
         recency = [[0] * 4 for _ in range(16)]
         pins = [[0] * 4 for _ in range(16)]
+        self.recent = [[False] * 4 for _ in range(16)]     # used in this output line
+        self.before = [[False] * 4 for _ in range(16)]     # used in the line before
         queue = deque()
         misses = deque()
         in_flight = []
@@ -643,6 +647,15 @@ class CacheTiming:
                     new = sum(1 for _, _, miss in plan if miss)
                     if len(misses) + new > self.miss_depth:
                         plan = None
+
+                # The first footprint of an output line copies the marks to
+                # before at each try, as the RTL does in each cycle that it
+                # waits with queue room.
+                if probed % line_width == 0:
+                    self.before = [row[:] for row in self.recent]
+                    if plan is not None:
+                        self.recent = [[False] * 4 for _ in range(16)]
+
                 if plan is not None:
                     touch += 1
                     for (s, w, miss), tag in zip(plan, need):
@@ -653,6 +666,7 @@ class CacheTiming:
                             misses.append([s, w, 0])
                             line_fills[probed // line_width] += 1
                         recency[s][w] = touch
+                        self.recent[s][w] = True
                         pins[s][w] += 1
                     queue.append(plan and [(s, w) for s, w, _ in plan])
                     if probed % band_pixels == 0 and grid_beats:

@@ -18,6 +18,7 @@ STEPS = [
     ("equivalence of the routed netlist with the RTL",
      ["make", "equivalence", "NETLIST=build/eco/wbe.v", "EQUIV_THREADS=12", "EQUIV_WALL_S=5400"]),
     ("lock-step comparison with release 3.0 over every bench run", ["make", "-j8", "lockstep"]),
+    ("registers that read what another domain's unregistered reset copy clears", ["make", "reset-copies"]),
 ]
 
 
