@@ -519,6 +519,41 @@ timer counting the slow edge on the case-held select of clk_core's clock mux
 into the late clock arrivals. Views written from one nominal extraction for every corner were up to
 0.59 ns optimistic on r12, and the check fails on them.
 
+Changes from release 3.0
+------------------------
+
+Release 3.1 mends seven defects of release 3.0 at the ports and keeps its
+clocks, outline, pins and port budgets. What the chip sees changes as
+follows (*Sabine-WBE interface* states each rule):
+
+- A frame token abandons the frame in progress in the next core cycle, and
+  the new frame starts once the old frame's issued pixels are written, at
+  most 20 core cycles after the token; FRAME_COUNT and ``STATUS.frame``
+  count it there. Clearing ``CTRL.enable`` or a pixel reset abandons the
+  frame too, and ``STATUS.busy`` falls once the issued pixels are written
+  and the requested fills are done, also while the display is off.
+- After a display restart or a frame that came late, the read side
+  discards every word of an earlier frame, so the next frame is shown
+  whole.
+- A stopped engine makes no AXI read; grid rows are read only while a frame
+  runs.
+- ``FIFO_LOW_WATER`` reads the level at the pixel itself, so it can read one
+  word lower than before, and 0 after an underflow.
+- ``BAND_CYCLES`` never reads below a band's least figure.
+- The texel cache keeps recently used lines, so views near the
+  texel-density envelope make fewer fills (the three band runs of the
+  defect cases 220, 194 and 266 against 669, 530 and 585 in release 3.0).
+- A core reset reaches the pixel side's read logic, and a pixel reset the
+  core's FIFO write side, one clock later than before, since each domain
+  registers the other's reset copy before it acts. The minimum reset
+  lengths stand. An APB access that a core or pixel reset cuts ends with
+  ``PREADY`` once, with ``PSLVERR`` or with data as *Sabine-WBE interface*,
+  Resets at the ports, allows.
+
+The outline, every pin and the pin order stand (frozen check, ``make
+compare-release``). The timing views are new, and Changes from release 2.0
+below gives their arcs against release 2.0's, from run r55.
+
 Changes from release 2.0
 ------------------------
 
@@ -557,15 +592,15 @@ release 2.0. The rows below follow from the faster clock.
      - The band budget is counted in core cycles, which are shorter.
    * - mean register arrival, slow corner
      - clk_core, clk_pix, PCLK
-     - 2.399 to 2.412 ns, 1.869 to 1.418 ns, 1.332 to 1.363 ns
+     - 2.399 to 2.226 ns, 1.869 to 1.591 ns, 1.332 to 1.260 ns
      - clk_core's tree is built to a 0.10 ns skew limit, and each bank's and
        curve's DOUT registers take the late end of its spread with their
-       memory clock pin 0.30 to 0.51 ns ahead of them (run r52); the other
+       memory clock pin 0.29 to 0.50 ns ahead of them (run r55); the other
        trees are built again in the new placement.
 
 The outline, every pin and the pin order are release 2.0's (``make
 compare-release`` against tables of release 2.0's views: 0 pin or outline
-changes). The timing views of run r54 move 1,449 arcs by more than 0.1 ns
+changes). The timing views of run r55 move 1,761 arcs by more than 0.1 ns
 over the three corners. By port group, at the slow corner:
 
 .. list-table::
@@ -577,42 +612,44 @@ over the three corners. By port group, at the slow corner:
      - cause
    * - ``m_axi_araddr``, ``m_axi_arlen``
      - clock to output
-     - -0.16 to -0.10
+     - -0.36 to -0.14
      - clk_core tree rebuilt at a tighter skew limit
    * - ``m_axi_rdata``, ``m_axi_rresp``, ``m_axi_rvalid``, ``m_axi_rlast``,
        ``m_axi_arready``
      - setup; hold
-     - -0.32 to +0.43; -0.22 to +0.29
+     - -0.16 to +0.85; -0.58 to +0.13
      - as above
    * - ``PADDR``, ``PWRITE``, ``PSEL``, ``PENABLE``
      - setup; hold
-     - +0.33 to +1.52; -0.48 to +0.86
+     - -0.22 to +1.42; -0.27 to +0.86
      - the bridge decodes the write selects of the gated registers when it takes a request
    * - ``PWDATA``
      - setup; hold
-     - -1.25 to +0.41; -0.37 to +1.11
+     - -0.63 to +0.44; -0.40 to +0.59
      - placement of the bridge's registers
    * - ``PRDATA``, ``PSLVERR``, ``irq``
      - clock to output
-     - -0.54 to +0.32
+     - -0.59 to +0.55
      - placement and the PCLK tree
    * - ``vid_*``
      - clock to output
-     - -0.78 to -0.27
+     - -0.38 to -0.13
      - clk_pix tree
    * - ``core_rst_n``, ``pix_rst_n``, ``PRESETn``
      - setup (recovery)
-     - -1.26 to +0.86
+     - -0.65 to +0.93
      - the resets' trees and the new flops that they reach
    * - ``scan_in``, ``scan_out``
      - setup, clock to output
-     - -1.24 to +1.16
+     - -0.88 to +1.15
      - the scan chains, cut again from a new placement, with each memory's
        DOUT registers together
    * - clocks
      - clock tree path, period
-     - -0.59 to +0.19
-     - the trees above; clk_core's minimum period is 0.59 ns shorter
+     - -0.58 to +1.61
+     - the trees above; clk_core's minimum period is 0.58 ns shorter, and
+       PCLK's and clk_pix's are 1.61 and 1.02 ns longer, well inside their
+       20.0 and 15.4 ns
 
 Each arc and its figures are in ``build/reports/release_compare.txt`` after
 ``make compare-release``. The setup figures on the APB and scan inputs stay

@@ -500,6 +500,16 @@ standard-cell area without macros.
      - 0
      - 122,884 placed
      - 1.917
+   * - r55 release 3.1 layout (seven defects mended)
+     - 74ee220
+     - full sign-off with --record (SIGNOFF PASS), release run
+     - +0.047 flow and sign-off; window 0.532 ns
+     - 0
+     - +0.074 (fast)
+     - 85 edges
+     - 0
+     - 123,379 placed
+     - 1.928
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_placement.rst``,
 ``r04_r09_clock_tree_and_route.rst``, ``r10_utilization.rst``,
@@ -508,4 +518,4 @@ Records: ``r01_first_synthesis.rst``, ``r02_r03_placement.rst``,
 ``r21_release.rst``, ``r23_spare_cells.rst``, ``r24_release_1_1.rst``,
 ``r24_congestion.rst``, ``r25_release_1_2.rst``, ``r26_r29_release_2_0.rst``,
 ``r30_release_2_0_signoff.rst``, ``r31_r45_release_3_0.rst``,
-``r46_r54_release_3_0_window.rst``.
+``r46_r54_release_3_0_window.rst``, ``r55_release_3_1.rst``.
