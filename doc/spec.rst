@@ -791,7 +791,7 @@ waits for FIFO credit.
 ==============  =====  ======  =================================================================
 unit            gates  bits    enables
 ==============  =====  ======  =================================================================
-texel cache     70     5,699   probe register on ``accept``; pixel queue entry ``e`` on
+texel cache     71     5,827   probe register on ``accept``; pixel queue entry ``e`` on
                                ``probe_valid & queue_write == e``; tags, set order and pin counts
                                of set ``s`` on ``commit_possible & set_probed[s]`` (pin counts
                                also on ``issue_first`` and ``abandon``); line flags on
@@ -822,8 +822,9 @@ registers       4      138     band and fill counters, the responses of both reg
 APB bridge      1      47      the held request, on a request taken in IDLE
 ==============  =====  ======  =================================================================
 
-The table counts the gates added in release 2.0 (134) and the register bits
-of the RTL behind them. The gates of release 1.1 (29) stay: the colour matrices by zone, the
+The table counts the gates added in release 2.0 (134) and release 3.1 (the
+line use of the line before, one) and the register bits of the RTL behind
+them. The gates of release 1.1 (29) stay: the colour matrices by zone, the
 configuration registers by their write strobes, the pixel timing registers,
 and the video timing, output path and FIFO read port while the display is
 off. The pixel registers, the handshake receivers, the synchronizers and the

@@ -422,12 +422,28 @@ def figures_steep():
                 v_timing=(64, 3, 6, 29))
 
 
+def figures_row():
+    """256x32 on +Z, 1.95 texels a pixel along face x. Band 0 moves from tile
+    row 1 to tile row 0, half a texel a line, and band 1 stays on row 0,
+    whose 63 tiles fill four ways of every set but one."""
+    size = 512
+
+    def direction(px, py):
+        v = 12.0 - 0.5 * py if py < 16 else 4.0
+        return face_point(4, 1.6 + 1.95 * px, v, size)
+
+    def nodes(i, j):
+        return node_word(direction(16 * i, 16 * j))
+    return Case("figures_row", 256, 32, 32, 9, nodes, pattern=17,
+                h_timing=(256, 8, 16, 1120), v_timing=(32, 2, 2, 4))
+
+
 CASES = {"small": small, "edges": edges, "workload": workload, "smallface": smallface,
          "diagonal": diagonal, "evict": evict, "color": color, "underflow": underflow,
          "frames": frames, "frames_swap": frames_swap,
          "figures_grid": figures_grid, "figures_low": figures_low, "figures_floor": figures_floor,
          "figures_latency": figures_latency, "figures_quarter": figures_quarter,
-         "figures_steep": figures_steep}
+         "figures_steep": figures_steep, "figures_row": figures_row}
 
 
 def main(names):

@@ -676,6 +676,58 @@ module wbe_tb_figures;
       fail("underflow inside the texel-density envelope");
   endtask
 
+  // RESIDENT TILE ROW
+  // Lines 13 to 31 of figures_row need the same 63 tiles of tile row 0,
+  // four in each set but one. Row 1 is last used in line 12, so from line 14
+  // on each miss replaces a stale row 1 tile, and no tile is fetched after
+  // line 14. The display shows a line only after the core has written it, so
+  // the core probes line 18 or later once line 18 is shown.
+  localparam int RESIDENT_FROM = 18;
+
+  task automatic run_resident_row();
+    int window_fills;
+    int line_fills;
+    real from_ns;
+    real to_ns;
+    logic [31:0] fills;
+    logic [31:0] video_status;
+    watchdog_ns = 3.0e6;
+    power_on();
+    load_case("figures_row");
+    configure();
+    enable_engine();
+    u_checker.arm_now(1, EXACT, 1'b0);
+    display_on();
+    wait_frame_start();
+    write_reg(VID_STATUS, 32'h1);
+    wait_checked(2.0 * frame_ns());
+    read_reg(FILL_COUNT, fills);
+    read_reg(VID_STATUS, video_status);
+
+    for (int line = 1; line < height; line++) begin
+      line_fills = 0;
+      foreach (u_memory.fill_requested[i])
+        if (u_memory.fill_requested[i] >= u_checker.line_started[line - 1]
+            && u_memory.fill_requested[i] < u_checker.line_started[line])
+          line_fills++;
+      $display("%s: %0d tile fills requested while line %0d was shown", test, line_fills, line - 1);
+    end
+
+    from_ns = u_checker.line_started[RESIDENT_FROM];
+    to_ns = u_checker.line_started[height - 1];
+    window_fills = 0;
+    foreach (u_memory.fill_requested[i])
+      if (u_memory.fill_requested[i] >= from_ns && u_memory.fill_requested[i] < to_ns)
+        window_fills++;
+    $display("%s: FILL_COUNT %0d, %0d bursts, %0d requested from line %0d to line %0d, VID_STATUS %h", test,
+             fills, u_memory.tile_fills, window_fills, RESIDENT_FROM, height - 1, video_status);
+    if (window_fills != 0)
+      fail($sformatf("%0d tile fills requested while lines %0d to %0d were shown, whose tiles were all resident",
+                     window_fills, RESIDENT_FROM, height - 1));
+    if (video_status[0])
+      fail("underflow in the resident row frame");
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test))
@@ -690,6 +742,7 @@ module wbe_tb_figures;
       "band_latency": run_band_latency("figures_latency");
       "band_quarter": run_band_latency("figures_quarter");
       "band_steep": run_band_latency("figures_steep");
+      "resident_row": run_resident_row();
       default: fail("unknown test");
     endcase
     finish_run();

@@ -37,6 +37,12 @@ module wbe_tb_frames;
   localparam int LATE_LATENCY = 2000;
   localparam int LATE_FRAMES = 3;
 
+  // Leads of the abandoned first pixel, in core cycles, and the back porch
+  localparam int ABANDON_LEAD_FIRST = 68;
+  localparam int ABANDON_LEAD_STEP = 5;
+  localparam int ABANDON_TRIALS = 12;
+  localparam int ABANDON_BACK_PORCH = 10;
+
   // CLOCKS AND RESETS
   real core_period = 7.0;
   localparam real PIX_PERIOD = 15.384;
@@ -475,6 +481,7 @@ module wbe_tb_frames;
   // Engine frames are counted by their grid row 0 request, and tile requests
   // and completed bursts from there
   int frame_requests = 0;
+  real frame_request_ns = 0.0;        // grid row 0 request of the last of them
   int frame_tiles = 0;
   int bursts_done = 0;
 
@@ -484,6 +491,7 @@ module wbe_tb_frames;
         if (m_axi_araddr == params[10]) begin
           frame_requests++;
           frame_tiles = 0;
+          frame_request_ns = $realtime;
         end else if (u_memory.face_at(longint'(m_axi_araddr)) >= 0) begin
           frame_tiles++;
         end
@@ -703,6 +711,50 @@ module wbe_tb_frames;
     check_no_underflow("frames after the memory is fast again");
   endtask
 
+  // FRAME ABANDONED AT ITS FIRST PIXEL
+  // The memory holds a frame's fills from its first tile request and returns
+  // them a lead of core cycles before one display frame after that frame's
+  // grid row 0 request, where the next frame's request falls. The first
+  // pixel issues 83 cycles after the data returns, so leads of 68 to 123
+  // cycles put it from 20 cycles after the token, which then abandons the
+  // frame before any pixel, to 35 cycles before it. Around leads of 88 to
+  // 104 the word with sof is still in the 17-cycle chain at the token. The
+  // frame after the abandoned one must be exact.
+  int lead_first = ABANDON_LEAD_FIRST;
+  int lead_step = ABANDON_LEAD_STEP;
+  int trials = ABANDON_TRIALS;
+
+  task automatic run_abandon_first();
+    int frame;
+    int lead;
+    int failed_before;
+    real release_ns;
+    void'($value$plusargs("lead_first=%d", lead_first));
+    void'($value$plusargs("lead_step=%d", lead_step));
+    void'($value$plusargs("trials=%d", trials));
+    watchdog_ns = 1.0e3 * (500.0 + 250.0 * real'(trials));
+    start_frames(ABANDON_BACK_PORCH);
+    display_on();
+    frame = 2;
+    for (int trial = 0; trial < trials && !finished; trial++) begin
+      lead = lead_first + trial * lead_step;
+      hold_frame_fills(frame);
+      u_checker.arm_at_frame_end(1, EXACT, 1'b1);
+      release_ns = frame_request_ns + frame_ns() - real'(lead) * core_period;
+      if (release_ns > $realtime)
+        #(release_ns - $realtime);
+      else
+        fail($sformatf("trial %0d: lead of %0d cycles already past", trial, lead));
+      @(negedge clk_core);
+      u_memory.hold_data = 1'b0;
+      failed_before = failures();
+      wait_checked(3.0 * frame_ns());
+      $display("%s: trial %0d, engine frame %0d returned %0d cycles ahead of the next start, next frame %s",
+               test, trial, frame, lead, failures() == failed_before ? "exact" : "wrong");
+      frame = frame_requests + 1;
+    end
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test))
@@ -716,6 +768,7 @@ module wbe_tb_frames;
       "abandon_pixreset": run_abandon_pixreset();
       "resync_display": run_resync_display();
       "resync_late": run_resync_late();
+      "abandon_first": run_abandon_first();
       default: fail("unknown test");
     endcase
     finish_run();
