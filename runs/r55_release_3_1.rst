@@ -178,3 +178,36 @@ grid memory's enables and a curve's write data at the fast corner
 The mutant check's draw left three survivors that the bars allow: 27 (a
 pin count's bit 3 held at 1 in its hold path), 94 (``flight_empty`` held at
 1) and 101 (one term of a set's gate enable held at 1).
+
+Release run
+-----------
+
+A clean clone of commit a133f69 (r55's files and the renewed record), with
+an empty ``build/`` and home folder, ran ``make signoff
+SIGNOFF_FLAGS=--release`` in 57 minutes beside a CI dry run and the kit's
+DRC tables. It rebuilt every stage from synthesis to r55's routed DEF, byte
+for byte, and the sign-off command ended::
+
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS wbe: 31 passed; not applicable: rebuilt, levels, faults
+
+Every project script passed (clock trees, hold, ports, utilization, worst
+paths, floorplan and scan rules, views, scan shift 16 of 16, 65,646 samples
+with no unknown control output, routed netlist EQUIVALENT in 81 s), and make
+exited 0.
+
+CI dry run: ``.ci/run`` on a clean clone of commit f60e854 (the extra
+benches' runs for the surviving mutants on top of a133f69) with an empty
+home folder: 7 of 7 steps passed in 1,998 s, over the 30-minute aim, beside
+the release run and the DRC tables (the machine ran about 20 threads on 15
+cores); the function checks took 10.2 minutes and the flow 18.2.
+
+The kit's rule tables (``make full-drc-run``) on r55's GDS (md5 2530eca8)
+took 2,436 s and mark what they marked on release 3.0's GDS: the 104
+density windows of a block without fill and 5,888 off-grid Metal1 pin
+edges inside the kit's SRAM views.
+
+Not run: ``make equivalence-release`` and ``make gate-mutants`` on release
+3.1's RTL; the maximal DRC deck had not finished on r55's GDS when this
+record was written.
