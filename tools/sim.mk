@@ -30,6 +30,10 @@ bench_sim = $(SIM) sim --timescale 1ns/1ps --top $(BENCH_TOP) --seed 1 --threads
             $(NETLIST_MODELS) $(BENCH_SOURCES) $(1) +period_ns=$(CORE_PERIOD_NS)
 bench_random_start = --two-state=random:$(1) --two-state-module $(DESIGN)
 
+# Another bench top on the same models: top, then sources and plusargs
+top_sim = $(SIM) sim --timescale 1ns/1ps --top $(1) --seed 1 --threads 1 --build-threads 1 -nospecify \
+          $(NETLIST_MODELS) $(2) +period_ns=$(CORE_PERIOD_NS)
+
 # ACTIVITY RUN
 # The bench on the elaborated RTL that carries the activity counters
 ACTIVITY_SIM = $(SIM) sim --timescale 1ns/1ps --top $(BENCH_TOP) --seed 1 --threads 1 --build-threads 4 -nospecify \
