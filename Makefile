@@ -602,7 +602,6 @@ SURVIVOR_FILES = tb/wbe_tb_pkg.sv tb/wbe_tb_apb_requester.sv tb/wbe_tb_axi_memor
 .PHONY: survivors-abandoned
 survivors-abandoned:
 	@mkdir -p $(BUILD)/survivors
-	$(SIM) sim --timescale 1ns/1ps --top wbe_tb_survivors --seed 1 --threads 1 --build-threads 1 -nospecify \
-	  $(NETLIST_MODELS) $(RTL_FILES) $(SURVIVOR_FILES) +test=abandoned_frame +period_ns=$(CORE_PERIOD_NS) \
+	$(call top_sim,wbe_tb_survivors,$(RTL_FILES) $(SURVIVOR_FILES) +test=abandoned_frame) \
 	  > $(BUILD)/survivors/abandoned_frame.log 2>&1; status=$$?; tail -n 3 $(BUILD)/survivors/abandoned_frame.log; \
 	  tail -n 1 $(BUILD)/survivors/abandoned_frame.log | grep -q '^BENCH PASS$$' && test $$status = 0
