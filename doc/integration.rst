@@ -35,16 +35,16 @@ without adding delay for this block. Skew inside each domain is at most
 The trees were built for these limits at the slow corner. The table gives the
 latest arrival at a clock pin (insertion), the mean arrival over the
 registers, from which the port budgets count, and the memory clock pins
-against that mean, which run about 0.03 to 0.31 ns ahead on purpose. In
+against that mean, which run about 0.08 to 0.26 ns ahead on purpose. In
 shift mode the scan clock reaches each tree from the west edge through the
 tree's root mux. The Liberty views give each clock's earliest and latest
-tree delay, the latest within 0.031 ns of the latest register arrival.
+tree delay.
 
 .. include:: tables/clock_insertion.rst
 
 Every tree meets its limits at every corner. At the slow corner clk_core's
-latest arrival is 2.67 ns against 3.0, and its mean, which port timing uses,
-is 2.40 ns (run r29).
+latest arrival is 2.62 ns against 3.0, and its mean, which port timing uses,
+is 2.23 ns (run r55).
 
 Resets
 ------
@@ -370,7 +370,7 @@ down to the feed points must fit in what remains.
 Sign-off took every TopMetal1 pin shape, over its whole length, as an ideal
 source. Fed only at TopMetal2 crossings 200 um apart, the straps add at most
 ``J R P^2 / (8 d)`` as derived above, 0.02 mV at 88 mW, so the block's share
-stays near 1.6 mV and the chip keeps about 28 mV.
+stays near 1.9 mV (run r55) and the chip keeps about 28 mV.
 
 
 Pins and outline
