@@ -201,7 +201,9 @@ CI dry run: ``.ci/run`` on a clean clone of commit f60e854 (the extra
 benches' runs for the surviving mutants on top of a133f69) with an empty
 home folder: 7 of 7 steps passed in 1,998 s, over the 30-minute aim, beside
 the release run and the DRC tables (the machine ran about 20 threads on 15
-cores); the function checks took 10.2 minutes and the flow 18.2.
+cores); the function checks took 10.2 minutes and the flow 18.2. A second
+dry run on a clean clone of commit cb10269, whose CI inputs are the landing's,
+passed 7 of 7 steps in 1,483 s beside the maximal DRC deck.
 
 The kit's rule tables (``make full-drc-run``) on r55's GDS (md5 2530eca8)
 took 2,436 s and mark what they marked on release 3.0's GDS: the 104
