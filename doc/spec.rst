@@ -1295,8 +1295,8 @@ cache, Mapping: the worst band takes 35,896 cycles and the worst line loses
 317 cycles, both at 4.0. It judges a line against release 2.0's cover of 945
 lost cycles, below the 1,024 of 7.0 ns.
 
-Nine slopes miss the views that break the band budget with least recently
-used replacement, which release 3.0 had. Where every output
+Nine slopes miss the views that would break the band budget with least
+recently used replacement. Where every output
 line asks some sets for five or six tiles, least recently used replacement
 refetches each of them every line, and each refetch costs its 8 bank cycles
 and a wait that the footprint queue does not hide. The cycle model of the
@@ -1329,9 +1329,8 @@ starts straddling tile rows 0 and 1, a working set of 60 tiles. Band 1 runs
 from v = 1.45 to 0.3, so it first reaches the extension row of tiles rotated
 in from +Y and then runs along that edge. The model predicts 60 and 30 fills
 and 33,878 and 33,006 cycles (``model/analysis.py``, read latency 24 cycles).
-The runs below are the workload on the RTL of release 3.1, which gives release
-3.0's figures, with the bench's memory at its default (``L`` = 25) and at the
-limit (``L`` = 41). Each read 90 tiles
+The runs below are the workload on the RTL, with the bench's memory at its
+default (``L`` = 25) and at the limit (``L`` = 41). Each read 90 tiles
 in its two bands, where the model predicts 60 in the worst band against a
 budget of 529. The RTL does not count lost cycles a line, and the low-water
 mark bounds them instead.
@@ -1348,22 +1347,22 @@ underflows                          0             0         0         0
 
 The last column is release 2.0's workload run at 8.0 ns.
 
-The band runs of ``wbe_tb_figures`` take views inside the envelope that
-release 3.0 took past the budget, at the limit of 41 cycles. Their figures on
-the RTL of release 3.1 (sign-off bench runs), with release 3.0's beside them:
+The band runs of ``wbe_tb_figures`` take views inside the envelope whose
+sets least recently used replacement would refetch every line, at the limit
+of 41 cycles. Their figures on the RTL (sign-off bench runs):
 
-===============  =============================  ========  =====  ===========
-run              view                           band      fills  release 3.0
-                                                cycles           band, fills
-===============  =============================  ========  =====  ===========
-band_latency     1024 x 64 on +X, 5.5 output    34,147    220    38,597, 669
+===============  =============================  ========  =====
+run              view                           band      fills
+                                                cycles
+===============  =============================  ========  =====
+band_latency     1024 x 64 on +X, 5.5 output    34,147    220
                  pixels a texel at slope -1/2
-band_quarter     bands 17 to 20 of a 1024 x     33,869    194    37,023, 530
+band_quarter     bands 17 to 20 of a 1024 x     33,869    194
                  768 view of +Z, slope 1/4
-band_steep       +Z, slope -5/8, 5.5 output     34,607    266    37,285, 585
+band_steep       +Z, slope -5/8, 5.5 output     34,607    266
                  pixels a texel, lines 0.4
                  texel apart
-===============  =============================  ========  =====  ===========
+===============  =============================  ========  =====
 
 Latency budget
 --------------
