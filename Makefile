@@ -591,17 +591,3 @@ gate-mutants:
 reset-copies:
 	python3 scripts/reset_copy_paths.py --design $(DESIGN_JSON) --models $(NETLIST_MODELS) \
 	  --build $(BUILD)/reset_copies --out $(BUILD)/reset_copies/report.txt
-
-# SURVIVOR RUN ABANDONED_FRAME
-# The survivor bench's abandoned_frame withholds read data from the first frame's 533rd tile request. With the
-# cache's replacement rule the narrow frame makes 512 requests, so the run waits until its watchdog and fails. It
-# is kept here, outside the sign-off's extra benches, as a listed miss.
-SURVIVOR_FILES = tb/wbe_tb_pkg.sv tb/wbe_tb_apb_requester.sv tb/wbe_tb_axi_memory.sv tb/wbe_tb_video_checker.sv \
-                 tb/wbe_tb_survivors.sv
-
-.PHONY: survivors-abandoned
-survivors-abandoned:
-	@mkdir -p $(BUILD)/survivors
-	$(call top_sim,wbe_tb_survivors,$(RTL_FILES) $(SURVIVOR_FILES) +test=abandoned_frame) \
-	  > $(BUILD)/survivors/abandoned_frame.log 2>&1; status=$$?; tail -n 3 $(BUILD)/survivors/abandoned_frame.log; \
-	  tail -n 1 $(BUILD)/survivors/abandoned_frame.log | grep -q '^BENCH PASS$$' && test $$status = 0

@@ -132,8 +132,7 @@ max = 1.01
 [[extra_bench]]
 top = "wbe_tb_survivors"
 files = ["tb/wbe_tb_pkg.sv", "tb/wbe_tb_apb_requester.sv", "tb/wbe_tb_axi_memory.sv", "tb/wbe_tb_video_checker.sv", "tb/wbe_tb_survivors.sv"]
-# abandoned_frame waits for a tile request that the cache no longer makes; it runs under make survivors-abandoned
-plusargs = ["+test=miss_room"]
+plusargs = ["+test=miss_room", "+test=abandoned_frame"]
 timescale = "1ns/1ps"
 
 [[extra_bench]]

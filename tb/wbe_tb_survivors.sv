@@ -22,8 +22,9 @@ module wbe_tb_survivors;
   localparam int NARROW_WIDTH = 32;
   localparam int NARROW_BLANK = 300;
 
-  // tile request of the first frame after which read data is withheld
-  localparam int HELD_TILE = 533;
+  // tile request of the first frame after which read data is withheld; the
+  // miss queue then holds eight misses when the next token comes
+  localparam int HELD_TILE = 441;
 
   // CLOCKS AND RESETS
   real core_period = 8.0;
@@ -373,9 +374,8 @@ module wbe_tb_survivors;
   // ABANDONED FRAME
   // The memory withholds read data from one tile request of the first frame
   // until its VS, so that the frame underflows and its last footprints are
-  // still held by a full miss queue when the next token starts frame 2. The
-  // new grid rows then land between two of those stalls, and frame 2 enters
-  // the front end one cycle out of step with the old pixels ahead of it. The
+  // still held by a full miss queue when the next token abandons them and
+  // starts frame 2, whose grid rows land while those fills complete. The
   // withheld data is outside the read latency that the integration notes
   // ask for. The first frame is checked as exact and then black, the second
   // as exact.
