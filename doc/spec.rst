@@ -297,7 +297,9 @@ Mapping
   footprint in the queue uses it, and a probe waits only while all four ways
   of a needed set are pinned. A probe makes every line that it uses, hit or
   newly allocated, the most recently used, and marks it used in the current
-  output line.
+  output line. No footprint has used a line in the current output line
+  before its first footprint, so that footprint's victims are judged on the
+  previous output line's marks alone.
 - At each frame start the cache waits for outstanding fills, then clears every
   valid bit before the first probe of the frame. An abandon clears every valid
   bit and pin count at once, and a fill already requested still completes into
@@ -1292,7 +1294,7 @@ slope. The model's enumeration (``model/analysis.py``, nine slopes at two
 phases each, read latency 24 cycles) finds both budgets met from 4.0 to 7.0
 output pixels per texel at each of its slopes with the replacement of Tile
 cache, Mapping: the worst band takes 35,896 cycles and the worst line loses
-317 cycles, both at 4.0. It judges a line against release 2.0's cover of 945
+304 cycles, both at 4.0. It judges a line against release 2.0's cover of 945
 lost cycles, below the 1,024 of 7.0 ns.
 
 Nine slopes miss the views that would break the band budget with least
@@ -1357,7 +1359,7 @@ run              view                           band      fills
 ===============  =============================  ========  =====
 band_latency     1024 x 64 on +X, 5.5 output    34,147    220
                  pixels a texel at slope -1/2
-band_quarter     bands 17 to 20 of a 1024 x     33,869    194
+band_quarter     bands 17 to 20 of a 1024 x     33,841    193
                  768 view of +Z, slope 1/4
 band_steep       +Z, slope -5/8, 5.5 output     34,607    266
                  pixels a texel, lines 0.4

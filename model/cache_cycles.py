@@ -24,7 +24,7 @@ class CacheCycles:
         self.fifo_words = fifo_words
         self.grid_beats = grid_beats          # grid burst at each band start
 
-    def victim(self, set_number, valid, pins, order, recent, before):
+    def victim(self, set_number, valid, pins, order, recent, before, sol):
         ways = [4 * set_number + way for way in range(4)]
         for line in ways:
             if not valid[line]:
@@ -36,7 +36,10 @@ class CacheCycles:
         if not free:
             return None
         oldest = min(free, key=lambda line: order[line])
-        if not recent[oldest] and not before[oldest]:
+
+        # Until a probe with sol commits, recent holds the previous output
+        # line's marks, so that probe judges on them alone.
+        if not recent[oldest] and (sol or not before[oldest]):
             return oldest
         return max(free, key=lambda line: order[line])
 
@@ -134,7 +137,7 @@ class CacheCycles:
                         plan.append((line, False))
                         continue
                     set_number = model.spec_set(tag[1], tag[2])
-                    line = self.victim(set_number, valid, pins, order, recent, before)
+                    line = self.victim(set_number, valid, pins, order, recent, before, sol)
                     if line is None:
                         plan = None
                         break
@@ -216,15 +219,10 @@ class CacheCycles:
                 issued += 1
             issue_first = start_read
 
-            # line use
-            # While a probe with sol waits with queue room, line_before takes
-            # line_recent in every cycle, as the RTL does.
-            if probe_valid and sol and not queue_full:
-                before = list(recent)
-
             # commit
             if commit:
                 if sol:
+                    before = recent
                     recent = [False] * 64
                 lines = []
                 for (line, miss), tag in zip(plan, footprints[probe]):

@@ -438,12 +438,23 @@ def figures_row():
                 h_timing=(256, 8, 16, 1120), v_timing=(32, 2, 2, 4))
 
 
+def figures_start():
+    """1024x32 on -X at 5.5 output pixels a texel along a slope of 1/2,
+    lines 0.4 texel apart. When line 29 starts, the least recently used
+    tile of set 7 was last used in line 27."""
+    view = linear(1, 512, origin=(50.3, 100.5), pixel_step=(0.16262, 0.08131), line_step=(0.0, 0.4))
+
+    def nodes(i, j):
+        return node_word(view(16 * i, 16 * j))
+    return Case("figures_start", 1024, 32, 32, 9, nodes, pattern=18, v_timing=(32, 3, 6, 29))
+
+
 CASES = {"small": small, "edges": edges, "workload": workload, "smallface": smallface,
          "diagonal": diagonal, "evict": evict, "color": color, "underflow": underflow,
          "frames": frames, "frames_swap": frames_swap,
          "figures_grid": figures_grid, "figures_low": figures_low, "figures_floor": figures_floor,
          "figures_latency": figures_latency, "figures_quarter": figures_quarter,
-         "figures_steep": figures_steep, "figures_row": figures_row}
+         "figures_steep": figures_steep, "figures_row": figures_row, "figures_start": figures_start}
 
 
 def main(names):

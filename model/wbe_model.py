@@ -640,6 +640,13 @@ class CacheTiming:
             # tag probe
             if probed < total and cycle >= next_probe and len(queue) < self.queue_depth - 2:
                 need = footprints[probed]
+
+                # The first footprint of an output line copies the previous
+                # line's marks to before ahead of each try, so that it judges
+                # on those alone.
+                first = probed % line_width == 0
+                if first:
+                    self.before = [row[:] for row in self.recent]
                 plan = self.probe(need, tags, recency, pins)
                 if plan is None:
                     pinned_holds += 1
@@ -648,15 +655,9 @@ class CacheTiming:
                     if len(misses) + new > self.miss_depth:
                         plan = None
 
-                # The first footprint of an output line copies the marks to
-                # before at each try, as the RTL does in each cycle that it
-                # waits with queue room.
-                if probed % line_width == 0:
-                    self.before = [row[:] for row in self.recent]
-                    if plan is not None:
-                        self.recent = [[False] * 4 for _ in range(16)]
-
                 if plan is not None:
+                    if first:
+                        self.recent = [[False] * 4 for _ in range(16)]
                     touch += 1
                     for (s, w, miss), tag in zip(plan, need):
                         if miss:

@@ -304,6 +304,9 @@ module wbe_tex_cache (
     // state alone, so it settles beside the tag compare. The probe waits
     // only while all four ways of a needed set are pinned, and invalid
     // lines are never pinned.
+    // A probe with sol judges on line_recent alone. Until it commits,
+    // line_recent holds the previous output line's marks, while line_before
+    // may still hold those of the line before that.
     logic [63:0]     line_recent;          // used since the last line start
     logic [63:0]     line_before;          // used in the line before it
     logic [3:0][1:0] victim_way;
@@ -322,7 +325,8 @@ module wbe_tex_cache (
             for (int way = 0; way < 4; way++) begin
                 way_valid[way] = line_valid[{probe_set[tile], 2'(way)}] && !probe_pixel.sof;
                 way_free[way]  = !line_pinned[{probe_set[tile], 2'(way)}];
-                way_stale[way] = !line_recent[{probe_set[tile], 2'(way)}] && !line_before[{probe_set[tile], 2'(way)}];
+                way_stale[way] = !line_recent[{probe_set[tile], 2'(way)}]
+                                 && (probe_pixel.sol || !line_before[{probe_set[tile], 2'(way)}]);
             end
             for (int way = 0; way < 4; way++) begin
                 oldest_free[way] = way_free[way];

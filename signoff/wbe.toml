@@ -163,10 +163,11 @@ plusargs = ["+test=abandon_hang", "+test=abandon_base", "+test=abandon_pixreset"
             "+test=abandon_first"]
 timescale = "1ns/1ps"
 
-# Grid reads of a stopped engine, the low-water mark and the band figures, at 41 cycles of read latency too
+# Grid reads of a stopped engine, the low-water mark, the band figures (at 41 cycles of read latency too) and
+# the cache's victims
 [[extra_bench]]
 top = "wbe_tb_figures"
 files = ["tb/wbe_tb_pkg.sv", "tb/wbe_tb_apb_requester.sv", "tb/wbe_tb_axi_memory.sv", "tb/wbe_tb_video_checker.sv", "tb/wbe_tb_figures.sv"]
 plusargs = ["+test=stopped_grid", "+test=low_water", "+test=band_floor", "+test=band_latency", "+test=band_quarter", "+test=band_steep",
-            "+test=resident_row"]
+            "+test=resident_row", "+test=start_victim", "+test=start_victim_slow"]
 timescale = "1ns/1ps"

@@ -728,6 +728,73 @@ module wbe_tb_figures;
       fail("underflow in the resident row frame");
   endtask
 
+  // START OF LINE VICTIM
+  // The first footprint of line 29 of figures_start misses in set 7. Its
+  // least recently used way holds tile (21, 20) of -X, which line 28 did not
+  // use, and its most recently used way tile (15, 19), which line 29 needs
+  // again 473 footprints later. (21, 20) must be replaced, so that (15, 19)
+  // is requested once in the frame.
+  // Figures of model/cache_cycles.py for this case, the same at L = 25 and 41
+  localparam int START_FILLS = 102;
+  localparam int START_REFILLS = 26;
+  localparam int START_TILE_X = 15;
+  localparam int START_TILE_Y = 19;
+  localparam int START_TILE_FILL = 94;        // its one request, as the frame's 94th fill
+
+  task automatic run_start_victim(input bit slow);
+    logic [31:0] band_max;
+    logic [31:0] fills;
+    logic [31:0] video_status;
+    longint tile_address;
+    int tile_fill;
+    int frame_fills;
+    int frame_refills;
+    int bursts;
+    watchdog_ns = 5.0e6;
+    power_on();
+    load_case("figures_start");
+    if (slow)
+      u_memory.latency = 40;
+    configure();
+    enable_engine();
+    u_checker.arm_now(1, EXACT, 1'b0);
+    display_on();
+    wait_frame_start();
+    write_reg(VID_STATUS, 32'h1);
+    poll_bands(1, 2.0 * frame_ns());
+
+    // The memory's records of the frame are taken at once, because the next
+    // frame's grid row 0 clears them. Its token comes 320 pixel clocks after
+    // the last active pixel.
+    frame_fills = u_memory.frame_fills;
+    frame_refills = u_memory.frame_refills;
+    bursts = u_memory.tile_fills;
+    tile_address = longint'(params[5]) + 256 * (START_TILE_Y * ((1 << params[3]) / 8) + START_TILE_X);
+    tile_fill = u_memory.frame_tiles.exists(tile_address) ? u_memory.frame_tiles[tile_address] : 0;
+    read_reg(BAND_CYCLES_MAX, band_max);
+    read_reg(FILL_COUNT, fills);
+    read_reg(VID_STATUS, video_status);
+    $display("%s: memory latency %0d, BAND_CYCLES_MAX %0d, FILL_COUNT %0d, VID_STATUS %h", test,
+             u_memory.latency, band_max, fills, video_status);
+    $display("%s: %0d tile requests, %0d refills and %0d bursts in the frame, tile (%0d, %0d) last as fill %0d",
+             test, frame_fills, frame_refills, bursts, START_TILE_X, START_TILE_Y, tile_fill);
+
+    if (int'(fills) != START_FILLS)
+      fail($sformatf("FILL_COUNT %0d, %0d expected", fills, START_FILLS));
+    if (bursts != START_FILLS || frame_fills != START_FILLS)
+      fail($sformatf("%0d tile bursts, %0d requested in the frame, %0d expected", bursts, frame_fills,
+                     START_FILLS));
+    if (frame_refills != START_REFILLS)
+      fail($sformatf("%0d tiles requested again in the frame, %0d expected", frame_refills, START_REFILLS));
+    if (tile_fill != START_TILE_FILL)
+      fail($sformatf("tile (%0d, %0d) last requested as fill %0d of the frame, only as fill %0d expected",
+                     START_TILE_X, START_TILE_Y, tile_fill, START_TILE_FILL));
+    if (int'(band_max) < band_floor() || int'(band_max) > BAND_LIMIT)
+      fail($sformatf("BAND_CYCLES_MAX %0d outside %0d to %0d", band_max, band_floor(), BAND_LIMIT));
+    if (video_status[0])
+      fail("underflow inside the texel-density envelope");
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test))
@@ -743,6 +810,8 @@ module wbe_tb_figures;
       "band_quarter": run_band_latency("figures_quarter");
       "band_steep": run_band_latency("figures_steep");
       "resident_row": run_resident_row();
+      "start_victim": run_start_victim(1'b0);
+      "start_victim_slow": run_start_victim(1'b1);
       default: fail("unknown test");
     endcase
     finish_run();
