@@ -793,7 +793,8 @@ waits for FIFO credit.
 ==============  =====  ======  =================================================================
 unit            gates  bits    enables
 ==============  =====  ======  =================================================================
-texel cache     71     5,827   probe register on ``accept``; pixel queue entry ``e`` on
+texel cache     71     5,764   probe register on ``accept`` (its tag compare fields load on the
+                               free clock); pixel queue entry ``e`` on
                                ``probe_valid & queue_write == e``; tags, set order and pin counts
                                of set ``s`` on ``commit_possible & set_probed[s]`` (pin counts
                                also on ``issue_first`` and ``abandon``); line flags on

@@ -231,17 +231,25 @@ module wbe_tex_cache (
         .gated_clk   (probe_clk)
     );
 
+    // The tag compare's fields hold on the free clock instead of the probe
+    // gate. They start the cache's longest paths into the pin counts, and the
+    // gate's deep subtree launched them 0.41 ns after the pin counts' clock.
+    always_ff @(posedge clk) begin
+        if (accept) begin
+            probe_face   <= fp_face;
+            probe_need   <= fp_tile_need;
+            probe_set[0] <= set_index(tile_x0[3:0], tile_y0[3:0]);
+            probe_set[1] <= set_index(tile_x1[3:0], tile_y0[3:0]);
+            probe_set[2] <= set_index(tile_x0[3:0], tile_y1[3:0]);
+            probe_set[3] <= set_index(tile_x1[3:0], tile_y1[3:0]);
+            probe_key[0] <= {tile_x0[6:4], tile_y0};
+            probe_key[1] <= {tile_x1[6:4], tile_y0};
+            probe_key[2] <= {tile_x0[6:4], tile_y1};
+            probe_key[3] <= {tile_x1[6:4], tile_y1};
+        end
+    end
+
     always_ff @(posedge probe_clk) begin
-        probe_face              <= fp_face;
-        probe_need              <= fp_tile_need;
-        probe_set[0]            <= set_index(tile_x0[3:0], tile_y0[3:0]);
-        probe_set[1]            <= set_index(tile_x1[3:0], tile_y0[3:0]);
-        probe_set[2]            <= set_index(tile_x0[3:0], tile_y1[3:0]);
-        probe_set[3]            <= set_index(tile_x1[3:0], tile_y1[3:0]);
-        probe_key[0]            <= {tile_x0[6:4], tile_y0};
-        probe_key[1]            <= {tile_x1[6:4], tile_y0};
-        probe_key[2]            <= {tile_x0[6:4], tile_y1};
-        probe_key[3]            <= {tile_x1[6:4], tile_y1};
         probe_src_face          <= fp_src_face;
         probe_src_tx            <= fp_src_tx;
         probe_src_ty            <= fp_src_ty;
