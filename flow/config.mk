@@ -152,14 +152,11 @@ export CTS_ROOT_BUFFER = sg13g2_buf_16
 # The kit's fanout limit of 8 holds on clock nets
 export CTS_CLUSTER_SIZE = 8
 # Leaf clusters of 60 um held 4.4 registers on average and took a level more than 120 um (0.7 ns at the slow corner).
-# The trees are built at these diameters in turn until every functional clock's mean register arrival at the slow
-# corner, estimated after the tree, lies within CLOCK_ARRIVAL_TOLERANCE of release 1.0's sign-off figure, else at
-# the diameter that came closest. This is only the trials' order of preference, kept so that the release layout
-# rebuilds as signed off. The mean arrivals have no limit, and the clock report prints them with their change from
-# release 1.0.
+# The trees are tried at each of these diameters, and the one with the least cell area is built (flow/cts.tcl). The
+# mean arrivals have no limit, and the clock report prints them with their change from release 1.0's sign-off
+# figures below.
 export CTS_CLUSTER_DIAMETERS = 120 160 200 240 100
 export CLOCK_ARRIVAL_REFERENCE = clk_core 1.898 clk_pix 1.349 PCLK 1.140
-export CLOCK_ARRIVAL_TOLERANCE = 0.05
 # The builder's skew limit keeps the registers tight about their mean: at 0.25 ns they spread over 0.47 ns of the
 # routed slow corner with a tail of late gated subtrees, at 0.10 ns over 0.35 ns (runs r34 and r35)
 export CTS_MAX_SKEW = 0.10

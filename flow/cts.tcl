@@ -12,25 +12,21 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # CLOCK TREES
 # The trees are built in the functional mode below the root muxes, and scan_clk reaches them through the muxes.
-# The chip's own trees are balanced against release 1.0's mean register arrivals, and the tree builder's depth
-# moves with small changes of placement (0.2 ns on clk_pix for one RTL change). Each cluster diameter was tried in
-# a session of its own (flow/cts_trial.tcl), and the first whose mean arrivals at the slow corner all lie within
-# the tolerance of release 1.0's is taken, or else the closest.
+# The tree builder's depth and buffer count move with small changes of placement (640 buffers, 9,750 um2, between
+# two diameters whose mean arrivals differed by 2 ps in r57), and the cell area has a budget. Each cluster
+# diameter was tried in a session of its own (flow/cts_trial.tcl), and the one whose trees took the least cell area
+# is taken, the earlier in the list on a tie.
 set chosen {}
 foreach diameter $::env(CTS_CLUSTER_DIAMETERS) {
   set handle [open $build/trial_$diameter.txt]
-  set worst [lindex [gets $handle] 1]
+  set area [lindex [gets $handle] 1]
   close $handle
-  if {$chosen eq {} || $worst < [lindex $chosen 1]} {
-    set chosen [list $diameter $worst]
-  }
-  if {$worst <= $::env(CLOCK_ARRIVAL_TOLERANCE)} {
-    set chosen [list $diameter $worst]
-    break
+  if {$chosen eq {} || $area < [lindex $chosen 1]} {
+    set chosen [list $diameter $area]
   }
 }
-lassign $chosen diameter worst
-puts [format "clock trees: %s um, mean arrivals within %.3f ns of release 1.0's in its trial" $diameter $worst]
+lassign $chosen diameter area
+puts [format "clock trees: %s um, %.0f um2 of tree cells in its trial" $diameter $area]
 
 set cts_args [list -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $diameter]

@@ -22,11 +22,9 @@ unset_dont_use $::env(HOLD_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # VIOLATIONS
-# The second pass repairs setup only where it fails. A setup repair that is taken back still leaves the detailed
-# wires of every net that it tried to be routed again, which moved the worst path by 0.08 ns in r56.
-set setup_margin [expr {$source eq "eco" ? 0.0 : $::env(ECO_SETUP_MARGIN)}]
+set violations 0
 set violations [llength [find_timing_paths -path_delay max -group_path_count 100000 \
-  -endpoint_path_count 1 -slack_max $setup_margin]]
+  -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)]]
 set violations [expr {$violations + [llength [find_timing_paths -path_delay min -group_path_count 100000 \
   -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)]]}]
 foreach check {-max_slew -max_capacitance -max_fanout} {
@@ -36,7 +34,7 @@ foreach check {-max_slew -max_capacitance -max_fanout} {
   close $handle
   incr violations [regexp -all -line {\(VIOLATED\)} $text]
 }
-puts "eco: $violations violations on the routed layout, setup against a margin of $setup_margin ns and\
+puts "eco: $violations violations on the routed layout, setup against a margin of $::env(ECO_SETUP_MARGIN) ns and\
   hold against $::env(ECO_HOLD_MARGIN) ns"
 
 # MEMORY CLOCKS
@@ -61,7 +59,9 @@ if {$violations} {
     align_memory_clocks $scene 1 $align_report
   }
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-  repair_timing -setup -setup_margin $setup_margin
+  # Few cells at a time: a buffering step added 2,746 buffers (+1.2% of the cells, over the budget) for 0.04 ns in
+  # r58, and one taken back still left 1,468 nets to be routed again in r56
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -few_cells
   set before [instance_names]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   # Listed before the fill goes back, which would otherwise count as new cells
