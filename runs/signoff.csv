@@ -1,20 +1,20 @@
 name,figure,value
 wbe,band_cycles_against_release_2_0,0.999941
 wbe,bench_band_cycles,34011
-wbe,cell_area_um2,1.92791e+06
+wbe,cell_area_um2,1.93203e+06
 wbe,core_area_um2,4.70519e+06
 wbe,core_aspect,1.59765
 wbe,die_area_um2,4.84175e+06
-wbe,excepted_endpoints,5916
+wbe,excepted_endpoints,5918
 wbe,exceptions,33
-wbe,hold_slack_ns,0.07431
+wbe,hold_slack_ns,0.059252
 wbe,max_delays_ns,58.384
 wbe,period_ns,7
-wbe,power_mw,40.5775
-wbe,setup_slack_ns,0.046541
-wbe,synth_cells,103589
-wbe,timed_endpoints,81989
-wbe,wire_length_um,7.84348e+06
+wbe,power_mw,40.7736
+wbe,setup_slack_ns,0.053036
+wbe,synth_cells,103928
+wbe,timed_endpoints,81990
+wbe,wire_length_um,7.69258e+06
 wbe_eco,bench_band_cycles,34013
 wbe_eco,cell_area_um2,1.90852e+06
 wbe_eco,core_area_um2,4.70519e+06
