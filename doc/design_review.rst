@@ -347,7 +347,8 @@ found. Runs named in the last column are runs of the testbench described in
        session of its own, and the first whose mean arrivals all lie within
        0.05 ns of release 1.0's is taken. Release 2.0 withdrew the 0.10 ns
        target, since it issues new timing views, and the clock report
-       prints the mean arrivals without a limit.
+       prints the mean arrivals without a limit. Release 3.2 builds the
+       trial with the least tree area instead (run r57).
      - the clock report's mean arrivals of the release-1.1 layout; the
        sign-off's clock figures in ``runs/signoff.csv``
    * - S8

@@ -35,7 +35,7 @@ without adding delay for this block. Skew inside each domain is at most
 The trees were built for these limits at the slow corner. The table gives the
 latest arrival at a clock pin (insertion), the mean arrival over the
 registers, from which the port budgets count, and the memory clock pins
-against that mean, which run about 0.08 to 0.26 ns ahead on purpose. In
+against that mean, which run about 0.08 to 0.34 ns ahead on purpose. In
 shift mode the scan clock reaches each tree from the west edge through the
 tree's root mux. The Liberty views give each clock's earliest and latest
 tree delay.
@@ -43,8 +43,8 @@ tree delay.
 .. include:: tables/clock_insertion.rst
 
 Every tree meets its limits at every corner. At the slow corner clk_core's
-latest arrival is 2.62 ns against 3.0, and its mean, which port timing uses,
-is 2.23 ns (run r55).
+latest arrival is 2.93 ns against 3.0, and its mean, which port timing uses,
+is 2.61 ns (run r60).
 
 Resets
 ------
@@ -370,7 +370,7 @@ down to the feed points must fit in what remains.
 Sign-off took every TopMetal1 pin shape, over its whole length, as an ideal
 source. Fed only at TopMetal2 crossings 200 um apart, the straps add at most
 ``J R P^2 / (8 d)`` as derived above, 0.02 mV at 88 mW, so the block's share
-stays near 1.9 mV (run r55) and the chip keeps about 28 mV.
+stays near 1.4 mV (run r60) and the chip keeps about 28 mV.
 
 
 Pins and outline
@@ -519,6 +519,18 @@ timer counting the slow edge on the case-held select of clk_core's clock mux
 into the late clock arrivals. Views written from one nominal extraction for every corner were up to
 0.59 ns optimistic on r12, and the check fails on them.
 
+Changes from release 3.1
+------------------------
+
+Release 3.2 mends one rule of the texel cache and keeps release 3.1's
+clocks, outline, pins, port budgets and every rule at the ports. The first
+footprint of an output line now chooses its victims on the previous output
+line's use alone, as *Sabine-WBE specification*, Tile cache, Mapping states,
+so some views make fewer tile fills (one fewer in case ``figures_start``,
+one fewer in band run ``band_quarter``), and the order and timing of AXI
+reads change where a fill is saved. The timing views are new (run r60), and
+Changes from release 2.0 below gives their arcs against release 2.0's.
+
 Changes from release 3.0
 ------------------------
 
@@ -551,8 +563,7 @@ follows (*Sabine-WBE interface* states each rule):
   Resets at the ports, allows.
 
 The outline, every pin and the pin order stand (frozen check, ``make
-compare-release``). The timing views are new, and Changes from release 2.0
-below gives their arcs against release 2.0's, from run r55.
+compare-release``).
 
 Changes from release 2.0
 ------------------------
@@ -592,15 +603,15 @@ release 2.0. The rows below follow from the faster clock.
      - The band budget is counted in core cycles, which are shorter.
    * - mean register arrival, slow corner
      - clk_core, clk_pix, PCLK
-     - 2.399 to 2.226 ns, 1.869 to 1.591 ns, 1.332 to 1.260 ns
+     - 2.399 to 2.606 ns, 1.869 to 1.464 ns, 1.332 to 1.446 ns
      - clk_core's tree is built to a 0.10 ns skew limit, and each bank's and
        curve's DOUT registers take the late end of its spread with their
-       memory clock pin 0.29 to 0.50 ns ahead of them (run r55); the other
+       memory clock pin 0.29 to 0.51 ns ahead of them (run r60); the other
        trees are built again in the new placement.
 
 The outline, every pin and the pin order are release 2.0's (``make
 compare-release`` against tables of release 2.0's views: 0 pin or outline
-changes). The timing views of run r55 move 1,761 arcs by more than 0.1 ns
+changes). The timing views of run r60 move 2,322 arcs by more than 0.1 ns
 over the three corners. By port group, at the slow corner:
 
 .. list-table::
@@ -610,45 +621,46 @@ over the three corners. By port group, at the slow corner:
      - arc
      - change (ns)
      - cause
-   * - ``m_axi_araddr``, ``m_axi_arlen``
+   * - ``m_axi_araddr``, ``m_axi_arlen``, ``m_axi_arvalid``, ``m_axi_rready``
      - clock to output
-     - -0.36 to -0.14
-     - clk_core tree rebuilt at a tighter skew limit
+     - +0.12 to +0.32
+     - clk_core tree built at the trial diameter with the least area, with a
+       later mean arrival (2.61 ns)
    * - ``m_axi_rdata``, ``m_axi_rresp``, ``m_axi_rvalid``, ``m_axi_rlast``,
        ``m_axi_arready``
      - setup; hold
-     - -0.16 to +0.85; -0.58 to +0.13
+     - -0.62 to -0.11; +0.10 to +0.58
      - as above
    * - ``PADDR``, ``PWRITE``, ``PSEL``, ``PENABLE``
      - setup; hold
-     - -0.22 to +1.42; -0.27 to +0.86
+     - +0.45 to +2.18; -0.65 to +0.97
      - the bridge decodes the write selects of the gated registers when it takes a request
    * - ``PWDATA``
      - setup; hold
-     - -0.63 to +0.44; -0.40 to +0.59
+     - -0.71 to +0.24; -0.18 to +0.66
      - placement of the bridge's registers
    * - ``PRDATA``, ``PSLVERR``, ``irq``
      - clock to output
-     - -0.59 to +0.55
+     - -0.32 to +0.68
      - placement and the PCLK tree
    * - ``vid_*``
      - clock to output
-     - -0.38 to -0.13
+     - -0.77 to -0.32
      - clk_pix tree
    * - ``core_rst_n``, ``pix_rst_n``, ``PRESETn``
      - setup (recovery)
-     - -0.65 to +0.93
+     - -1.18 to +0.48
      - the resets' trees and the new flops that they reach
    * - ``scan_in``, ``scan_out``
      - setup, clock to output
-     - -0.88 to +1.15
+     - -0.97 to +1.81
      - the scan chains, cut again from a new placement, with each memory's
        DOUT registers together
    * - clocks
      - clock tree path, period
-     - -0.58 to +1.61
-     - the trees above; clk_core's minimum period is 0.58 ns shorter, and
-       PCLK's and clk_pix's are 1.61 and 1.02 ns longer, well inside their
+     - -0.59 to +1.18
+     - the trees above; clk_core's minimum period is 0.59 ns shorter, and
+       PCLK's and clk_pix's are 1.18 and 0.32 ns longer, well inside their
        20.0 and 15.4 ns
 
 Each arc and its figures are in ``build/reports/release_compare.txt`` after

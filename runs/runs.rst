@@ -510,6 +510,56 @@ standard-cell area without macros.
      - 0
      - 123,379 placed
      - 1.928
+   * - r56 release 3.2 RTL, from synthesis
+     - 434d6a4
+     - ECO (second pass took its repair back, 1,468 nets routed again)
+     - -0.044 flow
+     - -0.271
+     - +0.068 (fast)
+     - 106 edges
+     - 0
+     - not kept
+     - 1.952 (flow, about)
+   * - r57 ECO's second pass against 0 ns
+     - 83a9ada
+     - full sign-off with --record (SIGNOFF FAIL: cell area, utilization)
+     - +0.032 flow and sign-off
+     - 0
+     - +0.068 (fast)
+     - 106 edges
+     - 0
+     - 124,747 placed
+     - 1.952
+   * - r58 tree at the least trial area (160 um)
+     - 83a9ada and tree selection
+     - ECO (buffering step +1.2% of the cells)
+     - +0.004 flow
+     - 0
+     - +0.062 (fast)
+     - 113 edges
+     - 0
+     - not kept
+     - 1.978 (flow, about)
+   * - r59 ECO a few cells at a time
+     - r58 and ECO -few_cells
+     - ECO
+     - -0.015 flow
+     - -0.042
+     - +0.062 (fast)
+     - 113 edges
+     - 0
+     - not kept
+     - 1.943 (flow, about)
+   * - r60 release 3.2 layout (tag compare fields on the free clock)
+     - 22038a1
+     - full sign-off with --record (SIGNOFF PASS), release run
+     - +0.051 flow, +0.053 sign-off; window 0.525 ns
+     - 0
+     - +0.059 (fast)
+     - 93 edges
+     - 0
+     - 123,529 placed
+     - 1.932
 
 Records: ``r01_first_synthesis.rst``, ``r02_r03_placement.rst``,
 ``r04_r09_clock_tree_and_route.rst``, ``r10_utilization.rst``,
@@ -518,4 +568,5 @@ Records: ``r01_first_synthesis.rst``, ``r02_r03_placement.rst``,
 ``r21_release.rst``, ``r23_spare_cells.rst``, ``r24_release_1_1.rst``,
 ``r24_congestion.rst``, ``r25_release_1_2.rst``, ``r26_r29_release_2_0.rst``,
 ``r30_release_2_0_signoff.rst``, ``r31_r45_release_3_0.rst``,
-``r46_r54_release_3_0_window.rst``, ``r55_release_3_1.rst``.
+``r46_r54_release_3_0_window.rst``, ``r55_release_3_1.rst``,
+``r56_r60_release_3_2.rst``.
