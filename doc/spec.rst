@@ -1648,9 +1648,10 @@ the centre of the pins that it clocks, found by query, and the tree builder
 buffers the wire from the port to it. The clk_core mux then stands near the
 middle of the core, about 640 um from the port on the north edge, and its tree
 reaches the far corners of the bank array in five levels. Leaf clusters hold
-up to eight sinks within 120 um. With 60 um the leaves held 4.4 sinks on
-average and the tree took a level more, 0.7 ns at the slow corner (runs r12
-and r13). Clock gates stay where placement puts them, at a leaf of the tree
+up to eight sinks within a diameter of 100 to 240 um. The flow tries each of
+five diameters and builds the tree that takes the least cell area (200 um in
+run r60). With 60 um the leaves held 4.4 sinks on average and the tree took a
+level more, 0.7 ns at the slow corner (runs r12 and r13). Clock gates stay where placement puts them, at a leaf of the tree
 above, with their own tree below.
 
 At 7.0 ns a bank read takes 6.45 ns from clock to DOUT at the slow corner
