@@ -190,8 +190,8 @@ exited 0.
 Kit DRC outside the sign-off: ``make full-drc-run`` on r60's GDS (md5
 08a2bac8) ran 1,942 s and marked the same rules as on release 3.1's GDS:
 the 104 density windows of a block without fill and 5,888 off-grid pin
-edges inside the kit's SRAM views. The maximal deck was not run to its end
-on r60's GDS before this record (``signoff/pending``).
+edges inside the kit's SRAM views. ``make full-drc-maximal`` on the same GDS
+ran the kit's maximal deck with 0 errors in 8,831 s (``signoff/pending``).
 
 Not run on release 3.2: ``make equivalence-release`` and ``make
 gate-mutants``.
@@ -201,4 +201,6 @@ as landed) with an empty home folder passed 7 of 7 steps in 1,482 s, beside
 the kit's maximal DRC deck: function checks 7.1 min, flow through detailed
 routing and the layout check 13.3 min, floorplan and scan targets, early
 sign-off, equivalence 1.6 min, lock-step with release 3.0 (the same 42
-listed differences), reset copies.
+listed differences), reset copies. A second one on commit c260d26, whose
+later commits change only documents, passed 7 of 7 in 1,685 s beside the
+maximal deck.
